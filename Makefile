@@ -46,7 +46,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place:     $(BUILD_DIR)/3_place.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 route:     $(BUILD_DIR)/5_route.odb
-eco:       $(BUILD_DIR)/7_eco.odb
+eco:       $(BUILD_DIR)/5_eco.odb
 
 # A stage's run time goes beside its log
 timed = @mkdir -p $(LOGS); /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/$(1).time
@@ -137,7 +137,14 @@ $(STAMPS)/route: $(BUILD_DIR)/4_cts.odb $(RULES_TCL) FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call timed,5_route) $(OPENROAD) -log $(LOGS)/5_route.log flow/sumbel_kou/route.tcl
 
-$(STAMPS)/final: $(BUILD_DIR)/5_route.odb FORCE
+# ECO rounds on the routed database, with its extracted parasitics
+$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_route.spef flow/sumbel_kou/eco.tcl $(LIBRARY) $(SDC)
+
+$(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco
+	$(call timed,5_eco) env ECO_LOG=$(LOGS)/5_eco.log $(OPENROAD) -log $(LOGS)/5_eco.log flow/sumbel_kou/eco.tcl
+
+$(STAMPS)/final: $(BUILD_DIR)/5_eco.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/final.tcl scripts/def_to_gds.py $(LIBRARY) $(SDC)
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(STAMPS)/final
@@ -171,16 +178,6 @@ $(VIEWS) &: $(STAMPS)/views
 	$(call timed,views) env FINAL_STEP=views $(OPENROAD) -log $(LOGS)/views.log flow/sumbel_kou/final.tcl
 	$(call timed,views_ss) env FINAL_STEP=liberty VIEW_CORNER=ss $(OPENROAD) -log $(LOGS)/views_ss.log flow/sumbel_kou/final.tcl
 	$(call timed,views_ff) env FINAL_STEP=liberty VIEW_CORNER=ff $(OPENROAD) -log $(LOGS)/views_ff.log flow/sumbel_kou/final.tcl
-
-# ============================================================================
-# ECO on the finished database
-# ============================================================================
-
-$(STAMPS)/eco: $(BUILD_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/eco.tcl $(LIBRARY) $(SDC)
-
-$(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco
-	$(call timed,7_eco) $(OPENROAD) -log $(LOGS)/7_eco.log flow/sumbel_kou/eco.tcl
 
 # ============================================================================
 # CI: through placement (legalized, so that halos hold), then the checks

@@ -35,7 +35,6 @@ module kou_merge_leaf #(
 );
 
     localparam CAPACITY = 8;
-    localparam FIFO_SLOTS = CAPACITY - 1;
     localparam WIDTH = 129;
 
     // Run geometry
@@ -143,7 +142,7 @@ module kou_merge_leaf #(
     end
 
     wire starved = (credit == CAPACITY);
-    wire draining = drained[0];
+    wire draining = (drained != 2'b00);
     wire low = (credit >= 4'd4);
 
     assign read_level[1] = starved | draining;
@@ -173,19 +172,19 @@ module kou_merge_leaf #(
     wire [127:0]     fill_record = fill_lane1 ? lane1_record : lane0_record;
     wire [WIDTH-1:0] fill_entry = {mark_stage3, fill_record};
 
-    reg [FIFO_SLOTS-1:0] write_slot;
-    reg [FIFO_SLOTS-1:0] read_slot;
-    reg [2:0]            stored;
+    reg [CAPACITY-1:0] write_slot;
+    reg [CAPACITY-1:0] read_slot;
+    reg [3:0]          stored;
+    reg                head_valid_q;
 
-    wire [FIFO_SLOTS*WIDTH-1:0] slot_bus;
+    wire [CAPACITY*WIDTH-1:0] slot_bus;
 
     // Buffer slots
-    // Every arriving entry is written to the slot under the write pointer,
-    // also when it goes straight to the head, so the gate enables depend on
-    // registers only.
+    // The slot under the read pointer is the head, so an entry written at
+    // the end of one cycle competes in the next.
     genvar k;
     generate
-        for (k = 0; k < FIFO_SLOTS; k = k + 1) begin : slot
+        for (k = 0; k < CAPACITY; k = k + 1) begin : slot
             wire             slot_clk;
             reg [WIDTH-1:0]  entry;
 
@@ -204,45 +203,35 @@ module kou_merge_leaf #(
         end
     endgenerate
 
-    // Buffer read
-    reg [WIDTH-1:0] stored_entry;
-    integer j;
-
-    always @(*) begin
-        stored_entry = {WIDTH{1'b0}};
-        for (j = 0; j < FIFO_SLOTS; j = j + 1) begin
-            stored_entry = stored_entry | ({WIDTH{read_slot[j]}} & slot_bus[j*WIDTH +: WIDTH]);
-        end
-    end
-
-    // Head
-    reg             head_valid_q;
-    reg [WIDTH-1:0] head_entry;
-
-    wire has_stored = (stored != 3'd0);
-    wire head_load = (~head_valid_q | head_pop) & (has_stored | fill_valid);
+    // Pointers
+    wire [3:0] stored_next = stored + {3'd0, fill_valid} - {3'd0, head_pop};
 
     always @(posedge clk) begin
         if (rst | pass_start) begin
+            write_slot <= {{(CAPACITY-1){1'b0}}, 1'b1};
+            read_slot <= {{(CAPACITY-1){1'b0}}, 1'b1};
+            stored <= 4'd0;
             head_valid_q <= 1'b0;
-            write_slot <= {{(FIFO_SLOTS-1){1'b0}}, 1'b1};
-            read_slot <= {{(FIFO_SLOTS-1){1'b0}}, 1'b1};
-            stored <= 3'd0;
         end else begin
-            head_valid_q <= head_load | (head_valid_q & ~head_pop);
             if (fill_valid) begin
-                write_slot <= {write_slot[FIFO_SLOTS-2:0], write_slot[FIFO_SLOTS-1]};
+                write_slot <= {write_slot[CAPACITY-2:0], write_slot[CAPACITY-1]};
             end
-            if (head_load) begin
-                read_slot <= {read_slot[FIFO_SLOTS-2:0], read_slot[FIFO_SLOTS-1]};
+            if (head_pop) begin
+                read_slot <= {read_slot[CAPACITY-2:0], read_slot[CAPACITY-1]};
             end
-            stored <= stored + {2'd0, fill_valid} - {2'd0, head_load};
+            stored <= stored_next;
+            head_valid_q <= (stored_next != 4'd0);
         end
     end
 
-    always @(posedge clk) begin
-        if (head_load) begin
-            head_entry <= has_stored ? stored_entry : fill_entry;
+    // Head select
+    reg [WIDTH-1:0] head_entry;
+    integer j;
+
+    always @(*) begin
+        head_entry = {WIDTH{1'b0}};
+        for (j = 0; j < CAPACITY; j = j + 1) begin
+            head_entry = head_entry | ({WIDTH{read_slot[j]}} & slot_bus[j*WIDTH +: WIDTH]);
         end
     end
 

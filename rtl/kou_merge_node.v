@@ -6,6 +6,7 @@
 module kou_merge_node (
     input  wire         clk,
     input  wire         clear,
+    input  wire         scan_en,
 
     input  wire         left_valid,
     input  wire         left_mark,
@@ -30,14 +31,6 @@ module kou_merge_node (
     input  wire         tie_less,
     input  wire         tie_equal
 );
-
-    // Output buffer
-    reg         slot0_valid;
-    reg         slot0_mark;
-    reg [127:0] slot0_record;
-    reg         slot1_valid;
-    reg         slot1_mark;
-    reg [127:0] slot1_record;
 
     // Suffix tie state
     reg         tie_requested;
@@ -68,8 +61,14 @@ module kou_merge_node (
     // End-of-run marks sort after every record
     wire left_first = right_mark | (~left_mark & record_left_first);
 
+    // Output buffer state
+    reg [1:0] count;
+    reg       write_slot;
+    reg       read_slot;
+    reg       head_valid_q;
+
     // Decision
-    wire room = ~slot1_valid;
+    wire room = ~count[1];
     wire push = both_valid & room & (~suffix_needed | tie_resolved);
 
     assign left_pop = push & left_first;
@@ -78,34 +77,51 @@ module kou_merge_node (
     wire         winner_mark = left_first ? left_mark : right_mark;
     wire [127:0] winner_record = left_first ? left_record : right_record;
 
-    // Buffer control
+    // Output buffer
+    // A free slot under the write pointer loads the winner on every cycle,
+    // used or not, so its gate enable depends on registers only.
+    wire [257:0] slot_bus;
+
+    genvar k;
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : slot
+            wire        slot_clk;
+            reg         mark;
+            reg [127:0] record;
+
+            kou_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (room & (write_slot == k)),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                mark <= winner_mark;
+                record <= winner_record;
+            end
+
+            assign slot_bus[k*129 +: 129] = {mark, record};
+        end
+    endgenerate
+
+    wire [1:0] count_next = count + {1'b0, push} - {1'b0, head_pop};
+
     always @(posedge clk) begin
         if (clear) begin
-            slot0_valid <= 1'b0;
-            slot1_valid <= 1'b0;
+            count <= 2'd0;
+            write_slot <= 1'b0;
+            read_slot <= 1'b0;
+            head_valid_q <= 1'b0;
         end else begin
-            slot0_valid <= head_pop ? (slot1_valid | push) : (slot0_valid | push);
-            slot1_valid <= ~head_pop & (slot1_valid | (slot0_valid & push));
+            count <= count_next;
+            write_slot <= write_slot ^ push;
+            read_slot <= read_slot ^ head_pop;
+            head_valid_q <= (count_next != 2'd0);
         end
     end
 
-    // Buffer data
-    // Slot 1 loads the winner whenever it is free, so its enable does not
-    // wait for the parent's pop.
-    always @(posedge clk) begin
-        if (head_pop & slot1_valid) begin
-            slot0_mark <= slot1_mark;
-            slot0_record <= slot1_record;
-        end else if (head_pop | ~slot0_valid) begin
-            slot0_mark <= winner_mark;
-            slot0_record <= winner_record;
-        end
-
-        if (~slot1_valid) begin
-            slot1_mark <= winner_mark;
-            slot1_record <= winner_record;
-        end
-    end
+    wire [128:0] head_entry = read_slot ? slot_bus[257:129] : slot_bus[128:0];
 
     // Suffix request
     always @(posedge clk) begin
@@ -133,8 +149,8 @@ module kou_merge_node (
     assign tie_index_a = left_record[15:7];
     assign tie_index_b = right_record[15:7];
 
-    assign head_valid = slot0_valid;
-    assign head_mark = slot0_mark;
-    assign head_record = slot0_record;
+    assign head_valid = head_valid_q;
+    assign head_mark = head_entry[128];
+    assign head_record = head_entry[127:0];
 
 endmodule

@@ -6,6 +6,7 @@
 module kou_merge_refill (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire         pass_start,
     input  wire         pass_number,
 
@@ -200,16 +201,32 @@ module kou_merge_refill (
 
     // Read data registers
     // Macro outputs are unknown without a read, so load only behind a read.
+    wire data0_clk;
+    wire data1_clk;
+
+    kou_clock_gate u_data0_gate (
+        .clk         (clk),
+        .enable      (tag0_read != 8'd0),
+        .test_enable (scan_en),
+        .gated_clk   (data0_clk)
+    );
+
+    kou_clock_gate u_data1_gate (
+        .clk         (clk),
+        .enable      (tag1_read != 8'd0),
+        .test_enable (scan_en),
+        .gated_clk   (data1_clk)
+    );
+
     reg [127:0] data0;
     reg [127:0] data1;
 
-    always @(posedge clk) begin
-        if (tag0_read != 8'd0) begin
-            data0 <= pass_number ? bank_b0_rdata : bank_a0_rdata;
-        end
-        if (tag1_read != 8'd0) begin
-            data1 <= pass_number ? bank_b1_rdata : bank_a1_rdata;
-        end
+    always @(posedge data0_clk) begin
+        data0 <= pass_number ? bank_b0_rdata : bank_a0_rdata;
+    end
+
+    always @(posedge data1_clk) begin
+        data1 <= pass_number ? bank_b1_rdata : bank_a1_rdata;
     end
 
     assign fill_lane0 = tag0_data;

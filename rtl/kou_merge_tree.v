@@ -98,6 +98,7 @@ module kou_merge_tree #(
     kou_merge_refill u_refill (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (scan_en),
         .pass_start     (pass_start),
         .pass_number    (current_pass),
         .read_want      (read_want),
@@ -195,6 +196,7 @@ module kou_merge_tree #(
             kou_merge_node u_node (
                 .clk          (clk),
                 .clear        (clear),
+                .scan_en      (scan_en),
                 .left_valid   (head_valid[2*g]),
                 .left_mark    (head_mark[2*g]),
                 .left_record  (head_record[2*g*128 +: 128]),

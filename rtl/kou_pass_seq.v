@@ -87,22 +87,19 @@ module kou_pass_seq (
     end
 
     // Pass done
-    // Pass 1 reports the cycle after its last write reaches bank B, pass 2
-    // the cycle after the emitter takes the batch's last record.
+    // Pass 1 reports in the cycle its last write is at the bank B port, pass 2
+    // in the cycle the emitter takes the batch's last record.
     reg write_last;
-    reg pass_done_q;
 
     always @(posedge clk) begin
         if (rst) begin
             write_last <= 1'b0;
-            pass_done_q <= 1'b0;
         end else begin
             write_last <= take & ~pass_number_q & final_record;
-            pass_done_q <= write_last | (out_valid_q & out_ready & out_last_q);
         end
     end
 
-    assign pass_done = pass_done_q;
+    assign pass_done = write_last | (out_valid_q & out_ready & out_last_q);
     assign pass_number = pass_number_q;
     assign entries = entries_q;
 

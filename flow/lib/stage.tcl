@@ -44,10 +44,13 @@ proc stage::free_fast_cells {} {
 }
 
 # Setup repair, the only step that may use SLVT
-proc stage::repair_setup {} {
+proc stage::repair_setup {{margin ""}} {
     global settings
+    if {$margin eq ""} {
+        set margin $settings(setup_margin)
+    }
     free_fast_cells
-    repair_timing -setup -setup_margin $settings(setup_margin) -max_utilization $settings(max_utilization)
+    repair_timing -setup -setup_margin $margin -max_utilization $settings(max_utilization)
     bar_fast_cells
 }
 

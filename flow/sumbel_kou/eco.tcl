@@ -1,6 +1,7 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO rounds on the finished database
+# Timing ECO rounds on the routed database, with extracted parasitics.
+# 5_route.odb in, 5_eco.odb out; fill and GDS follow in final.tcl.
 # ============================================================================
 
 source flow/lib/kit.tcl
@@ -8,18 +9,18 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/sumbel_kou/setup.tcl
 
-stage::open_database 6_final.odb $settings(corners)
+stage::open_database 5_route.odb $settings(corners)
 stage::read_rules
 set ::clock_tree_built 1
 stage::constrain
 stage::set_layers
 
-set spef [stage::path 6_final.spef]
-stage::require $spef "parasitics of the finished database"
+set spef [stage::path 5_route.spef]
+stage::require $spef "parasitics of the routed database"
 foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
 }
-report::stage 7_eco_start
+report::stage 5_eco_start
 
 # Placement and master of every cell, to find what a round touched
 proc cell_state {} {
@@ -28,6 +29,44 @@ proc cell_state {} {
         dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     return $state
+}
+
+# Detailed routing of the destroyed wires. The router can stop on a pin
+# without an access point (DRT-1231) on a net that was not touched: that
+# net's wires go too, and the router runs again, at most three times.
+namespace eval eco {}
+proc eco::detailed_route {drc_report} {
+    set log $::env(ECO_LOG)
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set start [file size $log]
+        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+            return
+        }
+        if {$attempt == 4 || ![string match *DRT-1231* $message]} {
+            error "eco: detailed routing stopped: $message"
+        }
+        set channel [open $log r]
+        seek $channel $start
+        set text [read $channel]
+        close $channel
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        set nets 0
+        foreach {match pin} $pins {
+            set iterm [[ord::get_db_block] findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "eco: pin $pin of DRT-1231 not found"
+            }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr nets
+            }
+        }
+        if {$nets == 0} {
+            error "eco: DRT-1231 without a pin to free: $message"
+        }
+        puts "eco: DRT-1231, wires of $nets more nets destroyed, routing again"
+    }
 }
 
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
@@ -65,15 +104,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "eco: round $round reroutes [dict size $touched] nets"
 
     global_route -end_incremental
-    lassign [split $settings(signal_layers) -] bottom_layer top_layer
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc [report::file_path 7_eco drc_round$round.rpt] -verbose 1
-    filler_placement $settings(fill_cells)
+    eco::detailed_route [report::file_path 5_eco drc_round$round.rpt]
     global_connect
 
-    stage::extract [stage::path 7_eco.spef]
+    stage::extract [stage::path 5_eco.spef]
 }
 
-stage::save 7_eco.odb
-report::stage 7_eco
+stage::save 5_eco.odb
+report::stage 5_eco
+check_antennas -report_file [report::file_path 5_eco antenna.rpt]
 report::fast_share_check

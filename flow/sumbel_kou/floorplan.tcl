@@ -3,6 +3,8 @@
 # Die, macro row, keep-outs, taps and pins of sumbel_kou
 # ============================================================================
 
+namespace eval floorplan {}
+
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
 } else {
@@ -23,15 +25,15 @@ set site [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
-proc um {value} {
+proc floorplan::um {value} {
   return [ord::dbu_to_microns $value]
 }
 
-proc dbu {value} {
+proc floorplan::dbu {value} {
   return [ord::microns_to_dbu $value]
 }
 
-proc floor_to {value step} {
+proc floorplan::floor_to {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
@@ -43,7 +45,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[floorplan::um [$master getWidth]] * [floorplan::um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
@@ -74,8 +76,8 @@ while {1} {
   set die_width [expr {$steps * $width_step}]
   set core_x0 $core_margin
   set core_y0 $core_margin
-  set core_x1 [expr {$core_x0 + [floor_to [expr {$die_width - 2 * $core_margin}] $core_x_step]}]
-  set core_y1 [expr {$core_y0 + [floor_to [expr {$die_height - 2 * $core_margin}] $row_height]}]
+  set core_x1 [expr {$core_x0 + [floorplan::floor_to [expr {$die_width - 2 * $core_margin}] $core_x_step]}]
+  set core_y1 [expr {$core_y0 + [floorplan::floor_to [expr {$die_height - 2 * $core_margin}] $row_height]}]
   set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
   if {$core_area >= $core_target} {
     break
@@ -95,7 +97,7 @@ set m2_positions [$m2_grid getGridY]
 foreach row [$block getRows] {
   set rail [[$row getBBox] yMin]
   if {[lsearch -exact -integer -sorted $m2_positions $rail] < 0} {
-    error "floorplan: row [$row getName] rail at [um $rail] um is off the M2 tracks"
+    error "floorplan: row [$row getName] rail at [floorplan::um $rail] um is off the M2 tracks"
   }
 }
 
@@ -107,7 +109,7 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, co
 # Macro row
 # ============================================================================
 
-proc find_macro {wrapper} {
+proc floorplan::find_macro {wrapper} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {[regexp "^${wrapper}\[./\]u_macro\$" $name]} {
@@ -117,7 +119,7 @@ proc find_macro {wrapper} {
   error "floorplan: no macro instance ${wrapper}/u_macro"
 }
 
-proc signal_pins {inst} {
+proc floorplan::signal_pins {inst} {
   set count 0
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[lsearch -exact {POWER GROUND} [$mterm getSigType]] < 0} {
@@ -144,15 +146,15 @@ foreach entry $macro_row {
   lassign $entry kind channel west east
   set pins 0
   foreach {wrapper orientation} [concat $west $east] {
-    set inst [find_macro $wrapper]
-    incr pins [signal_pins $inst]
+    set inst [floorplan::find_macro $wrapper]
+    incr pins [floorplan::signal_pins $inst]
   }
   set channel_pins($channel) $pins
   incr pin_total $pins
   foreach side [list $west $east] {
     if {[llength $side]} {
-      set inst [find_macro [lindex $side 0]]
-      set macro_width [expr {$macro_width + [um [[$inst getMaster] getWidth]]}]
+      set inst [floorplan::find_macro [lindex $side 0]]
+      set macro_width [expr {$macro_width + [floorplan::um [[$inst getMaster] getWidth]]}]
     }
   }
 }
@@ -165,7 +167,7 @@ foreach entry $macro_row {
 }
 set assigned 0.0
 foreach channel [lrange $channel_list 0 end-1] {
-  set channel_width($channel) [floor_to [expr {$free_width * $channel_pins($channel) / $pin_total}] $site_width]
+  set channel_width($channel) [floorplan::floor_to [expr {$free_width * $channel_pins($channel) / $pin_total}] $site_width]
   set assigned [expr {$assigned + $channel_width($channel)}]
 }
 set channel_width([lindex $channel_list end]) [expr {$free_width - $assigned}]
@@ -188,9 +190,9 @@ foreach entry $macro_row {
   lassign $entry kind channel west east
   if {[llength $west]} {
     lassign $west wrapper orientation
-    set inst [find_macro $wrapper]
+    set inst [floorplan::find_macro $wrapper]
     place_macro -macro_name [$inst getName] -location [list $x $row_base] -orientation $orientation
-    set x [expr {$x + [um [[$inst getMaster] getWidth]]}]
+    set x [expr {$x + [floorplan::um [[$inst getMaster] getWidth]]}]
   }
   set channel_x0($channel) $x
   set x [expr {$x + $channel_width($channel)}]
@@ -198,10 +200,10 @@ foreach entry $macro_row {
   set y $row_base
   set widest 0.0
   foreach {wrapper orientation} $east {
-    set inst [find_macro $wrapper]
+    set inst [floorplan::find_macro $wrapper]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set y [um [[$inst getBBox] yMax]]
-    set widest [expr {max($widest, [um [[$inst getMaster] getWidth]])}]
+    set y [floorplan::um [[$inst getBBox] yMax]]
+    set widest [expr {max($widest, [floorplan::um [[$inst getMaster] getWidth]])}]
   }
   set x [expr {$x + $widest}]
 }
@@ -210,7 +212,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     puts [format "floorplan: macro %-24s %-3s at %8.3f %8.3f to %8.3f %8.3f" [$inst getName] [$inst getOrient] \
-      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      [floorplan::um [$box xMin]] [floorplan::um [$box yMin]] [floorplan::um [$box xMax]] [floorplan::um [$box yMax]]]
   }
 }
 
@@ -227,7 +229,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 set row_top 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set row_top [expr {max($row_top, [um [[$inst getBBox] yMax]])}]
+    set row_top [expr {max($row_top, [floorplan::um [[$inst getBBox] yMax]])}]
   }
 }
 set mouth_depth 2.0
@@ -244,17 +246,17 @@ tapcell -distance 25 \
 # Pins
 # ============================================================================
 
-proc port_order {name} {
+proc floorplan::port_order {name} {
   if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
     return [list $base $bit]
   }
   return [list $name 0]
 }
 
-proc sort_ports {names} {
+proc floorplan::sort_ports {names} {
   return [lsort -command {apply {{a b} {
-    lassign [port_order $a] base_a bit_a
-    lassign [port_order $b] base_b bit_b
+    lassign [floorplan::port_order $a] base_a bit_a
+    lassign [floorplan::port_order $b] base_b bit_b
     if {$base_a ne $base_b} {
       return [string compare $base_a $base_b]
     }
@@ -262,7 +264,7 @@ proc sort_ports {names} {
   }}} $names]
 }
 
-proc ports_matching {pattern} {
+proc floorplan::ports_matching {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[lsearch -exact {POWER GROUND} [$bterm getSigType]] >= 0} {
@@ -272,11 +274,11 @@ proc ports_matching {pattern} {
       lappend names [$bterm getName]
     }
   }
-  return [sort_ports $names]
+  return [floorplan::sort_ports $names]
 }
 
 # Track centre lines of a layer inside a span, skipping reserved tracks
-proc free_tracks {layer_name low high} {
+proc floorplan::free_tracks {layer_name low high} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
@@ -288,31 +290,31 @@ proc free_tracks {layer_name low high} {
   set reserved {}
   if {[lsearch -exact {M6 M7} $layer_name] >= 0} {
     set die [$block getDieArea]
-    set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
-    set reserved [lmap position [mfg_reserved_positions $layer_name $die_box] {dbu $position}]
+    set die_box [list [floorplan::um [$die xMin]] [floorplan::um [$die yMin]] [floorplan::um [$die xMax]] [floorplan::um [$die yMax]]]
+    set reserved [lmap position [mfg_reserved_positions $layer_name $die_box] {floorplan::dbu $position}]
   }
   set tracks {}
   foreach position $positions {
-    if {$position < [dbu $low] || $position > [dbu $high]} {
+    if {$position < [floorplan::dbu $low] || $position > [floorplan::dbu $high]} {
       continue
     }
     # Pins keep one free track to a reserved track, for end-of-line spacing
     set clear 1
     foreach taken $reserved {
-      if {abs($position - $taken) < [dbu 0.1]} {
+      if {abs($position - $taken) < [floorplan::dbu 0.1]} {
         set clear 0
       }
     }
     if {$clear} {
-      lappend tracks [um $position]
+      lappend tracks [floorplan::um $position]
     }
   }
   return $tracks
 }
 
 # Spreads ports evenly over the free tracks of a span
-proc spread_pins {names layer_name edge low high} {
-  set tracks [free_tracks $layer_name $low $high]
+proc floorplan::spread_pins {names layer_name edge low high} {
+  set tracks [floorplan::free_tracks $layer_name $low $high]
   set count [llength $names]
   if {$count == 0} {
     return
@@ -329,9 +331,9 @@ proc spread_pins {names layer_name edge low high} {
     set position [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
     set inset [expr {$length / 2.0}]
     switch $edge {
-      west  { set location [list [expr {[um [$die xMin]] + $inset}] $position]; set size [list $length $width] }
-      east  { set location [list [expr {[um [$die xMax]] - $inset}] $position]; set size [list $length $width] }
-      north { set location [list $position [expr {[um [$die yMax]] - $inset}]]; set size [list $width $length] }
+      west  { set location [list [expr {[floorplan::um [$die xMin]] + $inset}] $position]; set size [list $length $width] }
+      east  { set location [list [expr {[floorplan::um [$die xMax]] - $inset}] $position]; set size [list $length $width] }
+      north { set location [list $position [expr {[floorplan::um [$die yMax]] - $inset}]]; set size [list $width $length] }
     }
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
     incr index
@@ -346,29 +348,29 @@ set pin_high [expr {$die_y1 - $edge_clearance}]
 
 # Ingest on the west, sorted output on the east, above the macro row
 set west_ports [concat \
-  [ports_matching {^s_ingest_tdata\[}] \
-  [ports_matching {^s_ingest_t(valid|ready|last|user)}]]
+  [floorplan::ports_matching {^s_ingest_tdata\[}] \
+  [floorplan::ports_matching {^s_ingest_t(valid|ready|last|user)}]]
 set east_ports [concat \
-  [ports_matching {^m_sorted_tdata\[}] \
-  [ports_matching {^m_sorted_t(keep|user)\[}] \
-  [ports_matching {^m_sorted_t(valid|ready|last)$}]]
-spread_pins $west_ports M4 west $pin_low $pin_high
-spread_pins $east_ports M4 east $pin_low $pin_high
+  [floorplan::ports_matching {^m_sorted_tdata\[}] \
+  [floorplan::ports_matching {^m_sorted_t(keep|user)\[}] \
+  [floorplan::ports_matching {^m_sorted_t(valid|ready|last)$}]]
+floorplan::spread_pins $west_ports M4 west $pin_low $pin_high
+floorplan::spread_pins $east_ports M4 east $pin_low $pin_high
 
 # North edge: scan inputs, APB with clocks and resets at the middle, scan outputs.
 # The clocks are on M7, since their nets above the leaf level route on M6 and M7 only.
 set middle [expr {$die_x1 / 2.0}]
-set apb_in [concat [ports_matching {^paddr\[}] [ports_matching {^(psel|penable|pwrite)$}] \
-  [ports_matching {^pwdata\[}]]
-set apb_out [concat [ports_matching {^prdata\[}] [ports_matching {^(pready|pslverr)$}]]
+set apb_in [concat [floorplan::ports_matching {^paddr\[}] [floorplan::ports_matching {^(psel|penable|pwrite)$}] \
+  [floorplan::ports_matching {^pwdata\[}]]
+set apb_out [concat [floorplan::ports_matching {^prdata\[}] [floorplan::ports_matching {^(pready|pslverr)$}]]
 set apb_span 22.0
-spread_pins $apb_in M5 north [expr {$middle - $apb_span - 2.0}] [expr {$middle - 2.0}]
-spread_pins [ports_matching {^(rst_n|presetn)$}] M5 north [expr {$middle - 1.5}] [expr {$middle + 1.5}]
-spread_pins [ports_matching {^(clk|pclk)$}] M7 north [expr {$middle - 1.0}] [expr {$middle + 1.0}]
-spread_pins $apb_out M5 north [expr {$middle + 2.0}] [expr {$middle + $apb_span + 2.0}]
-spread_pins [concat [ports_matching {^scan_in\[}] [ports_matching {^scan_(en|mode)$}]] M5 north \
+floorplan::spread_pins $apb_in M5 north [expr {$middle - $apb_span - 2.0}] [expr {$middle - 2.0}]
+floorplan::spread_pins [floorplan::ports_matching {^(rst_n|presetn)$}] M5 north [expr {$middle - 1.5}] [expr {$middle + 1.5}]
+floorplan::spread_pins [floorplan::ports_matching {^(clk|pclk)$}] M7 north [expr {$middle - 1.0}] [expr {$middle + 1.0}]
+floorplan::spread_pins $apb_out M5 north [expr {$middle + 2.0}] [expr {$middle + $apb_span + 2.0}]
+floorplan::spread_pins [concat [floorplan::ports_matching {^scan_in\[}] [floorplan::ports_matching {^scan_(en|mode)$}]] M5 north \
   $edge_clearance [expr {$middle - $apb_span - 6.0}]
-spread_pins [ports_matching {^scan_out\[}] M5 north [expr {$middle + $apb_span + 6.0}] \
+floorplan::spread_pins [floorplan::ports_matching {^scan_out\[}] M5 north [expr {$middle + $apb_span + 6.0}] \
   [expr {$die_x1 - $edge_clearance}]
 
 foreach bterm [$block getBTerms] {

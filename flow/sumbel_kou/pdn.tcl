@@ -3,6 +3,8 @@
 # Power grid of sumbel_kou on M8 and M9
 # ============================================================================
 
+namespace eval pdn {}
+
 if {![info exists mfg_rules_file]} {
   set mfg_rules_file build/rules/mfg_rules.tcl
 }
@@ -38,16 +40,16 @@ set edge_column_margin 0.3
 # end-of-line window), else the V5 and V6 cuts move to a clear track.
 set m6_clearance  0.072
 
-proc um {value} {
+proc pdn::um {value} {
   return [ord::dbu_to_microns $value]
 }
 
-proc dbu {value} {
+proc pdn::dbu {value} {
   return [ord::microns_to_dbu $value]
 }
 
 # Nearest track of a layer to a coordinate, in um
-proc nearest_track {layer_name position {axis ""}} {
+proc pdn::nearest_track {layer_name position {axis ""}} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
@@ -59,8 +61,8 @@ proc nearest_track {layer_name position {axis ""}} {
   } else {
     lassign [$grid getGridPatternX 0] origin count step
   }
-  set index [expr {round(([dbu $position] - $origin) / double($step))}]
-  return [um [expr {$origin + $index * $step}]]
+  set index [expr {round(([pdn::dbu $position] - $origin) / double($step))}]
+  return [pdn::um [expr {$origin + $index * $step}]]
 }
 
 # ============================================================================
@@ -70,7 +72,7 @@ proc nearest_track {layer_name position {axis ""}} {
 # Worst static drop per supply net, with the logic's power spread over its
 # cells by area and each macro at its full-load figure. It needs placed cells,
 # so the flow calls it after placement.
-proc pdn_static_drop {logic_mw report_folder {voltage 0.63}} {
+proc pdn::static_drop {logic_mw report_folder {voltage 0.63}} {
   global platform_dir
 
   # The kit gives M8 and M9 no resistance, and the analysis stops without one.
@@ -157,24 +159,24 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set core_x0 [um [$core xMin]]
-set core_y0 [um [$core yMin]]
-set core_x1 [um [$core xMax]]
-set core_y1 [um [$core yMax]]
-set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_x0 [pdn::um [$core xMin]]
+set core_y0 [pdn::um [$core yMin]]
+set core_x1 [pdn::um [$core xMax]]
+set core_y1 [pdn::um [$core yMax]]
+set die_box [list [pdn::um [$die xMin]] [pdn::um [$die yMin]] [pdn::um [$die xMax]] [pdn::um [$die yMax]]]
 set row_height 0.270
 
 foreach net_name {VDD VSS} {
-  set net($net_name) [$block findNet $net_name]
-  $net($net_name) setSpecial
-  set swire($net_name) [odb::dbSWire_create $net($net_name) ROUTED]
+  set supply_net($net_name) [$block findNet $net_name]
+  $supply_net($net_name) setSpecial
+  set supply_wire($net_name) [odb::dbSWire_create $supply_net($net_name) ROUTED]
 }
 
 # Rail segments from the M2 followpins: net, height and extent
 set rails {}
 set rail_net [dict create]
 foreach net_name {VDD VSS} {
-  foreach wire [$net($net_name) getSWires] {
+  foreach wire [$supply_net($net_name) getSWires] {
     foreach shape [$wire getWires] {
       if {[$shape isVia] || [$shape getWireShapeType] ne "FOLLOWPIN"} {
         continue
@@ -182,9 +184,9 @@ foreach net_name {VDD VSS} {
       if {[[$shape getTechLayer] getName] ne "M2"} {
         continue
       }
-      set y [um [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      set y [pdn::um [expr {([$shape yMin] + [$shape yMax]) / 2}]]
       set index [expr {round(($y - $core_y0) / $row_height)}]
-      lappend rails [list $net_name $index [um [$shape xMin]] [um [$shape xMax]]]
+      lappend rails [list $net_name $index [pdn::um [$shape xMin]] [pdn::um [$shape xMax]]]
       dict set rail_net $index $net_name
     }
   }
@@ -198,11 +200,11 @@ set rail_count [expr {round(($core_y1 - $core_y0) / $row_height)}]
 set known [lindex [dict keys $rail_net] 0]
 set known_net [dict get $rail_net $known]
 set other_net [expr {$known_net eq "VDD" ? "VSS" : "VDD"}]
-proc rail_net_of {index} {
+proc pdn::rail_net_of {index} {
   global known known_net other_net
   return [expr {(($index - $known) % 2) == 0 ? $known_net : $other_net}]
 }
-proc rail_y {index} {
+proc pdn::rail_y {index} {
   global core_y0 row_height
   return [expr {$core_y0 + $index * $row_height}]
 }
@@ -217,7 +219,7 @@ set m6_step [expr {[lindex $mfg_reserved_tracks 3] * [lindex $mfg_reserved_track
 # M6 height for V5 and V6 above a given height: the height itself when it
 # clears every reserved M6 track, else the clear track half-way between two
 # reserved tracks, on the side nearest.
-proc m6_landing {y} {
+proc pdn::m6_landing {y} {
   global reserved_m6 m6_clearance m6_step
   set nearest [lindex $reserved_m6 0]
   foreach position $reserved_m6 {
@@ -230,9 +232,9 @@ proc m6_landing {y} {
   }
   set half [expr {$m6_step / 2.0}]
   if {$y >= $nearest} {
-    return [nearest_track M6 [expr {$nearest + $half}]]
+    return [pdn::nearest_track M6 [expr {$nearest + $half}]]
   }
-  return [nearest_track M6 [expr {$nearest - $half}]]
+  return [pdn::nearest_track M6 [expr {$nearest - $half}]]
 }
 
 # The rail pitch and the reserved M6 pitch meet again after 128 rows
@@ -240,8 +242,8 @@ proc m6_landing {y} {
 set pattern_rows 128
 set pattern {}
 for {set index 0} {$index < $pattern_rows} {incr index} {
-  set y [rail_y $index]
-  lappend pattern [format %.4f [expr {[m6_landing $y] - $y}]]
+  set y [pdn::rail_y $index]
+  lappend pattern [format %.4f [expr {[pdn::m6_landing $y] - $y}]]
 }
 
 # ============================================================================
@@ -251,10 +253,10 @@ for {set index 0} {$index < $pattern_rows} {incr index} {
 set m8_x0 [expr {$core_x0 - 1.0}]
 set m8_x1 [expr {$core_x1 + 1.0}]
 for {set index 0} {$index <= $rail_count} {incr index} {
-  set y [rail_y $index]
-  set net_name [rail_net_of $index]
-  odb::dbSBox_create $swire($net_name) [$tech findLayer M8] [dbu $m8_x0] [dbu [expr {$y - $m8_width / 2}]] \
-    [dbu $m8_x1] [dbu [expr {$y + $m8_width / 2}]] STRIPE
+  set y [pdn::rail_y $index]
+  set net_name [pdn::rail_net_of $index]
+  odb::dbSBox_create $supply_wire($net_name) [$tech findLayer M8] [pdn::dbu $m8_x0] [pdn::dbu [expr {$y - $m8_width / 2}]] \
+    [pdn::dbu $m8_x1] [pdn::dbu [expr {$y + $m8_width / 2}]] STRIPE
 }
 
 set m9_y0 [expr {$core_y0 - 1.0}]
@@ -262,14 +264,14 @@ set m9_y1 [expr {$core_y1 + 1.0}]
 set m9_straps {}
 for {set x [expr {$core_x0 + $m9_pitch / 4}]} {$x + $m9_width / 2 < $core_x1} {set x [expr {$x + $m9_pitch / 2}]} {
   set net_name [expr {[llength $m9_straps] % 2 == 0 ? "VDD" : "VSS"}]
-  set x [nearest_track M9 $x x]
+  set x [pdn::nearest_track M9 $x x]
   lappend m9_straps [list $net_name $x]
 }
 
 foreach net_name {VDD VSS} {
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
-    set bterm [odb::dbBTerm_create $net($net_name) $net_name]
+    set bterm [odb::dbBTerm_create $supply_net($net_name) $net_name]
   }
   $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
   $bterm setIoType INOUT
@@ -283,20 +285,20 @@ foreach strap $m9_straps {
   lassign $strap net_name x
   set x0 [expr {$x - $m9_width / 2}]
   set x1 [expr {$x + $m9_width / 2}]
-  odb::dbSBox_create $swire($net_name) [$tech findLayer M9] [dbu $x0] [dbu $m9_y0] [dbu $x1] [dbu $m9_y1] STRIPE
+  odb::dbSBox_create $supply_wire($net_name) [$tech findLayer M9] [pdn::dbu $x0] [pdn::dbu $m9_y0] [pdn::dbu $x1] [pdn::dbu $m9_y1] STRIPE
   set pin [odb::dbBPin_create $pin_term($net_name)]
-  odb::dbBox_create $pin [$tech findLayer M9] [dbu $x0] [dbu $m9_y0] [dbu $x1] [dbu $m9_y1]
+  odb::dbBox_create $pin [$tech findLayer M9] [pdn::dbu $x0] [pdn::dbu $m9_y0] [pdn::dbu $x1] [pdn::dbu $m9_y1]
   $pin setPlacementStatus FIRM
 
   # V8 cuts at the kit's safe pitch, centred on the strap
   for {set index 0} {$index <= $rail_count} {incr index} {
-    if {[rail_net_of $index] ne $net_name} {
+    if {[pdn::rail_net_of $index] ne $net_name} {
       continue
     }
-    set y [rail_y $index]
+    set y [pdn::rail_y $index]
     for {set cut 0} {$cut < $m9_v8_cuts} {incr cut} {
       set cut_x [expr {$x + ($cut - ($m9_v8_cuts - 1) / 2.0) * $v8_cut_pitch}]
-      odb::dbSBox_create $swire($net_name) $via89 [dbu $cut_x] [dbu $y] STRIPE
+      odb::dbSBox_create $supply_wire($net_name) $via89 [pdn::dbu $cut_x] [pdn::dbu $y] STRIPE
       incr v8_count
     }
   }
@@ -336,41 +338,41 @@ foreach x $slots {
 }
 set columns {}
 foreach x [lsort -real [dict keys $column_net]] {
-  set x7 [nearest_track M7 $x]
-  lappend columns [list [dict get $column_net $x] $x7 [nearest_track M5 $x7] [nearest_track M3 $x7]]
+  set x7 [pdn::nearest_track M7 $x]
+  lappend columns [list [dict get $column_net $x] $x7 [pdn::nearest_track M5 $x7] [pdn::nearest_track M3 $x7]]
 }
 
 foreach name {VIA23 VIA34 VIA45 VIA56 VIA67 VIA78} {
-  set via($name) [$tech findVia $name]
+  set stack_via($name) [$tech findVia $name]
 }
 foreach name {M3 M4 M5 M6 M7} {
-  set layer($name) [$tech findLayer $name]
+  set stack_layer($name) [$tech findLayer $name]
 }
 
-proc add_box {net_name layer_name x0 y0 x1 y1} {
-  global swire layer
-  odb::dbSBox_create $swire($net_name) $layer($layer_name) [dbu [expr {min($x0, $x1)}]] \
-    [dbu [expr {min($y0, $y1)}]] [dbu [expr {max($x0, $x1)}]] [dbu [expr {max($y0, $y1)}]] STRIPE
+proc pdn::add_box {net_name layer_name x0 y0 x1 y1} {
+  global supply_wire stack_layer
+  odb::dbSBox_create $supply_wire($net_name) $stack_layer($layer_name) [pdn::dbu [expr {min($x0, $x1)}]] \
+    [pdn::dbu [expr {min($y0, $y1)}]] [pdn::dbu [expr {max($x0, $x1)}]] [pdn::dbu [expr {max($y0, $y1)}]] STRIPE
 }
 
-proc add_via {net_name name x y} {
-  global swire via
-  odb::dbSBox_create $swire($net_name) $via($name) [dbu $x] [dbu $y] STRIPE
+proc pdn::add_via {net_name name x y} {
+  global supply_wire stack_via
+  odb::dbSBox_create $supply_wire($net_name) $stack_via($name) [pdn::dbu $x] [pdn::dbu $y] STRIPE
 }
 
 # Upper part of a stack: V4 at (x5, y4), V5 and V6 at height y6, V7 at (x7, y8).
 # The offsets are taken by vertical M5 and M7 landings and a horizontal M6 landing.
-proc add_upper_stack {net_name x5 x7 y4 y6 y8} {
-  add_via $net_name VIA45 $x5 $y4
-  add_box $net_name M5 [expr {$x5 - 0.012}] [expr {min($y4, $y6) - 0.042}] \
+proc pdn::add_upper_stack {net_name x5 x7 y4 y6 y8} {
+  pdn::add_via $net_name VIA45 $x5 $y4
+  pdn::add_box $net_name M5 [expr {$x5 - 0.012}] [expr {min($y4, $y6) - 0.042}] \
     [expr {$x5 + 0.012}] [expr {max($y4, $y6) + 0.042}]
-  add_via $net_name VIA56 $x5 $y6
-  add_box $net_name M6 [expr {min($x5, $x7) - 0.035}] [expr {$y6 - 0.016}] \
+  pdn::add_via $net_name VIA56 $x5 $y6
+  pdn::add_box $net_name M6 [expr {min($x5, $x7) - 0.035}] [expr {$y6 - 0.016}] \
     [expr {max($x5, $x7) + 0.035}] [expr {$y6 + 0.016}]
-  add_via $net_name VIA67 $x7 $y6
-  add_box $net_name M7 [expr {$x7 - 0.016}] [expr {min($y6, $y8) - 0.035}] \
+  pdn::add_via $net_name VIA67 $x7 $y6
+  pdn::add_box $net_name M7 [expr {$x7 - 0.016}] [expr {min($y6, $y8) - 0.035}] \
     [expr {$x7 + 0.016}] [expr {max($y6, $y8) + 0.035}]
-  add_via $net_name VIA78 $x7 $y8
+  pdn::add_via $net_name VIA78 $x7 $y8
 }
 
 # Rail stacks: V2 and V3 on an M3 track, joined to V4 by the M4 landing
@@ -379,7 +381,7 @@ set stack_count(offset) 0
 set rail_type [dict create]
 foreach rail $rails {
   lassign $rail net_name index x_low x_high
-  set y [rail_y $index]
+  set y [pdn::rail_y $index]
   set dy [lindex $pattern [expr {$index % $pattern_rows}]]
   set type [expr {$dy == 0 ? "straight" : "offset"}]
   dict set rail_type $index $type
@@ -391,12 +393,12 @@ foreach rail $rails {
     if {min($x3, $x5, $x7) - 0.1 < $x_low || max($x3, $x5, $x7) + 0.1 > $x_high} {
       continue
     }
-    add_via $net_name VIA23 $x3 $y
-    add_box $net_name M3 [expr {$x3 - 0.009}] [expr {$y - 0.030}] [expr {$x3 + 0.009}] [expr {$y + 0.030}]
-    add_via $net_name VIA34 $x3 $y
-    add_box $net_name M4 [expr {min($x3, $x5) - 0.042}] [expr {$y - 0.012}] \
+    pdn::add_via $net_name VIA23 $x3 $y
+    pdn::add_box $net_name M3 [expr {$x3 - 0.009}] [expr {$y - 0.030}] [expr {$x3 + 0.009}] [expr {$y + 0.030}]
+    pdn::add_via $net_name VIA34 $x3 $y
+    pdn::add_box $net_name M4 [expr {min($x3, $x5) - 0.042}] [expr {$y - 0.012}] \
       [expr {max($x3, $x5) + 0.042}] [expr {$y + 0.012}]
-    add_upper_stack $net_name $x5 $x7 $y [expr {$y + $dy}] $y
+    pdn::add_upper_stack $net_name $x5 $x7 $y [expr {$y + $dy}] $y
     incr stack_count($type)
   }
 }
@@ -421,16 +423,16 @@ foreach inst [$block getInsts] {
       if {[$shape_layer getName] ne "M4"} {
         continue
       }
-      set y4 [um [expr {([$rect yMin] + [$rect yMax]) / 2}]]
-      set y6 [m6_landing $y4]
+      set y4 [pdn::um [expr {([$rect yMin] + [$rect yMax]) / 2}]]
+      set y6 [pdn::m6_landing $y4]
       set index [expr {round(($y6 - $core_y0) / $row_height)}]
       foreach candidate [list $index [expr {$index - 1}] [expr {$index + 1}]] {
-        if {[rail_net_of $candidate] eq $net_name} {
+        if {[pdn::rail_net_of $candidate] eq $net_name} {
           set best $candidate
           break
         }
       }
-      set y8 [rail_y $best]
+      set y8 [pdn::rail_y $best]
       set low [expr {min($y4, $y6, $y8) - 0.1}]
       set high [expr {max($y4, $y6, $y8) + 0.1}]
       foreach column $columns {
@@ -438,7 +440,7 @@ foreach inst [$block getInsts] {
         if {$column_net ne $net_name} {
           continue
         }
-        if {$x5 < [um [$rect xMin]] + $macro_edge_margin || $x7 > [um [$rect xMax]] - $macro_edge_margin} {
+        if {$x5 < [pdn::um [$rect xMin]] + $macro_edge_margin || $x7 > [pdn::um [$rect xMax]] - $macro_edge_margin} {
           continue
         }
         # One stack per column span: skip one that would touch its neighbour
@@ -455,7 +457,7 @@ foreach inst [$block getInsts] {
           continue
         }
         dict lappend taken $x7 $low $high
-        add_upper_stack $net_name $x5 $x7 $y4 $y6 $y8
+        pdn::add_upper_stack $net_name $x5 $x7 $y4 $y6 $y8
         incr stack_count(macro)
       }
     }

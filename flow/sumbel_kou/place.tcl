@@ -22,7 +22,9 @@ if {$::env(PLACE_STEP) eq "global"} {
     # Scan flops are placed from the start, with their padding
     scan::swap
 
-    global_placement -timing_driven -routability_driven -density $settings(place_density)
+    # Global routing shows no overflow at this density, and the routability
+    # mode would add a third to the run time
+    global_placement -timing_driven -density $settings(place_density)
     global_connect
 
     # Chains follow the placement

@@ -29,7 +29,7 @@ global_route \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -max_utilization $settings(max_utilization)
-stage::repair_setup
+stage::repair_setup $settings(route_setup_margin)
 stage::repair_hold
 detailed_placement
 global_connect
@@ -43,10 +43,8 @@ report::stage 5_global_route
 # Detailed routing
 # ============================================================================
 
-lassign [split $settings(signal_layers) -] bottom_layer top_layer
+# Layers as set for the global router
 detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer \
     -output_drc [report::file_path 5_route drc.rpt] \
     -droute_end_iter 64 \
     -verbose 1

@@ -96,6 +96,9 @@ set settings(clock_wire_rc)     {0.0122 0.162}
 # ============================================================================
 
 set settings(setup_margin)      0
+# Setup margin of the repair on global-route parasitics. A depth-16 build
+# lost about 40 ps from there to extracted parasitics after detailed routing.
+set settings(route_setup_margin) 30
 set settings(hold_margin)       10
 set settings(hold_cells)        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set settings(max_utilization)   75
