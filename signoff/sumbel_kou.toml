@@ -72,3 +72,34 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
+
+# Clock-domain crossings and asynchronous inputs
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["presetn", "rst_n"]
+reason = "scan_mode bypasses both reset synchronizers, so in shift the reset pins reach the registers directly and are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_hold_sync.data_in[0]", "u_apb.u_request_sync.data_in[0]", "u_apb.u_status_bridge.u_acknowledge_sync.data_in[0]"]
+reason = "CTRL.HOLD into clk, the snapshot request into pclk and its acknowledge back into clk, each through a two-flop kou_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "core reset, asserted asynchronously and released through kou_reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+reason = "APB reset, asserted asynchronously and released through kou_reset_sync on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.snapshot_batches", "u_apb.snapshot_puts", "u_apb.snapshot_host_puts", "u_apb.snapshot_malformed", "u_apb.snapshot_ties", "u_apb.snapshot_batch_cycles", "u_apb.snapshot_status"]
+to     = ["u_apb.copy_batches", "u_apb.copy_puts", "u_apb.copy_host_puts", "u_apb.copy_malformed", "u_apb.copy_ties", "u_apb.copy_batch_cycles", "u_apb.copy_status"]
+reason = "counter snapshot held in clk until acknowledged, copied in pclk on the rising edge of the synchronized request"
