@@ -73,6 +73,18 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
 
+# Constant outputs and unread inputs
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_sorted_tkeep[0]", "m_sorted_tkeep[1]", "m_sorted_tkeep[2]", "m_sorted_tkeep[3]", "m_sorted_tkeep[4]", "m_sorted_tkeep[5]", "m_sorted_tkeep[6]", "m_sorted_tkeep[7]", "m_sorted_tkeep[8]", "m_sorted_tkeep[9]", "m_sorted_tkeep[10]", "m_sorted_tkeep[11]", "m_sorted_tkeep[12]", "m_sorted_tkeep[13]", "m_sorted_tkeep[14]", "m_sorted_tkeep[15]"]
+reason = "the lower entry of every output beat is always valid, so its 16 TKEEP bits are tied high"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset bits are ignored"
+
 # Clock-domain crossings and asynchronous inputs
 
 [[crossing]]

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import os
 import pathlib
 import shutil
 import subprocess
@@ -226,7 +227,9 @@ def run(inject_x=False, sources=None, keep=None):
         if shutil.which(tool) is None:
             return False, f"{tool} not found"
     if sources is None:
-        sources = sorted((ROOT / "rtl").glob("*.v"))
+        # FOUR_STATE_RTL names another RTL folder, for a copy with a fault in it
+        folder = pathlib.Path(os.environ.get("FOUR_STATE_RTL") or ROOT / "rtl")
+        sources = sorted(folder.glob("*.v"))
     if not sources:
         return False, "no RTL sources"
     for path in MODELS:
