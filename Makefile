@@ -36,7 +36,7 @@ LIBRARY     := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/sumb
 SDC         := constraints/sumbel_kou.sdc
 STAMP       := scripts/stage_stamp.sh
 
-.PHONY: all synth rules floorplan place cts route final views eco ci-flow rules-check test ci scan-shift signoff picture clean FORCE
+.PHONY: all synth rules floorplan place cts route final views eco ci-flow rules-check test ci scan-shift check-faults signoff picture clean FORCE
 
 all: views
 
@@ -206,6 +206,16 @@ ci:
 # Scan shift through every chain of the finished database
 scan-shift: $(BUILD_DIR)/6_final.odb
 	python3 tests/scan_shift.py --odb $(BUILD_DIR)/6_final.odb --chains $(BUILD_DIR)/scan_chains.txt --out build/scan_shift
+
+# Own checks against a placed database broken on purpose, one fault each.
+# The database is taken as it is and never built from here.
+FAULT_DB     ?= $(BUILD_DIR)/3_place.odb
+FAULT_CHAINS ?= $(dir $(FAULT_DB))scan_chains.txt
+FAULT_OUT    ?= build/check_faults
+
+check-faults:
+	env FAULT_DB=$(FAULT_DB) FAULT_CHAINS=$(FAULT_CHAINS) FAULT_OUT=$(FAULT_OUT) \
+	    python3 -m pytest -q -p no:cacheprovider tests/check_faults.py
 
 # Whole sign-off: every stage to the views, the command, then the own checks
 signoff: views

@@ -640,6 +640,11 @@ mutation check inverts or sticks single bits of the RTL and counts a mutant as
 caught when a run fails. A mutant that survives is answered by a test that catches
 it or by a proof that no output of ``sumbel_kou`` can change.
 
+The block is implemented flat, with no hardened partition inside it, so there is no
+hierarchy across which flat timing could differ from the timing of its parts. The
+project's flat-timing check across a hierarchy therefore does not apply to this block
+and is not run. The macros are the kit's SRAMs and are timed by their Liberty views.
+
 The mutation check left three survivors, which are resolved as shown in the
 following table.
 

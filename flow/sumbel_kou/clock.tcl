@@ -39,7 +39,11 @@ foreach inst [$block_db getInsts] {
 # Tree
 # ============================================================================
 
+# No non-default rule on the trunks. With double spacing on M6 and M7, the
+# roots of the 80 gated subtrees over the merge leaves overflowed about 20
+# global-route cells by ten times their capacity; without it there is none.
 clock_tree_synthesis \
+    -apply_ndr none \
     -root_buf $settings(clock_root_buffer) \
     -buf_list $settings(clock_buffers) \
     -sink_clustering_enable \
