@@ -55,7 +55,8 @@ wrappers            ``kou_sram_suffix``, ``kou_sram_record``,     SRAM macros, c
 The parameter ``WINDOW_DEPTH`` (D) sets the number of window slots and the run
 length. It is valid from 8 to 24 and is set to 8. The first synthesis counted
 77,223 cells at D = 8, 84,168 at 12, 89,250 at 16 and 103,718 at 24, so 8 comes
-nearest the estimate of 50,000 cells. Every
+nearest the estimate of 50,000 cells. The frozen RTL (section 11) has 71,114 cells
+at D = 8. Every
 value in the range keeps two merge passes, because a batch never has more than 64
 runs, and meets the throughput of section 7.
 
@@ -546,8 +547,24 @@ total                                 8       12,608.4
 
 With the first estimate of about 11,300 um2 of standard cells (53,000 cells), the
 core needs (12,608 + 11,300) / 0.56 = 42,700 um2. At 1.4:1 that is about 245 um
-wide and 175 um tall (648 rows of 0.270 um). The outline is fixed at RTL freeze from
-the first synthesis, and the figures in this section are the estimate until then.
+wide and 175 um tall (648 rows of 0.270 um).
+
+The RTL is frozen at commit 7d5a084 with ``WINDOW_DEPTH`` = 8. Its synthesis has
+71,114 cells and 10,537 um2 of standard cells, and the floorplan script sizes the
+outline from that netlist as given in the following table. From the freeze on, a
+change to the RTL needs a reason from a report, a review or a failing test, stated
+in its commit.
+
+========================= ================
+Outline at RTL freeze     Value
+========================= ================
+die width                 247.296 um
+die height                176.640 um
+die area                  43,682.4 um2
+aspect ratio              1.4000
+core                      2.160 to 245.052 um by 2.160 to 174.420 um
+starting utilization      55.3% of the core
+========================= ================
 
 The macros stand in one row along the south edge, 84 um tall, in data-flow order
 from west to east: the suffix pair below the window, bank A and bank B below the

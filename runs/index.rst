@@ -19,6 +19,7 @@ r03  da32c74 and tree  16     placement        +57.7      0            -13.1 (FF
 r04  375918d           8      placement        +38.3      0            -14.1 (FF)   n/a        n/a    12,782
 r05  375918d           8      clock tree       +19.8      0            -20.0 (SS)   n/a        n/a    14,464
 r06  375918d           8      detailed route   not done   not done     not done     0 (final)  n/a    n/a
+r07  7d5a084           8      global route     -17.2      -747.4       -10.5 (FF)   583        n/a    14,421
 ==== ================= ====== ================ ========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -26,6 +27,7 @@ in f65b24a, one leaf control term. Runs r05 and r06 are a second build of the
 depth-8 RTL in a folder of its own, with the same flow scripts. Hold figures before the clock tree are with ideal clocks and are repaired
 after it. r06 reached detailed routing with no global-route overflow left; the
 detailed route had not ended when the table was written, so it has no figures.
+Run r07 gives the clock-tree figures, since its global route stopped with overflow.
 
 2 Records
 =========
@@ -37,4 +39,5 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r01_trial_synthesis
    r02_scan_enable
    r04_depth8_placement
+   r07_trunk_overflow
 
