@@ -36,7 +36,7 @@ LIBRARY     := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/sumb
 SDC         := constraints/sumbel_kou.sdc
 STAMP       := scripts/stage_stamp.sh
 
-.PHONY: all synth rules floorplan place cts route final views eco ci-flow rules-check test ci scan-shift check-faults signoff picture clean FORCE
+.PHONY: all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
 
 all: views
 
@@ -198,6 +198,12 @@ SIGNOFF_CONFIG := signoff/sumbel_kou.toml
 # Model and own simulations of the RTL
 test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/four_state.py tests/run_depths.py
+
+# Proof that the run writer mutant changes no output, with its set-up checks
+FORMAL_DIR ?= build/formal
+
+prove:
+	formal/prove.sh $(FORMAL_DIR)
 
 # What CI runs on every landing
 ci:

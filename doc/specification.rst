@@ -692,17 +692,24 @@ of section 6 keeps the port closed until the batch has left formation. No test c
 catch the mutant, so it is answered by a proof in two steps, both from a core reset
 with every other input free.
 
-1. On the original RTL, k-induction of depth 4 proves that this case never occurs,
-   together with 23 supporting invariants over the parser, the window, the run
-   writer and batch control. The merge tree, emitter, suffix comparator, APB
-   registers, memories and key comparators are free cut points.
+1. On the original RTL, k-induction of depth 2 proves that a put in the insert
+   stage, a flush due and two or more records in the drain buffer never occur
+   together, with 23 supporting invariants over the parser, the window, the run
+   writer and batch control. This is slightly stronger than the mutant's own
+   condition, which also needs no tie search pending. The merge tree, emitter,
+   suffix comparator, APB registers, memories and key comparators are cut out, so
+   their outputs are free inputs.
 2. A miter of the original and the mutated ``sumbel_kou`` compares every top-level
-   output, every register and every input of those units, whose outputs it shares
-   between the two copies. With the result of step 1 as an assumption, k-induction
-   of depth 2 proves the two copies equivalent.
+   output, every register (138 in each copy) and every input of those units, whose
+   outputs it shares between the two copies. With the result of step 1 as an
+   assumption, k-induction of depth 2 proves the two copies equivalent.
 
-Both proofs pass. As checks of the set-up, the equivalence is not proved without the
-assumption, the same bit stuck at 0 gives a counterexample at step 16, and step 1
-fails at step 10 on a copy whose parser never closes the port at a batch end. The
-proof scripts are not yet part of the repository, so the proof cannot be rerun
-from it.
+Both proofs pass (``make prove``, about 2.5 minutes). Three set-up checks fail as
+they must: without the assumption the induction fails, the same bit stuck at 0
+gives a counterexample at step 15, and step 1 fails at step 10 on a copy whose
+parser never closes the port at a batch end. The stuck-at-0 search is narrowed to
+keep it short (ingest data tied to zero, one constant start state, the abc bmc3
+engine), and a counterexample found there is still a real trace. The proof is
+written for ``WINDOW_DEPTH`` = 8 and models one clock, with the reset
+synchronizer's reset sampled at the clock edge and all ``pclk`` logic inside the cut
+APB block.
