@@ -39,7 +39,7 @@ proc eco::detailed_route {drc_report} {
     set log $::env(ECO_LOG)
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         set start [file size $log]
-        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+        if {![catch {::detailed_route -output_drc $drc_report -verbose 1} message]} {
             return
         }
         if {$attempt == 4 || ![string match *DRT-1231* $message]} {
