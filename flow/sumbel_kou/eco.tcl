@@ -75,6 +75,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set before [cell_state]
 
     global_route -start_incremental
+    # Routed wires put some long nets over the slew limit that global-route
+    # estimates had met, so the round repairs those first
+    repair_design -max_utilization $settings(max_utilization)
     stage::repair_setup
     stage::repair_hold
     detailed_placement
