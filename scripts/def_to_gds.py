@@ -4,6 +4,7 @@
 # ============================================================================
 
 import fnmatch
+import re
 import sys
 
 import pya
@@ -26,8 +27,39 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 
+# The router ends some wires with a stub of a few nm and no extension, such as
+# ( 84930 * ) ( 84933 * 0 ). KLayout joins that stub to the segment before it
+# and so cuts off the segment's own end extension. A stub that ends its path
+# lies inside that extension, so it is dropped from a copy of the DEF before
+# reading.
+STUB_LIMIT = 9
+stub = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s+0\s*\)(?=\s*(?:;|NEW\s|\+))")
+
+
+def drop_stub(match):
+    x0, y0, x1, y1 = match.groups()
+    if x1 != "*" and y1 == "*" and x0 != "*":
+        length = abs(int(x1) - int(x0))
+    elif y1 != "*" and x1 == "*" and y0 != "*":
+        length = abs(int(y1) - int(y0))
+    else:
+        return match.group(0)
+    if length > STUB_LIMIT:
+        return match.group(0)
+    return "( %s %s )" % (x0, y0)
+
+
+with open(def_file) as source:
+    text = source.read()
+cleaned, stubs = stub.subn(drop_stub, text)
+stubs = sum(1 for _ in stub.finditer(text)) - sum(1 for _ in stub.finditer(cleaned))
+klayout_def = def_file + ".klayout.def"
+with open(klayout_def, "w") as target:
+    target.write(cleaned)
+print("def_to_gds: %d wire end stubs dropped" % stubs)
+
 layout = pya.Layout()
-layout.read(def_file, options)
+layout.read(klayout_def, options)
 top = layout.top_cell()
 
 # Cell layouts replace the LEF abstracts by name
