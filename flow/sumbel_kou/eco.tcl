@@ -69,7 +69,9 @@ proc eco::detailed_route {drc_report} {
     }
 }
 
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+# The second round takes back the setup that the first round's slew and
+# hold buffers cost (-2.5 ps after one round)
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 for {set round 1} {$round <= $rounds} {incr round} {
     remove_fillers
     set before [cell_state]
