@@ -137,12 +137,21 @@ $(STAMPS)/route: $(BUILD_DIR)/4_cts.odb $(RULES_TCL) FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call timed,5_route) $(OPENROAD) -log $(LOGS)/5_route.log flow/sumbel_kou/route.tcl
 
-# ECO rounds on the routed database, with its extracted parasitics
-$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb FORCE
+# Two ECO rounds on the routed database, one session each, with the
+# parasitics extracted after the round before
+$(STAMPS)/eco_1: $(BUILD_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_route.spef flow/sumbel_kou/eco.tcl $(LIBRARY) $(SDC)
 
+$(BUILD_DIR)/5_eco_1.odb: $(STAMPS)/eco_1
+	$(call timed,5_eco_1) env ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 ECO_LOG=$(LOGS)/5_eco_1.log \
+	    $(OPENROAD) -log $(LOGS)/5_eco_1.log flow/sumbel_kou/eco.tcl
+
+$(STAMPS)/eco: $(BUILD_DIR)/5_eco_1.odb FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_eco_1.spef flow/sumbel_kou/eco.tcl $(LIBRARY) $(SDC)
+
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco
-	$(call timed,5_eco) env ECO_LOG=$(LOGS)/5_eco.log $(OPENROAD) -log $(LOGS)/5_eco.log flow/sumbel_kou/eco.tcl
+	$(call timed,5_eco) env ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco ECO_LOG=$(LOGS)/5_eco.log \
+	    $(OPENROAD) -log $(LOGS)/5_eco.log flow/sumbel_kou/eco.tcl
 
 $(STAMPS)/final: $(BUILD_DIR)/5_eco.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/final.tcl scripts/def_to_gds.py $(LIBRARY) $(SDC)

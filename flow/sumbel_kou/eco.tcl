@@ -1,7 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO rounds on the routed database, with extracted parasitics.
-# 5_route.odb in, 5_eco.odb out; fill and GDS follow in final.tcl.
+# Timing ECO round on the routed database, with extracted parasitics
 # ============================================================================
 
 source flow/lib/kit.tcl
@@ -9,18 +8,25 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/sumbel_kou/setup.tcl
 
-stage::open_database 5_route.odb $settings(corners)
+# One round a session, from ECO_INPUT to ECO_OUTPUT (database names without
+# the extension). Extraction drops the router's patches from the database in
+# memory, so the database is saved before it and the next round starts from
+# the saved file.
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+
+stage::open_database $input.odb $settings(corners)
 stage::read_rules
 set ::clock_tree_built 1
 stage::constrain
 stage::set_layers
 
-set spef [stage::path 5_route.spef]
+set spef [stage::path $input.spef]
 stage::require $spef "parasitics of the routed database"
 foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
 }
-report::stage 5_eco_start
+report::stage ${output}_start
 
 # Placement and master of every cell, to find what a round touched
 proc cell_state {} {
@@ -69,53 +75,47 @@ proc eco::detailed_route {drc_report} {
     }
 }
 
-# The second round takes back the setup that the first round's slew and
-# hold buffers cost (-2.5 ps after one round)
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
-for {set round 1} {$round <= $rounds} {incr round} {
-    remove_fillers
-    set before [cell_state]
+remove_fillers
+set before [cell_state]
 
-    global_route -start_incremental
-    # Routed wires put some long nets over the slew limit that global-route
-    # estimates had met, so the round repairs those first
-    repair_design -max_utilization $settings(max_utilization)
-    stage::repair_setup
-    stage::repair_hold
-    detailed_placement
-    global_connect
+global_route -start_incremental
+# Routed wires put some long nets over the slew limit that global-route
+# estimates had met, so the round repairs those first
+repair_design -max_utilization $settings(max_utilization)
+stage::repair_setup
+stage::repair_hold
+detailed_placement
+global_connect
 
-    # Wires of every net on a new, moved or resized cell are routed again
-    set touched [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        set now [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
+# Wires of every net on a new, moved or resized cell are routed again
+set touched [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
         }
     }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: round $round reroutes [dict size $touched] nets"
-
-    global_route -end_incremental
-    eco::detailed_route [report::file_path 5_eco drc_round$round.rpt]
-    global_connect
-
-    stage::extract [stage::path 5_eco.spef]
 }
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $output reroutes [dict size $touched] nets"
 
-stage::save 5_eco.odb
-report::stage 5_eco
-check_antennas -report_file [report::file_path 5_eco antenna.rpt]
+global_route -end_incremental
+eco::detailed_route [report::file_path $output drc.rpt]
+global_connect
+
+stage::save $output.odb
+check_antennas -report_file [report::file_path $output antenna.rpt]
+stage::extract [stage::path $output.spef]
+report::stage $output
 report::fast_share_check
