@@ -549,7 +549,15 @@ if {$db_file ne "" && [file exists $db_file]} {
       set statement ""
       continue
     }
-    set upper [dict exists $upper_nets $name]
+    # The database keeps the DEF's escapes in bus names, the DEF name here
+    # has them removed
+    set upper_key ""
+    if {[dict exists $upper_nets $name]} {
+      set upper_key $name
+    } elseif {[dict exists $upper_nets $escaped_name]} {
+      set upper_key $escaped_name
+    }
+    set upper [expr {$upper_key ne ""}]
     if {$upper} {
       incr upper_routed
     }
@@ -561,7 +569,7 @@ if {$db_file ne "" && [file exists $db_file]} {
       }
       if {$upper && $kind eq "wire" && [lsearch -exact $mfg_clock_layers $layer] < 0} {
         set inside 0
-        foreach box [dict get $access_boxes $name] {
+        foreach box [dict get $access_boxes $upper_key] {
           lassign $box ax0 ay0 ax1 ay1
           if {$x0 >= $ax0 && $y0 >= $ay0 && $x1 <= $ax1 && $y1 <= $ay1} {
             set inside 1

@@ -49,14 +49,38 @@ def drop_stub(match):
     return "( %s %s )" % (x0, y0)
 
 
+# A stub that is a whole path becomes the same box as a patch. Half widths
+# of the routing layers in DEF units (nm).
+HALF_WIDTH = {"M1": 9, "M2": 9, "M3": 9, "M4": 12, "M5": 12, "M6": 16, "M7": 16}
+lone = re.compile(r"\b(M[1-7])\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s+0\s*\)(?=\s*(?:;|NEW\s|\+))")
+
+
+def lone_box(match):
+    layer, x0, y0, x1, y1 = match.groups()
+    half = HALF_WIDTH[layer]
+    if x1 != "*" and y1 == "*":
+        step = int(x1) - int(x0)
+        box = (-half, -half, step, half) if step >= 0 else (step, -half, half, half)
+    elif y1 != "*" and x1 == "*":
+        step = int(y1) - int(y0)
+        box = (-half, -half, half, step) if step >= 0 else (-half, step, half, half)
+    else:
+        return match.group(0)
+    if abs(step) > STUB_LIMIT:
+        return match.group(0)
+    return "%s ( %s %s ) RECT ( %d %d %d %d )" % ((layer, x0, y0) + box)
+
+
 with open(def_file) as source:
     text = source.read()
-cleaned, stubs = stub.subn(drop_stub, text)
-stubs = sum(1 for _ in stub.finditer(text)) - sum(1 for _ in stub.finditer(cleaned))
+boxed, lones = lone.subn(lone_box, text)
+lones = sum(1 for _ in lone.finditer(text)) - sum(1 for _ in lone.finditer(boxed))
+cleaned = stub.sub(drop_stub, boxed)
+stubs = sum(1 for _ in stub.finditer(boxed)) - sum(1 for _ in stub.finditer(cleaned))
 klayout_def = def_file + ".klayout.def"
 with open(klayout_def, "w") as target:
     target.write(cleaned)
-print("def_to_gds: %d wire end stubs dropped" % stubs)
+print("def_to_gds: %d wire end stubs dropped, %d lone stubs written as boxes" % (stubs, lones))
 
 layout = pya.Layout()
 layout.read(klayout_def, options)
