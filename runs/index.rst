@@ -20,6 +20,9 @@ r04  375918d           8      placement        +38.3      0            -14.1 (FF
 r05  375918d           8      clock tree       +19.8      0            -20.0 (SS)   n/a        n/a    14,464
 r06  375918d           8      detailed route   not done   not done     not done     0 (final)  n/a    n/a
 r07  7d5a084           8      global route     -17.2      -747.4       -10.5 (FF)   583        n/a    14,421
+r08  7d5a084           8      GDS, views       +0.5       0            +9.6 (FF)    0          0      14,544
+r09  7d5a084           8      GDS              -2.5       -4.6         +9.8 (FF)    0          0      14,546
+r10  7d5a084           8      GDS, views       +5.5       0            +10.0 (FF)   0          0      14,547
 ==== ================= ====== ================ ========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -28,6 +31,12 @@ depth-8 RTL in a folder of its own, with the same flow scripts. Hold figures bef
 after it. r06 reached detailed routing with no global-route overflow left; the
 detailed route had not ended when the table was written, so it has no figures.
 Run r07 gives the clock-tree figures, since its global route stopped with overflow.
+From r08 on, the slack figures are the flow's own after extraction, and the DRC
+column counts the router's markers after the last routing step. The sign-off
+command's own figures and its deck results are in the records. The flow scripts
+of r08, r09 and r10 are those of commits 1d8c326, e5a33c8 with 26fbf7f, and
+5e63795. runs/signoff.csv holds the main figures of the last whole run, written by
+``signoff run --record``.
 
 2 Records
 =========
@@ -40,4 +49,9 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r02_scan_enable
    r04_depth8_placement
    r07_trunk_overflow
+   r08_first_gds
+   r09_eco_slew_stream
+   r10_signoff_run
+   throughput
+   own_check_faults
 

@@ -10,11 +10,18 @@ second 256-bit AXI4-Stream to the flush writer. It is one flat block on ASAP7 at
 
 ![Routed depth-8 layout: parser (blue), window (red), merge tree (green), emitter (orange), APB (brown), suffix comparator (purple), macros (grey)](runs/layout_6_final.png)
 
-@@PICTURE@@
+The picture is the finished layout of run r10, drawn by `make picture
+PICTURE_STAGE=6_final`. Cells outside the named units (clock tree, repair and hold
+buffers) are olive.
 
 ## Status
 
-The design is **not signed off**. @@STATUS@@
+The design is **not signed off**. It has been taken from RTL through scan, clock
+tree, routing, two ECO rounds, fill and GDS to the hand-off views by `make views`
+(run r10, flow of commit 46bede9). The whole `signoff run` on that layout passes
+27 checks and fails on clock slew only: 15 register clock pins reach 109.4 ps at TT
+against 60 ps (signoff/pending lists it). The project's own rule check finds 1,319
+clock wire pieces off M6 and M7. Both are open and are described below.
 
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
@@ -24,7 +31,29 @@ report, a review or a failing test, stated in its commit.
 The table gives each target of the specification against the latest measured figure.
 Figures come from the commit or run named beside them (runs/index.rst lists the runs).
 
-@@TABLE@@
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | +5.5 ps (func, SS), shift mode +61.1 ps | r10, sign-off | met |
+| Hold at SS, TT and FF | >= 0 | +10.0 ps (FF), +17.5 ps (SS) | r10, sign-off | met |
+| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 26.0 ps at SS | r10, sign-off | met |
+| Clock slew at registers, TT | <= 60 ps | 109.4 ps at 15 of 19,501 clock pins | r10, sign-off | open |
+| Clock insertion delay (clk, mean at SS) | none stated | 269.8 ps; skew 80.6 ps | r10, sign-off | recorded |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over | r10, sign-off | met |
+| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | sign-off, runs/throughput.rst | met |
+| Cells | about 50,000 (locked ceiling 100,000) | 71,114 synthesized (65,856 logic, 19,501 registers); 87,692 placed | r10, sign-off | over the estimate, within the ceiling |
+| SLVT share | <= 32% | 0.8% of cells | r10 | met |
+| Starting utilization | 56% | 55.3% at the floorplan; 65.2% finished (cells, taps and macros over the core) | r10 | met |
+| Outline 1.4 : 1, frozen | rectangle | 247.296 x 176.640 um, 43,682.4 um2, ratio 1.4000 | RTL freeze, 7d5a084 | met |
+| Static IR drop per rail | <= 2% | 0.64% (4.5 mV) | r10, sign-off | met (macro power from Liberty only) |
+| Power on the workload | none stated | 48.9 mW (27.1 mW in the macros) | r10, sign-off | recorded |
+| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r10, rule check | met |
+| Clock nets above the leaf level on M6 and M7 only | zero | 1,319 wire pieces off M6/M7 on 371 of 739 nets | r10, rule check | open |
+| Abstract LEF keeps the reserved tracks open | zero | 0 of 60,489 M6 and M7 shapes | r10, rule check | met |
+| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers on 90 of 450 windows (40,981 in 13 rules that stock blocks also break); layout comparison 7 of 7 items | r10, sign-off | met |
+| Scan shift through all 16 chains | every bit | 17 passed, 0 failed (19,491 scan flops) | r10, scan shift | met |
+| Four-state check after reset | no unknown control output | passed | 7d5a084, make test | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | 7d5a084, sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | 100%, 95%; the one survivor is proved equivalent (`make prove`) | 7d5a084, sign-off | met |
 
 ## What is closed and what is open
 
@@ -39,7 +68,22 @@ Closed:
   clock, routing, ECO and rule scripts, driven by make.
 - Coverage in CI (90% of lines and branches, from RTL freeze on).
 
-@@OPEN@@
+Open:
+- Clock slew at TT is 109.4 ps at 15 register clock pins (limit 60 ps). These
+  registers share a leaf net with an SRAM clock pin, because the clock script hangs
+  each macro on the nearest leaf net after the tree is built (run r09). The fix is a
+  clock transition limit in the constraints or a buffer of its own for each macro,
+  and it needs a new clock tree and routing.
+- 1,319 clock wire pieces on 371 of the 739 clock nets above the leaf level lie off
+  M6 and M7. The global router holds those nets to M6 and M7, but the detailed
+  router has no layer range per net and steps down beside the power via stacks.
+- The cell count is 42% over the plan's estimate of 50,000 (run r01 says why).
+- The SLVT share check prints a warning and does not stop the flow; the other
+  weaknesses found by the fault runs are listed in runs/own_check_faults.rst.
+- Timing and power through the SRAMs rest on the macros' typical-only views and
+  are estimates. The static IR drop counts the macros' power from Liberty only.
+- The hand-off timing views are written in one session per corner from constraints
+  without a driving cell; they have not been read at a chip top level.
 
 ## Tools
 
