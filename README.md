@@ -67,6 +67,8 @@ Closed:
 - Flow from synthesis to GDS and hand-off views, with the floorplan, grid, scan,
   clock, routing, ECO and rule scripts, driven by make.
 - Coverage in CI (90% of lines and branches, from RTL freeze on).
+- The block is flat, with no hardened partition, so the check of flat timing across
+  a hierarchy does not apply and is not run (specification, section 14).
 
 Open:
 - Clock slew at TT is 109.4 ps at 15 register clock pins (limit 60 ps). These
