@@ -44,6 +44,14 @@ the verdict line reads FAIL and not OPEN.
    SIGNOFF FAIL sumbel_kou (not signed off): 27 passed; failed: clocks; not applicable: frozen,
    antenna, rebuilt, levels, faults, record
 
+A run of the clocks check alone, with the pending list in place, reads the two
+misses as open:
+
+.. code-block:: text
+
+   OPEN  clocks       14 of 16 items passed
+   SIGNOFF PARTIAL sumbel_kou (not signed off): 0 passed; open: clocks
+
 The deck ran on 90 of the die's 450 windows and found no marker in a judged rule
 (40,981 markers in 13 rules that stock blocks also break are not judged). The run
 wrote its main figures to runs/signoff.csv (``--record``).
