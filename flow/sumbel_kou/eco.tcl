@@ -14,8 +14,19 @@ source flow/sumbel_kou/clock_repair.tcl
 # the extension). Extraction drops the router's patches from the database in
 # memory, so the database is saved before it and the next round starts from
 # the saved file.
+#
+# ECO_MODE clock: clock nets whose routed wires miss the clock transition
+# are split, and nothing else changes. ECO_MODE data: design rules, setup
+# and hold are repaired, and the clock network is left alone. The two kinds
+# never share a round: a split clock net has no parasitics until it is
+# routed again, and a round that repaired data paths against it read
+# +0.6 ps in the session and -39.3 ps after extraction (run r12).
 set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
+set mode   $::env(ECO_MODE)
+if {$mode ni {clock data}} {
+    error "eco: ECO_MODE is '$mode', not clock or data"
+}
 
 stage::open_database $input.odb $settings(corners)
 stage::read_rules
@@ -77,23 +88,62 @@ proc eco::detailed_route {drc_report} {
     }
 }
 
+# Detailed placement that moves only new and resized cells. Every cell whose
+# place and master are as before the round is locked, so that no register
+# or clock cell moves and no clock net is routed again for a data repair.
+# Should the placer fail with them locked, it runs again with all cells free.
+proc eco::legalize {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            continue
+        }
+        if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "eco: [llength $locked] unchanged cells locked for legalization"
+    if {[catch {detailed_placement} message]} {
+        puts "eco: legalization with locked cells failed ($message), all cells free"
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set locked {}
+        detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 remove_fillers
 set before [cell_state]
 
 global_route -start_incremental
 
-# Clock nets whose routed wires miss the clock transition are split. The
-# tree was sized on placement estimates, and a leaf net whose sinks lie far
-# apart routes long on the lower layers.
-set clock_nets [clock_repair::slew $settings(clock_slew_limit) {}]
-puts "eco: [llength $clock_nets] clock nets split or new"
-
-# Routed wires put some long nets over the slew limit that global-route
-# estimates had met, so the round repairs those first
-repair_design -max_utilization $settings(max_utilization)
-stage::repair_setup
-stage::repair_hold
-detailed_placement
+set clock_nets {}
+if {$mode eq "clock"} {
+    # The tree was sized on placement estimates, and a leaf net whose sinks
+    # lie far apart routes long on the lower layers
+    set clock_nets [clock_repair::slew $settings(clock_slew_limit) {}]
+    puts "eco: [llength $clock_nets] clock nets split or new"
+} else {
+    # Routed wires put some long nets over the slew limit that global-route
+    # estimates had met, so the round repairs those first. Nets that the
+    # round adds have no parasitics until they are routed, and routing
+    # moves the touched nets' delays by a few picoseconds: the margins
+    # cover that.
+    repair_design -max_utilization $settings(max_utilization) \
+        -slew_margin $settings(eco_slew_margin) -cap_margin $settings(eco_slew_margin)
+    stage::repair_setup $settings(eco_setup_margin)
+    stage::repair_hold
+}
+eco::legalize $before
 global_connect
 
 # Wires of every net on a new, moved or resized cell are routed again

@@ -114,6 +114,11 @@ set settings(setup_margin)      0
 # lost about 40 ps from there to extracted parasitics after detailed routing.
 set settings(route_setup_margin) 30
 set settings(hold_margin)       10
+# Margins of the data rounds of the ECO stage, on extracted parasitics. The
+# last round of run r12, repaired to +0.1 ps in the session, read -5.7 ps
+# and 18 pins up to 12% over the slew limit once its touched nets were routed.
+set settings(eco_setup_margin)  10
+set settings(eco_slew_margin)   15
 set settings(hold_cells)        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set settings(max_utilization)   75
 
