@@ -36,7 +36,7 @@ LIBRARY     := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/sumb
 SDC         := constraints/sumbel_kou.sdc
 STAMP       := scripts/stage_stamp.sh
 
-.PHONY: worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
+.PHONY: handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
 
 all: views
 
@@ -283,6 +283,40 @@ signoff: views
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "ERROR: $$check failed" >&2; status=1; }; \
 	done; \
+	exit $$status
+
+# ============================================================================
+# Hand-off package, rebuilt from the finished views; nothing in it is committed
+# ============================================================================
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUN ?= local build
+HANDOFF_CHECK ?= build/handoff_check
+
+handoff: views $(BUILD_DIR)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/rules $(HANDOFF_CHECK)
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(BLOCK).gds
+	cp $(BUILD_DIR)/6_final.def $(HANDOFF_DIR)/$(BLOCK).def
+	cp $(VIEWS_DIR)/$(BLOCK).lef $(VIEWS_DIR)/$(BLOCK).v $(VIEWS_DIR)/$(BLOCK)_ss.lib $(VIEWS_DIR)/$(BLOCK)_ff.lib $(HANDOFF_DIR)/
+	cp $(VIEWS_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/$(BLOCK)_ss.spef
+	cp $(VIEWS_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/$(BLOCK)_ff.spef
+	for mode in func shift; do \
+	    env HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
+	        $(OPENROAD) -log $(HANDOFF_CHECK)/sdc_$$mode.log scripts/handoff.tcl; \
+	done
+	cp $(RULES_SCRIPT) $(RULES_TCL) $(CHECK_RULES) $(HANDOFF_DIR)/rules/
+	env HANDOFF_STEP=database HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_CHECK)/$(BLOCK).odb \
+	    $(OPENROAD) -log $(HANDOFF_CHECK)/database.log scripts/handoff.tcl
+	status=0; \
+	env MFG_RULES=$(HANDOFF_DIR)/rules/mfg_rules.tcl CHECK_DB=$(HANDOFF_CHECK)/$(BLOCK).odb CHECK_LEF=$(HANDOFF_DIR)/$(BLOCK).lef \
+	    $(OPENROAD) -log $(HANDOFF_CHECK)/rules.log $(HANDOFF_DIR)/rules/check_rules.tcl \
+	    > $(HANDOFF_DIR)/rules/check_report.txt 2>&1 || status=1; \
+	python3 scripts/handoff_manifest.py --package $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" \
+	    --note "one extraction rule set in the kit, so the SS and FF SPEF are one extraction" \
+	    --note "SRAM macros have a typical view only, so every timing figure that rests on them is an estimate" || status=1; \
+	tail -n 12 $(HANDOFF_DIR)/rules/check_report.txt; \
+	if [ $$status -ne 0 ]; then echo "ERROR: the package's rule check failed" >&2; fi; \
 	exit $$status
 
 # Layout picture of a database (PICTURE_STAGE names it), for runs/

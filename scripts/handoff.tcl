@@ -1,0 +1,44 @@
+# ============================================================================
+# handoff.tcl
+# Mode constraints and rule-check database of the package
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/sumbel_kou/setup.tcl
+
+set step    $::env(HANDOFF_STEP)
+set package $::env(HANDOFF_DIR)
+
+# ============================================================================
+# Constraints of one mode, as sign-off reads them
+# ============================================================================
+
+if {$step eq "sdc"} {
+    set mode $::env(HANDOFF_MODE)
+    stage::open_database 6_final.odb [list $settings(setup_corner)]
+    set ::clock_tree_built 1
+    set ::sdc_mode      $mode
+    set ::sdc_scan_free 0
+    set ::sdc_drivers   1
+    source $settings(sdc)
+    write_sdc -no_timestamp [file join $package $settings(name)_$mode.sdc]
+    exit
+}
+
+# ============================================================================
+# Database of the package's DEF, for the rule check
+# ============================================================================
+
+# The check reads the delivered DEF over the kit's LEF, so that it judges
+# the package and not the flow's own database
+if {$step eq "database"} {
+    kit::read_physical [list $settings(vt_base) $settings(vt_fast)] $settings(macros)
+    set def [file join $package $settings(name).def]
+    stage::require $def "package DEF"
+    read_def $def
+    write_db $::env(HANDOFF_DB)
+    exit
+}
+
+error "unknown HANDOFF_STEP $step"
