@@ -145,9 +145,11 @@ $(STAMPS)/route: $(BUILD_DIR)/4_cts.odb $(RULES_TCL) FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call timed,5_route) $(OPENROAD) -log $(LOGS)/5_route.log flow/sumbel_kou/route.tcl
 
-# Three ECO rounds on the routed database, one session each, with the
-# parasitics extracted after the round before: the clock round first, then
-# two rounds of data-path repair (eco.tcl says why they are apart)
+# Four ECO rounds on the routed database, one session each, with the
+# parasitics extracted after the round before: two clock rounds, then two
+# rounds of data-path repair (eco.tcl says why they are apart). The second
+# clock round checks the nets that the first one split and routed again: in
+# run r13 one of them came out at 102.7 ps at TT with no round after it.
 ECO_DEPS := flow/sumbel_kou/eco.tcl flow/sumbel_kou/clock_guides.tcl flow/sumbel_kou/clock_repair.tcl $(LIBRARY) $(SDC)
 
 $(STAMPS)/eco_1: $(BUILD_DIR)/5_route.odb FORCE
@@ -157,11 +159,18 @@ $(BUILD_DIR)/5_eco_1.odb: $(STAMPS)/eco_1
 	$(call timed,5_eco_1) env ECO_MODE=clock ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 ECO_LOG=$(LOGS)/5_eco_1.log \
 	    $(OPENROAD) -log $(LOGS)/5_eco_1.log flow/sumbel_kou/eco.tcl
 
-$(STAMPS)/eco_2: $(BUILD_DIR)/5_eco_1.odb FORCE
+$(STAMPS)/eco_1b: $(BUILD_DIR)/5_eco_1.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_eco_1.spef $(ECO_DEPS)
 
+$(BUILD_DIR)/5_eco_1b.odb: $(STAMPS)/eco_1b
+	$(call timed,5_eco_1b) env ECO_MODE=clock ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_1b ECO_LOG=$(LOGS)/5_eco_1b.log \
+	    $(OPENROAD) -log $(LOGS)/5_eco_1b.log flow/sumbel_kou/eco.tcl
+
+$(STAMPS)/eco_2: $(BUILD_DIR)/5_eco_1b.odb FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_eco_1b.spef $(ECO_DEPS)
+
 $(BUILD_DIR)/5_eco_2.odb: $(STAMPS)/eco_2
-	$(call timed,5_eco_2) env ECO_MODE=data ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_2 ECO_LOG=$(LOGS)/5_eco_2.log \
+	$(call timed,5_eco_2) env ECO_MODE=data ECO_INPUT=5_eco_1b ECO_OUTPUT=5_eco_2 ECO_LOG=$(LOGS)/5_eco_2.log \
 	    $(OPENROAD) -log $(LOGS)/5_eco_2.log flow/sumbel_kou/eco.tcl
 
 $(STAMPS)/eco: $(BUILD_DIR)/5_eco_2.odb FORCE
