@@ -36,7 +36,7 @@ LIBRARY     := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/sumb
 SDC         := constraints/sumbel_kou.sdc
 STAMP       := scripts/stage_stamp.sh
 
-.PHONY: handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
+.PHONY: clock-tree-picture handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
 
 all: views
 
@@ -335,6 +335,15 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	    $(OPENROAD) -log $(LOGS)/picture.log scripts/layout_picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD_DIR)/$(PICTURE_STAGE)_boxes.txt \
 	    -rd png_file=runs/layout_$(PICTURE_STAGE).png
+
+# Picture of the clock wiring above the leaf level by layer, for runs/
+TREE_PICTURE ?= runs/clock_tree_layers.png
+clock-tree-picture: $(BUILD_DIR)/6_final.odb
+	@mkdir -p build/clock_tree
+	env MFG_RULES=$(RULES_TCL) CHECK_DB=$< CLOCK_TREE=build/clock_tree/tree.txt \
+	    $(OPENROAD) -log build/clock_tree/report.log scripts/clock_layer_report.tcl
+	klayout -zz -r scripts/clock_tree_picture.py -rd tree=build/clock_tree/tree.txt \
+	    -rd die=0,0,247.296,176.640 -rd png_file=$(TREE_PICTURE)
 
 clean:
 	rm -rf $(BUILD_DIR) $(RULES_DIR)

@@ -7,57 +7,456 @@ Sumbel-KOU Integration Notes
 
 ``sumbel_kou`` is one key ordering unit of the ingest offload ASIC, which carries four
 of them, one per ingest queue. It is a flat hard block on ASAP7 with eight SRAM
-macros, a core clock of 800 MHz and an APB clock of 100 MHz. Its function, formats,
-timing budget, floorplan and manufacturability rules are given in the Sumbel-KOU
-Specification, and its ports and registers in the Sumbel-KOU Interface. These notes
-list what the chip's top level receives and what it must provide.
+macros, a core clock ``clk`` of 800 MHz and an APB clock ``pclk`` of 100 MHz. Its
+function, timing budget, floorplan and manufacturability rules are given in the
+Sumbel-KOU Specification, and its ports and registers in the Sumbel-KOU Interface.
+These notes give what the chip's top level receives and what it must provide.
+
+Every layout and timing figure below comes from run r13, the build of record
+(``make signoff`` on a clean checkout of commit 1f69d55, runs/r13_build_of_record.rst).
+Run r13 is not signed off. Its sign-off passes setup, hold and the data slew limit,
+and fails the clock slew limit at TT on 4 register clock pins of one leaf net
+(102.7 ps against 60 ps). Its rule check fails the clock layer rule (section 7.3).
+The views of run r13 are therefore those of a block that is not finished. Section 12
+lists what is open.
+
+The run-dependent tables are printed for any build folder by
+``integration_figures.py`` (section 13), so they can be refreshed from a later run.
 
 2 Hand-off Package
 ==================
 
-The repository's Makefile builds the hand-off views from the routed database. The
-package contains the items in the following table.
+``make handoff`` builds the package in build/handoff from the finished database and
+views. It contains the files in the following table, and ``manifest.txt`` lists each
+with its size and SHA-256 together with the commit and the run.
 
-======================= ===================================================================
-Item                    Contents
-======================= ===================================================================
-GDS                     full layout of the block
-abstract LEF            outline, pins, supply pins on the M9 straps, and obstructions taken
-                        from the real shapes, with the reserved M6 and M7 tracks open
-Liberty, SS and FF      timing models of the block at SS (0.63 V, 100 C) and FF
-netlist                 gate-level Verilog after scan insertion
-SPEF                    extracted parasitics of the block
-SDC                     constraints of the func and shift modes
-rule script and report  the script that writes the manufacturability rules, and its report
-                        on the routed database and on the delivered abstract LEF
-======================= ===================================================================
+=========================== =================================================================
+File                        Contents
+=========================== =================================================================
+``sumbel_kou.gds``          layout with the standard cells merged; the SRAM macros are
+                            abstracts without layout
+``sumbel_kou.lef``          abstract: outline, signal pins, M9 supply pins, obstructions
+                            from the real shapes, reserved M6 and M7 tracks open
+``sumbel_kou.def``          placed and routed layout, the input of the package's rule check
+``sumbel_kou.v``            gate netlist after scan insertion, without taps, fill and decaps
+``sumbel_kou_ss.lib``       timing model, func mode, SS (0.63 V, 100 C)
+``sumbel_kou_ff.lib``       timing model, func mode, FF (0.77 V, 0 C)
+``sumbel_kou_ss.spef``      parasitics for SS
+``sumbel_kou_ff.spef``      parasitics for FF, the same extraction as SS
+``sumbel_kou_func.sdc``     constraints of the func mode
+``sumbel_kou_shift.sdc``    constraints of the scan shift mode
+``rules/mfg_rules.py``      generator of the manufacturability rules
+``rules/mfg_rules.tcl``     the rules, as written by ``mfg_rules.py`` from the kit
+``rules/check_rules.tcl``   rule check script
+``rules/check_report.txt``  rule check of the package's DEF and abstract LEF
+``manifest.txt``            commit, run, notes, sizes and digests
+=========================== =================================================================
 
-The SRAM macros have a typical timing and power view only. Every timing and power
-figure of the block that rests on them, the SS and FF Liberty models included, is an
-estimate. The top-level owner should keep margin on paths that end in the block's
-port registers until characterized macro views exist.
+The kit has one extraction rule set, so the SS and FF SPEF files are copies of one
+extraction. There is no TT Liberty model and no model of the shift mode. The kit's
+fakeram macros ship no layout, so the chip must merge the SRAM layouts into the GDS
+itself.
 
-3 Clocks and Scan
-=================
+The SDC files carry the block's own constraints. Their input and output delays are
+given against a reference pin inside the block, the clock pin of the register
+nearest the mean clock arrival (section 8), which in the views of run r13 is
+``m_sorted_tdata[209]$_DFFE_PP_/CLK`` for ``clk`` and ``prdata[10]$_SDFFE_PN0P_/CLK``
+for ``pclk``.
+
+The package of run r13 and its manifest are recorded in runs/r13_handoff.rst.
+Sections 3 to 10 take their figures from the run's build folder, which holds the
+views that the package copies.
+
+3 Outline and Pins
+==================
+
+3.1 Outline
+-----------
+
+The block is a rectangle of 247.296 um by 176.640 um (run r13, 43,682.4 um2), with
+its origin at the lower left corner. The core runs from 2.160 to 245.052 um in x and
+from 2.160 to 174.420 um in y. The sides are whole multiples of the reserved-track
+pitch of 0.256 um (section 7).
+
+3.2 Pin Map
+-----------
+
+Ingest pins are on the west edge, sorted output pins on the east edge, and APB,
+clock, reset and scan pins on the north edge. The south edge, along the macro row,
+has no pins. Every signal pin is a rectangle 0.240 um deep from the die edge, 0.024 um
+wide on M4 and M5 and 0.032 um wide on M7. The pins lie on the tracks of their layer,
+and the M7 pins keep one free track to each reserved track. The pin positions of run
+r13 are given in the following table, as y on the west and east edges and as x on the
+north edge, measured at the pin centre.
+
+====================== ===================== ===== ===== ==== =================== ==========
+Interface              Port                  Edge  Layer Pins Position (um)       Pitch (um)
+====================== ===================== ===== ===== ==== =================== ==========
+ingest                 ``s_ingest_tdata``    west  M4    256  88.332 to 173.148   0.336
+ingest                 ``s_ingest_tlast``    west  M4    1    173.484
+ingest                 ``s_ingest_tready``   west  M4    1    173.820
+ingest                 ``s_ingest_tuser``    west  M4    1    174.156
+ingest                 ``s_ingest_tvalid``   west  M4    1    174.492
+sorted output          ``m_sorted_tdata``    east  M4    256  88.332 to 163.596   0.288
+sorted output          ``m_sorted_tkeep``    east  M4    32   163.884 to 173.052  0.288
+sorted output          ``m_sorted_tuser``    east  M4    2    173.340 to 173.628  0.288
+sorted output          ``m_sorted_tlast``    east  M4    1    173.916
+sorted output          ``m_sorted_tready``   east  M4    1    174.204
+sorted output          ``m_sorted_tvalid``   east  M4    1    174.492
+scan                   ``scan_in``           north M5    16   4.620 to 82.668     5.184
+scan                   ``scan_en``           north M5    1    87.852
+scan                   ``scan_mode``         north M5    1    93.036
+APB                    ``paddr``             north M5    12   99.852 to 105.036   0.480
+APB                    ``penable``           north M5    1    105.516
+APB                    ``psel``              north M5    1    105.948
+APB                    ``pwrite``            north M5    1    106.428
+APB                    ``pwdata``            north M5    32   106.908 to 121.452  0.480
+reset                  ``presetn``           north M5    1    122.892
+clock                  ``clk``               north M7    1    123.280
+clock                  ``pclk``              north M7    1    124.304
+reset                  ``rst_n``             north M5    1    124.428
+APB                    ``prdata``            north M5    32   125.964 to 146.028  0.624
+APB                    ``pready``            north M5    1    146.652
+APB                    ``pslverr``           north M5    1    147.324
+scan                   ``scan_out``          north M5    16   154.572 to 242.412  5.856
+====================== ===================== ===== ===== ==== =================== ==========
+
+Bus bits are in ascending order along the edge, bit 0 lowest in y or in x. The pitch
+is the median step within the bus, and single steps can differ by one track where a
+track is skipped. The west edge holds 260 pins, the east edge 293 and the north edge
+119 (run r13). The scan pins of each chain are listed in section 10.
+
+4 Macros
+========
+
+The eight SRAM macros stand in one row along the south edge, with a 2 um placement
+halo. Their placement in run r13 is given in the following table, with the DEF
+orientation (FN is mirrored in x, FS mirrored in y). Macros of a pair face a shared
+pin channel. All eight are FIXED.
+
+========================= ================ ============= ====== =================== ===================
+Instance                  Master           Size (um)     Orient Lower left (um)     Upper right (um)
+========================= ================ ============= ====== =================== ===================
+``u_suffix_ram0.u_macro`` fakeram7_256x256 33.25 x 84.00 FN     2.160, 2.160        35.410, 86.160
+``u_suffix_ram1.u_macro`` fakeram7_256x256 33.25 x 84.00 N      75.964, 2.160       109.214, 86.160
+``u_bank_a_ram0.u_macro`` fakeram_256x128  16.72 x 84.00 FN     109.214, 2.160      125.934, 86.160
+``u_bank_a_ram1.u_macro`` fakeram_256x128  16.72 x 84.00 N      146.616, 2.160      163.336, 86.160
+``u_bank_b_ram0.u_macro`` fakeram_256x128  16.72 x 84.00 FN     163.336, 2.160      180.056, 86.160
+``u_bank_b_ram1.u_macro`` fakeram_256x128  16.72 x 84.00 N      200.738, 2.160      217.458, 86.160
+``u_meta_ram0.u_macro``   fakeram_256x64   16.72 x 42.00 N      228.332, 2.160      245.052, 44.160
+``u_meta_ram1.u_macro``   fakeram_256x64   16.72 x 42.00 FS     228.332, 44.184     245.052, 86.184
+========================= ================ ============= ====== =================== ===================
+
+The macros have a typical timing and power view only. The sign-off applies a 10%
+derate each way to their cell delays.
+
+5 Power
+=======
+
+5.1 Supply Pins and Straps
+--------------------------
+
+The block's supply pins are its VDD and VSS straps on M9, which run the height of the
+core. The top-level grid connects to them. The straps of run r13 are given in the
+following table.
+
+===== ===== ====== ========== ========== ====================== ================
+Net   Layer Straps Width (um) Pitch (um) Centres in x (um)      Extent in y (um)
+===== ===== ====== ========== ========== ====================== ================
+VDD   M9    12     1.600      20.480     7.316 to 232.596       1.160 to 175.420
+VSS   M9    12     1.600      20.480     17.556 to 242.836      1.160 to 175.420
+===== ===== ====== ========== ========== ====================== ================
+
+VDD and VSS alternate every 10.24 um. Below them an M8 strap of 0.120 um runs over
+every cell rail (0.270 um pitch) from 1.160 to 246.052 um in x, and via stacks in 97
+columns (5.12 um pitch per net) join the M8 straps to the rails and to the M4 supply
+stripes of the macros. M8 and M9 over the block belong to the block's grid, and the
+abstract shows their shapes as obstructions. The stacks clear the reserved M6 and M7
+tracks (section 7).
+
+5.2 Static Drop
+---------------
+
+The block's static drop limit is 2% of the supply on each rail, measured from its M9
+pins to the cells. The specification sets the load for this limit as each macro at
+full load (8.2 mW for the eight macros) at 0.63 V, which is 12.6 mV on each rail. The
+limit is the block's share only. The drop of the top-level grid up to the M9 pins adds
+to it, so the chip's budget must hold both.
+
+The sign-off of run r13 analysed the static drop with ideal supplies on the 12 M9 pin
+shapes of each net, at 0.7 V and with the power of the workload test at TT (49.0 mW
+in all, 18.9 mW of it in the macro instances by the sign-off's instance table). Its results are given in the following table.
+
+===== ========== ======= =================================================
+Net   Drop (mV)  Drop    Worst point
+===== ========== ======= =================================================
+VDD   4.33       0.618%  ``clkbuf_sram_u_meta_ram1_u_macro`` (197.802, 44.55)
+VSS   3.38       0.483%  ``clkbuf_sram_u_bank_b_ram0_u_macro`` (182.682, 85.86)
+===== ========== ======= =================================================
+
+The analysis at the specification's load (0.63 V, macros at full load) was not run on
+run r13. Note that the workload puts more power in the macros (18.9 mW) than the
+specification's full-load figure (8.2 mW). Both figures come from the macros'
+typical power view and are estimates.
+
+6 Clocks
+========
 
 ``clk`` (1.25 ns) and ``pclk`` (10 ns) are independent clocks and need no phase
-relation. Both enter at the middle of the north edge. The block's port budgets
-(ingest 560 ps, sorted output 500 ps, APB 4 ns, each as input and output delay) are
-the share left to the top level, so the top's paths to and from those ports must fit
-in them.
+relation. Both enter on M7 at the middle of the north edge. Their trees are built
+inside the block to a clock transition of 60 ps at TT, which 4 register clock pins
+of run r13 exceed (section 12).
 
-In func mode ``scan_en`` and ``scan_mode`` are held at 0. For scan shift both are held
-at 1 and both clocks run at 10 ns. ``scan_in[i]`` and ``scan_out[i]`` are the ends of
-chain i. Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``pclk`` registers.
+The clock insertion delay of run r13 from each clock pin to the register clock pins
+is given in the following table, from ``make clock-report`` (scripts/clock_report.tcl)
+on the finished database and its extraction, in func mode with the constraints'
+driving cells and derates (late arrival, 5% late derate).
 
-4 Resets and Stream Obligations
-===============================
+====== ======== ========== ========= ========= ========= ===========
+Corner Clock    Registers  Min (ps)  Mean (ps) Max (ps)  Spread (ps)
+====== ======== ========== ========= ========= ========= ===========
+SS     ``clk``  19,233     263.9     289.4     331.3     67.5
+TT     ``clk``  19,233     196.3     216.9     256.6     60.2
+FF     ``clk``  19,233     158.8     176.1     213.9     55.2
+SS     ``pclk`` 268        132.1     136.1     144.6     12.5
+TT     ``pclk`` 268        99.4      103.5     110.4     11.0
+FF     ``pclk`` 268        80.4      84.7      91.0      10.6
+====== ======== ========== ========= ========= ========= ===========
+
+The same figures without derates, from a session of ``integration_latency.tcl`` on
+the same database, are given in the following table. The top's clock tree should be
+balanced against the mean register arrival, because the port budgets are measured
+from it (section 8).
+
+====== ======== ========= ========= =========
+Corner Clock    Min (ps)  Mean (ps) Max (ps)
+====== ======== ========= ========= =========
+SS     ``clk``  233.9     275.6     315.5
+TT     ``clk``  175.0     206.6     244.3
+FF     ``clk``  142.1     167.7     203.7
+SS     ``pclk`` 120.0     129.6     137.7
+TT     ``pclk`` 90.8      98.5      105.1
+FF     ``pclk`` 73.6      80.7      86.7
+====== ======== ========= ========= =========
+
+In the first table all three figures are late arrivals. In the second, Min is the
+earliest early arrival and Mean and Max are taken over the late arrivals. The SRAM
+clock pins are sinks of the same tree and arrive ahead of the registers. In run
+r13 the six suffix and bank macros arrive 54 to 86 ps ahead of the registers' mean at
+TT and the two metadata macros 12 and 8 ps ahead, against a target of 100 ps at SS.
+
+The Liberty views carry the clock tree path arcs of the following table (run r13,
+rise / fall). They do not match the register arrivals above. The SS maximum (283.6 ps
+rise) lies below the latest register arrival even without derates (315.5 ps). The views
+are written without a driving cell on the clock pins, which may explain part of the
+difference, but the cause has not been traced. Until it is, the top's clock tree
+should use the measured arrivals above.
+
+====== ======== ====================== ======================
+Corner Clock    min_clock_tree_path    max_clock_tree_path
+====== ======== ====================== ======================
+SS     ``clk``  130.1 / 140.5 ps       283.6 / 305.9 ps
+SS     ``pclk`` 95.4 / 104.1 ps        112.5 / 120.3 ps
+FF     ``clk``  86.2 / 89.8 ps         191.3 / 198.8 ps
+FF     ``pclk`` 64.3 / 66.6 ps         77.1 / 79.9 ps
+====== ======== ====================== ======================
+
+The pin capacitance is 15.16 fF on ``clk`` and 11.89 fF on ``pclk`` at SS, and 16.08 fF
+and 12.35 fF at FF (run r13 Liberty views).
+
+7 Routing over the Block
+========================
+
+7.1 Reserved Tracks
+-------------------
+
+Every fourth M6 track and every fourth M7 track across the block is reserved for the
+chip's top-level routing and is empty in the block's layout, power included. The
+reserved tracks are given in the following table, from the rules file that
+``mfg_rules.py`` writes from the kit.
+
+===== ========== ==================== ========== ========== ===============
+Layer Direction  Centre lines (um)    Kit pitch  Wire width Tracks on block
+===== ========== ==================== ========== ========== ===============
+M6    horizontal y = 0.016 + 0.256n   0.064 um   0.032 um   690
+M7    vertical   x = 0.016 + 0.256n   0.064 um   0.032 um   966
+===== ========== ==================== ========== ========== ===============
+
+The positions count from the block origin. A top-level wire on a reserved track at
+the kit's width and spacing (0.032 um each) keeps clear of every block shape. The
+abstract LEF shows the reserved tracks open and blocks the remaining M6 and M7
+tracks with obstructions taken from the real shapes.
+
+7.2 Rule Check on the Package
+-----------------------------
+
+The package contains the rule generator, the rules it wrote and the check. The rules
+can be regenerated from the kit and compared with the delivered ones, which should
+differ at most in the kit path of their header:
+
+.. code-block:: sh
+
+   cd build/handoff
+   python3 rules/mfg_rules.py --out /tmp/rules --platform $FLOW_HOME/platforms/asap7
+   diff /tmp/rules/mfg_rules.tcl rules/mfg_rules.tcl
+
+The check reads the rules from ``MFG_RULES``, a database from ``CHECK_DB`` and an
+abstract from ``CHECK_LEF``, and needs at least one of the last two. It exits with 1
+on any violation or any input it cannot read. The check of the abstract alone, which
+covers what the chip relies on, runs as follows:
+
+.. code-block:: sh
+
+   env MFG_RULES=rules/mfg_rules.tcl CHECK_LEF=sumbel_kou.lef \
+       openroad -exit rules/check_rules.tcl
+
+The full check also reads a database of the package's DEF, which must first be
+written in an OpenROAD session that reads the kit's technology LEF, the L and SL
+cell LEFs and the three fakeram LEFs, then ``read_def sumbel_kou.def`` and
+``write_db``. ``make handoff`` does this with scripts/handoff.tcl, which is not in
+the package, and then runs:
+
+.. code-block:: sh
+
+   env MFG_RULES=build/handoff/rules/mfg_rules.tcl CHECK_DB=build/handoff_check/sumbel_kou.odb \
+       CHECK_LEF=build/handoff/sumbel_kou.lef openroad -exit build/handoff/rules/check_rules.tcl
+
+Its output is ``rules/check_report.txt``. The check reports padding violations,
+shapes on or within spacing of a reserved track, clock wires off M6 and M7 above the
+leaf level, and reserved tracks blocked in the abstract. The requirement is zero of
+each.
+
+7.3 Result on Run r13
+---------------------
+
+The check of run r13 (``make rules-check`` on the finished database and its abstract)
+printed:
+
+.. code-block:: text
+
+   check_rules: padding             0 violations among 27500 padded cells
+   check_rules: reserved track      0 shapes on or within spacing of a reserved M6 or M7 track
+   check_rules: clock layers      553 wires off M6/M7 on 224 nets, of 759 clock nets above the leaf level (759 routed)
+   check_rules: abstract LEF       0 reserved tracks blocked, in 62649 M6 and M7 shapes
+   check_rules: FAILED (1)
+
+The reserved tracks are clear in the layout and open in the abstract. The clock
+layer rule fails, with 450.8 um of upper clock wiring on M2 to M5. That rule concerns
+the block's clock routing and not the tracks that the chip uses, but the package of
+run r13 carries the same failing report, and ``make handoff`` exits with an error
+(runs/r13_handoff.rst).
+
+8 Port Budgets
+==============
+
+The external delays of the constraints are the share of each cycle left to the top
+level, in func mode at SS. They are measured from the mean clock arrival at the
+block's registers, which the constraints take as the clock pin of the register
+nearest that mean. The budgets are given in the following table.
+
+=============================================== ====== ======== ======================== ==========
+Ports                                           Dir    Clock    Max delay (ps)           Min (ps)
+=============================================== ====== ======== ======================== ==========
+``s_ingest_tdata``, ``tvalid``, ``tlast``,      in     ``clk``  560                      0
+``tuser``
+``s_ingest_tready``                             out    ``clk``  560                      0
+``m_sorted_tdata``, ``tkeep``, ``tuser``,       out    ``clk``  500                      0
+``tvalid``, ``tlast``
+``m_sorted_tready``                             in     ``clk``  500                      0
+``paddr``, ``psel``, ``penable``, ``pwrite``,   in     ``pclk`` 4,000                    0
+``pwdata``
+``prdata``, ``pready``, ``pslverr``             out    ``pclk`` 4,000                    0
+``scan_in[14:0]``, ``scan_out[14:0]``           both   ``clk``  500 func, 4,000 shift    0
+``scan_in[15]``, ``scan_out[15]``               both   ``pclk`` 4,000                    0
+=============================================== ====== ======== ======================== ==========
+
+For an input, the top's path from its launching register's clock to the block's pin
+must fit in the max delay at SS, and for an output, the path from the block's pin to
+the top's capturing register, setup included, must fit in it. Both are counted from
+a clock edge at the block's mean register arrival, so the top's clock at its port
+registers must be balanced to that arrival (section 6). The min delay of 0 means the
+block meets hold with no delay outside it, and the top's path must not arrive before
+that clock edge. The constraints drive every input with ``BUFx2_ASAP7_75t_L``, drive
+the clock pins with ``BUFx4_ASAP7_75t_L`` and load every output with 5 fF. The
+block's own timing assumes these, and the Liberty models cover other drivers and
+loads. Setup uncertainty is 35 ps and hold uncertainty 10 ps in
+every mode.
+
+In run r13 the port registers of ``clk`` lie within 35.3 ps of the mean arrival at SS
+(1,388 registers, limit 62.5 ps) and those of ``pclk`` within 3.3 ps. The worst output
+setup slack is 300 ps at SS (``s_ingest_tready``) and the worst output hold slack
+41 ps at FF (``m_sorted_tdata[80]``).
+
+The resets have no budget. They take an input delay of 0, and the path from each
+reset pin to its synchronizers is bounded to 1,250 ps with no hold check. The fall of
+``pready`` with ``presetn`` is a false path. ``scan_en`` and ``scan_mode`` are static in
+every mode and are held by case analysis.
+
+9 Resets
+========
 
 Each reset may be asserted and released at any time, asynchronously to both clocks,
-and must be held low for at least 80 ns with both clocks running. The core registers
-use synchronous resets, so a reset with a stopped clock is not complete. The effect of
-each reset alone and of both together is given in the Sumbel-KOU Specification,
-section 9.2.
+and must be held low for at least 80 ns (8 ``pclk`` periods) with both clocks running.
+The core registers use synchronous resets, so a reset with a stopped clock is not
+complete. Both resets together put the block into its power-up state, and their
+releases may come in either order. At power-up the top must start both clocks,
+assert both resets, hold them for 80 ns and release them.
+
+After its release, ``rst_n`` opens the ingest port with the fourth ``clk`` rising edge
+(``s_ingest_tready`` rises unless ``CTRL.HOLD`` is 1), and ``pready`` rises within 3
+``pclk`` cycles of the release of ``presetn``. Counters and ``STATUS`` read their
+cleared values within 1 us. The effect of each reset alone is given in the
+Sumbel-KOU Specification, section 9.2.
+
+10 Scan
+=======
+
+The block has 16 scan chains of SDFH scan flip-flops, stitched after placement and
+ordered again after the clock tree. The two modes and the pins they hold are given in
+the following table.
+
+======= ============ ============ ============= ============= =============================
+Mode    ``clk``      ``pclk``     ``scan_en``   ``scan_mode`` Held
+======= ============ ============ ============= ============= =============================
+func    1.25 ns      10 ns        0             0             ``scan_en`` and ``scan_mode``
+shift   10 ns        10 ns        1             1             ``scan_en`` and ``scan_mode``
+======= ============ ============ ============= ============= =============================
+
+While ``scan_mode`` is 1 the reset synchronizer outputs follow the reset pins, every
+SRAM chip enable is held low and the clock gates are enabled on their test enable.
+The ten synchronizer flip-flops stay out of the chains. The chains of run r13 and
+their pins, all on M5 on the north edge, are given in the following table. An
+inverting chain delivers the bit shifted in inverted at ``scan_out``.
+
+====== ======== ====== =========== ======================= ========================
+Chain  Clock    Flops  Inverting   ``scan_in`` x (um)      ``scan_out`` x (um)
+====== ======== ====== =========== ======================= ========================
+0      ``clk``  1281   yes         4.620                   154.572
+1      ``clk``  1282   no          9.804                   160.428
+2      ``clk``  1282   no          14.988                  166.284
+3      ``clk``  1282   no          20.220                  172.140
+4      ``clk``  1282   no          25.404                  177.996
+5      ``clk``  1281   yes         30.636                  183.852
+6      ``clk``  1282   no          35.820                  189.708
+7      ``clk``  1282   no          41.004                  195.564
+8      ``clk``  1282   no          46.236                  201.420
+9      ``clk``  1282   no          51.420                  207.276
+10     ``clk``  1281   yes         56.652                  213.132
+11     ``clk``  1282   no          61.836                  218.988
+12     ``clk``  1282   no          67.020                  224.844
+13     ``clk``  1282   no          72.252                  230.700
+14     ``clk``  1282   no          77.436                  236.556
+15     ``pclk`` 264    no          82.668                  242.412
+====== ======== ====== =========== ======================= ========================
+
+The chains hold 19,491 flip-flops in all (run r13). ``make scan-shift`` shifted a
+pattern through every chain of the finished database in a gate-level simulation,
+with ``rst_n`` and ``presetn`` held high and ``pclk`` a quarter period behind ``clk``,
+and all 16 chains passed. The shift mode meets setup and hold at SS, TT and FF in
+the sign-off of run r13 (worst hold 10.0 ps at FF).
+
+11 Stream Obligations
+=====================
 
 The ingest DMA and the flush writer have these obligations:
 
@@ -74,22 +473,85 @@ The ingest DMA and the flush writer have these obligations:
 The flush writer may stall ``m_sorted_tready`` for any time. A long stall holds the
 ingest port of the next batch, but loses no entry.
 
-5 Power
-=======
+12 Estimates and Open Items
+===========================
 
-The block's supply pins are its VDD and VSS straps on M9. The top-level grid connects
-to them. M8 and M9 over the block are taken by the block's grid. The block's static IR
-drop limit is 2% of the supply on each rail, measured from its M9 pins to the cells
-with each macro at full load (8.2 mW for the eight macros). This is the block's share
-only. The drop of the top-level grid up to those pins adds to it, so the chip's budget
-must hold both.
+The SRAM macros have a typical timing and power view only, and the same view is read
+at every corner. The following figures rest on it and are estimates:
 
-6 Routing over the Block
-========================
+* the SS and FF Liberty models, wherever a path inside the block touches a macro,
+* the SRAM clock arrivals and the insertion delay figures of section 6 at the SRAM
+  clock pins,
+* the block's power (49.0 mW at TT on the workload, 18.9 mW of it in the macros) and
+  the static drop of section 5.2,
+* the hold of the macro inputs, which the SRAM clock advance is sized for.
 
-Every fourth M6 track and every fourth M7 track across the block is reserved for the
-chip's top-level routing and is empty in the block's layout, power included. The
-reserved tracks lie at 0.016 + 0.256n um from the block origin (M6 in y, M7 in x).
-The abstract LEF shows them open, and the rule script's report confirms that no M6 or
-M7 obstruction in the delivered LEF overlaps one. Top-level signals cross the block
-on those tracks.
+The port budgets themselves do not depend on the macro views, but the block's paths
+behind the ports were not traced for macro arcs on run r13. The top-level owner should keep margin on paths to and from the block until
+characterized macro views exist.
+
+The following items are open or were not checked on run r13:
+
+* Run r13 is not signed off (section 1): 4 register clock pins exceed the clock slew
+  limit at TT (102.7 ps against 60 ps), and its rule check fails the clock layer rule (section 7.3).
+* The package has not been read at a chip top level with its LEF and Liberty only,
+  so the models' port timing has not been compared with the block's own timing.
+* The static drop at the specification's load (0.63 V, macros at 8.2 mW) was not
+  analysed, and the 8.2 mW figure is below the macro power of the workload. No
+  dynamic drop analysis was run, and the electromigration figures of the drop
+  analysis were not checked against a limit.
+* The clock tree path arcs of the Liberty views disagree with the measured clock
+  arrivals, and the cause is not known (section 6).
+* There is no TT Liberty view, no timing model of the shift mode and no capture-mode
+  constraint, so test capture timing is not covered.
+* The scan shift was simulated only with both resets released.
+* The GDS has no SRAM layout. The sign-off DRC ran 258 rules on 90 of the die's 450
+  windows with the macros as black boxes, and ASAP7 has no LVS deck, so the sign-off
+  traced metal and vias to the cell pins without device extraction. The kit has no
+  antenna rules.
+
+13 Regenerating the Figures
+===========================
+
+``integration_figures.py`` prints every run-dependent table of these notes from a
+build folder. Each table names the run and the file it comes from, and a missing
+input makes the script fail and name it. It is run from the repository root as
+follows:
+
+.. code-block:: sh
+
+   python3 scripts/integration_figures.py --build build/sumbel_kou --run r13 \
+       --signoff build/signoff/sumbel_kou/report.json \
+       --latency build/latency/ss.log --latency build/latency/tt.log --latency build/latency/ff.log
+
+The sources of the tables are given in the following table.
+
+========================== ====================================================================
+Figures                    Source
+========================== ====================================================================
+outline, pin map           SIZE and PIN shapes of views/sumbel_kou.lef
+supply straps              PIN VDD and PIN VSS of views/sumbel_kou.lef
+macro placement            COMPONENTS of 6_final.def, sizes from the kit's macro LEFs
+scan chains                scan_chains_4_cts.txt, pins from views/sumbel_kou.lef
+Liberty clock tree paths   views/sumbel_kou_ss.lib and views/sumbel_kou_ff.lib
+clock insertion delay      ../clock_report/{ss,tt,ff}.log of ``make clock-report``
+underated insertion delay  logs of ``integration_latency.tcl``, one corner each
+sign-off clock arrival     ``clock_arrival_*`` figures of the sign-off's report.json
+rule check                 logs/rules_6_final.log and logs/rules_abstract.log
+static drop                ``ir`` check of the sign-off's report.json
+========================== ====================================================================
+
+The insertion delay without derates comes from an OpenSTA session on the finished
+database and its extraction, one corner a session:
+
+.. code-block:: sh
+
+   for corner in ss tt ff; do
+       env LATENCY_DB=build/sumbel_kou/6_final.odb LATENCY_SPEF=build/sumbel_kou/6_final.spef \
+           LATENCY_CORNER=$corner openroad -no_init -no_splash -threads 2 -exit \
+           -log build/latency/$corner.log scripts/integration_latency.tcl
+   done
+
+Each session took about one minute and 1.7 GB. Figures not printed by the
+script, such as the slack, skew and power of the sign-off, are taken from the
+sign-off's report.json and the run record.

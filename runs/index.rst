@@ -27,6 +27,8 @@ r11  7d5a084           8      sign-off         +7.3       0            +10.1 (FF
 r11b 7d5a084           8      detailed route   -31.9      -1,637.2     -14.3 (SS)   0          0      13,617
 r11c 7d5a084           8      clock reroute    not timed  not timed    not timed    n/a        0      13,617
 r12  7d5a084           8      sign-off         -5.7       -24.2        +5.8 (FF)    0          0      13,622
+r12d 7d5a084           8      ECO round        +5.8       0            +10.0 (FF)   0          0      13,629
+r13  7d5a084           8      sign-off         +3.5       0            +10.0 (FF)   0          0      13,608
 ==== ================= ====== ================ ========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -44,7 +46,10 @@ build/ empty. Run r11b is a trial: r11's placement with an earlier version of th
 same clock stage, routed with the clock guide rewrite of commit e8ccf55, without
 ECO rounds. Run r11c reroutes r11b's upper clock nets that still leave M6 and M7,
 in two passes with wider guides. Run r12 is ``make signoff`` on a clean checkout
-of commit 8a0033e with build/ empty. runs/signoff.csv holds the main figures of the last whole run, written
+of commit 8a0033e with build/ empty. Run r12d is a trial: one data round of the
+new ECO script on r12's finished ECO database. Run r13 is ``make signoff`` on a
+clean checkout of commit 1f69d55 with build/ empty, and is the build of record.
+runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
 2 Records
@@ -63,6 +68,8 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r10_signoff_run
    r11_clock_rework
    r12_build_of_record
+   r13_build_of_record
+   r13_handoff
    throughput
    own_check_faults
 

@@ -883,3 +883,20 @@ if {$window_file ne ""} {
   close $out
   puts "clock_layer_report: [llength $chosen] windows written to $window_file"
 }
+
+# Whole-tree dump for the layer picture: "kind layer x0 y0 x1 y1" in um, one
+# line a wire, patch or via of every clock net above the leaf level
+set tree_file [env_or CLOCK_TREE ""]
+if {$tree_file ne ""} {
+  set out [open $tree_file w]
+  set count 0
+  dict for {name shapes} $net_shapes {
+    foreach shape $shapes {
+      lassign $shape kind layer x0 y0 x1 y1
+      puts $out [format "%s %s %.3f %.3f %.3f %.3f" $kind $layer [um $x0] [um $y0] [um $x1] [um $y1]]
+      incr count
+    }
+  }
+  close $out
+  puts "clock_layer_report: $count shapes of [dict size $net_shapes] nets written to $tree_file"
+}
