@@ -117,3 +117,21 @@ the rule lie among them.
 The five worst setup paths of each mode at SS and the five worst hold paths at FF
 are in runs/r13_worst_paths.txt. The worst setup class is still the leaf read-slot
 select into the suffix request index and the merge node records.
+
+5 Release Run
+=============
+
+``signoff run --release`` ran on r13's build from the checkout of 1f69d55, with its
+own output folder. Its failures are those of the whole run, with the record check
+now passing on the figures that r13 wrote:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 784 s
+           fail pending/slew/*: nothing fails under the pending row sumbel_kou:electrical:slew/*: remove the row
+   FAIL  slack        45 of 46 items passed, 787 s
+           fail pending/setup/func/SS: nothing fails under the pending row sumbel_kou:slack:setup/func/SS: remove the row
+   FAIL  clocks       14 of 16 items passed, 1684 s
+           fail slew/func/TT: 102.71 ps (at most 60), u_merge.u_tie.request_node[1]$_DFFE_PP_/CLK; 4 of 19501 pins over
+           fail slew/shift/TT: 102.71 ps (at most 60), u_merge.u_tie.request_node[1]$_DFFE_PP_/CLK; 4 of 19501 pins over
+   SIGNOFF FAIL sumbel_kou (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults

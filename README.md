@@ -10,63 +10,75 @@ second 256-bit AXI4-Stream to the flush writer. It is one flat block on ASAP7 at
 
 ![Routed depth-8 layout: parser (blue), window (red), merge tree (green), emitter (orange), APB (brown), suffix comparator (purple), macros (grey)](runs/layout_6_final.png)
 
-The picture is the finished layout of run r12, drawn with the scripts of `make
-picture PICTURE_STAGE=6_final`. Cells outside the named units (clock tree, repair and hold
-buffers) are olive.
+The picture is the finished layout of run r13, the build of record, drawn with
+the scripts of `make picture PICTURE_STAGE=6_final`. Cells outside the named units
+(clock tree, repair and hold buffers) are olive.
 
 ## Status
 
-The design is **not signed off**. Two clean builds were made this round, each by
-`make signoff` on a clean checkout of one commit with build/ empty, every stage
-rebuilt, ECO rounds included:
+The design is **not signed off**. The build of record is run r13: `make signoff`
+on a clean checkout of commit 1f69d55 with build/ empty, every stage rebuilt, the
+ECO stage included (runs/r13_build_of_record.rst). Its whole `signoff run` passes
+25 checks, drc, lvs, setup and every data slew included. It fails clocks: 4
+register clock pins on one leaf net reach 102.7 ps at TT against 60 ps. That net
+was split and routed again by the ECO stage's only clock round, with no round
+after it to check the result. Slack and electrical fail only on their pending rows
+from r12, which had nothing left to fail under and are now removed. The project's
+own rule check still finds clock wiring off M6 and M7 above the leaf level.
 
-- Run r11 (commit 9499c42) gives the SRAM clock pins their own buffers on the
-  tree, orders the scan chains by clock leaf after the tree and puts the trunk
-  under double spacing. The whole `signoff run` passes 27 checks, drc and lvs
-  included. It fails clocks: 9 register clock pins reach 113.1 ps at TT against
-  60 ps, on two leaf nets whose sinks lie up to 53 um from their driver. It also
-  fails record, because runs/signoff.csv still held r10's figures.
-- Run r12 (commit 8a0033e) adds the clock slew repair on routed wires, the route
-  guide rewrite for the upper clock nets, the SRAM clock buffers at the macro pins,
-  and `--record`. The clock slew now passes, but setup at SS misses by 5.7 ps at
-  9 endpoints and 18 data pins exceed the slew limit, both left by the last ECO
-  round; 26 checks pass (runs/r12_build_of_record.rst). runs/signoff.csv is this
-  run's record.
-
-The project's own rule check still finds clock wiring off M6 and M7 above the leaf
-level (below).
+Commit 4dec9c1 adds a second clock round to the ECO stage. It has not yet been
+through a clean build.
 
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
-56% starting utilization, now also a goal of the locked limits.
+56% starting utilization, also a goal of the locked limits.
 
-The table gives each target of the specification against the latest measured figure.
-Figures come from the commit or run named beside them (runs/index.rst lists the runs).
+The table gives each target of the specification against the figure of the build
+of record, r13, unless another run is named (runs/index.rst lists the runs).
+runs/signoff.csv is r13's record.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | -5.7 ps (func, SS), 9 of 40,304 endpoints; shift +74.1 ps. r11: +7.3 ps | r12, sign-off | open |
-| Hold at SS, TT and FF | >= 0 | +5.8 ps (FF), +9.0 ps (SS) | r12, sign-off | met |
-| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 19.3 ps at SS | r12, sign-off | met |
-| Clock slew at registers, TT | <= 60 ps | 45.4 ps, 0 of 19,501 pins over (r11: 113.1 ps at 9 pins) | r12, sign-off | met |
-| Clock insertion delay (clk, mean at SS) | none stated | 269.9 ps; skew 54.1 ps | r12, sign-off | recorded |
-| SRAM clock, ahead of the registers' mean at SS | 100 ps (specification, section 12) | at TT: 62 to 86 ps for six macros, 1.1 and 4.7 ps for the metadata macros | r12, clock report | partly met |
-| Slew, capacitance, fanout | Liberty limits | 18 data pins over the slew limit, worst 359 ps against 320 ps (r11: 0) | r12, sign-off | open |
-| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | sign-off, runs/throughput.rst | met |
-| Cells | measured estimate 71,114 (specification, section 1; ceiling 100,000) | 71,114 synthesized; 78,504 placed (r10: 87,692) | r12, sign-off | met |
-| SLVT share | <= 32%, stops the flow | 1.0% of cells | r12 | met |
-| Starting utilization | 56% | 55.3% at the floorplan; 63.0% finished | r12 | met |
-| Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 | r12, sign-off goals | met |
-| Static IR drop per rail | <= 2% | 0.62% (4.3 mV) | r12, sign-off | met (macro power from Liberty only) |
-| Power on the workload | none stated | 49.0 mW (27.1 mW in the macros) | r12, sign-off | recorded |
-| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r12, rule check | met |
-| Clock nets above the leaf level on M6 and M7 only | zero | 577 wire pieces off M6/M7 on 223 of 764 nets (r11: 1,529; trial r11c: 225) | r12, rule check | open |
-| Abstract LEF keeps the reserved tracks open | zero | 0 of 63,057 M6 and M7 shapes | r12, rule check | met |
-| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (39,213 in rules that stock blocks also break); layout comparison passed | r12, sign-off | met |
-| Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r12, scan shift | met |
-| Four-state check after reset | no unknown control output | passed | r12, make test | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r12, sign-off | met |
-| Mutants | 85% of 30, 70% of 20 | 100%, 95%; the one survivor is proved equivalent (`make prove`) | r12, sign-off | met |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | +3.5 ps (func, SS); shift +563.4 ps. r12: -5.7 ps | r13, sign-off | met |
+| Hold at SS, TT and FF | >= 0 | +10.0 ps (FF), +12.5 ps (SS) | r13, sign-off | met |
+| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 35.3 ps at SS | r13, sign-off | met |
+| Clock slew at registers, TT | <= 60 ps | 102.7 ps at 4 of 19,501 pins (r12: 45.4 ps) | r13, sign-off | open |
+| Clock insertion delay (clk, mean of registers) | none stated | 289.4 ps at SS, 216.9 ps at TT; spread 67.5 ps at SS | r13, clock report | recorded |
+| SRAM clock, ahead of the registers' mean at SS | 100 ps (specification, section 12) | at SS: 79 to 116 ps for six macros, 20 and 17 ps for the metadata macros | r13, clock report | partly met |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst data slew 276.9 ps against 320 ps at SS (r12: 18 pins over) | r13, sign-off | met |
+| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | r13, sign-off; runs/throughput.rst | met |
+| Cells | measured estimate 71,114 (specification, section 1; ceiling 100,000) | 71,114 synthesized; 78,366 placed (r10: 87,692) | r13, sign-off | met |
+| SLVT share | <= 32%, stops the flow | 0.8% of cells | r13 | met |
+| Starting utilization | 56% | 55.3% at the floorplan; 62.7% finished | r13 | met |
+| Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 | r13, sign-off goals | met |
+| Static IR drop per rail | <= 2% | 0.62% (4.33 mV) on VDD, 0.48% on VSS | r13, sign-off | met (macro power from Liberty only) |
+| Power on the workload | none stated | 49.0 mW | r13, sign-off | recorded |
+| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r13, rule check | met |
+| Clock nets above the leaf level on M6 and M7 only | zero | 553 wire pieces off M6/M7 on 224 of 759 nets (r11: 1,529; trial r11c: 225) | r13, rule check | open |
+| Abstract LEF keeps the reserved tracks open | zero | 0 of 62,649 M6 and M7 shapes | r13, rule check | met |
+| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (38,838 in 13 rules that stock blocks also break); layout comparison passed | r13, sign-off | met |
+| Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r13, scan shift | met |
+| Four-state check after reset | no unknown control output | passed (39 tests passed) | r13, make test | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r13, sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | 100%, 95%; the one survivor is proved equivalent (`make prove`) | r13, sign-off | met |
+
+## Release 1.0
+
+Release 1.0 is commit 1f69d55 with run r13 as its build of record. It is **not
+signed off**. `signoff run --release` on r13's build, from the checkout of 1f69d55,
+ended `SIGNOFF FAIL sumbel_kou (not signed off): 26 passed; failed: slack, clocks,
+electrical`. Clocks fails on the clock slew at TT. Slack and electrical fail only on
+that commit's pending rows for setup and data slew, which had nothing left to fail
+under and are removed in the pending list since.
+
+- Signed off by the command on r13: every check but clocks, with setup, hold, data
+  slew, drc, lvs, IR drop, function, coverage and mutants among them.
+- Open: the clock slew at TT (102.7 ps at 4 pins), the clock layers of the rule
+  check (553 pieces), the metadata macros' clock latency, and the reading of the
+  package at a chip top level (runs/r13_handoff.rst).
+- `make signoff` took 2 hours 24 minutes from a clean checkout (r13), on 15
+  cores with 8 threads a stage. `make handoff` took 3 minutes 7 seconds on r13's views
+  (runs/r13_handoff.rst), and its rule check fails on the clock layers.
 
 ## What is closed and what is open
 
@@ -82,38 +94,44 @@ Closed:
 - SRAM clock pins as sinks of the tree, each with its own buffer and a latency
   target of 100 ps ahead of the registers' mean at SS (specification, section 12).
 - Scan chains ordered by clock leaf after the tree: hold cells fell from 12,522
-  (r10) to 3,527 (r11), of them 2,461 on scan shift links (11,015 in r10).
+  (r10) to 3,119 (r13), of them 2,485 on scan shift links (11,015 in r10).
 - Double spacing on M6 and M7 for the first three trunk levels of each clock;
-  it routes without overflow or router violations (r11, r12).
+  it routes without overflow or router violations (r11, r12, r13).
+- ECO rounds that keep clock and data repair apart, with unchanged cells locked:
+  setup went from -5.7 ps (r12) to +3.5 ps and the data slew misses from 18 to 0.
 - The SLVT share check stops the flow above 32%, and its fault case shows it.
 - The cell estimate is the measured figure by unit (specification, section 1,
   `make cell-units`).
+- `make handoff` builds the hand-off package with a manifest and the rule check
+  of the package itself (runs/r13_handoff.rst).
 - The block is flat, with no hardened partition, so the check of flat timing across
   a hierarchy does not apply and is not run (specification, section 14).
 
 Open:
-- Setup at SS misses by 5.7 ps at 9 endpoints and 18 data pins exceed the Liberty
-  slew limit in r12 (signoff/pending). Both come from the last ECO round: it splits
-  clock nets over the slew limit and repairs timing before those nets have
-  parasitics, and no round follows to repair what its reroute changed. r11, without
-  the split, met both.
-- Clock wiring above the leaf level off M6/M7: 577 pieces in r12. Three attempts
+- Clock slew at TT: 4 pins at 102.7 ps in r13 (signoff/pending), from a net that
+  the only clock round split and routed again. The second clock round of commit
+  4dec9c1 has not been through a clean build.
+- Clock wiring above the leaf level off M6/M7: 553 pieces in r13. Three attempts
   are recorded: the global router's layer range alone (r10, r11: 1,319 and 1,529),
-  the guide rewrite (r11b, r12: 556 and 577) and a reroute of the failing nets with
-  wider guides (trial r11c: 271, then 225). What is left lies near buffer pins on
-  M2 to M5, where the detailed router leaves the pin more than 1 um on the lower
-  layers (runs/r11_clock_rework.rst).
-- The two metadata macros' clocks arrive 1 to 5 ps ahead of the registers' mean
-  instead of 100 ps at SS, since no early tree net lies within reach of the east
+  the guide rewrite (r11b, r12, r13: 556, 577 and 553) and a reroute of the failing
+  nets with wider guides (trial r11c: 271, then 225). What is left lies near buffer
+  pins on M2 to M5, where the detailed router leaves the pin more than 1 um on the
+  lower layers (runs/r11_clock_rework.rst). The package's rule check fails on it.
+- The two metadata macros' clocks arrive 17 to 20 ps ahead of the registers' mean
+  at SS instead of 100 ps, since no early tree net lies within reach of the east
   edge.
-- Scan links between gated subtrees still take 2,259 to 2,556 hold cells; the
-  order by leaf net does not keep a chain inside one gated subtree.
+- Scan links between gated subtrees still take 2,259 hold cells in r13; the order
+  by leaf net does not keep a chain inside one gated subtree.
+- The hand-off package has not been read at a chip top level (four instances, pin
+  and arc comparison, model accuracy, top-level route over the reserved tracks).
+- The integration notes lack the pin map by edge, the clock latency at the pins,
+  the scan chain lengths and pin map, and the macro list with placements.
+- There is no picture of the whole clock tree above the leaf level by layer; the
+  committed picture shows typical cases (runs/r10_clock_layer_cases.png).
 - The cell count is 71,114 synthesized against the plan's first estimate of
-  50,000; the specification now gives the measured figure by unit.
+  50,000; the specification gives the measured figure by unit.
 - Timing and power through the SRAMs rest on the macros' typical-only views and
   are estimates. The static IR drop counts the macros' power from Liberty only.
-- The hand-off timing views are written in one session per corner from constraints
-  without a driving cell; they have not been read at a chip top level.
 - scripts/clock_layer_report.tcl repeats the rule check's trace and DEF reading
   instead of sharing them.
 
@@ -143,6 +161,7 @@ floorplan and scan checks, and `signoff run --early` on the placed database.
 | `make cell-units` | the synthesis with the top-level units kept, counted by unit |
 | `make check-faults` | every own check on inputs broken on purpose |
 | `make picture` | the layout picture of a stage |
+| `make handoff` | the hand-off package in build/handoff, with its manifest and the rule check of the package |
 
 A stage is redone when the content of its inputs changes, not their dates.
 build/ is meant to be a link to a folder outside the checkout.
