@@ -104,6 +104,8 @@ Closed:
   `make cell-units`).
 - `make handoff` builds the hand-off package with a manifest and the rule check
   of the package itself (runs/r13_handoff.rst).
+- The clock wiring above the leaf level by layer is drawn by `make
+  clock-tree-picture` (runs/r13_clock_tree_layers.png).
 - The block is flat, with no hardened partition, so the check of flat timing across
   a hierarchy does not apply and is not run (specification, section 14).
 
@@ -124,10 +126,10 @@ Open:
   by leaf net does not keep a chain inside one gated subtree.
 - The hand-off package has not been read at a chip top level (four instances, pin
   and arc comparison, model accuracy, top-level route over the reserved tracks).
-- The integration notes lack the pin map by edge, the clock latency at the pins,
-  the scan chain lengths and pin map, and the macro list with placements.
-- There is no picture of the whole clock tree above the leaf level by layer; the
-  committed picture shows typical cases (runs/r10_clock_layer_cases.png).
+- The integration notes (doc/) give r13's pin map, clock latency, scan chains and
+  macro placement, printed by scripts/integration_figures.py. The Liberty models'
+  clock tree paths disagree with the measured arrivals, for a cause not yet traced,
+  and the static drop at the specification's own load was not analysed.
 - The cell count is 71,114 synthesized against the plan's first estimate of
   50,000; the specification gives the measured figure by unit.
 - Timing and power through the SRAMs rest on the macros' typical-only views and
@@ -162,6 +164,7 @@ floorplan and scan checks, and `signoff run --early` on the placed database.
 | `make check-faults` | every own check on inputs broken on purpose |
 | `make picture` | the layout picture of a stage |
 | `make handoff` | the hand-off package in build/handoff, with its manifest and the rule check of the package |
+| `make clock-tree-picture` | the picture of the clock wiring above the leaf level by layer |
 
 A stage is redone when the content of its inputs changes, not their dates.
 build/ is meant to be a link to a folder outside the checkout.
