@@ -36,7 +36,7 @@ LIBRARY     := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/sumb
 SDC         := constraints/sumbel_kou.sdc
 STAMP       := scripts/stage_stamp.sh
 
-.PHONY: clock-tree-picture handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
+.PHONY: top-read clock-tree-picture handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
 
 all: views
 
@@ -335,6 +335,15 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	    $(OPENROAD) -log $(LOGS)/picture.log scripts/layout_picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD_DIR)/$(PICTURE_STAGE)_boxes.txt \
 	    -rd png_file=runs/layout_$(PICTURE_STAGE).png
+
+# The package read as a chip top level reads it: four blocks on LEF and
+# Liberty only, pins, arcs, model accuracy and a route over the blocks
+INTEGRATION_PARTS ?= 1,2,3,4,5
+
+top-read:
+	python3 scripts/integration_check.py --package $(HANDOFF_DIR) --db $(BUILD_DIR)/6_final.odb \
+	    --spef $(BUILD_DIR)/6_final.spef --rules $(HANDOFF_DIR)/rules/mfg_rules.tcl --repo . \
+	    --parts $(INTEGRATION_PARTS) --out build/top_read
 
 # Picture of the clock wiring above the leaf level by layer, for runs/
 TREE_PICTURE ?= runs/clock_tree_layers.png

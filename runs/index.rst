@@ -70,6 +70,7 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r12_build_of_record
    r13_build_of_record
    r13_handoff
+   r13_top_read
    throughput
    own_check_faults
 

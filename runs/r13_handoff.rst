@@ -55,7 +55,7 @@ clock layers, as the rule check of the finished database does.
 3 Not Done
 ==========
 
-The package has not been read at a chip top level: the top with four instances,
-the pin and arc comparison against the netlist, the model accuracy against the
-block's own timing and the top-level route over the reserved tracks are open. The
-SS and FF SPEF are one extraction, since the kit has one rule set.
+The reading of the package at a chip top level is recorded in runs/r13_top_read.rst:
+the four blocks link and every port has its arcs, but the models carry VDD and VSS as
+signal pins, the models are optimistic on the inputs, and the route over the blocks
+has no result. The SS and FF SPEF are one extraction, since the kit has one rule set.

@@ -1,0 +1,307 @@
+# ============================================================================
+# integration_route.tcl
+# Card floorplan and route over the block abstracts
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/sumbel_kou/setup.tcl
+
+proc require_file {path what} {
+    if {$path eq "" || ![file readable $path]} {
+        error "$what missing: $path"
+    }
+}
+
+set package      $::env(INTEGRATION_PACKAGE)
+set block_name   $::env(INTEGRATION_BLOCK)
+set card_netlist $::env(INTEGRATION_CARD)
+set rules        $::env(MFG_RULES)
+set result       $::env(INTEGRATION_RESULT)
+set drc_report   $::env(INTEGRATION_DRC)
+set feedthroughs $::env(INTEGRATION_FEEDTHROUGHS)
+set lef          [file join $package $block_name.lef]
+foreach {path what} [list $lef "abstract LEF" [file join $package ${block_name}_ss.lib] "block Liberty" \
+    $card_netlist "card netlist" $rules "manufacturability rules"] {
+    require_file $path $what
+}
+
+set output [open $result w]
+proc record {args} {
+    global output
+    puts $output [join $args " "]
+    flush $output
+}
+
+# ============================================================================
+# Card netlist
+# ============================================================================
+
+read_lef [kit::tech_lef]
+foreach vt [list $settings(vt_base) $settings(vt_fast)] {
+    read_lef [kit::cell_lef $vt]
+}
+read_lef $lef
+read_liberty [file join $package ${block_name}_ss.lib]
+read_verilog $card_netlist
+link_design ${block_name}_card_route
+
+# Sourced for the reserved-track procs only; the padding list finds no
+# library of cells in this session
+source $rules
+
+set db    [ord::get_db]
+set tech  [$db getTech]
+set block [ord::get_db_block]
+set dbu   [$tech getDbUnitsPerMicron]
+set master [$db findMaster $block_name]
+set width  [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Blocks in two columns and two rows, R0 only. A mirrored block would put its
+# M5 and M7 pins off the card's tracks, since the pitches leave no common
+# offset. The channel and the margin are whole multiples of 0.768 um, the
+# common step of the M4 to M7 pitches and of the reserved tracks, so that
+# every block lands on the card's track grids.
+set channel 23.04
+set die_width  [expr {2 * $width + 3 * $channel}]
+set die_height [expr {2 * $height + 3 * $channel}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source [file join $kit::platform openRoad make_tracks.tcl]
+record die [format %.3f $die_width] [format %.3f $die_height]
+
+set instances [lsort [lmap inst [$block getInsts] {$inst getName}]]
+if {[llength $instances] != 4} {
+    error "the card netlist holds [llength $instances] instances, not 4"
+}
+set footprints {}
+foreach name $instances column {0 1 0 1} row {0 0 1 1} {
+    set inst [$block findInst $name]
+    set x [expr {$channel + $column * ($width + $channel)}]
+    set y [expr {$channel + $row * ($height + $channel)}]
+    $inst setOrient R0
+    $inst setOrigin [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend footprints $name [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    record block $name R0 [format %.3f $x] [format %.3f $y] [format %.3f [expr {$x + $width}]] [format %.3f [expr {$y + $height}]]
+}
+
+# ============================================================================
+# Block pins on the card's tracks
+# ============================================================================
+
+proc on_grid {value grid} {
+    return [expr {[lsearch -exact -integer -sorted $grid $value] >= 0}]
+}
+
+set off_track 0
+set pins_seen 0
+foreach {name box} $footprints {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                set grid [$block findTrackGrid $layer]
+                if {$grid eq "NULL"} {
+                    incr off_track
+                    continue
+                }
+                incr pins_seen
+                lassign [$inst getLocation] origin_x origin_y
+                set rect [list [expr {$origin_x + [$shape xMin]}] [expr {$origin_y + [$shape yMin]}] \
+                    [expr {$origin_x + [$shape xMax]}] [expr {$origin_y + [$shape yMax]}]]
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    set centre [expr {([lindex $rect 1] + [lindex $rect 3]) / 2}]
+                    set ok [on_grid $centre [lsort -integer -unique [$grid getGridY]]]
+                } else {
+                    set centre [expr {([lindex $rect 0] + [lindex $rect 2]) / 2}]
+                    set ok [on_grid $centre [lsort -integer -unique [$grid getGridX]]]
+                }
+                if {!$ok} {
+                    incr off_track
+                    if {$off_track <= 10} {
+                        record off_track $name [$mterm getName] [$layer getName] $centre
+                    }
+                }
+            }
+        }
+    }
+}
+record pins_on_track $pins_seen $off_track
+
+# ============================================================================
+# Feedthroughs on the reserved tracks
+# ============================================================================
+
+# Straight nets between card ports on opposite die edges: M7 from south to
+# north over each column of blocks, M6 from west to east over each row
+set edge_clearance 2.0
+proc spread {positions count} {
+    set total [llength $positions]
+    if {$total < $count} {
+        error "only $total reserved tracks for $count feedthroughs"
+    }
+    set picked {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend picked [lindex $positions [expr {int(($index + 0.5) * $total / $count)}]]
+    }
+    return $picked
+}
+
+proc make_port {net name direction layer x y size_x size_y} {
+    global block tech
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $direction
+    set pin [odb::dbBPin_create $bterm]
+    set half_x [ord::microns_to_dbu [expr {$size_x / 2.0}]]
+    set half_y [ord::microns_to_dbu [expr {$size_y / 2.0}]]
+    set cx [ord::microns_to_dbu $x]
+    set cy [ord::microns_to_dbu $y]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$cx - $half_x}] [expr {$cy - $half_y}] \
+        [expr {$cx + $half_x}] [expr {$cy + $half_y}]
+    $pin setPlacementStatus FIRM
+}
+
+set port_depth 0.24
+foreach column {0 1} {
+    lassign [dict get $footprints [lindex $instances $column]] x0 y0 x1 y1
+    set tracks [mfg_reserved_positions M7 [list [expr {$x0 + $edge_clearance}] 0 [expr {$x1 - $edge_clearance}] $die_height]]
+    set index 0
+    foreach x [spread $tracks $feedthroughs] {
+        set name feed_m7_c${column}_$index
+        set net [odb::dbNet_create $block $name]
+        make_port $net ${name}_s INPUT  M7 $x [expr {$port_depth / 2}] 0.032 $port_depth
+        make_port $net ${name}_n OUTPUT M7 $x [expr {$die_height - $port_depth / 2}] 0.032 $port_depth
+        record feedthrough $name M7 $x
+        incr index
+    }
+}
+foreach row {0 1} {
+    lassign [dict get $footprints [lindex $instances [expr {2 * $row}]]] x0 y0 x1 y1
+    set tracks [mfg_reserved_positions M6 [list 0 [expr {$y0 + $edge_clearance}] $die_width [expr {$y1 - $edge_clearance}]]]
+    set index 0
+    foreach y [spread $tracks $feedthroughs] {
+        set name feed_m6_r${row}_$index
+        set net [odb::dbNet_create $block $name]
+        make_port $net ${name}_w INPUT  M6 [expr {$port_depth / 2}] $y $port_depth 0.032
+        make_port $net ${name}_e OUTPUT M6 [expr {$die_width - $port_depth / 2}] $y $port_depth 0.032
+        record feedthrough $name M6 $y
+        incr index
+    }
+}
+
+# Card ports of the block pins, on the die edges
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# ============================================================================
+# Card routing rules over the blocks
+# ============================================================================
+
+# Over a block the card routes on the reserved M6 and M7 tracks only. The
+# interior, less a rim for pin access, is closed on M1 to M5, and on M6 and
+# M7 everything between the reserved tracks is closed, so that a crossing
+# proves that the abstract leaves those tracks open.
+set rim 1.0
+set closed 0
+foreach {name box} $footprints {
+    lassign $box x0 y0 x1 y1
+    set inner [list [expr {$x0 + $rim}] [expr {$y0 + $rim}] [expr {$x1 - $rim}] [expr {$y1 - $rim}]]
+    lassign [lmap value $inner {ord::microns_to_dbu $value}] lx ly ux uy
+    foreach layer {M1 M2 M3 M4 M5} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $lx $ly $ux $uy
+        incr closed
+    }
+    foreach {name direction offset pitch every wire spacing} $mfg_reserved_tracks {
+        set keep [ord::microns_to_dbu [expr {$wire / 2.0 + $spacing}]]
+        set layer [$tech findLayer $name]
+        if {$direction eq "horizontal"} {
+            set previous $ly
+            foreach position [mfg_reserved_positions $name $inner] {
+                set centre [ord::microns_to_dbu $position]
+                if {$centre - $keep > $previous} {
+                    odb::dbObstruction_create $block $layer $lx $previous $ux [expr {$centre - $keep}]
+                    incr closed
+                }
+                set previous [expr {$centre + $keep}]
+            }
+            if {$previous < $uy} {
+                odb::dbObstruction_create $block $layer $lx $previous $ux $uy
+                incr closed
+            }
+        } else {
+            set previous $lx
+            foreach position [mfg_reserved_positions $name $inner] {
+                set centre [ord::microns_to_dbu $position]
+                if {$centre - $keep > $previous} {
+                    odb::dbObstruction_create $block $layer $previous $ly [expr {$centre - $keep}] $uy
+                    incr closed
+                }
+                set previous [expr {$centre + $keep}]
+            }
+            if {$previous < $ux} {
+                odb::dbObstruction_create $block $layer $previous $ly $ux $uy
+                incr closed
+            }
+        }
+    }
+}
+record card_blockages $closed
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set_routing_layers -signal M2-M7
+global_route -allow_congestion -verbose
+detailed_route -output_drc $drc_report -verbose 1
+record drt_violations [detailed_route_num_drvs]
+
+# ============================================================================
+# Wires of the routed card
+# ============================================================================
+
+# One line per wire segment or via: net layer x0 y0 x1 y1 in um
+set routed 0
+set unrouted {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
+        continue
+    }
+    incr routed
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set item [odb::dbWirePathShape_shape_get $shape]
+            if {[$item isVia]} {
+                set kind via
+                set layer [[[$item getTechVia] getTopLayer] getName]
+            } else {
+                set kind wire
+                set layer [[$item getTechLayer] getName]
+            }
+            record shape [$net getName] $kind $layer \
+                [ord::dbu_to_microns [$item xMin]] [ord::dbu_to_microns [$item yMin]] \
+                [ord::dbu_to_microns [$item xMax]] [ord::dbu_to_microns [$item yMax]]
+        }
+    }
+}
+record routed_nets $routed
+record unrouted_nets [llength $unrouted] {*}[lrange $unrouted 0 9]
+record done
+close $output

@@ -1,0 +1,109 @@
+# ============================================================================
+# integration_timing.tcl
+# Port slacks of the block model or the routed block
+# ============================================================================
+
+# One corner per session. INTEGRATION_SIDE selects the Liberty model in a
+# one-instance wrapper (model) or the routed database with its SPEF (block).
+
+source flow/lib/kit.tcl
+source flow/sumbel_kou/setup.tcl
+
+proc require_file {path what} {
+    if {$path eq "" || ![file readable $path]} {
+        error "$what missing: $path"
+    }
+}
+
+set side    $::env(INTEGRATION_SIDE)
+set corner  $::env(INTEGRATION_CORNER)
+set block   $::env(INTEGRATION_BLOCK)
+set sdc     $::env(INTEGRATION_SDC)
+set ports   $::env(INTEGRATION_PORTS)
+set result  $::env(INTEGRATION_RESULT)
+require_file $sdc "constraints"
+require_file $ports "port list"
+
+# ============================================================================
+# Design
+# ============================================================================
+
+if {$side eq "model"} {
+    set package $::env(INTEGRATION_PACKAGE)
+    set wrapper $::env(INTEGRATION_WRAPPER)
+    set lef     [file join $package $block.lef]
+    set liberty [file join $package ${block}_$corner.lib]
+    foreach {path what} [list $lef "abstract LEF" $liberty "block Liberty" $wrapper "wrapper netlist"] {
+        require_file $path $what
+    }
+    read_lef [kit::tech_lef]
+    read_lef $lef
+    read_liberty $liberty
+    read_verilog $wrapper
+    link_design ${block}_wrapper
+} elseif {$side eq "block"} {
+    set database $::env(INTEGRATION_DB)
+    set spef     $::env(INTEGRATION_SPEF)
+    require_file $database "block database"
+    require_file $spef "block parasitics"
+    kit::read_timing [list $corner] [list $settings(vt_base) $settings(vt_fast)] $settings(macros)
+    read_db $database
+} else {
+    error "unknown INTEGRATION_SIDE $side"
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# Functional mode as the models were written, without input drivers. The
+# clocks are left ideal while the SDC is read, so that every port budget
+# counts from the clock edge at the block's clock pin. The model has no
+# registers to take a mean arrival from, and the same reference on both
+# sides keeps the slacks comparable.
+set ::sdc_mode      func
+set ::sdc_scan_free 0
+set ::sdc_drivers   0
+source $sdc
+set_propagated_clock [all_clocks]
+
+# The SDC's port load is timed only once the SPEF is read after it
+if {$side eq "block"} {
+    read_spef $spef
+}
+
+# ============================================================================
+# Port slacks
+# ============================================================================
+
+set handle [open $ports]
+set names {}
+while {[gets $handle line] >= 0} {
+    if {[string trim $line] ne ""} {
+        lappend names [lindex $line 0]
+    }
+}
+close $handle
+
+set worst_setup [sta::worst_slack_cmd max]
+set worst_hold  [sta::worst_slack_cmd min]
+
+set output [open $result w]
+puts $output "port,slack_max,slack_min"
+foreach name $names {
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
+        puts $output "$name,missing,missing"
+        continue
+    }
+    puts $output "$name,[get_property $port slack_max],[get_property $port slack_min]"
+}
+close $output
+
+puts "integration_timing: $side $corner ports [llength $names] worst setup [sta::format_time $worst_setup 2] worst hold [sta::format_time $worst_hold 2]"
+
+if {$side eq "block"} {
+    foreach clock {clk pclk} {
+        puts "integration_timing: mean $clock arrival [format %.2f [mean_clock_arrival $clock]]"
+    }
+}

@@ -75,7 +75,7 @@ under and are removed in the pending list since.
   slew, drc, lvs, IR drop, function, coverage and mutants among them.
 - Open: the clock slew at TT (102.7 ps at 4 pins), the clock layers of the rule
   check (553 pieces), the metadata macros' clock latency, and the reading of the
-  package at a chip top level (runs/r13_handoff.rst).
+  package at a chip top level (runs/r13_top_read.rst).
 - `make signoff` took 2 hours 24 minutes from a clean checkout (r13), on 15
   cores with 8 threads a stage. `make handoff` took 3 minutes 7 seconds on r13's views
   (runs/r13_handoff.rst), and its rule check fails on the clock layers.
@@ -124,8 +124,12 @@ Open:
   edge.
 - Scan links between gated subtrees still take 2,259 hold cells in r13; the order
   by leaf net does not keep a chain inside one gated subtree.
-- The hand-off package has not been read at a chip top level (four instances, pin
-  and arc comparison, model accuracy, top-level route over the reserved tracks).
+- The package read at a top level of four blocks (`make top-read`,
+  runs/r13_top_read.rst): the card links and every port has its arcs, but the
+  timing models carry VDD and VSS as signal inputs, they are optimistic on every
+  input group (up to 40.8 ps at setup on a data port, 279.5 ps on `rst_n`), and
+  the route over the blocks stopped on the M7 clock pins, which the abstract's
+  obstructions cover, so it has no result.
 - The integration notes (doc/) give r13's pin map, clock latency, scan chains and
   macro placement, printed by scripts/integration_figures.py. The Liberty models'
   clock tree paths disagree with the measured arrivals, for a cause not yet traced,
@@ -164,6 +168,7 @@ floorplan and scan checks, and `signoff run --early` on the placed database.
 | `make check-faults` | every own check on inputs broken on purpose |
 | `make picture` | the layout picture of a stage |
 | `make handoff` | the hand-off package in build/handoff, with its manifest and the rule check of the package |
+| `make top-read` | the package read at a top level of four blocks: link, pins, arcs, model accuracy, route over the blocks |
 | `make clock-tree-picture` | the picture of the clock wiring above the leaf level by layer |
 
 A stage is redone when the content of its inputs changes, not their dates.
