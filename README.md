@@ -140,6 +140,10 @@ Open:
   are estimates. The static IR drop counts the macros' power from Liberty only.
 - scripts/clock_layer_report.tcl repeats the rule check's trace and DEF reading
   instead of sharing them.
+- scripts/integration_latency.tcl repeats the session set-up of
+  scripts/clock_report.tcl, the top-level read's Tcl scripts repeat their kit
+  reading in each file, and scripts/clock_tree_picture.py repeats the view set-up
+  of the other picture scripts.
 
 ## Tools
 
