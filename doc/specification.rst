@@ -638,7 +638,11 @@ constraints set this limit as the clock transition. The clock stage holds every
 clock net to 50 ps at SS on placement estimates, by a larger driver or, at the
 largest, by a second driver that takes half the sinks. The ECO stage does the same
 on the extracted wires, where a leaf net whose sinks lie far apart can route long
-on the lower layers.
+on the lower layers. Its clock rounds change only clock nets, and its data rounds
+never touch them. A data repair timed against a split clock net before that net is
+routed and extracted sees no wire on it, and reads tens of picoseconds too
+optimistic. Each clock round's splits are routed, extracted and checked by the
+round after, so the flow runs two clock rounds ahead of the data rounds.
 
 The SRAM clock pins are sinks of the register tree, each behind a buffer of its
 own at the macro's clock pin. The flow connects the buffer to the tree net whose
