@@ -641,8 +641,9 @@ on the extracted wires, where a leaf net whose sinks lie far apart can route lon
 on the lower layers. Its clock rounds change only clock nets, and its data rounds
 never touch them. A data repair timed against a split clock net before that net is
 routed and extracted sees no wire on it, and reads tens of picoseconds too
-optimistic. Each clock round's splits are routed, extracted and checked by the
-round after, so the flow runs two clock rounds ahead of the data rounds.
+optimistic. The flow runs two clock rounds ahead of the data rounds. The second
+checks the nets that the first split, once they are routed and extracted. Its own
+splits are checked by sign-off only.
 
 The SRAM clock pins are sinks of the register tree, each behind a buffer of its
 own at the macro's clock pin. The flow connects the buffer to the tree net whose
