@@ -29,6 +29,7 @@ r11c 7d5a084           8      clock reroute    not timed  not timed    not timed
 r12  7d5a084           8      sign-off         -5.7       -24.2        +5.8 (FF)    0          0      13,622
 r12d 7d5a084           8      ECO round        +5.8       0            +10.0 (FF)   0          0      13,629
 r13  7d5a084           8      sign-off         +3.5       0            +10.0 (FF)   0          0      13,608
+r13b 7d5a084           8      sign-off         +8.5       0            +9.6 (FF)    0          0      13,619
 ==== ================= ====== ================ ========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -49,6 +50,8 @@ in two passes with wider guides. Run r12 is ``make signoff`` on a clean checkout
 of commit 8a0033e with build/ empty. Run r12d is a trial: one data round of the
 new ECO script on r12's finished ECO database. Run r13 is ``make signoff`` on a
 clean checkout of commit 1f69d55 with build/ empty, and is the build of record.
+Run r13b continues r13's build folder from the routed database with the ECO stage
+of commit 4dec9c1, so it is not a clean build.
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 

@@ -135,3 +135,26 @@ now passing on the figures that r13 wrote:
            fail slew/func/TT: 102.71 ps (at most 60), u_merge.u_tie.request_node[1]$_DFFE_PP_/CLK; 4 of 19501 pins over
            fail slew/shift/TT: 102.71 ps (at most 60), u_merge.u_tie.request_node[1]$_DFFE_PP_/CLK; 4 of 19501 pins over
    SIGNOFF FAIL sumbel_kou (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+6 Continued Run r13b
+====================
+
+Run r13b copies r13's build folder and runs ``make signoff`` from a checkout of
+commit 4dec9c1, so every stage from the ECO stage on is redone, with the second
+clock round. It is not a clean build and is not a build of record. The second clock
+round split 6 nets that the first round's reroute had left over 50 ps at SS, among
+them ``clknet_leaf_379_clk_regs`` at 106.2 ps. The data rounds ended at -6.9 ps and
+then +8.5 ps. The sign-off run gave:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 297 s
+           fail pending/slew/*: nothing fails under the pending row sumbel_kou:electrical:slew/*: remove the row
+   FAIL  slack        45 of 46 items passed, 306 s
+           fail pending/setup/func/SS: nothing fails under the pending row sumbel_kou:slack:setup/func/SS: remove the row
+   PASS  clocks       16 of 16 items passed, 914 s
+   SIGNOFF FAIL sumbel_kou (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock slew at TT is 42.1 ps at worst, with 0 of 19,501 pins over. The two
+failures are the pending rows for setup and data slew that the checkout of 4dec9c1
+still carried, with nothing left to fail under them.

@@ -27,7 +27,12 @@ from r12, which had nothing left to fail under and are now removed. The project'
 own rule check still finds clock wiring off M6 and M7 above the leaf level.
 
 Commit 4dec9c1 adds a second clock round to the ECO stage. It has not yet been
-through a clean build.
+through a clean build. Run r13b is a continued run, not a build of record: r13's
+build folder from the routed database on, with the ECO stage of 4dec9c1 and every
+later stage redone. Its `signoff run` passes 26 checks, clocks included (42.1 ps
+worst at TT, 0 of 19,501 pins over), with setup +8.5 ps and hold +9.6 ps. It fails
+slack and electrical only on the pending rows for setup and data slew that its
+checkout still carried (runs/r13_build_of_record.rst, section 6).
 
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
@@ -112,7 +117,8 @@ Closed:
 Open:
 - Clock slew at TT: 4 pins at 102.7 ps in r13 (signoff/pending), from a net that
   the only clock round split and routed again. The second clock round of commit
-  4dec9c1 has not been through a clean build.
+  4dec9c1 met it in the continued run r13b (42.1 ps), but has not been through a
+  clean build, which the block's sign-off needs.
 - Clock wiring above the leaf level off M6/M7: 553 pieces in r13. Three attempts
   are recorded: the global router's layer range alone (r10, r11: 1,319 and 1,529),
   the guide rewrite (r11b, r12, r13: 556, 577 and 553) and a reroute of the failing
