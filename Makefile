@@ -208,7 +208,7 @@ views: $(VIEWS) $(BUILD_DIR)/6_final.gds
 	$(call check_rules,abstract,CHECK_LEF=$(VIEWS_DIR)/$(BLOCK).lef)
 
 $(STAMPS)/views: $(BUILD_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/final.tcl $(LIBRARY) $(SDC)
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/final.tcl flow/lib/model.tcl scripts/model_patch.py $(LIBRARY) $(SDC)
 
 $(VIEWS) &: $(STAMPS)/views
 	$(call timed,views) env FINAL_STEP=views $(OPENROAD) -log $(LOGS)/views.log flow/sumbel_kou/final.tcl
@@ -323,7 +323,8 @@ handoff: views $(BUILD_DIR)/6_final.gds
 	    > $(HANDOFF_DIR)/rules/check_report.txt 2>&1 || status=1; \
 	python3 scripts/handoff_manifest.py --package $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" \
 	    --note "one extraction rule set in the kit, so the SS and FF SPEF are one extraction" \
-	    --note "SRAM macros have a typical view only, so every timing figure that rests on them is an estimate" || status=1; \
+	    --note "SRAM macros have a typical view only, so every timing figure that rests on them is an estimate" \
+	    --note "the SS model gives each clocked output its longest path and the FF model its shortest, for setup at SS and hold at FF" || status=1; \
 	tail -n 12 $(HANDOFF_DIR)/rules/check_report.txt; \
 	if [ $$status -ne 0 ]; then echo "ERROR: the package's rule check failed" >&2; fi; \
 	exit $$status

@@ -43,6 +43,7 @@ step model       python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 step four_state  python3 -m pytest -q -p no:cacheprovider tests/four_state.py
 step depths      python3 -m pytest -q -p no:cacheprovider tests/run_depths.py
 step manifest    python3 -m pytest -q -p no:cacheprovider tests/package_manifest.py
+step models      python3 -m pytest -q -p no:cacheprovider tests/model_patch.py
 
 # Sign-off function checks
 step function    signoff_step "$OUT/ci_function.log" "$CONFIG" --only lock,design,bench,coverage,mutants --out "$OUT/ci_function"

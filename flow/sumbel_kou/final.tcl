@@ -79,15 +79,29 @@ if {$step eq "liberty"} {
     stage::read_rules
     set ::clock_tree_built 1
 
-    # The load in the SDC is timed right only once the SPEF is read after it
+    # The load in the SDC is timed right only once the SPEF is read after it.
+    # The clocks stay ideal while the SDC is read, so that the port budgets
+    # count from the clock pins, as a top level reads the model.
     set spef [file join $views $settings(name).spef]
     stage::require $spef "parasitics"
     read_spef $spef
+    set ::clock_tree_built 0
     stage::constrain 0 0
+    set_propagated_clock [all_clocks]
     read_spef $spef
 
-    write_timing_model -library_name $settings(name)_$corner -cell_name $settings(name) \
-        [file join $views $settings(name)_$corner.lib]
+    set model [stage::path reports/model_$corner]
+    file mkdir $model
+    write_timing_model -library_name $settings(name)_$corner -cell_name $settings(name) $model/written.lib
+
+    # Margins with the derates, shortest outputs at the fast corner, supply pins
+    source flow/lib/model.tcl
+    exec python3 scripts/model_patch.py ports $model/written.lib $model/inputs.txt >@ stdout 2>@ stderr
+    model::input_margins $model/inputs.txt $model/margins.csv
+    model::output_arrivals $model/arrivals.csv
+    set shortest [expr {$corner eq $settings(hold_corner) ? "--shortest-outputs" : ""}]
+    exec python3 scripts/model_patch.py apply --model $model/written.lib --margins $model/margins.csv \
+        --arrivals $model/arrivals.csv {*}$shortest --output [file join $views $settings(name)_$corner.lib] >@ stdout 2>@ stderr
     exit
 }
 
