@@ -208,7 +208,7 @@ views: $(VIEWS) $(BUILD_DIR)/6_final.gds
 	$(call check_rules,abstract,CHECK_LEF=$(VIEWS_DIR)/$(BLOCK).lef)
 
 $(STAMPS)/views: $(BUILD_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/final.tcl flow/lib/model.tcl scripts/model_patch.py $(LIBRARY) $(SDC)
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/final.tcl flow/lib/model.tcl scripts/model_patch.py scripts/abstract_compact.py $(LIBRARY) $(SDC)
 
 $(VIEWS) &: $(STAMPS)/views
 	$(call timed,views) env FINAL_STEP=views $(OPENROAD) -log $(LOGS)/views.log flow/sumbel_kou/final.tcl

@@ -672,8 +672,8 @@ if {$lef_file ne ""} {
               lappend lef_examples "$layer $x0 $y0 $x1 $y1 covers $hits reserved tracks"
             }
           }
-        } elseif {$layer ne "" && [regexp {^\s*(POLYGON|PATH)\M} $line]} {
-          fail "abstract LEF: $1 shapes are not read by this check"
+        } elseif {$layer ne "" && [regexp {^\s*(POLYGON|PATH)\M} $line -> statement]} {
+          fail "abstract LEF: $statement shapes are not read by this check"
         }
       }
       puts [format "check_rules: abstract LEF  %6d reserved tracks blocked, in %d M6 and M7 shapes" $lef_violations $lef_shapes]

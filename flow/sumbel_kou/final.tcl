@@ -65,7 +65,14 @@ if {$step eq "views"} {
     # Its blockages come from the real shapes: any bloat merges the power
     # stacks' M6 landings into strips across the reserved M6 tracks.
     mfg_release_tracks
-    write_abstract_lef -bloat_factor 0 [file join $views $settings(name).lef]
+    set written [stage::path reports/abstract_written.lef]
+    write_abstract_lef -bloat_factor 0 $written
+
+    # Millions of cell shapes below M6 become covers open at the pins, and no
+    # obstruction is left over a pin's own access
+    exec python3 scripts/abstract_compact.py $written --out [file join $views $settings(name).lef] \
+        --rules $::env(RULES_TCL) >@ stdout 2>@ stderr
+    file delete $written
     exit
 }
 
