@@ -1104,6 +1104,24 @@ def part_route(context):
         lines.append("    " + item)
     if off_reserved:
         failures.append("%d shapes over the blocks off the reserved tracks" % len(off_reserved))
+
+    # Each feedthrough must be one straight wire on its own track
+    planned = {item[0]: (item[1], micron(item[2])) for item in figures.get("feedthrough", [])}
+    straight = {net: [0, 0] for net in planned}
+    for net, kind, layer, x0, y0, x1, y1 in figures.get("shape", []):
+        if net not in planned:
+            continue
+        track_layer, track = planned[net]
+        centre = (micron(x0) + micron(x1)) // 2 if track_layer == "M7" else (micron(y0) + micron(y1)) // 2
+        straight[net][kind == "wire" and layer == track_layer and centre == track] += 1
+    bent = sorted(net for net, (off, on) in straight.items() if off or not on)
+    guides = figures.get("feedthrough_guides", [["not reported"]])[0][0]
+    lines.append("  Feedthroughs straight on their reserved track: %d of %d (straight guides: %s)"
+                 % (len(planned) - len(bent), len(planned), guides))
+    for net in bent[:10]:
+        lines.append("    off track: %s" % net)
+    if bent or not planned:
+        failures.append("%d of %d feedthroughs leave their reserved track" % (len(bent), len(planned)))
     connected = ", ".join(name for name, direction in data_pins)
     lines.append("  Block pins routed to card ports: %s and %s on each block" % (" ".join(context["shared_route"]), connected))
     return failures, lines

@@ -172,6 +172,7 @@ proc make_port {net name direction layer x y size_x size_y} {
 }
 
 set port_depth 0.24
+set feed_tracks {}
 foreach column {0 1} {
     lassign [dict get $footprints [lindex $instances $column]] x0 y0 x1 y1
     set tracks [mfg_reserved_positions M7 [list [expr {$x0 + $edge_clearance}] 0 [expr {$x1 - $edge_clearance}] $die_height]]
@@ -182,6 +183,7 @@ foreach column {0 1} {
         make_port $net ${name}_s INPUT  M7 $x [expr {$port_depth / 2}] 0.032 $port_depth
         make_port $net ${name}_n OUTPUT M7 $x [expr {$die_height - $port_depth / 2}] 0.032 $port_depth
         record feedthrough $name M7 $x
+        lappend feed_tracks $name M7 [ord::microns_to_dbu $x]
         incr index
     }
 }
@@ -195,6 +197,7 @@ foreach row {0 1} {
         make_port $net ${name}_w INPUT  M6 [expr {$port_depth / 2}] $y $port_depth 0.032
         make_port $net ${name}_e OUTPUT M6 [expr {$die_width - $port_depth / 2}] $y $port_depth 0.032
         record feedthrough $name M6 $y
+        lappend feed_tracks $name M6 [ord::microns_to_dbu $y]
         incr index
     }
 }
@@ -209,7 +212,11 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # Over a block the card routes on the reserved M6 and M7 tracks only. The
 # interior, less a rim for pin access, is closed on M1 to M5, and on M6 and
 # M7 everything between the reserved tracks is closed, so that a crossing
-# proves that the abstract leaves those tracks open.
+# proves that the abstract leaves those tracks open. A blockage between two
+# reserved tracks is wider than a wire and takes the layer's wide-metal
+# spacing (0.072 um on M6 and M7 against 0.032 um), so it keeps that distance
+# from the reserved wire. The neighbouring tracks inside the window stay
+# closed, since a wire there would sit closer than that to the blockage.
 set rim 1.0
 set closed 0
 foreach {name box} $footprints {
@@ -221,8 +228,14 @@ foreach {name box} $footprints {
         incr closed
     }
     foreach {name direction offset pitch every wire spacing} $mfg_reserved_tracks {
-        set keep [ord::microns_to_dbu [expr {$wire / 2.0 + $spacing}]]
         set layer [$tech findLayer $name]
+        set run [expr {max($ux - $lx, $uy - $ly)}]
+        set strip [ord::microns_to_dbu [expr {$pitch * $every - $wire - 2 * $spacing}]]
+        set keep [expr {[ord::microns_to_dbu [expr {$wire / 2.0}]] + [$layer getSpacing $strip $run]}]
+        set strip [expr {[ord::microns_to_dbu [expr {$pitch * $every}]] - 2 * $keep}]
+        if {$strip <= 0 || [$layer getSpacing $strip $run] + [ord::microns_to_dbu [expr {$wire / 2.0}]] != $keep} {
+            error "no blockage fits between the reserved $name tracks"
+        }
         if {$direction eq "horizontal"} {
             set previous $ly
             foreach position [mfg_reserved_positions $name $inner] {
@@ -262,6 +275,74 @@ record card_blockages $closed
 
 set_routing_layers -signal M2-M7
 global_route -allow_congestion -verbose
+
+# Feedthrough guides
+# The global router copies a macro's M6 obstructions onto M7 when M7 is the
+# top routing layer, and the merged M6 shapes of the abstract then close the
+# reserved M7 tracks in its capacity model (M6 is closed the same way by the
+# M5 and M7 shapes). Its feedthrough guides detour off the reserved tracks, so
+# each feedthrough gets one straight guide on the gcell column or row of its
+# track instead, and the other nets keep the global route.
+set guide_file [file rootname $result].guide
+write_guides $guide_file
+
+set gcells [$block getGCellGrid]
+set die [$block getDieArea]
+proc gcell_span {lines position limit} {
+    set low [lindex $lines 0]
+    set high $limit
+    foreach line $lines {
+        if {$line <= $position} {
+            set low $line
+        } else {
+            set high $line
+            break
+        }
+    }
+    return [list $low $high]
+}
+
+set straight [dict create]
+foreach {name layer position} $feed_tracks {
+    if {$layer eq "M7"} {
+        lassign [gcell_span [$gcells getGridX] $position [$die xMax]] low high
+        dict set straight $name "$low [$die yMin] $high [$die yMax] $layer"
+    } else {
+        lassign [gcell_span [$gcells getGridY] $position [$die yMax]] low high
+        dict set straight $name "[$die xMin] $low [$die xMax] $high $layer"
+    }
+}
+
+set reader [open $guide_file]
+set guides [split [read $reader] "\n"]
+close $reader
+set writer [open $guide_file w]
+set replaced 0
+set skip 0
+foreach line $guides {
+    if {$skip} {
+        if {$line eq ")"} {
+            set skip 0
+        }
+        continue
+    }
+    if {[dict exists $straight $line]} {
+        puts $writer "$line\n(\n[dict get $straight $line]\n)"
+        incr replaced
+        set skip 1
+        continue
+    }
+    if {$line ne ""} {
+        puts $writer $line
+    }
+}
+close $writer
+if {$replaced != [dict size $straight]} {
+    error "guides of [dict size $straight] feedthroughs expected, $replaced found"
+}
+read_guides $guide_file
+record feedthrough_guides $replaced
+
 detailed_route -output_drc $drc_report -verbose 1
 record drt_violations [detailed_route_num_drvs]
 
