@@ -30,6 +30,7 @@ r12  7d5a084           8      sign-off         -5.7       -24.2        +5.8 (FF)
 r12d 7d5a084           8      ECO round        +5.8       0            +10.0 (FF)   0          0      13,629
 r13  7d5a084           8      sign-off         +3.5       0            +10.0 (FF)   0          0      13,608
 r13b 7d5a084           8      sign-off         +8.5       0            +9.6 (FF)    0          0      13,619
+r14  7d5a084           8      sign-off         +8.5       0            +9.6 (FF)    0          0      13,619
 ==== ================= ====== ================ ========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -49,9 +50,12 @@ ECO rounds. Run r11c reroutes r11b's upper clock nets that still leave M6 and M7
 in two passes with wider guides. Run r12 is ``make signoff`` on a clean checkout
 of commit 8a0033e with build/ empty. Run r12d is a trial: one data round of the
 new ECO script on r12's finished ECO database. Run r13 is ``make signoff`` on a
-clean checkout of commit 1f69d55 with build/ empty, and is the build of record.
+clean checkout of commit 1f69d55 with build/ empty.
 Run r13b continues r13's build folder from the routed database with the ECO stage
-of commit 4dec9c1, so it is not a clean build.
+of commit 4dec9c1, so it is not a clean build. Run r14 is ``make signoff`` on a
+clean checkout of commit c77ac85 with build/ empty, and is the build of record; its
+sign-off ended SIGNOFF PASS. Its hand-off views were written again from its finished
+database by commit 502b51c.
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -74,6 +78,9 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r13_build_of_record
    r13_handoff
    r13_top_read
+   r14_build_of_record
+   r14_handoff
+   r14_top_read
    throughput
    own_check_faults
 
