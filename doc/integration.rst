@@ -12,13 +12,21 @@ function, timing budget, floorplan and manufacturability rules are given in the
 Sumbel-KOU Specification, and its ports and registers in the Sumbel-KOU Interface.
 These notes give what the chip's top level receives and what it must provide.
 
-Every layout and timing figure below comes from run r13, the build of record
-(``make signoff`` on a clean checkout of commit 1f69d55, runs/r13_build_of_record.rst).
-Run r13 is not signed off. Its sign-off passes setup, hold and the data slew limit,
-and fails the clock slew limit at TT on 4 register clock pins of one leaf net
-(102.7 ps against 60 ps). Its rule check fails the clock layer rule (section 7.3).
-The views of run r13 are therefore those of a block that is not finished. Section 12
-lists what is open.
+Every layout and timing figure below comes from run r14, the build of record
+(``make signoff`` on a clean checkout of commit c77ac85 with build/ empty, every stage
+rebuilt and the ECO stage with two clock rounds and two data rounds included,
+runs/r14_build_of_record.rst). The sign-off command passes run r14. ``signoff run``
+ended SIGNOFF PASS with 28 checks passed, and ``signoff run --release`` on the same
+build ended SIGNOFF PASS with 29. The worst setup slack at SS is +8.5 ps in func mode
+and +70.5 ps in shift mode, the worst hold slack is +9.6 ps at FF, and the data slew,
+clock slew and port skew limits are met (sections 6 and 8).
+
+The block is nevertheless not signed off as a whole. The rule check of the
+requirements still fails the clock layer rule on run r14, with 583 clock wire pieces
+off M6 and M7 (section 7.3), and that rule stays pending after three recorded
+attempts. The package is also not yet clean at a chip top level, because some
+top-level wires must leave their reserved track over the block (section 7.4).
+Section 12 lists what is open.
 
 The run-dependent tables are printed for any build folder by
 ``integration_figures.py`` (section 13), so they can be refreshed from a later run.
@@ -35,8 +43,9 @@ File                        Contents
 =========================== =================================================================
 ``sumbel_kou.gds``          layout with the standard cells merged; the SRAM macros are
                             abstracts without layout
-``sumbel_kou.lef``          abstract: outline, signal pins, M9 supply pins, obstructions
-                            from the real shapes, reserved M6 and M7 tracks open
+``sumbel_kou.lef``          abstract: outline, signal pins, M9 supply pins, one cover on
+                            each of M1 to M5 open around the pins, the real shapes on M6
+                            to M8, reserved M6 and M7 tracks open
 ``sumbel_kou.def``          placed and routed layout, the input of the package's rule check
 ``sumbel_kou.v``            gate netlist after scan insertion, without taps, fill and decaps
 ``sumbel_kou_ss.lib``       timing model, func mode, SS (0.63 V, 100 C)
@@ -59,13 +68,67 @@ itself.
 
 The SDC files carry the block's own constraints. Their input and output delays are
 given against a reference pin inside the block, the clock pin of the register
-nearest the mean clock arrival (section 8), which in the views of run r13 is
-``m_sorted_tdata[209]$_DFFE_PP_/CLK`` for ``clk`` and ``prdata[10]$_SDFFE_PN0P_/CLK``
-for ``pclk``.
+nearest the mean clock arrival (section 8), which in the views of run r14 is
+``u_merge.leaf[1].u_leaf.slot[7].entry[101]$_DFF_P_/CLK`` for ``clk`` and
+``prdata[10]$_SDFFE_PN0P_/CLK`` for ``pclk``.
 
-The package of run r13 and its manifest are recorded in runs/r13_handoff.rst.
-Sections 3 to 10 take their figures from the run's build folder, which holds the
-views that the package copies.
+The abstract is written by OpenROAD from the real shapes and then reduced by
+``scripts/abstract_compact.py``. Below M6 the shapes become one cover of the die on
+each layer, open around every pin and out to its edge, so the top reaches a pin
+only from outside and never drops a via into the block below M6. The covers carry
+the layer's minimum width as their design rule width, since the kit's LEF spaces
+obstructions by their drawn width. From M6 up the real shapes are kept, less the
+area next to each pin on its own layer, which holds the pin's own wire. The script
+reads its output back and fails if an obstruction meets a pin's clearance or a
+reserved track.
+
+The Liberty models are written by OpenSTA's ``write_timing_model``, one corner a
+session, from the routed database and its extraction, with propagated clocks, no
+driving cells and the port budgets counted from the clock pins. That command sets
+the constraints' derates aside and gives each clocked output its longest path.
+``scripts/model_patch.py`` therefore corrects each model in the same session from
+the block's own timing, as follows.
+
+* Every setup and hold value of an input is the block's margin with its derates in
+  force (5% on cells and nets, 10% on the macros).
+* The reset inputs keep their whole data delay to the synchronizers, because both
+  the block and the top bound them by ``set_max_delay -ignore_clock_latency``.
+* In the FF model each clocked output takes its shortest path, so that hold at FF
+  is not optimistic. The SS model keeps the longest path, for setup at SS.
+* ``VDD`` and ``VSS`` are supply pins (``pg_pin``), not signal inputs.
+
+The top should therefore time setup with the SS model and hold with the FF model.
+The check values are scalars measured with ideal input transitions, so they do not
+follow the transition of the top's driver, and the block's own sign-off, which
+drives every input with ``BUFx2_ASAP7_75t_L``, is the reference for a slow driver.
+The output arcs are tables of load.
+
+The views of the package were written by commit 502b51c from the finished database
+of run r14, with the view scripts for the compact abstract and the corrected models
+described above. The package and its manifest are recorded in runs/r14_handoff.rst.
+``make handoff`` took about 9.5 minutes on run r14, about 8.4 minutes of it in the
+three view sessions. Sections 3 to 10 take their figures from the run's build folder,
+which holds the views that the package copies.
+
+The package of run r14 was read as a chip top level reads it, by ``make top-read`` on
+a card of four blocks (runs/r14_top_read.rst). The results of its five parts are
+given in the following table.
+
+==== ============================================ ====== =====================================
+Part Check                                        Result Figures
+==== ============================================ ====== =====================================
+1    card of four blocks links on LEF and Liberty pass   4 of 4 instances linked
+2    pins and directions against the netlist      pass   ``VDD`` and ``VSS`` are ``pg_pin``
+3    timing arcs of every port                    pass
+4    model accuracy against the routed block      pass   0 of 650 port checks outside 10 ps,
+                                                         worst 0.75 ps
+5    card floorplan and route over the blocks     fail   12 of 32 feedthroughs step off their
+                                                         reserved track (section 7.4)
+==== ============================================ ====== =====================================
+
+Part 4 compares each port's slack in the models with that of the routed block and its
+extraction, setup at SS and hold at FF, so the corrected models match the block's own
+port timing to within 1 ps.
 
 3 Outline and Pins
 ==================
@@ -73,7 +136,7 @@ views that the package copies.
 3.1 Outline
 -----------
 
-The block is a rectangle of 247.296 um by 176.640 um (run r13, 43,682.4 um2), with
+The block is a rectangle of 247.296 um by 176.640 um (run r14, 43,682.4 um2), with
 its origin at the lower left corner. The core runs from 2.160 to 245.052 um in x and
 from 2.160 to 174.420 um in y. The sides are whole multiples of the reserved-track
 pitch of 0.256 um (section 7).
@@ -86,7 +149,7 @@ clock, reset and scan pins on the north edge. The south edge, along the macro ro
 has no pins. Every signal pin is a rectangle 0.240 um deep from the die edge, 0.024 um
 wide on M4 and M5 and 0.032 um wide on M7. The pins lie on the tracks of their layer,
 and the M7 pins keep one free track to each reserved track. The pin positions of run
-r13 are given in the following table, as y on the west and east edges and as x on the
+r14 are given in the following table, as y on the west and east edges and as x on the
 north edge, measured at the pin centre.
 
 ====================== ===================== ===== ===== ==== =================== ==========
@@ -124,13 +187,13 @@ scan                   ``scan_out``          north M5    16   154.572 to 242.412
 Bus bits are in ascending order along the edge, bit 0 lowest in y or in x. The pitch
 is the median step within the bus, and single steps can differ by one track where a
 track is skipped. The west edge holds 260 pins, the east edge 293 and the north edge
-119 (run r13). The scan pins of each chain are listed in section 10.
+119 (run r14). The scan pins of each chain are listed in section 10.
 
 4 Macros
 ========
 
 The eight SRAM macros stand in one row along the south edge, with a 2 um placement
-halo. Their placement in run r13 is given in the following table, with the DEF
+halo. Their placement in run r14 is given in the following table, with the DEF
 orientation (FN is mirrored in x, FS mirrored in y). Macros of a pair face a shared
 pin channel. All eight are FIXED.
 
@@ -157,7 +220,7 @@ derate each way to their cell delays.
 --------------------------
 
 The block's supply pins are its VDD and VSS straps on M9, which run the height of the
-core. The top-level grid connects to them. The straps of run r13 are given in the
+core. The top-level grid connects to them. The straps of run r14 are given in the
 following table.
 
 ===== ===== ====== ========== ========== ====================== ================
@@ -183,9 +246,12 @@ full load (8.2 mW for the eight macros) at 0.63 V, which is 12.6 mV on each rail
 limit is the block's share only. The drop of the top-level grid up to the M9 pins adds
 to it, so the chip's budget must hold both.
 
-The sign-off of run r13 analysed the static drop with ideal supplies on the 12 M9 pin
+The sign-off of run r14 analysed the static drop with ideal supplies on the 12 M9 pin
 shapes of each net, at 0.7 V and with the power of the workload test at TT (49.0 mW
-in all, 18.9 mW of it in the macro instances by the sign-off's instance table). Its results are given in the following table.
+in all). The sign-off's figure ``macro_power_mw`` puts 27.1 mW of it in the macros,
+which is the 18.9 mW of the eight macro instances in the power report's instance
+table plus the 8.2 mW that the sign-off limits add for them (``power.macro_mw``). The
+results are given in the following table.
 
 ===== ========== ======= =================================================
 Net   Drop (mV)  Drop    Worst point
@@ -195,19 +261,20 @@ VSS   3.38       0.483%  ``clkbuf_sram_u_bank_b_ram0_u_macro`` (182.682, 85.86)
 ===== ========== ======= =================================================
 
 The analysis at the specification's load (0.63 V, macros at full load) was not run on
-run r13. Note that the workload puts more power in the macros (18.9 mW) than the
-specification's full-load figure (8.2 mW). Both figures come from the macros'
-typical power view and are estimates.
+run r14. Note that the macros' typical power view alone gives them more power on the
+workload (18.9 mW) than the specification's full-load figure (8.2 mW). Both figures
+rest on the typical view and are estimates.
 
 6 Clocks
 ========
 
 ``clk`` (1.25 ns) and ``pclk`` (10 ns) are independent clocks and need no phase
 relation. Both enter on M7 at the middle of the north edge. Their trees are built
-inside the block to a clock transition of 60 ps at TT, which 4 register clock pins
-of run r13 exceed (section 12).
+inside the block to a clock transition of 60 ps at TT. In run r14 the worst register
+clock transition at TT is 42.1 ps, and none of the 19,501 register clock pins exceeds
+60 ps.
 
-The clock insertion delay of run r13 from each clock pin to the register clock pins
+The clock insertion delay of run r14 from each clock pin to the register clock pins
 is given in the following table, from ``make clock-report`` (scripts/clock_report.tcl)
 on the finished database and its extraction, in func mode with the constraints'
 driving cells and derates (late arrival, 5% late derate).
@@ -215,9 +282,9 @@ driving cells and derates (late arrival, 5% late derate).
 ====== ======== ========== ========= ========= ========= ===========
 Corner Clock    Registers  Min (ps)  Mean (ps) Max (ps)  Spread (ps)
 ====== ======== ========== ========= ========= ========= ===========
-SS     ``clk``  19,233     263.9     289.4     331.3     67.5
-TT     ``clk``  19,233     196.3     216.9     256.6     60.2
-FF     ``clk``  19,233     158.8     176.1     213.9     55.2
+SS     ``clk``  19,233     262.2     290.6     325.3     63.1
+TT     ``clk``  19,233     195.5     217.5     247.2     51.7
+FF     ``clk``  19,233     157.9     176.4     203.5     45.5
 SS     ``pclk`` 268        132.1     136.1     144.6     12.5
 TT     ``pclk`` 268        99.4      103.5     110.4     11.0
 FF     ``pclk`` 268        80.4      84.7      91.0      10.6
@@ -231,9 +298,9 @@ from it (section 8).
 ====== ======== ========= ========= =========
 Corner Clock    Min (ps)  Mean (ps) Max (ps)
 ====== ======== ========= ========= =========
-SS     ``clk``  233.9     275.6     315.5
-TT     ``clk``  175.0     206.6     244.3
-FF     ``clk``  142.1     167.7     203.7
+SS     ``clk``  234.2     276.8     309.8
+TT     ``clk``  175.9     207.2     235.4
+FF     ``clk``  142.5     168.0     193.8
 SS     ``pclk`` 120.0     129.6     137.7
 TT     ``pclk`` 90.8      98.5      105.1
 FF     ``pclk`` 73.6      80.7      86.7
@@ -241,28 +308,37 @@ FF     ``pclk`` 73.6      80.7      86.7
 
 In the first table all three figures are late arrivals. In the second, Min is the
 earliest early arrival and Mean and Max are taken over the late arrivals. The SRAM
-clock pins are sinks of the same tree and arrive ahead of the registers. In run
-r13 the six suffix and bank macros arrive 54 to 86 ps ahead of the registers' mean at
-TT and the two metadata macros 12 and 8 ps ahead, against a target of 100 ps at SS.
+clock pins are sinks of the same tree and arrive ahead of the registers, against a
+target of 100 ps ahead of the registers' mean at SS. In run r14 the six suffix and
+bank macros arrive 88.6 to 116.7 ps ahead at SS, and the two metadata macros only
+21.0 and 17.7 ps ahead (``make clock-report``, section 12).
 
-The Liberty views carry the clock tree path arcs of the following table (run r13,
-rise / fall). They do not match the register arrivals above. The SS maximum (283.6 ps
-rise) lies below the latest register arrival even without derates (315.5 ps). The views
-are written without a driving cell on the clock pins, which may explain part of the
-difference, but the cause has not been traced. Until it is, the top's clock tree
-should use the measured arrivals above.
+The Liberty views carry the clock tree path arcs of the following table (run r14,
+rise / fall). Each arc is the block's clock arrival without derates and without a
+driving cell on the clock pin, the maximum taken over the registers and the minimum
+over every sink, the SRAM macros included. A session on the database of run r13
+with the driving cell removed gave 130.1 and 283.6 ps for ``clk`` and 95.4 and 112.5 ps
+for ``pclk`` at SS, exactly the arcs of run r13. The insertion delay tables above
+include the ``BUFx4_ASAP7_75t_L`` that the constraints put on the clock pins, which
+accounts for the difference between them and the arcs.
 
 ====== ======== ====================== ======================
 Corner Clock    min_clock_tree_path    max_clock_tree_path
 ====== ======== ====================== ======================
-SS     ``clk``  130.1 / 140.5 ps       283.6 / 305.9 ps
+SS     ``clk``  130.2 / 140.6 ps       277.8 / 300.7 ps
 SS     ``pclk`` 95.4 / 104.1 ps        112.5 / 120.3 ps
-FF     ``clk``  86.2 / 89.8 ps         191.3 / 198.8 ps
+FF     ``clk``  86.3 / 89.9 ps         181.4 / 191.4 ps
 FF     ``pclk`` 64.3 / 66.6 ps         77.1 / 79.9 ps
 ====== ======== ====================== ======================
 
-The pin capacitance is 15.16 fF on ``clk`` and 11.89 fF on ``pclk`` at SS, and 16.08 fF
-and 12.35 fF at FF (run r13 Liberty views).
+A top level that times the block from its Liberty models adds the delay of its own
+clock driver to these arcs, so the driver must be counted only once when the arcs are
+compared with the tables. The mean register arrival, against which the top's clock
+tree is balanced, is given only in the tables, and it includes the delay of
+``BUFx4_ASAP7_75t_L``.
+
+The pin capacitance is 15.24 fF on ``clk`` and 11.89 fF on ``pclk`` at SS, and 16.16 fF
+and 12.35 fF at FF (run r14 Liberty views).
 
 7 Routing over the Block
 ========================
@@ -283,9 +359,10 @@ M7    vertical   x = 0.016 + 0.256n   0.064 um   0.032 um   966
 ===== ========== ==================== ========== ========== ===============
 
 The positions count from the block origin. A top-level wire on a reserved track at
-the kit's width and spacing (0.032 um each) keeps clear of every block shape. The
-abstract LEF shows the reserved tracks open and blocks the remaining M6 and M7
-tracks with obstructions taken from the real shapes.
+the kit's width and spacing (0.032 um each) keeps clear of every block shape. Note
+that the end-of-line rule of a block wire on the neighbouring track can still reach
+such a wire (section 7.4). The abstract LEF shows the reserved tracks open and blocks
+the remaining M6 and M7 tracks with obstructions taken from the real shapes.
 
 7.2 Rule Check on the Package
 -----------------------------
@@ -326,25 +403,49 @@ shapes on or within spacing of a reserved track, clock wires off M6 and M7 above
 leaf level, and reserved tracks blocked in the abstract. The requirement is zero of
 each.
 
-7.3 Result on Run r13
+7.3 Result on Run r14
 ---------------------
 
-The check of run r13 (``make rules-check`` on the finished database and its abstract)
+The check of run r14 (``make rules-check`` on the finished database and its abstract)
 printed:
 
 .. code-block:: text
 
    check_rules: padding             0 violations among 27500 padded cells
    check_rules: reserved track      0 shapes on or within spacing of a reserved M6 or M7 track
-   check_rules: clock layers      553 wires off M6/M7 on 224 nets, of 759 clock nets above the leaf level (759 routed)
-   check_rules: abstract LEF       0 reserved tracks blocked, in 62649 M6 and M7 shapes
+   check_rules: clock layers      583 wires off M6/M7 on 228 nets, of 763 clock nets above the leaf level (763 routed)
+   check_rules: FAIL clock layers: 583 wires
+   check_rules: abstract LEF       0 reserved tracks blocked, in 62758 M6 and M7 shapes
    check_rules: FAILED (1)
 
-The reserved tracks are clear in the layout and open in the abstract. The clock
-layer rule fails, with 450.8 um of upper clock wiring on M2 to M5. That rule concerns
-the block's clock routing and not the tracks that the chip uses, but the package of
-run r13 carries the same failing report, and ``make handoff`` exits with an error
-(runs/r13_handoff.rst).
+The reserved tracks are clear in the layout and open in the abstract, and no cell
+lacks its padding. The clock layer rule fails, with 583 wire pieces on 228 of the 763
+clock nets above the leaf level, and 104.0, 187.5, 133.0 and 39.6 um of upper clock
+wiring on M5, M4, M3 and M2. That rule concerns the block's clock routing and not the
+tracks that the chip uses. It stays pending after three recorded attempts
+(runs/r14_build_of_record.rst), so the block is signed off by the sign-off command but
+not as a whole. The check in the package of run r14 reads the package's DEF and
+abstract and gives the same result, so ``make handoff`` ends with an error after
+writing the package (runs/r14_handoff.rst).
+
+7.4 Route over the Block at a Top Level
+---------------------------------------
+
+Part 5 of the top-level read of run r14 (section 2) places four blocks on a card and
+routes 60 nets over them, each feedthrough guided straight along a reserved M6 or M7
+track. The card routes with 0 router violations and 0 unrouted nets, and no M6 or M7
+shape over a block lies off a reserved track. But only 20 of the 32 feedthroughs run
+straight on their reserved track. The other 12 step to the next reserved track,
+0.256 um over, for short stretches, so part 5 fails.
+
+On every such track the neighbouring block track, 0.064 um away, carries block wire
+ends that face each other across less than 0.1 um. The likely rule is the end-of-line
+keep-out of M6 and M7 (``EOLKEEPOUT`` 0.05 um, side extension 0.03225 um), which
+reaches 0.25 nm past the 0.032 um gap onto the reserved wire. This has not been
+confirmed. The block therefore keeps the reserved tracks themselves empty, but a top
+wire on some of them must step aside. The fix lies in the block's routing, which must
+keep line ends off the tracks next to each reserved track, and needs a new build. It
+is open (section 12).
 
 8 Port Budgets
 ==============
@@ -382,10 +483,10 @@ block's own timing assumes these, and the Liberty models cover other drivers and
 loads. Setup uncertainty is 35 ps and hold uncertainty 10 ps in
 every mode.
 
-In run r13 the port registers of ``clk`` lie within 35.3 ps of the mean arrival at SS
+In run r14 the port registers of ``clk`` lie within 24.4 ps of the mean arrival at SS
 (1,388 registers, limit 62.5 ps) and those of ``pclk`` within 3.3 ps. The worst output
-setup slack is 300 ps at SS (``s_ingest_tready``) and the worst output hold slack
-41 ps at FF (``m_sorted_tdata[80]``).
+setup slack is 303 ps at SS (``s_ingest_tready``) and the worst output hold slack
+39 ps at FF (``m_sorted_tdata[80]``).
 
 The resets have no budget. They take an input delay of 0, and the path from each
 reset pin to its synchronizers is bounded to 1,250 ps with no hold check. The fall of
@@ -424,7 +525,7 @@ shift   10 ns        10 ns        1             1             ``scan_en`` and ``
 
 While ``scan_mode`` is 1 the reset synchronizer outputs follow the reset pins, every
 SRAM chip enable is held low and the clock gates are enabled on their test enable.
-The ten synchronizer flip-flops stay out of the chains. The chains of run r13 and
+The ten synchronizer flip-flops stay out of the chains. The chains of run r14 and
 their pins, all on M5 on the north edge, are given in the following table. An
 inverting chain delivers the bit shifted in inverted at ``scan_out``.
 
@@ -449,11 +550,11 @@ Chain  Clock    Flops  Inverting   ``scan_in`` x (um)      ``scan_out`` x (um)
 15     ``pclk`` 264    no          82.668                  242.412
 ====== ======== ====== =========== ======================= ========================
 
-The chains hold 19,491 flip-flops in all (run r13). ``make scan-shift`` shifted a
-pattern through every chain of the finished database in a gate-level simulation,
-with ``rst_n`` and ``presetn`` held high and ``pclk`` a quarter period behind ``clk``,
-and all 16 chains passed. The shift mode meets setup and hold at SS, TT and FF in
-the sign-off of run r13 (worst hold 10.0 ps at FF).
+The chains hold 19,491 flip-flops in all (run r14). ``make scan-shift`` shifted a
+pattern through every chain of the finished database of run r14 in a gate-level
+simulation, with ``rst_n`` and ``presetn`` held high and ``pclk`` a quarter period
+behind ``clk``, and all 16 chains passed. The shift mode meets setup and hold at SS,
+TT and FF in the sign-off of run r14 (worst hold 9.6 ps at FF).
 
 11 Stream Obligations
 =====================
@@ -482,26 +583,30 @@ at every corner. The following figures rest on it and are estimates:
 * the SS and FF Liberty models, wherever a path inside the block touches a macro,
 * the SRAM clock arrivals and the insertion delay figures of section 6 at the SRAM
   clock pins,
-* the block's power (49.0 mW at TT on the workload, 18.9 mW of it in the macros) and
-  the static drop of section 5.2,
+* the block's power (49.0 mW at TT on the workload, 27.1 mW of it in the macros by
+  the sign-off's figure ``macro_power_mw``) and the static drop of section 5.2,
 * the hold of the macro inputs, which the SRAM clock advance is sized for.
 
 The port budgets themselves do not depend on the macro views, but the block's paths
-behind the ports were not traced for macro arcs on run r13. The top-level owner should keep margin on paths to and from the block until
-characterized macro views exist.
+behind the ports were not traced for macro arcs on run r14. The top-level owner
+should keep margin on paths to and from the block until characterized macro views
+exist.
 
-The following items are open or were not checked on run r13:
+The following items are open or were not checked on run r14:
 
-* Run r13 is not signed off (section 1): 4 register clock pins exceed the clock slew
-  limit at TT (102.7 ps against 60 ps), and its rule check fails the clock layer rule (section 7.3).
-* The package has not been read at a chip top level with its LEF and Liberty only,
-  so the models' port timing has not been compared with the block's own timing.
+* Run r14 is signed off by the sign-off command but not as a whole. The rule check of
+  the requirements fails the clock layer rule with 583 wire pieces off M6 and M7 on
+  228 of the 763 clock nets above the leaf level, and the rule stays pending after
+  three recorded attempts (section 7.3).
+* At a chip top level, 12 of 32 feedthroughs over a card of four blocks step off
+  their reserved track beside block wire ends on the neighbouring track (section 7.4).
+  The fix is a routing change inside the block and needs a new build.
+* The clock pins of the two metadata SRAMs arrive only 21.0 and 17.7 ps ahead of the
+  registers' mean at SS, against a target of 100 ps (section 6).
 * The static drop at the specification's load (0.63 V, macros at 8.2 mW) was not
   analysed, and the 8.2 mW figure is below the macro power of the workload. No
   dynamic drop analysis was run, and the electromigration figures of the drop
   analysis were not checked against a limit.
-* The clock tree path arcs of the Liberty views disagree with the measured clock
-  arrivals, and the cause is not known (section 6).
 * There is no TT Liberty view, no timing model of the shift mode and no capture-mode
   constraint, so test capture timing is not covered.
 * The scan shift was simulated only with both resets released.
@@ -520,7 +625,7 @@ follows:
 
 .. code-block:: sh
 
-   python3 scripts/integration_figures.py --build build/sumbel_kou --run r13 \
+   python3 scripts/integration_figures.py --build build/sumbel_kou --run r14 \
        --signoff build/signoff/sumbel_kou/report.json \
        --latency build/latency/ss.log --latency build/latency/tt.log --latency build/latency/ff.log
 
@@ -552,6 +657,6 @@ database and its extraction, one corner a session:
            -log build/latency/$corner.log scripts/integration_latency.tcl
    done
 
-Each session took about one minute and 1.7 GB. Figures not printed by the
+Each session took about one minute on run r14. Figures not printed by the
 script, such as the slack, skew and power of the sign-off, are taken from the
 sign-off's report.json and the run record.
