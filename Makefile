@@ -28,6 +28,7 @@ TOOLS       := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/nu
 FLOORPLAN_SCRIPTS ?= flow/sumbel_kou/floorplan.tcl flow/sumbel_kou/pdn.tcl
 RULES_SCRIPT      ?= scripts/mfg_rules.py
 CHECK_RULES       ?= scripts/check_rules.tcl
+CHECK_ROUTING     ?= scripts/def_routing.tcl
 CHECK_FLOORPLAN   ?= scripts/check_floorplan.tcl
 
 export FLOW_HOME BUILD_DIR RULES_TCL RTL_FILES FLOORPLAN_SCRIPTS CHECK_RULES CHECK_FLOORPLAN
@@ -189,7 +190,7 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(STAMPS)/final
 # The rule check runs on the finished layout, fill included, and a failure
 # leaves the database in place
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
-	$(call require,$(CHECK_RULES))
+	$(call require,$(CHECK_RULES) $(CHECK_ROUTING))
 	$(call check_rules,6_final,CHECK_DB=$(BUILD_DIR)/6_final.odb)
 
 # Rule check of the routed database alone, while working on routing
@@ -204,7 +205,7 @@ VIEWS := $(VIEWS_DIR)/$(BLOCK).lef $(VIEWS_DIR)/$(BLOCK).v $(VIEWS_DIR)/$(BLOCK)
          $(VIEWS_DIR)/$(BLOCK).sdc $(VIEWS_DIR)/$(BLOCK)_ss.lib $(VIEWS_DIR)/$(BLOCK)_ff.lib
 
 views: $(VIEWS) $(BUILD_DIR)/6_final.gds
-	$(call require,$(CHECK_RULES))
+	$(call require,$(CHECK_RULES) $(CHECK_ROUTING))
 	$(call check_rules,abstract,CHECK_LEF=$(VIEWS_DIR)/$(BLOCK).lef)
 
 $(STAMPS)/views: $(BUILD_DIR)/6_final.odb FORCE
@@ -314,7 +315,7 @@ handoff: views $(BUILD_DIR)/6_final.gds
 	    env HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
 	        $(OPENROAD) -log $(HANDOFF_CHECK)/sdc_$$mode.log scripts/handoff.tcl; \
 	done
-	cp $(RULES_SCRIPT) $(RULES_TCL) $(CHECK_RULES) $(HANDOFF_DIR)/rules/
+	cp $(RULES_SCRIPT) $(RULES_TCL) $(CHECK_RULES) $(CHECK_ROUTING) $(HANDOFF_DIR)/rules/
 	env HANDOFF_STEP=database HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_CHECK)/$(BLOCK).odb \
 	    $(OPENROAD) -log $(HANDOFF_CHECK)/database.log scripts/handoff.tcl
 	status=0; \

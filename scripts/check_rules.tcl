@@ -33,6 +33,7 @@ if {$db_file eq "" && $lef_file eq ""} {
   exit 1
 }
 source $rules_file
+source [file join [file dirname [info script]] def_routing.tcl]
 
 # Reserved-track keep-out per layer: {direction offset step half_band}, in um.
 # A shape violates when it comes nearer than the layer's spacing to the
@@ -206,18 +207,6 @@ if {$db_file ne "" && [file exists $db_file]} {
     }
   }
 
-  proc via_boxes {via} {
-    set boxes {}
-    foreach box [$via getBoxes] {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL"} {
-        continue
-      }
-      lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    return $boxes
-  }
-
   # Special wires, power included
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -231,7 +220,7 @@ if {$db_file ne "" && [file exists $db_file]} {
             set via [$sbox getBlockVia]
           }
           lassign [$sbox getViaXY] vx vy
-          foreach box [via_boxes $via] {
+          foreach box [def_routing::via_boxes $via] {
             lassign $box layer bx0 by0 bx1 by1
             if {[lsearch -exact $reserved_layers $layer] >= 0} {
               note_shape "[$net getName] via" $layer [expr {double($vx + $bx0) / $dbu}] [expr {double($vy + $by0) / $dbu}] \
@@ -294,110 +283,7 @@ if {$db_file ne "" && [file exists $db_file]} {
   set def_file [file join [env_or TMPDIR /tmp] check_rules_[pid].def]
   write_def $def_file
 
-  set layer_width [dict create]
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-      dict set layer_width [$layer getName] [$layer getWidth]
-    }
-  }
-
-  proc segment_rect {x0 y0 x1 y1 width extension0 extension1} {
-    set half [expr {$width / 2}]
-    if {$y0 == $y1} {
-      if {$x0 <= $x1} {
-        return [list [expr {$x0 - $extension0}] [expr {$y0 - $half}] [expr {$x1 + $extension1}] [expr {$y0 + $half}]]
-      }
-      return [list [expr {$x1 - $extension1}] [expr {$y0 - $half}] [expr {$x0 + $extension0}] [expr {$y0 + $half}]]
-    }
-    if {$y0 <= $y1} {
-      return [list [expr {$x0 - $half}] [expr {$y0 - $extension0}] [expr {$x0 + $half}] [expr {$y1 + $extension1}]]
-    }
-    return [list [expr {$x0 - $half}] [expr {$y1 - $extension1}] [expr {$x0 + $half}] [expr {$y0 + $extension0}]]
-  }
-
-  # Decodes one routing statement of a net into shapes {kind layer x0 y0 x1 y1}
-  proc decode_path {tokens widths} {
-    global tech block layer_width
-    set shapes {}
-    set layer ""
-    set width 0
-    set have_point 0
-    set x 0
-    set y 0
-    set extension 0
-    set count [llength $tokens]
-    for {set index 0} {$index < $count} {incr index} {
-      set token [lindex $tokens $index]
-      switch -- $token {
-        NEW - ROUTED - FIXED - COVER - NOSHIELD {
-          set have_point 0
-          incr index
-          set layer [lindex $tokens $index]
-          if {![dict exists $layer_width $layer]} {
-            error "unknown layer $layer"
-          }
-          set width [expr {[dict exists $widths $layer] ? [dict get $widths $layer] : [dict get $layer_width $layer]}]
-        }
-        TAPER {
-          set width [dict get $layer_width $layer]
-        }
-        TAPERRULE - STYLE - MASK {
-          incr index
-        }
-        VIRTUAL {
-          set have_point 1
-          set x [lindex $tokens [expr {$index + 2}]]
-          set y [lindex $tokens [expr {$index + 3}]]
-          incr index 4
-        }
-        RECT {
-          lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] dx0 dy0 dx1 dy1
-          lappend shapes [list patch $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
-          incr index 6
-        }
-        ( {
-          set close [lsearch -exact -start $index $tokens )]
-          set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
-          set new_x [lindex $values 0]
-          set new_y [lindex $values 1]
-          if {$new_x eq "*"} {
-            set new_x $x
-          }
-          if {$new_y eq "*"} {
-            set new_y $y
-          }
-          set new_extension [expr {[llength $values] > 2 ? [lindex $values 2] : $width / 2}]
-          if {$have_point} {
-            set start_extension [expr {$extension}]
-            lappend shapes [concat wire $layer [segment_rect $x $y $new_x $new_y $width $start_extension $new_extension]]
-          }
-          set x $new_x
-          set y $new_y
-          set extension $new_extension
-          set have_point 1
-          set index $close
-        }
-        default {
-          set via [$tech findVia $token]
-          if {$via eq "NULL"} {
-            set via [$block findVia $token]
-          }
-          if {$via eq "NULL"} {
-            error "unknown via or keyword $token"
-          }
-          foreach box [via_boxes $via] {
-            lassign $box via_layer bx0 by0 bx1 by1
-            lappend shapes [list via $via_layer [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]
-          }
-          set top [[$via getTopLayer] getName]
-          set bottom [[$via getBottomLayer] getName]
-          set layer [expr {$layer eq $bottom ? $top : $bottom}]
-          set width [expr {[dict exists $widths $layer] ? [dict get $widths $layer] : [dict get $layer_width $layer]}]
-        }
-      }
-    }
-    return $shapes
-  }
+  set layer_width [def_routing::init]
 
   # ------------------------------------------------------------------------
   # Clock nets above the leaf level
@@ -405,58 +291,7 @@ if {$db_file ne "" && [file exists $db_file]} {
 
   # Leaf sinks are clock pins of registers and macros; clock buffers,
   # inverters and clock gates pass the clock on.
-  proc is_tree_cell {master} {
-    return [regexp {^(BUF|INV|HB|CKINV|CKBUF|ICG)} [$master getName]]
-  }
-  proc is_sink {iterm} {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
-      return [expr {[[$iterm getMTerm] getName] eq "clk"}]
-    }
-    return [expr {[$iterm getSigType] eq "CLOCK" && ![is_tree_cell $master]}]
-  }
-
-  set leaf_nets [dict create]
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [is_sink $iterm]} {
-        dict set leaf_nets [$net getName] $net
-      }
-    }
-  }
-  set upper_nets [dict create]
-  set pending [dict values $leaf_nets]
-  set visited [dict create]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $visited [$net getName]]} {
-      continue
-    }
-    dict set visited [$net getName] 1
-    if {![dict exists $leaf_nets [$net getName]]} {
-      dict set upper_nets [$net getName] $net
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![is_tree_cell [$inst getMaster]]} {
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set name [[$input getMTerm] getName]
-          if {[regexp {^ICG} [[$inst getMaster] getName]] && $name ne "CLK"} {
-            continue
-          }
-          lappend pending [$input getNet]
-        }
-      }
-    }
-  }
+  lassign [def_routing::clock_nets] leaf_nets upper_nets
 
   # Pin access: a lower-layer wire within this distance of one of the net's
   # own pins is the via stack down to that pin, not routing.
@@ -490,67 +325,15 @@ if {$db_file ne "" && [file exists $db_file]} {
   # Reading the DEF
   # ------------------------------------------------------------------------
 
-  set handle [open $def_file]
-  set in_nets 0
-  set statement ""
-  set parse_errors 0
-  set nets_read 0
-  while {[gets $handle line] >= 0} {
-    if {!$in_nets} {
-      if {[regexp {^NETS\s} $line]} {
-        set in_nets 1
-      }
-      continue
-    }
-    if {[regexp {^END NETS} $line]} {
-      break
-    }
-    append statement " " $line
-    if {![regexp {;\s*$} $line]} {
-      continue
-    }
-    incr nets_read
-    if {![regexp {^\s*-\s+(\S+)} $statement -> escaped_name]} {
-      incr parse_errors
-      set statement ""
-      continue
-    }
-    set name [string map {\\ ""} $escaped_name]
-    set position [string first "+ ROUTED" $statement]
-    if {$position < 0} {
-      set position [string first "+ FIXED" $statement]
-    }
-    if {$position < 0} {
-      set statement ""
-      continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet $escaped_name]
-    }
-    set widths [dict create]
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-      set rule [$net getNonDefaultRule]
-      foreach layer_name [dict keys $layer_width] {
-        set layer_rule [$rule getLayerRule [$tech findLayer $layer_name]]
-        if {$layer_rule ne "NULL"} {
-          dict set widths $layer_name [$layer_rule getWidth]
-        }
-      }
-    }
-    set body [string range $statement [expr {$position + 2}] end]
-    regsub {\+\s+(USE|SOURCE|WEIGHT|PROPERTY|NONDEFAULTRULE|SHIELDNET)\s.*$} $body "" body
-    set body [string map {( " ( " ) " ) " ; " "} $body]
-    if {[catch {set shapes [decode_path $body $widths]} message]} {
-      incr parse_errors
-      if {$parse_errors <= 5} {
-        puts "check_rules: cannot read the routing of $name: $message"
-      }
-      set statement ""
-      continue
-    }
-    # The database keeps the DEF's escapes in bus names, the DEF name here
-    # has them removed
+  # Every routed net is read; its DEF name and its name without escapes
+  # travel as the key, since the database keeps the DEF's escapes in bus names
+  proc every_net {escaped_name name} {
+    return [list $escaped_name $name]
+  }
+  proc net_shapes {key net shapes} {
+    global upper_nets upper_routed keep_out dbu mfg_clock_layers access_boxes
+    global clock_violations clock_nets_failing clock_length clock_examples
+    lassign $key escaped_name name
     set upper_key ""
     if {[dict exists $upper_nets $name]} {
       set upper_key $name
@@ -587,9 +370,10 @@ if {$db_file ne "" && [file exists $db_file]} {
         }
       }
     }
-    set statement ""
   }
-  close $handle
+  set reading [def_routing::read_nets $def_file check_rules every_net net_shapes]
+  set in_nets [dict get $reading in_nets]
+  set parse_errors [dict get $reading parse_errors]
   file delete $def_file
 
   if {!$in_nets} {

@@ -25,6 +25,7 @@ foreach {what path} [list "rules file" $rules_file "database" $db_file] {
   }
 }
 source $rules_file
+source [file join [file dirname [info script]] def_routing.tcl]
 read_db $db_file
 
 set db [ord::get_db]
@@ -46,61 +47,10 @@ proc box_distance {a b} {
 }
 
 # ============================================================================
-# Clock nets above the leaf level, traced as check_rules.tcl does
+# Clock nets above the leaf level, traced as the rule check traces them
 # ============================================================================
 
-proc is_tree_cell {master} {
-  return [regexp {^(BUF|INV|HB|CKINV|CKBUF|ICG)} [$master getName]]
-}
-proc is_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} {
-    return [expr {[[$iterm getMTerm] getName] eq "clk"}]
-  }
-  return [expr {[$iterm getSigType] eq "CLOCK" && ![is_tree_cell $master]}]
-}
-
-set leaf_nets [dict create]
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [is_sink $iterm]} {
-      dict set leaf_nets [$net getName] $net
-    }
-  }
-}
-set upper_nets [dict create]
-set pending [dict values $leaf_nets]
-set visited [dict create]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $visited [$net getName]]} {
-    continue
-  }
-  dict set visited [$net getName] 1
-  if {![dict exists $leaf_nets [$net getName]]} {
-    dict set upper_nets [$net getName] $net
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![is_tree_cell [$inst getMaster]]} {
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        set name [[$input getMTerm] getName]
-        if {[regexp {^ICG} [[$inst getMaster] getName]] && $name ne "CLK"} {
-          continue
-        }
-        lappend pending [$input getNet]
-      }
-    }
-  }
-}
+lassign [def_routing::clock_nets] leaf_nets upper_nets
 
 # Pins of every upper net: {box role master pin_name}
 set access_margin [expr {round(1.0 * $dbu)}]
@@ -259,187 +209,31 @@ proc free_tracks {layer box} {
 # Routing read back through DEF
 # ============================================================================
 
-set layer_width [dict create]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    dict set layer_width [$layer getName] [$layer getWidth]
-  }
-}
-
-proc via_boxes {via} {
-  set boxes {}
-  foreach box [$via getBoxes] {
-    set layer [$box getTechLayer]
-    if {$layer eq "NULL"} {
-      continue
-    }
-    lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return $boxes
-}
-
-proc segment_rect {x0 y0 x1 y1 width extension0 extension1} {
-  set half [expr {$width / 2}]
-  if {$y0 == $y1} {
-    if {$x0 <= $x1} {
-      return [list [expr {$x0 - $extension0}] [expr {$y0 - $half}] [expr {$x1 + $extension1}] [expr {$y0 + $half}]]
-    }
-    return [list [expr {$x1 - $extension1}] [expr {$y0 - $half}] [expr {$x0 + $extension0}] [expr {$y0 + $half}]]
-  }
-  if {$y0 <= $y1} {
-    return [list [expr {$x0 - $half}] [expr {$y0 - $extension0}] [expr {$x0 + $half}] [expr {$y1 + $extension1}]]
-  }
-  return [list [expr {$x0 - $half}] [expr {$y1 - $extension1}] [expr {$x0 + $half}] [expr {$y0 + $extension0}]]
-}
-
-# Same decoding as check_rules.tcl: shapes {kind layer x0 y0 x1 y1}
-proc decode_path {tokens widths} {
-  global tech block layer_width
-  set shapes {}
-  set layer ""
-  set width 0
-  set have_point 0
-  set x 0
-  set y 0
-  set extension 0
-  set count [llength $tokens]
-  for {set index 0} {$index < $count} {incr index} {
-    set token [lindex $tokens $index]
-    switch -- $token {
-      NEW - ROUTED - FIXED - COVER - NOSHIELD {
-        set have_point 0
-        incr index
-        set layer [lindex $tokens $index]
-        if {![dict exists $layer_width $layer]} {
-          error "unknown layer $layer"
-        }
-        set width [expr {[dict exists $widths $layer] ? [dict get $widths $layer] : [dict get $layer_width $layer]}]
-      }
-      TAPER {
-        set width [dict get $layer_width $layer]
-      }
-      TAPERRULE - STYLE - MASK {
-        incr index
-      }
-      VIRTUAL {
-        set have_point 1
-        set x [lindex $tokens [expr {$index + 2}]]
-        set y [lindex $tokens [expr {$index + 3}]]
-        incr index 4
-      }
-      RECT {
-        lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] dx0 dy0 dx1 dy1
-        lappend shapes [list patch $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
-        incr index 6
-      }
-      ( {
-        set close [lsearch -exact -start $index $tokens )]
-        set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
-        set new_x [lindex $values 0]
-        set new_y [lindex $values 1]
-        if {$new_x eq "*"} {
-          set new_x $x
-        }
-        if {$new_y eq "*"} {
-          set new_y $y
-        }
-        set new_extension [expr {[llength $values] > 2 ? [lindex $values 2] : $width / 2}]
-        if {$have_point} {
-          lappend shapes [concat wire $layer [segment_rect $x $y $new_x $new_y $width $extension $new_extension]]
-        }
-        set x $new_x
-        set y $new_y
-        set extension $new_extension
-        set have_point 1
-        set index $close
-      }
-      default {
-        set via [$tech findVia $token]
-        if {$via eq "NULL"} {
-          set via [$block findVia $token]
-        }
-        if {$via eq "NULL"} {
-          error "unknown via or keyword $token"
-        }
-        foreach box [via_boxes $via] {
-          lassign $box via_layer bx0 by0 bx1 by1
-          lappend shapes [list via $via_layer [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]
-        }
-        set top [[$via getTopLayer] getName]
-        set bottom [[$via getBottomLayer] getName]
-        set layer [expr {$layer eq $bottom ? $top : $bottom}]
-        set width [expr {[dict exists $widths $layer] ? [dict get $widths $layer] : [dict get $layer_width $layer]}]
-      }
-    }
-  }
-  return $shapes
-}
+set layer_width [def_routing::init]
 
 file mkdir [env_or TMPDIR /tmp]
 set def_file [file join [env_or TMPDIR /tmp] clock_layer_report_[pid].def]
 write_def $def_file
 
-set net_shapes [dict create]
-set handle [open $def_file]
-set in_nets 0
-set statement ""
-set parse_errors 0
-while {[gets $handle line] >= 0} {
-  if {!$in_nets} {
-    if {[regexp {^NETS\s} $line]} {
-      set in_nets 1
-    }
-    continue
-  }
-  if {[regexp {^END NETS} $line]} {
-    break
-  }
-  append statement " " $line
-  if {![regexp {;\s*$} $line]} {
-    continue
-  }
-  if {![regexp {^\s*-\s+(\S+)} $statement -> escaped_name]} {
-    incr parse_errors
-    set statement ""
-    continue
-  }
-  set name [string map {\\ ""} $escaped_name]
-  set key ""
+# Only the upper clock nets are decoded
+proc upper_net {escaped_name name} {
+  global upper_nets
   if {[dict exists $upper_nets $name]} {
-    set key $name
+    return $name
   } elseif {[dict exists $upper_nets $escaped_name]} {
-    set key $escaped_name
+    return $escaped_name
   }
-  set position [string first "+ ROUTED" $statement]
-  if {$position < 0} {
-    set position [string first "+ FIXED" $statement]
-  }
-  if {$key eq "" || $position < 0} {
-    set statement ""
-    continue
-  }
-  set net [dict get $upper_nets $key]
-  set widths [dict create]
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    set rule [$net getNonDefaultRule]
-    foreach layer_name [dict keys $layer_width] {
-      set layer_rule [$rule getLayerRule [$tech findLayer $layer_name]]
-      if {$layer_rule ne "NULL"} {
-        dict set widths $layer_name [$layer_rule getWidth]
-      }
-    }
-  }
-  set body [string range $statement [expr {$position + 2}] end]
-  regsub {\+\s+(USE|SOURCE|WEIGHT|PROPERTY|NONDEFAULTRULE|SHIELDNET)\s.*$} $body "" body
-  set body [string map {( " ( " ) " ) " ; " "} $body]
-  if {[catch {dict set net_shapes $key [decode_path $body $widths]} message]} {
-    incr parse_errors
-    puts "clock_layer_report: cannot read the routing of $name: $message"
-  }
-  set statement ""
+  return ""
 }
-close $handle
+proc keep_shapes {key net shapes} {
+  global net_shapes
+  dict set net_shapes $key $shapes
+}
+set net_shapes [dict create]
+set reading [def_routing::read_nets $def_file clock_layer_report upper_net keep_shapes]
 file delete $def_file
+set in_nets [dict get $reading in_nets]
+set parse_errors [dict get $reading parse_errors]
 if {!$in_nets || $parse_errors > 0} {
   puts "clock_layer_report: FAIL DEF read back: nets section [expr {$in_nets ? "found" : "missing"}], $parse_errors errors"
   exit 1

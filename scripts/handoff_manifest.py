@@ -24,6 +24,7 @@ CONTENTS = {
     "rules/mfg_rules.py": "generator of the manufacturability rules",
     "rules/mfg_rules.tcl": "manufacturability rules, written by mfg_rules.py",
     "rules/check_rules.tcl": "rule check script",
+    "rules/def_routing.tcl": "routing read-back and clock trace, sourced by check_rules.tcl",
     "rules/check_report.txt": "rule check of this package's DEF and LEF",
 }
 
