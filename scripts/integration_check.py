@@ -1059,6 +1059,14 @@ def part_route(context):
     lines.append("  Detailed router violations: %s (report: %s entries)" % (violations[0][0] if violations else "not reported", drc_count))
     if not violations or int(violations[0][0]) != 0 or drc_count != 0:
         failures.append("detailed routing left violations")
+    checked = figures.get("check_drc_violations")
+    lines.append("  Router's checker over the routed card: %s violations" % (checked[0][0] if checked else "not reported"))
+    if not checked or int(checked[0][0]) != 0:
+        failures.append("the router's checker over the routed card: %s violations" % (checked[0][0] if checked else "no figure"))
+    drawn = figures.get("feedthroughs_drawn")
+    lines.append("  Feedthroughs drawn straight before detailed routing: %s" % (drawn[0][0] if drawn else "not reported"))
+    if not drawn:
+        failures.append("the route session did not report the feedthroughs drawn")
     unrouted = figures.get("unrouted_nets", [["?"]])[0]
     lines.append("  Nets routed %s, unrouted %s %s" % (figures["routed_nets"][0][0], unrouted[0], " ".join(unrouted[1:])))
     if unrouted[0] != "0":

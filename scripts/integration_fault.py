@@ -46,8 +46,12 @@ def main():
     parser.add_argument("--rules", required=True)
     parser.add_argument("--repo", default=os.path.dirname(SCRIPTS))
     parser.add_argument("--pin", default="m_sorted_tready")
-    parser.add_argument("--fault", choices=("remove", "flip"), default="flip")
+    parser.add_argument("--fault", choices=("remove", "flip", "shift"), default="flip")
+    parser.add_argument("--feedthrough", default="feed_m6_r0_0", help="moved off its track by the shift fault")
+    parser.add_argument("--threads", default="4")
     options = parser.parse_args()
+    if options.fault == "shift":
+        return route_fault(options)
 
     package = os.path.join(os.path.abspath(options.out), "package")
     os.makedirs(package, exist_ok=True)
@@ -74,6 +78,29 @@ def main():
     print("fault %s of %s: check exit status %d, fault named in the report: %s"
           % (options.fault, options.pin, status, "yes" if named else "no"))
     if status == 1 and named:
+        print("fault case PASSED: the check failed on the seeded fault")
+        return 0
+    print("fault case FAILED: the check did not catch the seeded fault")
+    return 1
+
+
+def route_fault(options):
+    # The card is routed over the package as it is, and one feedthrough is
+    # moved one track off its reserved track after routing: part 5 must fail
+    # on the router's checker and on the feedthrough's track
+    environment = dict(os.environ)
+    environment["INTEGRATION_SEED_SHIFT"] = options.feedthrough
+    environment["INTEGRATION_THREADS"] = options.threads
+    command = [sys.executable, os.path.join(SCRIPTS, "integration_check.py"), "--package", options.package,
+               "--block", options.block, "--out", os.path.join(options.out, "check"),
+               "--rules", options.rules, "--repo", options.repo, "--parts", "5"]
+    status = subprocess.call(command, env=environment)
+    report = open(os.path.join(options.out, "check", "integration_report.txt")).read()
+    checker = re.search(r"the router's checker over the routed card: [1-9]\d* violations", report) is not None
+    track = re.search(r"off track: %s$" % re.escape(options.feedthrough), report, re.M) is not None
+    print("fault shift of %s: check exit status %d, checker violations named: %s, feedthrough named off track: %s"
+          % (options.feedthrough, status, "yes" if checker else "no", "yes" if track else "no"))
+    if status == 1 and checker and track:
         print("fault case PASSED: the check failed on the seeded fault")
         return 0
     print("fault case FAILED: the check did not catch the seeded fault")

@@ -343,8 +343,85 @@ if {$replaced != [dict size $straight]} {
 read_guides $guide_file
 record feedthrough_guides $replaced
 
+# Feedthroughs drawn straight
+# The feedthroughs are the chip's planned routes on the reserved tracks.
+# Left to itself, the detailed router took 12 of 32 off their track for short
+# stretches, beside block wire ends that face each other on the next track
+# (run r14), although its own checker finds no violation with all of them
+# straight. So each is drawn straight from port to port as a routed wire
+# before detailed routing. The router checks it with the rest of the card
+# and rips it up on a violation, and part 5 checks that it stayed straight.
+proc box_centre {bterm} {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+    }
+    if {[llength $boxes] != 1} {
+        error "port [$bterm getName] has [llength $boxes] shapes, one expected"
+    }
+    set box [lindex $boxes 0]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set drawn 0
+foreach {name layer position} $feed_tracks {
+    set net [$block findNet $name]
+    set ends [lmap bterm [$net getBTerms] {box_centre $bterm}]
+    if {[llength $ends] != 2} {
+        error "feedthrough $name has [llength $ends] ports, two expected"
+    }
+    lassign $ends start end
+    set axis [expr {$layer eq "M6" ? 1 : 0}]
+    if {[lindex $start $axis] != $position || [lindex $end $axis] != $position} {
+        error "feedthrough $name: ports $start and $end are not on its track $position"
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    $encoder addPoint {*}$start
+    $encoder addPoint {*}$end
+    $encoder end
+    incr drawn
+}
+record feedthroughs_drawn $drawn
+
 detailed_route -output_drc $drc_report -verbose 1
 record drt_violations [detailed_route_num_drvs]
+
+# Fault case only (scripts/integration_fault.py): the named feedthrough is
+# moved one track off its reserved track after routing, into the block's
+# wires, so that the checks below must fail
+if {[info exists ::env(INTEGRATION_SEED_SHIFT)] && $::env(INTEGRATION_SEED_SHIFT) ne ""} {
+    set net [$block findNet $::env(INTEGRATION_SEED_SHIFT)]
+    if {$net eq "NULL" || ![dict exists $straight $::env(INTEGRATION_SEED_SHIFT)]} {
+        error "seeded fault: no feedthrough $::env(INTEGRATION_SEED_SHIFT)"
+    }
+    set layer_name [lindex [dict get $straight [$net getName]] 4]
+    set pitch [ord::microns_to_dbu [lindex $mfg_reserved_tracks [expr {$layer_name eq "M6" ? 3 : 10}]]]
+    set ends [lmap bterm [$net getBTerms] {box_centre $bterm}]
+    set axis [expr {$layer_name eq "M6" ? 1 : 0}]
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$tech findLayer $layer_name] ROUTED
+    foreach point $ends {
+        lset point $axis [expr {[lindex $point $axis] + $pitch}]
+        $encoder addPoint {*}$point
+    }
+    $encoder end
+    record seeded_shift [$net getName] $layer_name $pitch
+}
+
+# The router's checker once more over the whole routed card
+set check_report [file rootname $result].check
+file delete -force $check_report
+drt::check_drc -output_file $check_report
+if {![file exists $check_report]} {
+    error "the router's checker wrote no report"
+}
+set reader [open $check_report]
+set checked [llength [regexp -all -inline -line {^violation type} [read $reader]]]
+close $reader
+record check_drc_violations $checked
 
 # ============================================================================
 # Wires of the routed card
