@@ -37,7 +37,7 @@ LIBRARY     := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/sumb
 SDC         := constraints/sumbel_kou.sdc
 STAMP       := scripts/stage_stamp.sh
 
-.PHONY: top-read clock-tree-picture handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
+.PHONY: reserved-drc top-read clock-tree-picture handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
 
 all: views
 
@@ -346,6 +346,12 @@ top-read:
 	python3 scripts/integration_check.py --package $(HANDOFF_DIR) --db $(BUILD_DIR)/6_final.odb \
 	    --spef $(BUILD_DIR)/6_final.spef --rules $(HANDOFF_DIR)/rules/mfg_rules.tcl --repo . \
 	    --parts $(INTEGRATION_PARTS) --out build/top_read
+
+# The kit's M6, M7, V6 and V7 rules over the package's layout, as it is and
+# with a chip wire on every reserved track: a marker that the wires add fails
+reserved-drc:
+	python3 scripts/reserved_track_drc.py --gds $(HANDOFF_DIR)/$(BLOCK).gds --lef $(HANDOFF_DIR)/$(BLOCK).lef \
+	    --rules $(HANDOFF_DIR)/rules/mfg_rules.tcl --out build/reserved_drc --threads $(THREADS)
 
 # Picture of the clock wiring above the leaf level by layer, for runs/
 TREE_PICTURE ?= runs/clock_tree_layers.png

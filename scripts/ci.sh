@@ -45,6 +45,7 @@ step depths      python3 -m pytest -q -p no:cacheprovider tests/run_depths.py
 step manifest    python3 -m pytest -q -p no:cacheprovider tests/package_manifest.py
 step models      python3 -m pytest -q -p no:cacheprovider tests/model_patch.py
 step abstract    python3 -m pytest -q -p no:cacheprovider tests/abstract_compact.py
+step deck        python3 -m pytest -q -p no:cacheprovider tests/reserved_track_deck.py
 
 # Sign-off function checks
 step function    signoff_step "$OUT/ci_function.log" "$CONFIG" --only lock,design,bench,coverage,mutants --out "$OUT/ci_function"

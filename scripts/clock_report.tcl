@@ -6,28 +6,8 @@
 # One corner a session (CLOCK_CORNER: ss, tt or ff), on the routed database
 # (CLOCK_DB) with its parasitics (CLOCK_SPEF), in func mode as sign-off reads it
 
-foreach name {CLOCK_DB CLOCK_SPEF CLOCK_CORNER} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "clock_report: $name is not set"
-    }
-}
-set ::env(BUILD_DIR) [file dirname $::env(CLOCK_DB)]
-source flow/lib/kit.tcl
-source flow/lib/stage.tcl
-source flow/sumbel_kou/setup.tcl
-
-set corner $::env(CLOCK_CORNER)
-stage::read_timing [list $corner]
-foreach path [list $::env(CLOCK_DB) $::env(CLOCK_SPEF)] {
-    stage::require $path "clock report input"
-}
-read_db $::env(CLOCK_DB)
-read_spef $::env(CLOCK_SPEF)
-set ::clock_tree_built 1
-set ::sdc_mode func
-set ::sdc_scan_free 0
-set ::sdc_drivers 1
-source $settings(sdc)
+source scripts/timing_session.tcl
+set corner [timing_session::open clock_report CLOCK_DB CLOCK_SPEF CLOCK_CORNER]
 
 proc pin_of {iterm} {
     return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

@@ -14,6 +14,8 @@ import sys
 import time
 from collections import OrderedDict, defaultdict
 
+import abstract_compact
+
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 CARD_INSTANCES = 4
 EDGE_TOLERANCE = 0.0005
@@ -206,23 +208,19 @@ def read_tech(platform):
 
 
 def read_reserved(rules):
-    text = open(rules).read()
-    match = re.search(r"set\s+mfg_reserved_tracks\s*\{([^}]*)\}", text)
-    if not match:
-        raise CheckError("no mfg_reserved_tracks table in %s" % rules)
+    # The table as the abstract compaction reads it, in nm
+    try:
+        table = abstract_compact.read_reserved(rules)
+    except (abstract_compact.AbstractError, OSError) as error:
+        raise CheckError(str(error))
     reserved = {}
-    for line in match.group(1).splitlines():
-        words = line.split()
-        if len(words) == 7:
-            name, direction, offset, pitch, every, width, spacing = words
-            reserved[name] = {
-                "direction": direction,
-                "offset": micron(offset),
-                "step": micron(float(pitch) * int(every)),
-                "half_band": micron(float(width) / 2 + float(spacing)),
-            }
-    if not reserved:
-        raise CheckError("empty mfg_reserved_tracks table in %s" % rules)
+    for name, rule in table.items():
+        reserved[name] = {
+            "direction": rule["direction"],
+            "offset": micron(rule["offset"]),
+            "step": micron(rule["step"]),
+            "half_band": micron(rule["half_band"]),
+        }
     return reserved
 
 

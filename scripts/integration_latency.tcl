@@ -6,28 +6,8 @@
 # One corner a session (LATENCY_CORNER: ss, tt or ff), on the finished
 # database (LATENCY_DB) and its parasitics (LATENCY_SPEF), func mode
 
-foreach name {LATENCY_DB LATENCY_SPEF LATENCY_CORNER} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "integration_latency: $name is not set"
-    }
-}
-set ::env(BUILD_DIR) [file dirname $::env(LATENCY_DB)]
-source flow/lib/kit.tcl
-source flow/lib/stage.tcl
-source flow/sumbel_kou/setup.tcl
-
-set corner $::env(LATENCY_CORNER)
-stage::read_timing [list $corner]
-foreach path [list $::env(LATENCY_DB) $::env(LATENCY_SPEF)] {
-    stage::require $path "latency input"
-}
-read_db $::env(LATENCY_DB)
-read_spef $::env(LATENCY_SPEF)
-set ::clock_tree_built 1
-set ::sdc_mode func
-set ::sdc_scan_free 0
-set ::sdc_drivers 1
-source $settings(sdc)
+source scripts/timing_session.tcl
+set corner [timing_session::open integration_latency LATENCY_DB LATENCY_SPEF LATENCY_CORNER]
 
 # ============================================================================
 # Clock pins of registers and macros
