@@ -1057,10 +1057,24 @@ def part_route(context):
     lines.append("  Detailed router violations: %s (report: %s entries)" % (violations[0][0] if violations else "not reported", drc_count))
     if not violations or int(violations[0][0]) != 0 or drc_count != 0:
         failures.append("detailed routing left violations")
-    checked = figures.get("check_drc_violations")
-    lines.append("  Router's checker over the routed card: %s violations" % (checked[0][0] if checked else "not reported"))
-    if not checked or int(checked[0][0]) != 0:
-        failures.append("the router's checker over the routed card: %s violations" % (checked[0][0] if checked else "no figure"))
+    # The router's checker in a session of its own, on the routed card read
+    # back from its database
+    checked = None
+    card_db = figures.get("card_db")
+    if card_db:
+        status, check_log = context["session"].openroad("route_check", "integration_route_check.tcl", {
+            "INTEGRATION_CARD_DB": card_db[0][0],
+            "INTEGRATION_CHECK_REPORT": os.path.join(options.out, "route_check.rpt"),
+        })
+        found = [line.split()[-1] for line in open(check_log) if line.startswith("integration_route_check: violations")]
+        if status == 0 and len(found) == 1:
+            checked = int(found[0])
+    lines.append("  Router's checker over the routed card read back: %s violations"
+                 % (checked if checked is not None else "not reported"))
+    if checked is None:
+        failures.append("the router's checker over the routed card did not run, see the route_check log")
+    elif checked:
+        failures.append("the router's checker over the routed card: %d violations" % checked)
     drawn = figures.get("feedthroughs_drawn")
     lines.append("  Feedthroughs drawn straight before detailed routing: %s" % (drawn[0][0] if drawn else "not reported"))
     if not drawn:

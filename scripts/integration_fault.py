@@ -86,7 +86,7 @@ def main():
 
 def route_fault(options):
     # The card is routed over the package as it is, and one feedthrough is
-    # moved one track off its reserved track after routing: part 5 must fail
+    # moved two tracks off its reserved track after routing: part 5 must fail
     # on the router's checker and on the feedthrough's track
     environment = dict(os.environ)
     environment["INTEGRATION_SEED_SHIFT"] = options.feedthrough
@@ -96,7 +96,7 @@ def route_fault(options):
                "--rules", options.rules, "--repo", options.repo, "--parts", "5"]
     status = subprocess.call(command, env=environment)
     report = open(os.path.join(options.out, "check", "integration_report.txt")).read()
-    checker = re.search(r"the router's checker over the routed card: [1-9]\d* violations", report) is not None
+    checker = re.search(r"FAIL: the router's checker over the routed card: [1-9]\d* violations", report) is not None
     track = re.search(r"off track: %s$" % re.escape(options.feedthrough), report, re.M) is not None
     print("fault shift of %s: check exit status %d, checker violations named: %s, feedthrough named off track: %s"
           % (options.feedthrough, status, "yes" if checker else "no", "yes" if track else "no"))

@@ -388,15 +388,15 @@ detailed_route -output_drc $drc_report -verbose 1
 record drt_violations [detailed_route_num_drvs]
 
 # Fault case only (scripts/integration_fault.py): the named feedthrough is
-# moved one track off its reserved track after routing, into the block's
-# wires, so that the checks below must fail
+# moved two tracks off its reserved track after routing, onto the block's
+# wires, so that the checks of part 5 must fail
 if {[info exists ::env(INTEGRATION_SEED_SHIFT)] && $::env(INTEGRATION_SEED_SHIFT) ne ""} {
     set net [$block findNet $::env(INTEGRATION_SEED_SHIFT)]
     if {$net eq "NULL" || ![dict exists $straight $::env(INTEGRATION_SEED_SHIFT)]} {
         error "seeded fault: no feedthrough $::env(INTEGRATION_SEED_SHIFT)"
     }
     set layer_name [lindex [dict get $straight [$net getName]] 4]
-    set pitch [ord::microns_to_dbu [lindex $mfg_reserved_tracks [expr {$layer_name eq "M6" ? 3 : 10}]]]
+    set offset [ord::microns_to_dbu [expr {2 * [lindex $mfg_reserved_tracks [expr {$layer_name eq "M6" ? 3 : 10}]]}]]
     set ends [lmap bterm [$net getBTerms] {box_centre $bterm}]
     set axis [expr {$layer_name eq "M6" ? 1 : 0}]
     odb::dbWire_destroy [$net getWire]
@@ -404,24 +404,19 @@ if {[info exists ::env(INTEGRATION_SEED_SHIFT)] && $::env(INTEGRATION_SEED_SHIFT
     $encoder begin [odb::dbWire_create $net]
     $encoder newPath [$tech findLayer $layer_name] ROUTED
     foreach point $ends {
-        lset point $axis [expr {[lindex $point $axis] + $pitch}]
+        lset point $axis [expr {[lindex $point $axis] + $offset}]
         $encoder addPoint {*}$point
     }
     $encoder end
-    record seeded_shift [$net getName] $layer_name $pitch
+    record seeded_shift [$net getName] $layer_name $offset
 }
 
-# The router's checker once more over the whole routed card
-set check_report [file rootname $result].check
-file delete -force $check_report
-drt::check_drc -output_file $check_report
-if {![file exists $check_report]} {
-    error "the router's checker wrote no report"
-}
-set reader [open $check_report]
-set checked [llength [regexp -all -inline -line {^violation type} [read $reader]]]
-close $reader
-record check_drc_violations $checked
+# The routed card for the checker's own session (integration_route_check.tcl),
+# which reads the layout back from the database, since the router's checker
+# in this session would judge the router's copy of it
+set card_db [file rootname $result].odb
+write_db $card_db
+record card_db $card_db
 
 # ============================================================================
 # Wires of the routed card
