@@ -57,6 +57,7 @@ File                        Contents
 ``rules/mfg_rules.py``      generator of the manufacturability rules
 ``rules/mfg_rules.tcl``     the rules, as written by ``mfg_rules.py`` from the kit
 ``rules/check_rules.tcl``   rule check script
+``rules/def_routing.tcl``   routing read-back and clock trace, sourced by ``check_rules.tcl``
 ``rules/check_report.txt``  rule check of the package's DEF and abstract LEF
 ``manifest.txt``            commit, run, notes, sizes and digests
 =========================== =================================================================
@@ -107,12 +108,16 @@ The views of the package were written by commit 502b51c from the finished databa
 of run r14, with the view scripts for the compact abstract and the corrected models
 described above. The package and its manifest are recorded in runs/r14_handoff.rst.
 ``make handoff`` took about 9.5 minutes on run r14, about 8.4 minutes of it in the
-three view sessions. Sections 3 to 10 take their figures from the run's build folder,
+three view sessions. Commit 780465b built the package again from the same views,
+adding ``rules/def_routing.tcl``, and that package is the one read in
+runs/r14_card_route.rst. Sections 3 to 10 take their figures from the run's build folder,
 which holds the views that the package copies.
 
 The package of run r14 was read as a chip top level reads it, by ``make top-read`` on
-a card of four blocks (runs/r14_top_read.rst). The results of its five parts are
-given in the following table.
+a card of four blocks. The first read failed part 5 (runs/r14_top_read.rst). After
+the change to the card route described in section 7.4, the second read of the same
+package, built by commit 780465b, passed all five parts (runs/r14_card_route.rst).
+Its results are given in the following table.
 
 ==== ============================================ ====== =====================================
 Part Check                                        Result Figures
@@ -122,8 +127,9 @@ Part Check                                        Result Figures
 3    timing arcs of every port                    pass
 4    model accuracy against the routed block      pass   0 of 650 port checks outside 10 ps,
                                                          worst 0.75 ps
-5    card floorplan and route over the blocks     fail   12 of 32 feedthroughs step off their
-                                                         reserved track (section 7.4)
+5    card floorplan and route over the blocks     pass   32 of 32 feedthroughs straight, 0
+                                                         router violations, 0 in the checker's
+                                                         read-back (section 7.4)
 ==== ============================================ ====== =====================================
 
 Part 4 compares each port's slack in the models with that of the routed block and its
@@ -359,10 +365,11 @@ M7    vertical   x = 0.016 + 0.256n   0.064 um   0.032 um   966
 ===== ========== ==================== ========== ========== ===============
 
 The positions count from the block origin. A top-level wire on a reserved track at
-the kit's width and spacing (0.032 um each) keeps clear of every block shape. Note
-that the end-of-line rule of a block wire on the neighbouring track can still reach
-such a wire (section 7.4). The abstract LEF shows the reserved tracks open and blocks
-the remaining M6 and M7 tracks with obstructions taken from the real shapes.
+the kit's width and spacing (0.032 um each) keeps clear of every block shape, and
+breaks no rule of the kit's LEF against them. The kit's KLayout deck finds four
+places where it does break a rule (section 7.4). The abstract LEF shows the reserved
+tracks open and blocks the remaining M6 and M7 tracks with obstructions taken from
+the real shapes.
 
 7.2 Rule Check on the Package
 -----------------------------
@@ -378,7 +385,8 @@ differ at most in the kit path of their header:
    diff /tmp/rules/mfg_rules.tcl rules/mfg_rules.tcl
 
 The check reads the rules from ``MFG_RULES``, a database from ``CHECK_DB`` and an
-abstract from ``CHECK_LEF``, and needs at least one of the last two. It exits with 1
+abstract from ``CHECK_LEF``, and needs at least one of the last two. It sources
+``def_routing.tcl`` from its own folder. It exits with 1
 on any violation or any input it cannot read. The check of the abstract alone, which
 covers what the chip relies on, runs as follows:
 
@@ -431,21 +439,40 @@ writing the package (runs/r14_handoff.rst).
 7.4 Route over the Block at a Top Level
 ---------------------------------------
 
-Part 5 of the top-level read of run r14 (section 2) places four blocks on a card and
-routes 60 nets over them, each feedthrough guided straight along a reserved M6 or M7
-track. The card routes with 0 router violations and 0 unrouted nets, and no M6 or M7
-shape over a block lies off a reserved track. But only 20 of the 32 feedthroughs run
-straight on their reserved track. The other 12 step to the next reserved track,
-0.256 um over, for short stretches, so part 5 fails.
+Part 5 of the top-level read (section 2) places four blocks on a card and routes 60
+nets over them. Each of the 32 feedthroughs is a planned route on a reserved M6 or M7
+track, drawn straight from port to port before detailed routing, and the router
+routes the rest and checks everything. Left to itself, the router had taken 12 of
+the 32 off their track for short stretches (runs/r14_top_read.rst), although its
+checker finds no violation with all of them straight, so a chip that routes its
+reserved-track nets itself should draw them on their tracks the same way. In the
+second read of run r14's package, the card routed with 0 router violations, 0
+unrouted nets, every feedthrough straight on its track, no M6 or M7 shape over a
+block off a reserved track, and 0 violations from the router's checker on the card
+read back from its database (runs/r14_card_route.rst).
 
-On every such track the neighbouring block track, 0.064 um away, carries block wire
-ends that face each other across less than 0.1 um. The likely rule is the end-of-line
-keep-out of M6 and M7 (``EOLKEEPOUT`` 0.05 um, side extension 0.03225 um), which
-reaches 0.25 nm past the 0.032 um gap onto the reserved wire. This has not been
-confirmed. The block therefore keeps the reserved tracks themselves empty, but a top
-wire on some of them must step aside. The fix lies in the block's routing, which must
-keep line ends off the tracks next to each reserved track, and needs a new build. It
-is open (section 12).
+The kit's KLayout deck judges the real layout more strictly. ``make reserved-drc``
+runs its M6, M7, V6 and V7 sections on the package's GDS as it is and with a wire on
+every reserved track across the die. On run r14 the wires add 12 ``M6.S.4`` markers
+(tip-to-tip spacing between M6 on adjacent tracks, 40 nm) at four places, where the
+block's own line ends on the tracks beside a reserved track are staggered by less
+than 40 nm. The block alone has ``M6.S.3`` markers there, a rule that the sign-off
+counts among those that stock blocks also break. The four places and the reserved M6
+tracks on either side of each are given in the following table, in block
+coordinates.
+
+================= ======================= ========
+Place (um)        Reserved M6 tracks (y)  Markers
+================= ======================= ========
+(117.96, 135.85)  135.696 and 135.952     2
+(143.43, 141.17)  141.072 and 141.328     2
+(156.30, 91.76)   91.664 and 91.920       4
+(181.88, 111.28)  111.120 and 111.376     4
+================= ======================= ========
+
+A chip wire on one of these tracks needs either a waiver of ``M6.S.4`` at that place
+or a block whose line ends there are moved. This is open (section 12). No M7, V6 or
+V7 rule is broken by the chip wires.
 
 8 Port Budgets
 ==============
@@ -598,9 +625,10 @@ The following items are open or were not checked on run r14:
   the requirements fails the clock layer rule with 583 wire pieces off M6 and M7 on
   228 of the 763 clock nets above the leaf level, and the rule stays pending after
   three recorded attempts (section 7.3).
-* At a chip top level, 12 of 32 feedthroughs over a card of four blocks step off
-  their reserved track beside block wire ends on the neighbouring track (section 7.4).
-  The fix is a routing change inside the block and needs a new build.
+* With a chip wire on every reserved track, the kit's deck finds 12 ``M6.S.4``
+  markers at four places of the block's layout (section 7.4). The block's router does
+  not know that rule, and moving the line ends there needs a change to the block's
+  routing and a new build.
 * The clock pins of the two metadata SRAMs arrive only 21.0 and 17.7 ps ahead of the
   registers' mean at SS, against a target of 100 ps (section 6).
 * The static drop at the specification's load (0.63 V, macros at 8.2 mW) was not

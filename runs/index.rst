@@ -55,7 +55,10 @@ Run r13b continues r13's build folder from the routed database with the ECO stag
 of commit 4dec9c1, so it is not a clean build. Run r14 is ``make signoff`` on a
 clean checkout of commit c77ac85 with build/ empty, and is the build of record; its
 sign-off ended SIGNOFF PASS. Its hand-off views were written again from its finished
-database by commit 502b51c.
+database by commit 502b51c, and its package was built again by commit 780465b for the
+second top-level read (runs/r14_card_route.rst). That record also gives a trial on
+r14's finished ECO database with stand-in wires on every reserved track, which the
+detailed router passed with no violation, and was not kept.
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -81,6 +84,7 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r14_build_of_record
    r14_handoff
    r14_top_read
+   r14_card_route
    throughput
    own_check_faults
 

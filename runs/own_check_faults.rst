@@ -47,3 +47,30 @@ The following weaknesses were found and are open:
   parsing code from a stand-in script, since a real depth build takes 8 threads.
 * The scan shift case was not run on the good input in this run. It passes on the
   good chains in the same run (15 chains pass and one fails).
+
+Later Runs
+==========
+
+After the rule check came to read the routing through ``scripts/def_routing.tcl``
+(commit 2217f0a), ``make check-faults`` ran again on the legalized placement of run
+r14 with commit 780465b and passed all 22 cases (``22 passed in 1099.11s``). The rule
+check and the clock layer report gave the same output on r14's finished database as
+before the change, line for line.
+
+Two checks were added with the second top-level read (runs/r14_card_route.rst), and
+each was seen to fail on a bad input, as follows.
+
+=================== ======================================= =================================================================
+Check               Good input                              Broken input and the check's own line
+=================== ======================================= =================================================================
+top-level read,     r14's package: 0 violations in the      ``feed_m6_r0_0`` moved two tracks off after routing:
+part 5              checker's read-back, 32 of 32           72 violations in the checker's read-back, and
+                    feedthroughs straight                   ``1 of 32 feedthroughs leave their reserved track``
+reserved-track deck none passes yet                         r14's package with a wire on every reserved track:
+                                                            ``FAIL the wires on the reserved tracks add 12 markers``
+=================== ======================================= =================================================================
+
+The reserved-track deck check has not yet been seen to pass, since no layout of the
+block without the four ``M6.S.4`` places exists. Its parsing of the kit's deck and
+the wires it adds are tested in CI on a small deck and layout
+(tests/reserved_track_deck.py).

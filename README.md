@@ -30,6 +30,12 @@ four-state check, and the rule check passes padding, reserved tracks and the
 abstract but fails the clock layers (583 pieces). That item stays pending after
 three recorded attempts (signoff/pending).
 
+The hand-off package that commit 780465b built from r14's finished database reads at
+a top level of four blocks with all five parts passing, the route over the blocks
+included (runs/r14_card_route.rst). Its rule report still fails on the clock layers,
+and the kit's deck finds 12 `M6.S.4` markers at four places of the block's layout
+once a chip wire runs on every reserved track (`make reserved-drc`).
+
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
 56% starting utilization, also a goal of the locked limits.
@@ -65,10 +71,12 @@ runs/signoff.csv is r14's record.
 
 ## Release 1.0
 
-Release 1.0 is commit c77ac85 with run r14 as its build of record, and its hand-off
-package is built from r14's finished database by commit 502b51c, whose view
+Release 1.0 is commit c77ac85 with run r14 as its build of record. Its hand-off
+views are written from r14's finished database by commit 502b51c, whose view
 scripts write the compact abstract and the corrected timing models
-(runs/r14_handoff.rst).
+(runs/r14_handoff.rst), and the package that the top-level read passes is built
+from them by commit 780465b, whose rule check shares its routing reader with the
+clock layer report (runs/r14_card_route.rst).
 
 - `signoff run --release` on r14's build, from the checkout of c77ac85, ended
   `SIGNOFF PASS sumbel_kou: 29 passed; not applicable: frozen, antenna, rebuilt,
@@ -77,10 +85,12 @@ scripts write the compact abstract and the corrected timing models
   mutants among them.
 - The block is still **not signed off as a whole**. Open: the clock layers of the
   rule check (583 pieces, best 225 in trial r11c), so the package's rule report is
-  not clean; the route over the blocks at a top level, where 12 of 32 feedthroughs
-  step off their reserved track next to the block's wire ends
-  (runs/r14_top_read.rst); the metadata macros' clock latency (21.0 and 17.7 ps
-  ahead at SS against 100 ps).
+  not clean; four places where the kit's deck finds `M6.S.4` once a chip wire runs
+  on the reserved M6 track beside them (runs/r14_card_route.rst); the metadata
+  macros' clock latency (21.0 and 17.7 ps ahead at SS against 100 ps).
+- The package read at a top level passes all five parts on the package that commit
+  780465b built from r14's database, with the feedthroughs drawn on their reserved
+  tracks (runs/r14_card_route.rst).
 - `make signoff` took 3 hours 5 minutes from a clean checkout (r14), on 15 cores
   with 8 threads a stage and other runs beside it; its stages took 2 hours 27
   minutes. `make handoff` took about 9.5 minutes on r14's database, the views
@@ -115,9 +125,12 @@ Closed:
   of the package itself (runs/r14_handoff.rst). Its abstract has covers below M6
   open at the pins (64,072 obstructions instead of 3.3 million), and its timing
   models carry the block's derates, the shortest outputs at FF and supply pins.
-- The package read at a top level of four blocks (`make top-read`,
-  runs/r14_top_read.rst): link, pins, arcs and model accuracy pass (0 of 650 port
-  checks outside 10 ps, r13's models: 618).
+- The package read at a top level of four blocks (`make top-read`): all five parts
+  pass on r14's package (runs/r14_card_route.rst). Model accuracy has 0 of 650 port
+  checks outside 10 ps (r13's models: 618). Over the card, the 32 feedthroughs are
+  drawn straight on their reserved tracks and routed with 0 router violations, and
+  the router's checker finds 0 on the card read back; a feedthrough moved two tracks
+  off makes part 5 fail (`scripts/integration_fault.py --fault shift`).
 - The Liberty models' clock tree paths are the clock arrivals without derates and
   without a driving cell on the clock pins (doc/, integration notes, section 6).
 - The clock wiring above the leaf level by layer is drawn by `make
@@ -133,12 +146,13 @@ Open:
   near buffer pins on M2 to M5, where the detailed router leaves the pin more than
   1 um on the lower layers (runs/r11_clock_rework.rst). The package's rule check
   fails on it, and signoff/pending lists it.
-- Route over the blocks at a top level (part 5 of `make top-read`): 0 router
-  violations and 0 unrouted nets, but 12 of 32 feedthroughs step to the next
-  reserved track where the block's wire ends face each other on the track beside
-  it. The likely rule is the M6 and M7 end-of-line keep-out, not yet confirmed.
-  Keeping line ends off the tracks beside a reserved track needs a routing change
-  and a new build.
+- Chip wires on the reserved tracks, judged by the kit's deck on the real layout
+  (`make reserved-drc`): a wire on every reserved M6 and M7 track adds 12 `M6.S.4`
+  markers at four places in r14, where the block's line ends beside a reserved M6
+  track are staggered by less than 40 nm (the block alone has `M6.S.3` markers
+  there, which the sign-off does not judge). The block's router does not know the
+  rule, so moving those line ends needs a routing change and a new build. The
+  places are listed in the integration notes, section 7.4.
 - The two metadata macros' clocks arrive 21.0 and 17.7 ps ahead of the registers'
   mean at SS instead of 100 ps, since no early tree net lies within reach of the
   east edge.
@@ -153,13 +167,9 @@ Open:
   50,000; the specification gives the measured figure by unit.
 - Timing and power through the SRAMs rest on the macros' typical-only views and
   are estimates. The static IR drop counts the macros' power from Liberty only.
-- scripts/clock_layer_report.tcl repeats the rule check's trace and DEF reading
-  instead of sharing them.
-- scripts/integration_latency.tcl repeats the session set-up of
-  scripts/clock_report.tcl, the top-level read's Tcl scripts repeat their kit
-  reading in each file, and scripts/clock_tree_picture.py repeats the view set-up
-  of the other picture scripts. scripts/abstract_compact.py and
-  scripts/integration_check.py each read the reserved-track table of the rules.
+- The top-level read's Tcl scripts repeat their kit reading in each file, and
+  scripts/clock_tree_picture.py repeats the view set-up of the other picture
+  scripts.
 
 ## Tools
 
@@ -172,7 +182,8 @@ installed (`$FLOW_HOME/platforms/asap7`, `$PDK_ROOT/asap7`).
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the model tests, the four-state check, the depth test, the tests of the
-package manifest, the model correction and the abstract compaction, `signoff run
+package manifest, the model correction, the abstract compaction and the deck
+sections of the reserved-track check, `signoff run
 --only lock,design,bench,coverage,mutants`, the flow through placement with its
 floorplan and scan checks, and `signoff run --early` on the placed database.
 
@@ -190,6 +201,7 @@ floorplan and scan checks, and `signoff run --early` on the placed database.
 | `make picture` | the layout picture of a stage |
 | `make handoff` | the hand-off package in build/handoff, with its manifest and the rule check of the package |
 | `make top-read` | the package read at a top level of four blocks: link, pins, arcs, model accuracy, route over the blocks |
+| `make reserved-drc` | the kit's M6, M7, V6 and V7 rules over the package's GDS, as it is and with a chip wire on every reserved track |
 | `make clock-tree-picture` | the picture of the clock wiring above the leaf level by layer |
 
 A stage is redone when the content of its inputs changes, not their dates.
