@@ -454,21 +454,22 @@ read back from its database (runs/r14_card_route.rst).
 The kit's KLayout deck judges the real layout more strictly. ``make reserved-drc``
 runs its M6, M7, V6 and V7 sections on the package's GDS as it is and with a wire on
 every reserved track across the die. On run r14 the wires add 12 ``M6.S.4`` markers
-(tip-to-tip spacing between M6 on adjacent tracks, 40 nm) at four places, where the
-block's own line ends on the tracks beside a reserved track are staggered by less
-than 40 nm. The block alone has ``M6.S.3`` markers there, a rule that the sign-off
-counts among those that stock blocks also break. The four places and the reserved M6
-tracks on either side of each are given in the following table, in block
-coordinates.
+(tip-to-tip spacing between M6 on adjacent tracks, 40 nm) at four places, where M6
+line ends of the block meet the chip wire in that rule. The block alone has
+``M6.S.3`` markers there, a rule that the sign-off counts among those that stock
+blocks also break. The four places and the reserved M6
+track whose wire raises the markers are given in the following table, in block
+coordinates. A run with wires on these four tracks alone gave all 12 markers, and a
+run with wires on the reserved tracks on their other side gave none.
 
-================= ======================= ========
-Place (um)        Reserved M6 tracks (y)  Markers
-================= ======================= ========
-(117.96, 135.85)  135.696 and 135.952     2
-(143.43, 141.17)  141.072 and 141.328     2
-(156.30, 91.76)   91.664 and 91.920       4
-(181.88, 111.28)  111.120 and 111.376     4
-================= ======================= ========
+================= ====================== ========
+Place (um)        Reserved M6 track (y)  Markers
+================= ====================== ========
+(117.96, 135.85)  135.696                2
+(143.43, 141.17)  141.328                2
+(156.30, 91.76)   91.920                 4
+(181.88, 111.28)  111.120                4
+================= ====================== ========
 
 A chip wire on one of these tracks needs either a waiver of ``M6.S.4`` at that place
 or a block whose line ends there are moved. This is open (section 12). No M7, V6 or

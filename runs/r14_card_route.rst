@@ -160,9 +160,14 @@ The block alone has 14 ``M6.S.3`` markers at five places, the same as in the
 sign-off's deck run on r14, which counts that rule among those that stock blocks also
 break and does not judge it. At four of those places, once the rule sizes M6 by 48 nm,
 the chip wire merges with the block's staggered line ends on the tracks next to it,
-and the deck reports ``M6.S.4`` as well. The reserved tracks at
-those places are therefore usable by the chip only with a waiver of ``M6.S.4`` or
-after the block's line ends there are moved. The block's detailed router does not
+and the deck reports ``M6.S.4`` as well. A run with wires on four reserved M6 tracks alone
+(y = 91.920, 111.120, 135.696 and 141.328 um) gave all 12 markers, and one with wires
+on the reserved tracks on the other side of each place gave none. At each place, two
+M6 wire ends face each other on one track about 0.146 um apart, at the M6 landings of
+V6 vias, and three of the four places involve clock nets
+(``clknet_0_u_merge.leaf[1].u_leaf.slot[0].slot_clk`` among them). Those four reserved
+tracks are therefore usable by the chip only with a waiver of ``M6.S.4`` or after the
+block's line ends there are moved. The block's detailed router does not
 know this rule. The four places are listed in the integration notes (section 7.4)
 and the item is open.
 

@@ -148,9 +148,9 @@ Open:
   fails on it, and signoff/pending lists it.
 - Chip wires on the reserved tracks, judged by the kit's deck on the real layout
   (`make reserved-drc`): a wire on every reserved M6 and M7 track adds 12 `M6.S.4`
-  markers at four places in r14, where the block's line ends beside a reserved M6
-  track are staggered by less than 40 nm (the block alone has `M6.S.3` markers
-  there, which the sign-off does not judge). The block's router does not know the
+  markers at four places in r14, where M6 line ends of the block meet the chip
+  wire in the deck's tip-to-tip rule (the block alone has `M6.S.3` markers there,
+  a rule that the sign-off does not judge). The block's router does not know the
   rule, so moving those line ends needs a routing change and a new build. The
   places are listed in the integration notes, section 7.4.
 - The two metadata macros' clocks arrive 21.0 and 17.7 ps ahead of the registers'
