@@ -430,7 +430,7 @@ The reserved tracks are clear in the layout and open in the abstract, and no cel
 lacks its padding. The clock layer rule fails, with 583 wire pieces on 228 of the 763
 clock nets above the leaf level, and 104.0, 187.5, 133.0 and 39.6 um of upper clock
 wiring on M5, M4, M3 and M2. That rule concerns the block's clock routing and not the
-tracks that the chip uses. It stays pending after three recorded attempts
+tracks that the chip uses. It stays pending after four recorded attempts
 (runs/r14_build_of_record.rst), so the block is signed off by the sign-off command but
 not as a whole. The check in the package of run r14 reads the package's DEF and
 abstract and gives the same result, so ``make handoff`` ends with an error after
@@ -625,7 +625,7 @@ The following items are open or were not checked on run r14:
 * Run r14 is signed off by the sign-off command but not as a whole. The rule check of
   the requirements fails the clock layer rule with 583 wire pieces off M6 and M7 on
   228 of the 763 clock nets above the leaf level, and the rule stays pending after
-  three recorded attempts (section 7.3).
+  four recorded attempts (section 7.3).
 * With a chip wire on every reserved track, the kit's deck finds 12 ``M6.S.4``
   markers at four places of the block's layout (section 7.4). The block's router does
   not know that rule, and moving the line ends there needs a change to the block's

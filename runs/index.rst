@@ -58,7 +58,9 @@ sign-off ended SIGNOFF PASS. Its hand-off views were written again from its fini
 database by commit 502b51c, and its package was built again by commit 780465b for the
 second top-level read (runs/r14_card_route.rst). That record also gives a trial on
 r14's finished ECO database with stand-in wires on every reserved track, which the
-detailed router passed with no violation, and was not kept.
+detailed router passed with no violation, and was not kept. Trial r14e reroutes
+r14's upper clock nets that leave M6 and M7 with the detailed router held to M6 and
+M7; the router stopped (runs/r14_clock_layer_trial.rst).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -85,6 +87,7 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r14_handoff
    r14_top_read
    r14_card_route
+   r14_clock_layer_trial
    throughput
    own_check_faults
 

@@ -28,7 +28,7 @@ rounds and two data rounds included (runs/r14_build_of_record.rst). Its whole
 project's own checks on it pass the scan shift of all 16 chains, the tests and the
 four-state check, and the rule check passes padding, reserved tracks and the
 abstract but fails the clock layers (583 pieces). That item stays pending after
-three recorded attempts (signoff/pending).
+four recorded attempts (signoff/pending).
 
 The hand-off package that commit 780465b built from r14's finished database reads at
 a top level of four blocks with all five parts passing, the route over the blocks
@@ -139,10 +139,12 @@ Closed:
   a hierarchy does not apply and is not run (specification, section 14).
 
 Open:
-- Clock wiring above the leaf level off M6/M7: 583 pieces in r14. Three attempts
+- Clock wiring above the leaf level off M6/M7: 583 pieces in r14. Four attempts
   are recorded: the global router's layer range alone (r10, r11: 1,319 and 1,529),
-  the guide rewrite (r11b, r12, r13, r14: 556, 577, 553 and 583) and a reroute of
-  the failing nets with wider guides (trial r11c: 271, then 225). What is left lies
+  the guide rewrite (r11b, r12, r13, r14: 556, 577, 553 and 583), a reroute of
+  the failing nets with wider guides (trial r11c: 271, then 225), and a reroute
+  with the detailed router held to M6 and M7, which cannot reach the buffers' M1
+  pins and stops (trial r14e, runs/r14_clock_layer_trial.rst). What is left lies
   near buffer pins on M2 to M5, where the detailed router leaves the pin more than
   1 um on the lower layers (runs/r11_clock_rework.rst). The package's rule check
   fails on it, and signoff/pending lists it.
