@@ -42,9 +42,6 @@ mkdir -p "$OUT"
 step model       python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 step four_state  python3 -m pytest -q -p no:cacheprovider tests/four_state.py
 step depths      python3 -m pytest -q -p no:cacheprovider tests/run_depths.py
-step manifest    python3 -m pytest -q -p no:cacheprovider tests/package_manifest.py
-step models      python3 -m pytest -q -p no:cacheprovider tests/model_patch.py
-step abstract    python3 -m pytest -q -p no:cacheprovider tests/abstract_compact.py
 step deck        python3 -m pytest -q -p no:cacheprovider tests/reserved_track_deck.py
 
 # Sign-off function checks

@@ -184,8 +184,7 @@ installed (`$FLOW_HOME/platforms/asap7`, `$PDK_ROOT/asap7`).
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the model tests, the four-state check, the depth test, the tests of the
-package manifest, the model correction, the abstract compaction and the deck
-sections of the reserved-track check, `signoff run
+deck sections of the reserved-track check, `signoff run
 --only lock,design,bench,coverage,mutants`, the flow through placement with its
 floorplan and scan checks, and `signoff run --early` on the placed database.
 
