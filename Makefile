@@ -37,7 +37,7 @@ LIBRARY     := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/sumb
 SDC         := constraints/sumbel_kou.sdc
 STAMP       := scripts/stage_stamp.sh
 
-.PHONY: reserved-drc top-read clock-tree-picture handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
+.PHONY: preflight reserved-drc top-read clock-tree-picture handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
 
 all: views
 
@@ -282,12 +282,19 @@ worst-paths:
 	@mkdir -p build/worst_paths
 	python3 scripts/worst_paths.py build/signoff/$(BLOCK)/timing | tee build/worst_paths/worst_paths.txt
 
+# Tools, Python modules and kit paths of the whole sign-off run, checked
+# before any stage. A whole run takes hours, and a tool missing for the last
+# check would otherwise stop it only at the end.
+preflight:
+	@command -v python3 >/dev/null || { echo "preflight: python3 is not on PATH (install Python 3 with pip)" >&2; exit 1; }
+	python3 scripts/preflight.py
+
 # Whole sign-off: every stage to the views, the command (which writes its
 # main figures to runs/signoff.csv), then the own checks.
 # Every check runs whatever the others gave, and any failure fails the target.
 OWN_CHECKS := rules-check scan-shift test clock-report hold-census worst-paths
 
-signoff: views
+signoff: preflight views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	for check in $(OWN_CHECKS); do \

@@ -74,3 +74,33 @@ The reserved-track deck check has not yet been seen to pass, since no layout of 
 block without the four ``M6.S.4`` places exists. Its parsing of the kit's deck and
 the wires it adds are tested in CI on a small deck and layout
 (tests/reserved_track_deck.py).
+
+The preflight of ``make signoff`` (``make preflight``, its first prerequisite) was
+added after a ``make signoff`` on another 15-core machine ran for 5 hours 37 minutes
+and then failed in its test step, since pytest was not installed. Before any stage,
+it looks for every tool of the stages, of the own checks and of the sign-off
+command's runs, imports every module of the Python scripts in python3 and in
+KLayout's own Python, checks the ASAP7 kit folders under ``$FLOW_HOME`` and
+``$PDK_ROOT``, and reads the sign-off configuration once with ``signoff validate``.
+Each broken case was run as ``make signoff`` with a build folder of its own, and it
+stopped in the preflight within 3.5 s with no stage started.
+
+=================== ======================================= =================================================================
+Check               Good input                              Broken input and the check's own line
+=================== ======================================= =================================================================
+preflight           machine of run r14: ``preflight: PASSED  python3 of a virtual environment without pytest and KLayout:
+                    (12 tools, 15 python3 modules, 4        ``cannot import pytest``, ``cannot import klayout.db``,
+                    KLayout Python modules, 11 kit          ``FAILED with 2 problems``.
+                    paths)`` in 3.1 s                       PATH without ``signoff``: ``tool signoff is missing (install
+                                                            the sign-off command)``, ``FAILED with 1 problem``.
+                                                            ``FLOW_HOME=/opt/orfs/nowhere``: ``ASAP7 kit folder
+                                                            $FLOW_HOME/platforms/asap7 is missing`` and the failed
+                                                            ``signoff validate``, ``FAILED with 2 problems``.
+=================== ======================================= =================================================================
+
+The following weaknesses of the preflight are open:
+
+* Under ``make -j`` the preflight and the synthesis may start together, so a
+  missing tool then stops the run only once the running stage has ended.
+* The sign-off command's own interpreter is checked only through ``signoff
+  validate``, which reads the configuration and runs no tool.
