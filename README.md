@@ -91,10 +91,12 @@ clock layer report (runs/r14_card_route.rst).
 - The package read at a top level passes all five parts on the package that commit
   780465b built from r14's database, with the feedthroughs drawn on their reserved
   tracks (runs/r14_card_route.rst).
-- `make signoff` took 3 hours 5 minutes from a clean checkout (r14), on 15 cores
-  with 8 threads a stage and other runs beside it; its stages took 2 hours 27
-  minutes. `make handoff` took about 9.5 minutes on r14's database, the views
-  included.
+- `make signoff` took 3 hours 5 minutes from a clean checkout (r14), with 8 threads
+  a stage and other runs beside it, and its stages took 2 hours 27 minutes.
+  `make handoff` took about 9.5 minutes on r14's database, the views included.
+  Both were measured on a machine with 15 cores and 47 GB of memory. On another
+  15-core machine a `make signoff` from a clean checkout took 5 hours 37 minutes,
+  so these durations vary from machine to machine.
 
 ## What is closed and what is open
 
