@@ -141,7 +141,7 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(call timed,4_cts) $(OPENROAD) -log $(LOGS)/4_cts.log flow/sumbel_kou/clock.tcl
 
 $(STAMPS)/route: $(BUILD_DIR)/4_cts.odb $(RULES_TCL) FORCE
-	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/route.tcl flow/sumbel_kou/clock_guides.tcl $(LIBRARY) $(SDC)
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/route.tcl flow/sumbel_kou/clock_guides.tcl flow/sumbel_kou/line_ends.tcl $(LIBRARY) $(SDC)
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call timed,5_route) $(OPENROAD) -log $(LOGS)/5_route.log flow/sumbel_kou/route.tcl

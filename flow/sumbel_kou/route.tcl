@@ -8,6 +8,7 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/sumbel_kou/setup.tcl
 source flow/sumbel_kou/clock_guides.tcl
+source flow/sumbel_kou/line_ends.tcl
 
 stage::open_database 4_cts.odb $settings(corners)
 stage::read_rules
@@ -46,6 +47,9 @@ report::stage 5_global_route
 
 # Upper clock nets keep to M6 and M7
 clock_guides::rewrite $mfg_clock_layers
+
+# M6 line ends clear of the supply landings
+line_ends::keep_out
 
 # Layers as set for the global router
 detailed_route \
