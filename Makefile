@@ -292,7 +292,7 @@ preflight:
 # Whole sign-off: every stage to the views, the command (which writes its
 # main figures to runs/signoff.csv), then the own checks.
 # Every check runs whatever the others gave, and any failure fails the target.
-OWN_CHECKS := rules-check scan-shift test clock-report hold-census worst-paths
+OWN_CHECKS := rules-check reserved-drc scan-shift test clock-report hold-census worst-paths
 
 signoff: preflight views
 	status=0; \
@@ -354,11 +354,30 @@ top-read:
 	    --spef $(BUILD_DIR)/6_final.spef --rules $(HANDOFF_DIR)/rules/mfg_rules.tcl --repo . \
 	    --parts $(INTEGRATION_PARTS) --out build/top_read
 
-# The kit's M6, M7, V6 and V7 rules over the package's layout, as it is and
-# with a chip wire on every reserved track: a marker that the wires add fails
-reserved-drc:
-	python3 scripts/reserved_track_drc.py --gds $(HANDOFF_DIR)/$(BLOCK).gds --lef $(HANDOFF_DIR)/$(BLOCK).lef \
-	    --rules $(HANDOFF_DIR)/rules/mfg_rules.tcl --out build/reserved_drc --threads $(THREADS)
+# The kit's M6, M7, V6 and V7 rules over the block's layout, as it is and
+# with a chip wire on every reserved track: a marker that the wires add fails.
+# The build's own layout and abstract by default, the package's with
+# RESERVED_FROM=handoff.
+RESERVED_FROM ?= build
+RESERVED_OUT  ?= build/reserved_drc
+
+# The package is read as it lies and never built from here
+ifeq ($(RESERVED_FROM),handoff)
+RESERVED_INPUTS := $(HANDOFF_DIR)/$(BLOCK).gds $(HANDOFF_DIR)/$(BLOCK).lef $(HANDOFF_DIR)/rules/mfg_rules.tcl
+RESERVED_BUILT  :=
+else ifeq ($(RESERVED_FROM),build)
+RESERVED_INPUTS := $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(BLOCK).lef $(RULES_TCL)
+RESERVED_BUILT  := $(RESERVED_INPUTS)
+endif
+
+reserved-drc: $(RESERVED_BUILT)
+	@case "$(RESERVED_FROM)" in build|handoff) ;; \
+	    *) echo "ERROR: RESERVED_FROM=$(RESERVED_FROM), expected build or handoff" >&2; exit 1;; esac
+	@for path in $(RESERVED_INPUTS); do \
+	    if [ ! -s "$$path" ]; then echo "ERROR: $$path is missing or empty" >&2; exit 1; fi; \
+	done
+	python3 scripts/reserved_track_drc.py --gds $(word 1,$(RESERVED_INPUTS)) --lef $(word 2,$(RESERVED_INPUTS)) \
+	    --rules $(word 3,$(RESERVED_INPUTS)) --out $(RESERVED_OUT) --threads $(THREADS)
 
 # Picture of the clock wiring above the leaf level by layer, for runs/
 TREE_PICTURE ?= runs/clock_tree_layers.png

@@ -112,7 +112,9 @@ def add_wires(source, target, die, reserved, widths, layers):
 
 
 def run_deck(deck, gds, report, log):
-    command = ["klayout", "-b", "-r", deck, "-rd", "in_gds=%s" % gds, "-rd", "report_file=%s" % report]
+    # KLayout resolves a relative report path against the layout's folder
+    report = os.path.abspath(report)
+    command = ["klayout", "-b", "-r", deck, "-rd", "in_gds=%s" % os.path.abspath(gds), "-rd", "report_file=%s" % report]
     with open(log, "w") as handle:
         status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT)
     if status != 0 or not os.path.exists(report):

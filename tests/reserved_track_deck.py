@@ -94,3 +94,23 @@ def test_missing_deck_layer_fails(tmp_path):
     with pytest.raises(reserved_track_drc.DeckError, match="M6"):
         reserved_track_drc.add_wires(str(source), str(tmp_path / "wired.gds"), (1.0, 0.5), reserved,
                                      {"M6": 0.032}, {"m7": (70, 0)})
+
+
+def test_paths_given_in_full(tmp_path, monkeypatch):
+    # KLayout reads a relative report path from the layout's folder
+    monkeypatch.chdir(tmp_path)
+    (tmp_path / "out").mkdir()
+    given = {}
+
+    def call(command, stdout, stderr):
+        for word in command:
+            if "=" in word:
+                key, value = word.split("=", 1)
+                given[key] = value
+        open(given["report_file"], "w").close()
+        return 0
+
+    monkeypatch.setattr(reserved_track_drc.subprocess, "call", call)
+    reserved_track_drc.run_deck("out/deck.drc", "block.gds", "out/block.lyrdb", "out/block.log")
+    assert given["report_file"] == str(tmp_path / "out" / "block.lyrdb")
+    assert given["in_gds"] == str(tmp_path / "block.gds")
