@@ -452,8 +452,9 @@ block off a reserved track, and 0 violations from the router's checker on the ca
 read back from its database (runs/r14_card_route.rst).
 
 The kit's KLayout deck judges the real layout more strictly. ``make reserved-drc``
-runs its M6, M7, V6 and V7 sections on the package's GDS as it is and with a wire on
-every reserved track across the die. On run r14 the wires add 12 ``M6.S.4`` markers
+runs its M6, M7, V6 and V7 sections on the block's GDS (the package's with
+``RESERVED_FROM=handoff``) as it is and with a wire on every reserved track across
+the die. On run r14 the wires add 12 ``M6.S.4`` markers
 (tip-to-tip spacing between M6 on adjacent tracks, 40 nm) at four places, where M6
 line ends of the block meet the chip wire in that rule. The block alone has
 ``M6.S.3`` markers there, a rule that the sign-off counts among those that stock
@@ -471,9 +472,16 @@ Place (um)        Reserved M6 track (y)  Markers
 (181.88, 111.28)  111.120                4
 ================= ====================== ========
 
-A chip wire on one of these tracks needs either a waiver of ``M6.S.4`` at that place
-or a block whose line ends there are moved. This is open (section 12). No M7, V6 or
-V7 rule is broken by the chip wires.
+At each place a power stack's M6 landing, which lies at rail height off the track
+grid, is 40 to 46 nm across from the wire on the third track from the reserved one,
+and that wire ends less than 40 nm beyond the landing. The deck requires 40 nm
+between such ends up to 48 nm across, the router's end-of-line rule up to 40 nm
+only. The route stage now blocks every track at 40 to 48 nm from a landing along it,
+and trial r15 of r14's placement gave no ``M6.S.3`` marker and no added marker
+(runs/r15_line_end_trial.rst). The package of run r14 still carries the markers, so
+a chip wire on these four tracks needs a build with the keep-out or a waiver of
+``M6.S.4`` (section 12). No M7, V6 or V7 rule is broken by the chip wires, and the
+deck's M7 tip-to-tip rules cannot report a wire on the M7 track grid.
 
 8 Port Budgets
 ==============
@@ -627,9 +635,8 @@ The following items are open or were not checked on run r14:
   228 of the 763 clock nets above the leaf level, and the rule stays pending after
   four recorded attempts (section 7.3).
 * With a chip wire on every reserved track, the kit's deck finds 12 ``M6.S.4``
-  markers at four places of the block's layout (section 7.4). The block's router does
-  not know that rule, and moving the line ends there needs a change to the block's
-  routing and a new build.
+  markers at four places of run r14's layout (section 7.4). The keep-outs that remove
+  them were shown in trial r15 only, and no package has been built with them.
 * The clock pins of the two metadata SRAMs arrive only 21.0 and 17.7 ps ahead of the
   registers' mean at SS, against a target of 100 ps (section 6).
 * The static drop at the specification's load (0.63 V, macros at 8.2 mW) was not

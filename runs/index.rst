@@ -31,6 +31,7 @@ r12d 7d5a084           8      ECO round        +5.8       0            +10.0 (FF
 r13  7d5a084           8      sign-off         +3.5       0            +10.0 (FF)   0          0      13,608
 r13b 7d5a084           8      sign-off         +8.5       0            +9.6 (FF)    0          0      13,619
 r14  7d5a084           8      sign-off         +8.5       0            +9.6 (FF)    0          0      13,619
+r15  7d5a084           8      detailed route   not timed  not timed    not timed    n/a        0      not kept
 ==== ================= ====== ================ ========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -61,6 +62,9 @@ r14's finished ECO database with stand-in wires on every reserved track, which t
 detailed router passed with no violation, and was not kept. Trial r14e reroutes
 r14's upper clock nets that leave M6 and M7 with the detailed router held to M6 and
 M7; the router stopped (runs/r14_clock_layer_trial.rst).
+Trial r15 routes the global route of r14's placement from the new global route
+stage with the M6 keep-outs beside the power stacks' landings, without ECO rounds
+(runs/r15_line_end_trial.rst).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -88,6 +92,7 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r14_top_read
    r14_card_route
    r14_clock_layer_trial
+   r15_line_end_trial
    throughput
    own_check_faults
 

@@ -34,7 +34,9 @@ The hand-off package that commit 780465b built from r14's finished database read
 a top level of four blocks with all five parts passing, the route over the blocks
 included (runs/r14_card_route.rst). Its rule report still fails on the clock layers,
 and the kit's deck finds 12 `M6.S.4` markers at four places of the block's layout
-once a chip wire runs on every reserved track (`make reserved-drc`).
+once a chip wire runs on every reserved track (`make reserved-drc`). Trial r15 routed
+r14's placement with M6 keep-outs beside the power stacks' landings and the same
+check added no marker (runs/r15_line_end_trial.rst).
 
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
@@ -152,11 +154,12 @@ Open:
   fails on it, and signoff/pending lists it.
 - Chip wires on the reserved tracks, judged by the kit's deck on the real layout
   (`make reserved-drc`): a wire on every reserved M6 and M7 track adds 12 `M6.S.4`
-  markers at four places in r14, where M6 line ends of the block meet the chip
-  wire in the deck's tip-to-tip rule (the block alone has `M6.S.3` markers there,
-  a rule that the sign-off does not judge). The block's router does not know the
-  rule, so moving those line ends needs a routing change and a new build. The
-  places are listed in the integration notes, section 7.4.
+  markers at four places in r14. Each is a power stack's M6 landing, off the track
+  grid, 40 to 46 nm across from a signal line end that the router placed less than
+  40 nm along, which the deck judges and the router's end-of-line rule does not.
+  The route stage now blocks the tracks at that distance from each landing
+  (`line_ends::keep_out`), and trial r15 removed every such marker with 0 router
+  violations (runs/r15_line_end_trial.rst). A build with it is still needed.
 - The two metadata macros' clocks arrive 21.0 and 17.7 ps ahead of the registers'
   mean at SS instead of 100 ps, since no early tree net lies within reach of the
   east edge.
@@ -196,7 +199,7 @@ floorplan and scan checks, and `signoff run --early` on the placed database.
 | `make test` | model tests and own simulations of the RTL |
 | `make prove` | the mutant proof and its set-up checks |
 | `make ci` | the CI steps |
-| `make signoff` | every stage to the views, the whole `signoff run` (`--record`, so it writes runs/signoff.csv), then every own check whatever the others gave: rule check, scan shift, tests, clock report, hold census, worst paths |
+| `make signoff` | every stage to the views, the whole `signoff run` (`--record`, so it writes runs/signoff.csv), then every own check whatever the others gave: rule check, reserved-track deck check, scan shift, tests, clock report, hold census, worst paths |
 | `make rules-check`, `scan-shift` | the rule check and the scan shift simulation on the finished database |
 | `make clock-report`, `hold-census`, `worst-paths` | SRAM clock arrival against the registers' mean, register spread and clock slew at TT, SS and FF; hold cells by path class; the five worst paths of each sign-off timing report |
 | `make cell-units` | the synthesis with the top-level units kept, counted by unit |
@@ -204,7 +207,7 @@ floorplan and scan checks, and `signoff run --early` on the placed database.
 | `make picture` | the layout picture of a stage |
 | `make handoff` | the hand-off package in build/handoff, with its manifest and the rule check of the package |
 | `make top-read` | the package read at a top level of four blocks: link, pins, arcs, model accuracy, route over the blocks |
-| `make reserved-drc` | the kit's M6, M7, V6 and V7 rules over the package's GDS, as it is and with a chip wire on every reserved track |
+| `make reserved-drc` | the kit's M6, M7, V6 and V7 rules over the finished GDS, as it is and with a chip wire on every reserved track; `RESERVED_FROM=handoff` reads the package instead |
 | `make clock-tree-picture` | the picture of the clock wiring above the leaf level by layer |
 
 A stage is redone when the content of its inputs changes, not their dates.
