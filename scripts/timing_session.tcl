@@ -36,3 +36,36 @@ proc timing_session::open {script db_variable spef_variable corner_variable} {
     uplevel #0 {source $settings(sdc)}
     return $corner
 }
+
+# Clock pins of the registers, as timing pins
+proc timing_session::register_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]} {
+            lappend pins [sta::find_pin "[$inst getName]/CLK"]
+        }
+    }
+    return $pins
+}
+
+# Mean late arrival at the register clock pins of one clock
+proc timing_session::register_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [register_pins] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival in {"" INF -INF}} {
+            error "timing_session: [get_full_name $pin] has no arrival"
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "timing_session: no register on $clock"
+    }
+    return [expr {$sum / $count}]
+}
