@@ -284,6 +284,177 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
+# ============================================================================
+# SRAM clock branches
+# ============================================================================
+
+# No tree net near the east edge arrives early enough for the metadata
+# macros (run r14). Macros that still miss get a branch of their own, a
+# chain of buffers from an earlier tree net, one buffer every span of wire.
+# Macros whose clock pins lie within the cluster diameter share a branch.
+set branch_master [[ord::get_db] findMaster $settings(sram_branch_buffer)]
+set branch_count 0
+
+proc distance_um {x0 y0 x1 y1} {
+    global dbu
+    return [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+}
+
+proc branch_stages {length} {
+    global settings
+    return [expr {max(1, int(ceil($length / $settings(sram_branch_span))))}]
+}
+
+# Tree net whose arrival, with the branch from its driver and the macro's
+# buffer, comes closest to the target; wire counts as in sram_tap
+proc branch_source {taps end_x end_y target stage_delay buffer_delay} {
+    set best ""
+    set best_cost 0
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        set length [distance_um $x $y $end_x $end_y]
+        set estimate [expr {$arrival + [branch_stages $length] * $stage_delay + $buffer_delay}]
+        set cost [expr {abs($estimate - $target) + $length / 4.0}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $tap
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# Buffers at equal steps from the source driver, first along x and then
+# along y; the last one drives the macros' buffers
+proc build_branch {tap end_x end_y loads} {
+    global block_db branch_master branch_count
+    lassign $tap source arrival x0 y0
+    set length [distance_um $x0 $y0 $end_x $end_y]
+    set stages [branch_stages $length]
+    set total [expr {abs($end_x - $x0) + abs($end_y - $y0)}]
+    set step_x [expr {$end_x >= $x0 ? 1 : -1}]
+    set step_y [expr {$end_y >= $y0 ? 1 : -1}]
+    set input_net $source
+    set buffers {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set along [expr {$total * $stage / $stages}]
+        set run_x [expr {min($along, abs($end_x - $x0))}]
+        set x [expr {$x0 + $step_x * $run_x}]
+        set y [expr {$y0 + $step_y * ($along - $run_x)}]
+        incr branch_count
+        set name "clkbuf_sram_branch_$branch_count"
+        set buffer [odb::dbInst_create $block_db $branch_master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input_net
+        set net [odb::dbNet_create $block_db "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        set input_net $net
+        lappend buffers $buffer
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    return $buffers
+}
+
+proc remove_branch {buffers} {
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $buffer
+    }
+}
+
+# Macros that missed, in groups by clock pin
+set groups {}
+foreach entry $sram_entries {
+    lassign $entry inst buffer root target
+    set measured [pin_arrival [$inst findITerm clk]]
+    if {abs($measured - $target) <= $settings(sram_clock_tolerance)} {
+        continue
+    }
+    lassign [$buffer getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] members group_root group_x group_y
+        if {$group_root eq $root && [distance_um $x $y $group_x $group_y] <= $settings(clock_diameter)} {
+            lappend members $entry
+            lset groups $index [list $members $root $group_x $group_y]
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        lappend groups [list [list $entry] $root $x $y]
+    }
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [pin_arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+set branches {}
+foreach group $groups {
+    lassign $group members root end_x end_y
+    set target [lindex $members 0 3]
+    set loads [lmap entry $members {[lindex $entry 1] findITerm A}]
+    set tap [branch_source [dict get $root_taps $root] $end_x $end_y $target \
+        $settings(sram_branch_delay) $settings(sram_buffer_delay)]
+    set buffers [build_branch $tap $end_x $end_y $loads]
+    lappend branches [list $members $root $end_x $end_y $tap $buffers]
+}
+if {[llength $branches]} {
+    detailed_placement
+    global_connect
+    estimate_parasitics -placement
+}
+
+# A second choice of source where the first missed, on the stage and buffer
+# delays just measured
+set rebuilt 0
+for {set index 0} {$index < [llength $branches]} {incr index} {
+    lassign [lindex $branches $index] members root end_x end_y tap buffers
+    set target [lindex $members 0 3]
+    set loads [lmap entry $members {[lindex $entry 1] findITerm A}]
+    set macro_arrival [mean_arrival [lmap entry $members {[lindex $entry 0] findITerm clk}]]
+    if {abs($macro_arrival - $target) <= $settings(sram_clock_tolerance)} {
+        continue
+    }
+    set input_arrival [mean_arrival $loads]
+    set stage_delay [expr {($input_arrival - [lindex $tap 1]) / [llength $buffers]}]
+    set buffer_delay [expr {$macro_arrival - $input_arrival}]
+    set choice [branch_source [dict get $root_taps $root] $end_x $end_y $target $stage_delay $buffer_delay]
+    if {[lindex $choice 0] eq [lindex $tap 0]} {
+        continue
+    }
+    remove_branch $buffers
+    set buffers [build_branch $choice $end_x $end_y $loads]
+    lset branches $index [list $members $root $end_x $end_y $choice $buffers]
+    incr rebuilt
+}
+if {$rebuilt} {
+    detailed_placement
+    global_connect
+    estimate_parasitics -placement
+}
+
+foreach branch $branches {
+    lassign $branch members root end_x end_y tap buffers
+    set length [distance_um [lindex $tap 2] [lindex $tap 3] $end_x $end_y]
+    puts [format "clock: branch of %d buffers, %.0f um, from %s (%.1f ps) to %s" [llength $buffers] $length \
+        [[lindex $tap 0] getName] [lindex $tap 1] [join [lmap entry $members {[lindex $entry 0] getName}] {, }]]
+}
+
 foreach entry $sram_entries {
     lassign $entry inst buffer root target
     set mean [dict get $root_means $root]

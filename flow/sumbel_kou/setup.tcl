@@ -101,6 +101,12 @@ set settings(sram_buffer_delay) 40
 set settings(sram_clock_reach)  100
 set settings(sram_clock_tolerance) 20
 
+# Branch for SRAMs out of reach of an early enough tree net: a buffer every
+# span (um), each stage estimated at the delay given (ps, slow corner)
+set settings(sram_branch_buffer) BUFx12f_ASAP7_75t_L
+set settings(sram_branch_span)  80
+set settings(sram_branch_delay) 30
+
 # Resistance (kohm/um) and capacitance (fF/um) of trunk wires, the mean of
 # the kit's M6 and M7 figures. Leaf nets take the signal estimate.
 set settings(clock_wire_rc)     {0.0122 0.162}
