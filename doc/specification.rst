@@ -648,14 +648,43 @@ splits are checked by sign-off only.
 The SRAM clock pins are sinks of the register tree, each behind a buffer of its
 own at the macro's clock pin. The flow connects the buffer to the tree net whose
 arrival comes closest to the target, so the long part of the path is a branch of
-that net on M6 and M7. The target is 100 ps ahead of the registers' mean arrival at SS, which is
-about 60 ps at FF. The macros need 50 ps of hold on every input and the
-constraints add 10 ps of uncertainty, so with the advance a write from a register
-near the mean meets hold without delay cells. In run r10 the macros were clocked
-up to 85 ps after the mean at FF, and hold repair put 909 delay cells on their
-inputs. The advance costs the write setup paths, which had 496 ps or more of slack
-at SS in that run, and the read paths gain the same amount. The read hold paths
-start with the macros' 218 ps clock-to-output and keep ample slack.
+that net on M6 and M7. The target is 100 ps ahead of the registers' mean arrival
+at SS with a tolerance of 20 ps, and the clock report judges every macro against
+it. The 100 ps are about 60 ps at FF. The macros need 50 ps of hold on every input
+and the constraints add 10 ps of uncertainty, so with the advance a write from a
+register near the mean meets hold without delay cells. In run r10 the macros were
+clocked up to 85 ps after the mean at FF, and hold repair put 909 delay cells on
+their inputs. The advance costs the write setup paths, which had 496 ps or more of
+slack at SS in that run, and the read paths gain the same amount. The read hold
+paths start with the macros' 218 ps clock-to-output and keep ample slack.
+
+A macro that still misses the target by more than its tolerance after the choice
+of tap, because no tree net within 100 um arrives early enough, gets a branch of
+its own. The branch is a chain of ``BUFx12f_ASAP7_75t_L``, one every 80 um of wire,
+from the tree net whose arrival with the branch comes closest to the target, and it
+carries the trunk rule. Macros whose clock pins lie within 40 um of
+each other share a branch. The metadata macros on the east edge take one, because
+the tree nets near them arrive only about 20 ps ahead of the mean (run r14).
+
+The metadata macros' own paths allow the advance at SS given in the following
+table, with the flow's margins of 10 ps on hold and 0 on setup. The least advance
+keeps write hold at FF without delay cells, and the most keeps read hold at SS.
+Write setup and read setup keep more than 600 ps of slack at SS and limit neither
+end. Both ranges hold the target with its tolerance, so one target serves all eight
+macros.
+
+=============== ============ ===================================== =========== ============================
+Macro           Least (ps)   Set by                                Most (ps)   Set by
+=============== ============ ===================================== =========== ============================
+``u_meta_ram0`` 24           write hold at FF, +8.2 ps at 21.0 ps  234         read hold at SS, +222.7 ps
+``u_meta_ram1`` 37           write hold at FF, -2.0 ps at 17.7 ps  196         read hold at SS, +188.4 ps
+=============== ============ ===================================== =========== ============================
+
+The slacks are from run r14, where the two macros arrived 21.0 and 17.7 ps ahead at
+SS. Write hold is taken without the delay of the 55 hold cells that the clock stage
+put on these writes. An advance at SS moves the FF arrival by the ratio of the
+macro's FF and SS arrivals, 0.62 and 0.63. Each limit is the arrival at which the
+slack that sets it meets its margin.
 
 The scan chains are stitched by location after global placement and ordered again
 after the tree, so that successive flops of a chain share a leaf net where they
