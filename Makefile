@@ -256,10 +256,12 @@ CLOCK_CORNERS ?= tt ss ff
 
 clock-report: $(BUILD_DIR)/6_final.odb
 	@mkdir -p build/clock_report
+	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    env CLOCK_DB=$(BUILD_DIR)/6_final.odb CLOCK_SPEF=$(BUILD_DIR)/6_final.spef CLOCK_CORNER=$$corner \
-	        $(OPENROAD) -log build/clock_report/$$corner.log scripts/clock_report.tcl; \
-	done
+	        $(OPENROAD) -log build/clock_report/$$corner.log scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Hold cells of the finished database by path class
 hold-census: $(BUILD_DIR)/6_final.odb

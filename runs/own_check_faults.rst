@@ -104,3 +104,19 @@ The following weaknesses of the preflight are open:
   missing tool then stops the run only once the running stage has ended.
 * The sign-off command's own interpreter is checked only through ``signoff
   validate``, which reads the configuration and runs no tool.
+
+The clock report came to judge the SRAM clocks at SS against the target of the
+specification's clocking section (runs/r15_sram_clock.rst). Its two cases were run
+alone on r14's finished database with its extraction (``1 failed, 1 passed``), with
+the results given in the following table.
+
+=================== ======================================= =================================================================
+Check               Good input                              Broken input and the check's own line
+=================== ======================================= =================================================================
+clock report,       r14's database fails, since its         buffer of ``u_bank_a_ram0`` fed from ``clknet_leaf_300_clk_regs``:
+SRAM clocks         metadata macros arrive 21.0 and 17.7    ``FAIL u_bank_a_ram0.u_macro -28.2 ps ahead, target
+                    ps ahead                                100 +/- 20 ps``
+=================== ======================================= =================================================================
+
+The good case has not passed yet, since no finished database with the metadata
+macros' clock branch exists.

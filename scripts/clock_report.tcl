@@ -71,6 +71,7 @@ puts [format "register clock pins: worst slew %.1f ps, %d of %d over 60 ps" \
 
 puts [format "%-24s %10s %10s %10s %10s" macro arrival_ps ahead_ps slew_ps buffer_net]
 set macros 0
+set missed {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -82,10 +83,32 @@ foreach inst [[ord::get_db_block] getInsts] {
         error "clock_report: [$inst getName] has no clock arrival"
     }
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    puts [format "%-24s %10.1f %10.1f %10.1f %s" [$inst getName] $arrival \
-        [expr {[dict get $means clk] - $arrival}] $slew [[$iterm getNet] getName]]
+    set ahead [expr {[dict get $means clk] - $arrival}]
+    puts [format "%-24s %10.1f %10.1f %10.1f %s" [$inst getName] $arrival $ahead $slew [[$iterm getNet] getName]]
+    if {abs($ahead - $settings(sram_clock_advance)) > $settings(sram_clock_tolerance)} {
+        lappend missed [list [$inst getName] $ahead]
+    }
     incr macros
 }
 if {$macros == 0} {
     error "clock_report: no macro found"
+}
+
+# ============================================================================
+# SRAM clock target
+# ============================================================================
+
+# The target is set at the setup corner (specification, clocking section);
+# the other corners only report
+if {$corner eq $settings(setup_corner)} {
+    foreach macro $missed {
+        lassign $macro name ahead
+        puts [format "clock_report: FAIL %s %.1f ps ahead, target %d +/- %d ps" $name $ahead \
+            $settings(sram_clock_advance) $settings(sram_clock_tolerance)]
+    }
+    if {[llength $missed]} {
+        error "clock_report: [llength $missed] of $macros SRAM clocks off their target"
+    }
+    puts [format "clock_report: PASS %d SRAM clocks within %d +/- %d ps ahead" $macros \
+        $settings(sram_clock_advance) $settings(sram_clock_tolerance)]
 }

@@ -28,6 +28,8 @@ FAULT_DB = input_path("FAULT_DB", ROOT / "build" / "sumbel_kou" / "3_place.odb")
 FAULT_CHAINS = input_path("FAULT_CHAINS", FAULT_DB.parent / "scan_chains.txt")
 FAULT_OUT = input_path("FAULT_OUT", ROOT / "build" / "check_faults")
 RULES_TCL = input_path("RULES_TCL", ROOT / "build" / "rules" / "mfg_rules.tcl")
+FINAL_DB = input_path("FAULT_FINAL_DB", ROOT / "build" / "sumbel_kou" / "6_final.odb")
+FINAL_SPEF = input_path("FAULT_FINAL_SPEF", FINAL_DB.with_suffix(".spef"))
 FLOW_HOME = os.environ.get("FLOW_HOME") or "/opt/orfs/flow"
 
 THREADS = 2
@@ -630,6 +632,64 @@ def test_slvt_share_over_limit(placed):
     assert status != 0, output[-3000:]
     assert f"SLVT share {percent}% over the limit of 32.0%" in output, output[-3000:]
     assert not re.search(r"^share ", output, re.M), output[-3000:]
+
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# The buffer of one SRAM clock is fed from a register leaf net, so that macro
+# arrives after the registers' mean. The extraction still has the buffer on
+# its old net, which the timer reads with warnings.
+SRAM_EDIT = r"""
+set macro u_bank_a_ram0.u_macro
+set buffer [$block findInst clkbuf_sram_[string map {. _} $macro]]
+if {$buffer eq "NULL"} {
+    error "no SRAM clock buffer for $macro"
+}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        if {[string match clknet_leaf_*_clk_regs [$net getName]]} {
+            break
+        }
+    }
+}
+set input [$buffer findITerm A]
+$input disconnect
+$input connect $net
+puts "FAULT sram $macro [$net getName]"
+"""
+
+PASS_LINE = r"^clock_report: PASS 8 SRAM clocks within 100 \+/- 20 ps ahead$"
+
+
+@pytest.fixture(scope="module")
+def finished():
+    need(FINAL_DB, "finished database (FAULT_FINAL_DB)")
+    need(FINAL_SPEF, "its extraction (FAULT_FINAL_SPEF)")
+    return FINAL_DB
+
+
+def clock_report(database, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    env = {"CLOCK_DB": str(database), "CLOCK_SPEF": str(FINAL_SPEF), "CLOCK_CORNER": "ss"}
+    return openroad(ROOT / "scripts" / "clock_report.tcl", folder / "clock_report.log", **env)
+
+
+def test_clock_report_good(finished):
+    status, output = clock_report(finished, FAULT_OUT / "clock_good")
+    assert status == 0 and re.search(PASS_LINE, output, re.M), output[-3000:]
+
+
+def test_clock_report_late_sram(finished):
+    database, faults = broken(finished, "clock_sram", SRAM_EDIT)
+    macro, _ = fault_fields(faults, "sram")
+    status, output = clock_report(database, database.parent)
+    assert status != 0
+    assert re.search(rf"^clock_report: FAIL {re.escape(macro)} -?[0-9.]+ ps ahead, target 100 \+/- 20 ps$",
+                     output, re.M), output[-3000:]
+    assert "SRAM clocks off their target" in output
 
 
 # ----------------------------------------------------------------------------
