@@ -32,6 +32,7 @@ r13  7d5a084           8      sign-off         +3.5       0            +10.0 (FF
 r13b 7d5a084           8      sign-off         +8.5       0            +9.6 (FF)    0          0      13,619
 r14  7d5a084           8      sign-off         +8.5       0            +9.6 (FF)    0          0      13,619
 r15  7d5a084           8      detailed route   not timed  not timed    not timed    n/a        0      not kept
+r15s 7d5a084           8      clock tree       -10.0      -59.3        +9.5 (FF)    n/a        n/a    13,551
 ==== ================= ====== ================ ========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -65,6 +66,9 @@ M7; the router stopped (runs/r14_clock_layer_trial.rst).
 Trial r15 routes the global route of r14's placement from the new global route
 stage with the M6 keep-outs beside the power stacks' landings, without ECO rounds
 (runs/r15_line_end_trial.rst).
+Trial r15s runs the clock
+stage of commit a194572, which gives the metadata SRAMs a clock branch of their own,
+on r14's placed database, and gives its stage figures (runs/r15_sram_clock.rst).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -93,6 +97,7 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r14_card_route
    r14_clock_layer_trial
    r15_line_end_trial
+   r15_sram_clock
    throughput
    own_check_faults
 
