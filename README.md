@@ -162,7 +162,9 @@ Open:
   violations (runs/r15_line_end_trial.rst). A build with it is still needed.
 - The two metadata macros' clocks arrive 21.0 and 17.7 ps ahead of the registers'
   mean at SS instead of 100 ps, since no early tree net lies within reach of the
-  east edge.
+  east edge, and the clock report now fails on it. The clock stage gives them a
+  branch of their own, which reached 85.5 ps ahead in the stage on r14's
+  placement and is not yet in a build (runs/r15_sram_clock.rst).
 - Scan links between gated subtrees still take 2,298 hold cells in r14 (2,250 links);
   the order by leaf net does not keep a chain inside one gated subtree.
 - The timing models' check values are scalars measured with ideal input
@@ -201,7 +203,7 @@ floorplan and scan checks, and `signoff run --early` on the placed database.
 | `make ci` | the CI steps |
 | `make signoff` | every stage to the views, the whole `signoff run` (`--record`, so it writes runs/signoff.csv), then every own check whatever the others gave: rule check, reserved-track deck check, scan shift, tests, clock report, hold census, worst paths |
 | `make rules-check`, `scan-shift` | the rule check and the scan shift simulation on the finished database |
-| `make clock-report`, `hold-census`, `worst-paths` | SRAM clock arrival against the registers' mean, register spread and clock slew at TT, SS and FF; hold cells by path class; the five worst paths of each sign-off timing report |
+| `make clock-report`, `hold-census`, `worst-paths` | SRAM clock arrival against the registers' mean, register spread and clock slew at TT, SS and FF, failing when an SRAM clock at SS is off its target of 100 +/- 20 ps; hold cells by path class; the five worst paths of each sign-off timing report |
 | `make cell-units` | the synthesis with the top-level units kept, counted by unit |
 | `make check-faults` | every own check on inputs broken on purpose |
 | `make picture` | the layout picture of a stage |
