@@ -662,7 +662,7 @@ A macro that still misses the target by more than its tolerance after the choice
 of tap, because no tree net within 100 um arrives early enough, gets a branch of
 its own. The branch is a chain of ``BUFx12f_ASAP7_75t_L``, one every 80 um of wire,
 from the tree net whose arrival with the branch comes closest to the target, and it
-carries the trunk rule. Macros whose clock pins lie within 40 um of
+carries the trunk rule. Macros whose clock buffers lie within 40 um of
 each other share a branch. The metadata macros on the east edge take one, because
 the tree nets near them arrive only about 20 ps ahead of the mean (run r14).
 

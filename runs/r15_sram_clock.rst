@@ -99,7 +99,7 @@ target after the two choices of tap, it gets a branch of its own, a chain of
 ``BUFx12f_ASAP7_75t_L`` with one buffer every 80 um of wire, on the trunk rule.
 The source is the tree net whose arrival with the branch comes closest to the
 target, counting 30 ps a stage, and one second choice is made on the measured
-delays. Macros whose clock pins lie within 40 um share a branch.
+delays. Macros whose clock buffers lie within 40 um share a branch.
 
 The cost is three buffers and about 161 um of M6 and M7 wire for the two metadata
 macros, and one more load on ``clk_regs`` near the root. That load makes the

@@ -291,7 +291,7 @@ estimate_parasitics -placement
 # No tree net near the east edge arrives early enough for the metadata
 # macros (run r14). Macros that still miss get a branch of their own, a
 # chain of buffers from an earlier tree net, one buffer every span of wire.
-# Macros whose clock pins lie within the cluster diameter share a branch.
+# Macros whose clock buffers lie within the cluster diameter share a branch.
 set branch_master [[ord::get_db] findMaster $settings(sram_branch_buffer)]
 set branch_count 0
 
