@@ -140,11 +140,34 @@ $(STAMPS)/cts: $(BUILD_DIR)/3_place.odb $(RULES_TCL) FORCE
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(call timed,4_cts) $(OPENROAD) -log $(LOGS)/4_cts.log flow/sumbel_kou/clock.tcl
 
-$(STAMPS)/route: $(BUILD_DIR)/4_cts.odb $(RULES_TCL) FORCE
-	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/route.tcl flow/sumbel_kou/clock_guides.tcl flow/sumbel_kou/line_ends.tcl $(LIBRARY) $(SDC)
+$(STAMPS)/grt: $(BUILD_DIR)/4_cts.odb $(RULES_TCL) FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/global_route.tcl $(LIBRARY) $(SDC)
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt
+	$(call timed,5_1_grt) $(OPENROAD) -log $(LOGS)/5_1_grt.log flow/sumbel_kou/global_route.tcl
+
+# Detailed routing in three sessions: the upper clock nets alone, the
+# signals around them, and one run over both (route.tcl says why)
+ROUTE_DEPS := flow/sumbel_kou/route.tcl flow/sumbel_kou/clock_guides.tcl flow/sumbel_kou/clock_route.tcl \
+	flow/sumbel_kou/line_ends.tcl scripts/def_routing.tcl $(LIBRARY) $(SDC)
+
+$(STAMPS)/route_clock: $(BUILD_DIR)/5_1_grt.odb $(RULES_TCL) FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(ROUTE_DEPS)
+
+$(BUILD_DIR)/5_2_clock.odb: $(STAMPS)/route_clock
+	$(call timed,5_2_clock) env ROUTE_STEP=clock $(OPENROAD) -log $(LOGS)/5_2_clock.log flow/sumbel_kou/route.tcl
+
+$(STAMPS)/route_signal: $(BUILD_DIR)/5_2_clock.odb FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(ROUTE_DEPS)
+
+$(BUILD_DIR)/5_3_signal.odb: $(STAMPS)/route_signal
+	$(call timed,5_3_signal) env ROUTE_STEP=signal $(OPENROAD) -log $(LOGS)/5_3_signal.log flow/sumbel_kou/route.tcl
+
+$(STAMPS)/route: $(BUILD_DIR)/5_3_signal.odb FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(ROUTE_DEPS)
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
-	$(call timed,5_route) $(OPENROAD) -log $(LOGS)/5_route.log flow/sumbel_kou/route.tcl
+	$(call timed,5_route) env ROUTE_STEP=join $(OPENROAD) -log $(LOGS)/5_route.log flow/sumbel_kou/route.tcl
 
 # Four ECO rounds on the routed database, one session each, with the
 # parasitics extracted after the round before: two clock rounds, then two

@@ -133,6 +133,13 @@ set settings(max_utilization)   75
 # ============================================================================
 
 set settings(layer_adjustment)  0.25
+
+# Boxes open around the upper clock pins while the clock routes alone (um
+# around the pin, by layer), kept gap apart between nets and at least keep
+# around each pin. The rule check allows 1 um.
+set settings(clock_access)      {M2 1.0 M3 1.0 M4 1.0 M5 1.0}
+set settings(clock_access_gap)  0.1
+set settings(clock_access_keep) 0.3
 # Fill of each flavour, so that every gap keeps its neighbours' implant
 set settings(fill_cells) {}
 foreach vt [list $settings(vt_base) $settings(vt_fast)] {
