@@ -67,7 +67,7 @@ Trial r15 routes the global route of r14's placement from the new global route
 stage with the M6 keep-outs beside the power stacks' landings, without ECO rounds
 (runs/r15_line_end_trial.rst).
 Trial r15s runs the clock
-stage of commit a194572, which gives the metadata SRAMs a clock branch of their own,
+stage of commit ad13895, which gives the metadata SRAMs a clock branch of their own,
 on r14's placed database, and gives its stage figures (runs/r15_sram_clock.rst).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
