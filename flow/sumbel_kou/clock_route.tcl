@@ -401,12 +401,25 @@ proc clock_route::shadow {nets} {
         return ""
     }} $names]
     set ::clock_route::shadow_shapes 0
+    # A net's non-default spacing grows its obstructions by the difference,
+    # since the router keeps only the default spacing to an obstruction
     set add [list apply {{tech key net shapes} {
+        set rule [$net getNonDefaultRule]
         foreach shape $shapes {
             lassign $shape kind layer_name x0 y0 x1 y1
             set layer [$tech findLayer $layer_name]
             if {$layer eq "NULL"} {
                 error "clock_route: layer $layer_name of $key not found"
+            }
+            if {$rule ne "NULL" && [$layer getType] eq "ROUTING"} {
+                set layer_rule [$rule getLayerRule $layer]
+                if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+                    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+                    set x0 [expr {$x0 - $extra}]
+                    set y0 [expr {$y0 - $extra}]
+                    set x1 [expr {$x1 + $extra}]
+                    set y1 [expr {$y1 + $extra}]
+                }
             }
             lappend ::clock_route::obstructions \
                 [odb::dbObstruction_create [ord::get_db_block] $layer $x0 $y0 $x1 $y1]
