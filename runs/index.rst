@@ -33,6 +33,15 @@ r13b 7d5a084           8      sign-off         +8.5       0            +9.6 (FF)
 r14  7d5a084           8      sign-off         +8.5       0            +9.6 (FF)    0          0      13,619
 r15  7d5a084           8      detailed route   not timed  not timed    not timed    n/a        0      not kept
 r15s 7d5a084           8      clock tree       -10.0      -59.3        +9.5 (FF)    n/a        n/a    13,551
+r15a 7d5a084           8      clock route      n/a        n/a          n/a          0          0      not kept
+r15b 7d5a084           8      clock route      n/a        n/a          n/a          0          2,315  not kept
+r15c 7d5a084           8      clock route      n/a        n/a          n/a          0          10,919 not kept
+r15d 7d5a084           8      detailed route   n/a        n/a          n/a          0          412091 not kept
+r15e 7d5a084           8      clock route      n/a        n/a          n/a          0          0      not kept
+r15f 7d5a084           8      clock route      n/a        n/a          n/a          0          2,124  not kept
+r15g 7d5a084           8      detailed route   -49.2      -1,678.7     +3.2 (FF)    0          0      13,574
+r15h 7d5a084           8      detailed route   -37.8      -1,857.6     +4.1 (FF)    0          0      13,574
+r16  7d5a084           8      detailed route   -11.6      -188.7       +0.8 (FF)    0          0      13,570
 ==== ================= ====== ================ ========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -69,6 +78,12 @@ stage with the M6 keep-outs beside the power stacks' landings, without ECO round
 Trial r15s runs the clock
 stage of commit ad13895, which gives the metadata SRAMs a clock branch of their own,
 on r14's placed database, and gives its stage figures (runs/r15_sram_clock.rst).
+Trials r15a to r15h route the upper clock nets of r14's placement alone and then the
+signals around them, from the global route database of trial r15
+(runs/r15_clock_first_trials.rst). Their DRC column is the router's count when the
+trial ended or was stopped. Run r16 is ``make signoff`` on a clean checkout of
+aa6780c. It stopped in the first ECO round with DRT-1231, so r14 stays the build of
+record (runs/r16_build.rst).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -98,6 +113,8 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r14_clock_layer_trial
    r15_line_end_trial
    r15_sram_clock
+   r15_clock_first_trials
+   r16_build
    throughput
    own_check_faults
 

@@ -17,14 +17,14 @@ Check               Good input                              Broken input and the
 four-state          ``1 passed``                            parser ``port_closed`` without reset:
                                                             ``X at 108000: tready x tvalid 0``, ``FOUR_STATE FAIL``
 depth test          1,700 and 1,850 cycles pass             1,851 cycles: ``depth 8 workload batch 1: 1851 cycles, limit 1850``
-rule check,         ``padding 0 violations among 27500      scan flop moved against a neighbour: ``padding 1 violations``,
-padding             padded cells``                          ``FAIL padding: 1 cells``
+rule check,         ``padding 0 violations`` among 27,500   scan flop moved against a neighbour: ``padding 1 violations``,
+padding             padded cells                            ``FAIL padding: 1 cells``
 rule check,         ``reserved track 0 shapes``             VDD wire on a reserved M6 track and a signal wire on a reserved M7
 reserved tracks                                             track: ``FAIL reserved tracks: 1 shapes`` each
 rule check,         trunk on M6: ``0 wires off M6/M7``      trunk on M3: ``1 wires off M6/M7 on 1 nets``,
 clock layers                                                ``FAIL clock layers: 1 wires``
-rule check,         ``0 reserved tracks blocked, in 49726   one reserved M7 obstruction kept:
-abstract LEF        M6 and M7 shapes``                      ``FAIL abstract LEF: 1 reserved tracks blocked``
+rule check,         ``0 reserved tracks blocked``, in       one reserved M7 obstruction kept:
+abstract LEF        49,726 M6 and M7 shapes                 ``FAIL abstract LEF: 1 reserved tracks blocked``
 floorplan check     ``check_floorplan: PASSED``             ``u_suffix_ram1/u_macro is MY, planned R0``; separately
                                                             ``port m_sorted_tvalid is on north, planned east``
 flow check          ``ci-flow: all checks passed``          unconnected supply pin, a renamed port (constraint matching
@@ -88,14 +88,14 @@ stopped in the preflight within 3.5 s with no stage started.
 =================== ======================================= =================================================================
 Check               Good input                              Broken input and the check's own line
 =================== ======================================= =================================================================
-preflight           machine of run r14: ``preflight: PASSED  python3 of a virtual environment without pytest and KLayout:
-                    (12 tools, 15 python3 modules, 4        ``cannot import pytest``, ``cannot import klayout.db``,
-                    KLayout Python modules, 11 kit          ``FAILED with 2 problems``.
-                    paths)`` in 3.1 s                       PATH without ``signoff``: ``tool signoff is missing (install
-                                                            the sign-off command)``, ``FAILED with 1 problem``.
-                                                            ``FLOW_HOME=/opt/orfs/nowhere``: ``ASAP7 kit folder
-                                                            $FLOW_HOME/platforms/asap7 is missing`` and the failed
-                                                            ``signoff validate``, ``FAILED with 2 problems``.
+preflight           machine of run r14: ``PASSED`` with     python3 of a virtual environment without pytest and KLayout:
+                    12 tools, 15 python3 modules, 4         ``cannot import pytest``, ``cannot import klayout.db``,
+                    KLayout Python modules and 11 kit       ``FAILED with 2 problems``.
+                    paths, in 3.1 s                         PATH without ``signoff``: ``tool signoff is missing``,
+                                                            ``FAILED with 1 problem``.
+                                                            ``FLOW_HOME=/opt/orfs/nowhere``: the kit folder
+                                                            ``$FLOW_HOME/platforms/asap7`` is missing and
+                                                            ``signoff validate`` fails, ``FAILED with 2 problems``.
 =================== ======================================= =================================================================
 
 The following weaknesses of the preflight are open:

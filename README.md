@@ -34,9 +34,21 @@ The hand-off package that commit 780465b built from r14's finished database read
 a top level of four blocks with all five parts passing, the route over the blocks
 included (runs/r14_card_route.rst). Its rule report still fails on the clock layers,
 and the kit's deck finds 12 `M6.S.4` markers at four places of the block's layout
-once a chip wire runs on every reserved track (`make reserved-drc`). Trial r15 routed
-r14's placement with M6 keep-outs beside the power stacks' landings and the same
-check added no marker (runs/r15_line_end_trial.rst).
+once a chip wire runs on every reserved track (`make reserved-drc`).
+
+Since r14 the flow routes the upper clock nets alone before the signals
+(runs/r15_clock_first_trials.rst), blocks the M6 tracks where the deck's line-end
+rule reaches beyond the router's (runs/r15_line_end_trial.rst), gives the metadata
+SRAMs a clock branch of their own (runs/r15_sram_clock.rst) and checks its tools
+before it starts (`make preflight`). Run r16, `make signoff` on a clean checkout of
+commit aa6780c, built these through the route stage and stopped in the first ECO
+round, where the detailed router found no access point on a register's D pin
+(DRT-1231) whose net the round had unrouted (runs/r16_build.rst). Its route stage
+left 193 clock wire pieces below M6 on 104 of 751 upper clock nets before its
+joining run, and 256 after it, since that run rerouted the nine trunk nets with
+double spacing; commit 8913f82 removes that cause (trial r15h). r16 has no finished
+database, so none of these changes is signed off yet and r14 stays the build of
+record.
 
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
@@ -53,7 +65,7 @@ runs/signoff.csv is r14's record.
 | Port budgets and skew at port registers | 5% of the period (62.5 ps) | 24.4 ps at SS | r14, sign-off | met |
 | Clock slew at registers, TT | <= 60 ps | 42.1 ps, 0 of 19,501 pins over (r13: 102.7 ps at 4 pins) | r14, sign-off | met |
 | Clock insertion delay (clk, mean of registers) | none stated | 290.6 ps at SS, 217.5 ps at TT; spread 63.1 ps at SS | r14, clock report | recorded |
-| SRAM clock, ahead of the registers' mean at SS | 100 ps (specification, section 12) | at SS: 88.6 to 116.7 ps for six macros, 21.0 and 17.7 ps for the metadata macros | r14, clock report | partly met |
+| SRAM clock, ahead of the registers' mean at SS | 100 ps (specification, section 12) | at SS: 88.6 to 116.7 ps for six macros, 21.0 and 17.7 ps for the metadata macros; with their branch, 85.5 ps for both in r16's clock stage | r14, clock report; r16, clock stage | partly met |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over; worst data slew 277.4 ps against 320 ps at SS | r14, sign-off | met |
 | Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | r14, sign-off; runs/throughput.rst | met |
 | Cells | measured estimate 71,114 (specification, section 1; ceiling 100,000) | 71,114 synthesized; 78,448 placed (r10: 87,692) | r14, sign-off | met |
@@ -63,7 +75,7 @@ runs/signoff.csv is r14's record.
 | Static IR drop per rail | <= 2% | 0.62% (4.33 mV) on VDD, 0.48% on VSS | r14, sign-off | met (macro power from Liberty only) |
 | Power on the workload | none stated | 49.0 mW | r14, sign-off | recorded |
 | Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r14, rule check | met |
-| Clock nets above the leaf level on M6 and M7 only | zero | 583 wire pieces off M6/M7 on 228 of 763 nets (r13: 553; trial r11c: 225) | r14, rule check | open |
+| Clock nets above the leaf level on M6 and M7 only | zero | 583 wire pieces off M6/M7 on 228 of 763 nets (r13: 553; trial r11c: 225); clock-first route: 193 on 104 of 751 nets after r16's clock session, before the ECO rounds | r14, rule check; r16, clock layer report | open |
 | Abstract LEF keeps the reserved tracks open | zero | 0 of 62,758 M6 and M7 shapes, in the record's abstract and in the package's compact one | r14, rule check; package | met |
 | DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (38,925 in 13 rules that stock blocks also break); layout comparison passed | r14, sign-off | met |
 | Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r14, scan shift | met |
@@ -141,17 +153,33 @@ Closed:
   clock-tree-picture` (runs/r14_clock_tree_layers.png).
 - The block is flat, with no hardened partition, so the check of flat timing across
   a hierarchy does not apply and is not run (specification, section 14).
+- `make preflight`, the first step of `make signoff`, stops it within seconds when a
+  tool, a Python module, the kit or the sign-off configuration is missing.
+- `make reserved-drc` runs on the build's own layout and is one of the own checks of
+  `make signoff`.
+- CI no longer runs unit tests of build scripts; the fault cases of the own checks
+  and the deck test of the reserved-track check stay.
 
 Open:
-- Clock wiring above the leaf level off M6/M7: 583 pieces in r14. Four attempts
-  are recorded: the global router's layer range alone (r10, r11: 1,319 and 1,529),
-  the guide rewrite (r11b, r12, r13, r14: 556, 577, 553 and 583), a reroute of
-  the failing nets with wider guides (trial r11c: 271, then 225), and a reroute
-  with the detailed router held to M6 and M7, which cannot reach the buffers' M1
-  pins and stops (trial r14e, runs/r14_clock_layer_trial.rst). What is left lies
-  near buffer pins on M2 to M5, where the detailed router leaves the pin more than
-  1 um on the lower layers (runs/r11_clock_rework.rst). The package's rule check
-  fails on it, and signoff/pending lists it.
+- A clean `make signoff` of the current flow. Run r16 stopped in the first ECO
+  round on DRT-1231 (runs/r16_build.rst): the round's retry frees a pin without an
+  access point by unrouting its net, and this pin's net was already unrouted. The
+  cause is not yet found, so the ECO rounds, the finished database, the sign-off
+  and the own checks of the changes below have not run.
+- Clock wiring above the leaf level off M6/M7: 583 pieces in r14, the build of
+  record. Five methods are recorded: the global router's layer range alone (r10,
+  r11: 1,319 and 1,529), the guide rewrite (r11b, r12, r13, r14: 556, 577, 553 and
+  583), a reroute of the failing nets with wider guides (trial r11c: 271, then 225),
+  a reroute with the detailed router held to M6 and M7, which cannot reach the
+  buffers' M1 pins and stops (trial r14e), and the clock-first route stage, which
+  routes the upper clock nets alone with M2 to M5 obstructed outside a box around
+  each of their pins (trials r15a to r15h, runs/r15_clock_first_trials.rst). The
+  last gives 193 pieces on 104 nets in r16's clock session. What it leaves lies in
+  the dense gated subtrees of the merge leaves, where the boxes of close pins of
+  different nets must overlap and a route can reach beyond its own. The ECO rounds
+  still route the clock nets they touch inside finished wiring, and their effect on
+  the count is not yet measured. The package's rule check fails on it, and
+  signoff/pending lists it.
 - Chip wires on the reserved tracks, judged by the kit's deck on the real layout
   (`make reserved-drc`): a wire on every reserved M6 and M7 track adds 12 `M6.S.4`
   markers at four places in r14. Each is a power stack's M6 landing, off the track
@@ -159,12 +187,14 @@ Open:
   40 nm along, which the deck judges and the router's end-of-line rule does not.
   The route stage now blocks the tracks at that distance from each landing
   (`line_ends::keep_out`), and trial r15 removed every such marker with 0 router
-  violations (runs/r15_line_end_trial.rst). A build with it is still needed.
+  violations (runs/r15_line_end_trial.rst). Run r16 placed the same 1,240
+  keep-outs but stopped before its layout was finished, so no build shows it yet.
 - The two metadata macros' clocks arrive 21.0 and 17.7 ps ahead of the registers'
   mean at SS instead of 100 ps, since no early tree net lies within reach of the
   east edge, and the clock report now fails on it. The clock stage gives them a
   branch of their own, which reached 85.5 ps ahead in the stage on r14's
-  placement and is not yet in a build (runs/r15_sram_clock.rst).
+  placement and again in r16's clock stage (runs/r15_sram_clock.rst). No finished
+  build has it yet, so the arrival after routing is not measured.
 - Scan links between gated subtrees still take 2,298 hold cells in r14 (2,250 links);
   the order by leaf net does not keep a chain inside one gated subtree.
 - The timing models' check values are scalars measured with ideal input
@@ -197,7 +227,8 @@ floorplan and scan checks, and `signoff run --early` on the placed database.
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage, saving its database under build/sumbel_kou |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage, saving its database under build/sumbel_kou; `route` runs four sessions (global route, upper clock nets alone, signals, joining run) |
+| `make preflight` | the tools, Python modules, kit paths and sign-off configuration that `make signoff` needs |
 | `make test` | model tests and own simulations of the RTL |
 | `make prove` | the mutant proof and its set-up checks |
 | `make ci` | the CI steps |
