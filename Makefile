@@ -180,28 +180,28 @@ $(STAMPS)/eco_1: $(BUILD_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_route.spef $(ECO_DEPS)
 
 $(BUILD_DIR)/5_eco_1.odb: $(STAMPS)/eco_1
-	$(call timed,5_eco_1) env ECO_MODE=clock ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 ECO_LOG=$(LOGS)/5_eco_1.log \
+	$(call timed,5_eco_1) env ECO_MODE=clock ECO_INPUT=5_route ECO_OUTPUT=5_eco_1 \
 	    $(OPENROAD) -log $(LOGS)/5_eco_1.log flow/sumbel_kou/eco.tcl
 
 $(STAMPS)/eco_1b: $(BUILD_DIR)/5_eco_1.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_eco_1.spef $(ECO_DEPS)
 
 $(BUILD_DIR)/5_eco_1b.odb: $(STAMPS)/eco_1b
-	$(call timed,5_eco_1b) env ECO_MODE=clock ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_1b ECO_LOG=$(LOGS)/5_eco_1b.log \
+	$(call timed,5_eco_1b) env ECO_MODE=clock ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco_1b \
 	    $(OPENROAD) -log $(LOGS)/5_eco_1b.log flow/sumbel_kou/eco.tcl
 
 $(STAMPS)/eco_2: $(BUILD_DIR)/5_eco_1b.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_eco_1b.spef $(ECO_DEPS)
 
 $(BUILD_DIR)/5_eco_2.odb: $(STAMPS)/eco_2
-	$(call timed,5_eco_2) env ECO_MODE=data ECO_INPUT=5_eco_1b ECO_OUTPUT=5_eco_2 ECO_LOG=$(LOGS)/5_eco_2.log \
+	$(call timed,5_eco_2) env ECO_MODE=data ECO_INPUT=5_eco_1b ECO_OUTPUT=5_eco_2 \
 	    $(OPENROAD) -log $(LOGS)/5_eco_2.log flow/sumbel_kou/eco.tcl
 
 $(STAMPS)/eco: $(BUILD_DIR)/5_eco_2.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_eco_2.spef $(ECO_DEPS)
 
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco
-	$(call timed,5_eco) env ECO_MODE=data ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco ECO_LOG=$(LOGS)/5_eco.log \
+	$(call timed,5_eco) env ECO_MODE=data ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco \
 	    $(OPENROAD) -log $(LOGS)/5_eco.log flow/sumbel_kou/eco.tcl
 
 $(STAMPS)/final: $(BUILD_DIR)/5_eco.odb FORCE

@@ -52,22 +52,21 @@ proc cell_state {} {
 
 # Detailed routing of the destroyed wires. The router can stop on a pin
 # without an access point (DRT-1231) on a net that was not touched: that
-# net's wires go too, and the router runs again, at most three times.
+# net's wires go too, and the router runs again, at most three times. Its
+# messages are read from a copy taken as they are written, since the log
+# file need not hold the last lines yet when the router stops (run r16).
 namespace eval eco {}
 proc eco::detailed_route {drc_report} {
-    set log $::env(ECO_LOG)
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        set start [file size $log]
-        if {![catch {::detailed_route -output_drc $drc_report -verbose 1} message]} {
+        utl::teeStringBegin
+        set failed [catch {::detailed_route -output_drc $drc_report -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
             return
         }
         if {$attempt == 4 || ![string match *DRT-1231* $message]} {
             error "eco: detailed routing stopped: $message"
         }
-        set channel [open $log r]
-        seek $channel $start
-        set text [read $channel]
-        close $channel
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
         set nets 0
         foreach {match pin} $pins {
