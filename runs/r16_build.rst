@@ -71,12 +71,24 @@ and destroyed the wires of 42 nets. The detailed router then stopped:
    Error: eco.tcl, 177 eco: DRT-1231 without a pin to free: DRT-1231
 
 The round's retry frees a pin without an access point by destroying its net's wire,
-which worked in earlier runs on nets that the round had not touched. Here the D net
-of that flop (``u_merge.leaf[6].u_leaf.fill_entry[126]``, routed in ``5_route.odb``)
-had no wire any more, so there was nothing to free. Why the round unrouted it and
-why the router found no access point on the pin were not found in this session. A
-repeat of the round that saves the database before detailed routing and lists the
-touched nets and the new cells was started for that diagnosis.
+and it read the pin's name from the session's log file. A repeat of the round from
+r16's routed database stopped at the same pin in the router's third pass, and a
+probe in a session of its own, from the database saved just before the router,
+found the D net (``u_merge.leaf[6].u_leaf.fill_entry[126]``, not among the 42
+touched nets) still routed after the router's error. The pin was therefore there to
+free. The retry had found no pin name, because the log file did not yet hold the
+router's last lines when the retry read it. Commit 99a6dc3 reads the router's
+messages from a copy that the logger writes as it goes (``utl::teeStringBegin``).
+With it, the repeat of the round freed the net and routed again:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_merge.leaf\[6\].u_leaf.slot\[1\].entry\[126\]$_DFF_P_/D does not have access point
+   eco: DRT-1231, wires of 1 more nets destroyed, routing again
+
+The router then ended the round with 2 shorts on M2 after its last pass, where every
+round of r14 had ended with none. The later rounds, which route
+again over any violation left, were not run, so whether they clear them is open.
 
 3 Not Run
 =========

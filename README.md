@@ -43,7 +43,8 @@ SRAMs a clock branch of their own (runs/r15_sram_clock.rst) and checks its tools
 before it starts (`make preflight`). Run r16, `make signoff` on a clean checkout of
 commit aa6780c, built these through the route stage and stopped in the first ECO
 round, where the detailed router found no access point on a register's D pin
-(DRT-1231) whose net the round had unrouted (runs/r16_build.rst). Its route stage
+(DRT-1231) and the round's retry could not read the pin's name from the log file
+in time (runs/r16_build.rst; fixed in commit 99a6dc3). Its route stage
 left 193 clock wire pieces below M6 on 104 of 751 upper clock nets before its
 joining run, and 256 after it, since that run rerouted the nine trunk nets with
 double spacing; commit 8913f82 removes that cause (trial r15h). r16 has no finished
@@ -162,10 +163,13 @@ Closed:
 
 Open:
 - A clean `make signoff` of the current flow. Run r16 stopped in the first ECO
-  round on DRT-1231 (runs/r16_build.rst): the round's retry frees a pin without an
-  access point by unrouting its net, and this pin's net was already unrouted. The
-  cause is not yet found, so the ECO rounds, the finished database, the sign-off
-  and the own checks of the changes below have not run.
+  round on DRT-1231 (runs/r16_build.rst): the round's retry, which frees a pin
+  without an access point by unrouting its net, read the pin's name from a log file
+  that did not yet hold the router's last lines. Commit 99a6dc3 reads the router's
+  messages as they are written, and a repeat of that round then freed the pin's net
+  and routed again, ending with 2 shorts on M2 that the later rounds were not run
+  to clear. The ECO rounds, the finished database, the sign-off and the own
+  checks of the changes below have not run on any build yet.
 - Clock wiring above the leaf level off M6/M7: 583 pieces in r14, the build of
   record. Five methods are recorded: the global router's layer range alone (r10,
   r11: 1,319 and 1,529), the guide rewrite (r11b, r12, r13, r14: 556, 577, 553 and
