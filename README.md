@@ -27,8 +27,8 @@ rounds and two data rounds included (runs/r14_build_of_record.rst). Its whole
 --release` on the same build ended `SIGNOFF PASS sumbel_kou: 29 passed`. The
 project's own checks on it pass the scan shift of all 16 chains, the tests and the
 four-state check, and the rule check passes padding, reserved tracks and the
-abstract but fails the clock layers (583 pieces). That item stays pending after
-four recorded attempts (signoff/pending).
+abstract but fails the clock layers (583 pieces). That item stays pending with
+five recorded methods (signoff/pending).
 
 The hand-off package that commit 780465b built from r14's finished database reads at
 a top level of four blocks with all five parts passing, the route over the blocks
