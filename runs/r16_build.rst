@@ -87,8 +87,9 @@ With it, the repeat of the round freed the net and routed again:
    eco: DRT-1231, wires of 1 more nets destroyed, routing again
 
 The router then ended the round with 2 shorts on M2 after its last pass, where every
-round of r14 had ended with none. The later rounds, which route
-again over any violation left, were not run, so whether they clear them is open.
+round of r14 had ended with none. The second clock round, run from that database
+with the same scripts, split 12 more clock nets, routed 16 nets again and ended with
+0 violations. The two data rounds and the rest of the build were not run.
 
 3 Not Run
 =========

@@ -167,8 +167,8 @@ Open:
   without an access point by unrouting its net, read the pin's name from a log file
   that did not yet hold the router's last lines. Commit 99a6dc3 reads the router's
   messages as they are written, and a repeat of that round then freed the pin's net
-  and routed again, ending with 2 shorts on M2 that the later rounds were not run
-  to clear. The ECO rounds, the finished database, the sign-off and the own
+  and routed again with 2 shorts on M2 left, which the second clock round cleared
+  (0 violations); the data rounds were not run. The ECO rounds, the finished database, the sign-off and the own
   checks of the changes below have not run on any build yet.
 - Clock wiring above the leaf level off M6/M7: 583 pieces in r14, the build of
   record. Five methods are recorded: the global router's layer range alone (r10,
