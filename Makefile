@@ -37,7 +37,7 @@ LIBRARY     := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/sumb
 SDC         := constraints/sumbel_kou.sdc
 STAMP       := scripts/stage_stamp.sh
 
-.PHONY: preflight reserved-drc top-read clock-tree-picture handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
+.PHONY: preflight reserved-drc static-drop top-read clock-tree-picture handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
 
 all: views
 
@@ -292,6 +292,21 @@ hold-census: $(BUILD_DIR)/6_final.odb
 	env CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.spef CHECK_CHAINS=$(BUILD_DIR)/scan_chains_4_cts.txt \
 	    $(OPENROAD) -log build/hold_census/hold_census.log scripts/hold_census.tcl
 
+# Static drop of each rail at the specification's load: the cells at SS with
+# the sign-off's workload activity, each macro at its full load. The database
+# and the activity are read as they lie and never built from here.
+STATIC_DROP_DB          ?= $(BUILD_DIR)/6_final.odb
+STATIC_DROP_ACTIVITY    ?= build/signoff/$(BLOCK)/activity/activity.tcl
+STATIC_DROP_MACRO_SCALE ?= 1
+STATIC_DROP_OUT         ?= build/static_drop
+
+static-drop:
+	@mkdir -p $(STATIC_DROP_OUT)
+	/usr/bin/time -f '%e s, %M kB' -o $(STATIC_DROP_OUT)/static_drop.time \
+	    env STATIC_DROP_DB=$(STATIC_DROP_DB) STATIC_DROP_SPEF=$(basename $(STATIC_DROP_DB)).spef \
+	    STATIC_DROP_ACTIVITY=$(STATIC_DROP_ACTIVITY) STATIC_DROP_MACRO_SCALE=$(STATIC_DROP_MACRO_SCALE) \
+	    STATIC_DROP_OUT=$(STATIC_DROP_OUT) $(OPENROAD) -log $(STATIC_DROP_OUT)/static_drop.log scripts/static_drop.tcl
+
 # Own checks against a placed database broken on purpose, one fault each.
 # The database is taken as it is and never built from here.
 FAULT_DB     ?= $(BUILD_DIR)/3_place.odb
@@ -317,7 +332,7 @@ preflight:
 # Whole sign-off: every stage to the views, the command (which writes its
 # main figures to runs/signoff.csv), then the own checks.
 # Every check runs whatever the others gave, and any failure fails the target.
-OWN_CHECKS := rules-check reserved-drc scan-shift test clock-report hold-census worst-paths
+OWN_CHECKS := rules-check reserved-drc scan-shift test clock-report hold-census worst-paths static-drop
 
 signoff: preflight views
 	status=0; \

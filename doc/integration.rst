@@ -271,6 +271,19 @@ run r14. Note that the macros' typical power view alone gives them more power on
 workload (18.9 mW) than the specification's full-load figure (8.2 mW). Both figures
 rest on the typical view and are estimates.
 
+The drop at the specification's load is analysed by ``make static-drop``
+(scripts/static_drop.tcl), which ``make signoff`` runs among its own checks after the
+sign-off command. It runs OpenROAD's power grid analysis on the finished database and
+its extraction at SS, with VDD at 0.63 V. The standard cells take the power that
+OpenSTA gives them at SS with the workload activity written by the sign-off run, and
+each macro takes its full-load figure from the specification's table in place of its
+Liberty power. Each rail is fed at its 12 M9 pin shapes as ideal sources. The report
+in build/static_drop gives the worst drop of each rail at a cell or macro terminal,
+with the instance and its location, and the power analysed. The check fails when a
+rail exceeds 2% of 0.63 V, and also when an input is missing, more than 1% of the
+pins take no workload activity, the macros differ from the table or the analysis
+does not complete. ``STATIC_DROP_ACTIVITY`` names another activity file.
+
 6 Clocks
 ========
 
