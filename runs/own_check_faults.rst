@@ -120,3 +120,30 @@ SRAM clocks         metadata macros arrive 21.0 and 17.7    ``FAIL u_bank_a_ram0
 
 The good case has not passed yet, since no finished database with the metadata
 macros' clock branch exists.
+
+The static drop check (``make static-drop``) was run on r14's finished database and
+its extraction, with the workload activity of r14's sign-off run, all copied to a
+build folder of their own. Each broken case was the target run with one make
+variable changed, and each exited non-zero, as given in the following table.
+
+=================== ======================================= =================================================================
+Check               Good input                              Broken input and the check's own line
+=================== ======================================= =================================================================
+static drop         r14's database: both rails ``PASS``,    ``STATIC_DROP_MACRO_SCALE=30`` (246 mW in the macros):
+                    ``static_drop: PASS``                   ``VDD ... 15.76 2.502 u_bank_a_ram1.u_macro ... FAIL``,
+                                                            ``VSS ... 19.08 3.028 u_meta_ram0.u_macro ... FAIL``,
+                                                            ``static_drop: FAIL 2 of 2 rails over 2.0%``.
+                                                            ``STATIC_DROP_DB`` naming a copy of the database with the 12
+                                                            VDD pins on M9 removed:
+                                                            ``static_drop: FAIL VDD has no placed pin shape on M9``.
+                                                            ``STATIC_DROP_ACTIVITY`` naming a missing file:
+                                                            ``static_drop: FAIL workload activity missing``
+=================== ======================================= =================================================================
+
+The solver feeds a net without pins from a generated bump pattern and notes it only
+in an information line, so the check looks for the pins before the analysis. That
+fallback itself was not run. The first run of the target stopped with a Tcl error
+in the pin test, because the pin's placement status comes back as a name, and the
+target failed as it should on an error. The test was corrected before the runs
+above. The cases of an unparsed voltage line, a macro count other than eight and an
+activity file that matches fewer than 99% of the pins were not run.
