@@ -47,7 +47,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place:     $(BUILD_DIR)/3_place.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 route:     $(BUILD_DIR)/5_route.odb
-eco:       $(BUILD_DIR)/5_eco.odb
+eco:       $(BUILD_DIR)/5_eco_3.odb
 
 # A stage's run time goes beside its log
 timed = @mkdir -p $(LOGS); /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/$(1).time
@@ -169,8 +169,8 @@ $(STAMPS)/route: $(BUILD_DIR)/5_3_signal.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call timed,5_route) env ROUTE_STEP=join $(OPENROAD) -log $(LOGS)/5_route.log flow/sumbel_kou/route.tcl
 
-# Four ECO rounds on the routed database, one session each, with the
-# parasitics extracted after the round before: two clock rounds, then two
+# Five ECO rounds on the routed database, one session each, with the
+# parasitics extracted after the round before: two clock rounds, then three
 # rounds of data-path repair (eco.tcl says why they are apart). The second
 # clock round checks the nets that the first one split and routed again: in
 # run r13 one of them came out at 102.7 ps at TT with no round after it.
@@ -204,7 +204,17 @@ $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco
 	$(call timed,5_eco) env ECO_MODE=data ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco \
 	    $(OPENROAD) -log $(LOGS)/5_eco.log flow/sumbel_kou/eco.tcl
 
-$(STAMPS)/final: $(BUILD_DIR)/5_eco.odb FORCE
+# A third data round repairs against the extracted wiring of the second. In
+# run r17 the second read +11.1 ps in its session and -6.9 ps once its touched
+# nets were routed and extracted, where a cloned gate hung on a long net.
+$(STAMPS)/eco_3: $(BUILD_DIR)/5_eco.odb FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_eco.spef $(ECO_DEPS)
+
+$(BUILD_DIR)/5_eco_3.odb: $(STAMPS)/eco_3
+	$(call timed,5_eco_3) env ECO_MODE=data ECO_INPUT=5_eco ECO_OUTPUT=5_eco_3 \
+	    $(OPENROAD) -log $(LOGS)/5_eco_3.log flow/sumbel_kou/eco.tcl
+
+$(STAMPS)/final: $(BUILD_DIR)/5_eco_3.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/final.tcl scripts/def_to_gds.py $(LIBRARY) $(SDC)
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(STAMPS)/final
