@@ -47,7 +47,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place:     $(BUILD_DIR)/3_place.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 route:     $(BUILD_DIR)/5_route.odb
-eco:       $(BUILD_DIR)/5_eco_3.odb
+eco:       $(BUILD_DIR)/5_eco_vt.odb
 
 # A stage's run time goes beside its log
 timed = @mkdir -p $(LOGS); /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/$(1).time
@@ -170,9 +170,9 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call timed,5_route) env ROUTE_STEP=join $(OPENROAD) -log $(LOGS)/5_route.log flow/sumbel_kou/route.tcl
 
 # Five ECO rounds on the routed database, one session each, with the
-# parasitics extracted after the round before: two clock rounds, then three
-# rounds of data-path repair (eco.tcl says why they are apart). The second
-# clock round checks the nets that the first one split and routed again: in
+# parasitics extracted after the round before: two clock rounds, two rounds
+# of data-path repair and a round of threshold swaps. eco.tcl says why clock
+# and data rounds are apart. The second clock round checks the nets that the first one split and routed again: in
 # run r13 one of them came out at 102.7 ps at TT with no round after it.
 ECO_DEPS := flow/sumbel_kou/eco.tcl flow/sumbel_kou/clock_guides.tcl flow/sumbel_kou/clock_repair.tcl $(LIBRARY) $(SDC)
 
@@ -204,17 +204,18 @@ $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco
 	$(call timed,5_eco) env ECO_MODE=data ECO_INPUT=5_eco_2 ECO_OUTPUT=5_eco \
 	    $(OPENROAD) -log $(LOGS)/5_eco.log flow/sumbel_kou/eco.tcl
 
-# A third data round repairs against the extracted wiring of the second. In
-# run r17 the second read +11.1 ps in its session and -6.9 ps once its touched
-# nets were routed and extracted, where a cloned gate hung on a long net.
-$(STAMPS)/eco_3: $(BUILD_DIR)/5_eco.odb FORCE
-	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_eco.spef $(ECO_DEPS)
+# The last round swaps thresholds only, on parasitics that stay exact
+# (eco_vt.tcl says why). In run r17 the second data round read +11.1 ps in its
+# session and -6.9 ps once routed and extracted, and a third one +10.9 ps and
+# -5.4 ps.
+$(STAMPS)/eco_vt: $(BUILD_DIR)/5_eco.odb FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_eco.spef flow/sumbel_kou/eco_vt.tcl $(LIBRARY) $(SDC)
 
-$(BUILD_DIR)/5_eco_3.odb: $(STAMPS)/eco_3
-	$(call timed,5_eco_3) env ECO_MODE=data ECO_INPUT=5_eco ECO_OUTPUT=5_eco_3 \
-	    $(OPENROAD) -log $(LOGS)/5_eco_3.log flow/sumbel_kou/eco.tcl
+$(BUILD_DIR)/5_eco_vt.odb: $(STAMPS)/eco_vt
+	$(call timed,5_eco_vt) env ECO_INPUT=5_eco ECO_OUTPUT=5_eco_vt \
+	    $(OPENROAD) -log $(LOGS)/5_eco_vt.log flow/sumbel_kou/eco_vt.tcl
 
-$(STAMPS)/final: $(BUILD_DIR)/5_eco_3.odb FORCE
+$(STAMPS)/final: $(BUILD_DIR)/5_eco_vt.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/final.tcl scripts/def_to_gds.py $(LIBRARY) $(SDC)
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(STAMPS)/final

@@ -17,7 +17,7 @@ file mkdir $views
 # ============================================================================
 
 if {$step eq "final"} {
-    stage::open_database 5_eco_3.odb $settings(corners)
+    stage::open_database 5_eco_vt.odb $settings(corners)
     stage::read_rules
     set ::clock_tree_built 1
     stage::constrain
