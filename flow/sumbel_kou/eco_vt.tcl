@@ -46,14 +46,33 @@ foreach inst [[ord::get_db_block] getInsts] {
 set routed [routed_nets]
 
 # The global router's callbacks follow every master swap, and without its
-# incremental set-up they fail (signal 11 in addDirtyNet)
+# incremental set-up they fail (signal 11 in addDirtyNet). A master swap
+# also drops the wires of the cell's nets, and those wires still fit, so
+# every wire is held aside during the repair and attached again.
 global_route -start_incremental
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    $wire detach
+    lappend held $net $wire
+}
+
 stage::free_fast_cells
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp \
     -setup_margin $settings(eco_setup_margin) -max_utilization $settings(max_utilization)
 stage::bar_fast_cells
 global_route -end_incremental
+
+foreach {net wire} $held {
+    if {[$net getWire] ne "NULL"} {
+        error "eco_vt: [$net getName] was routed again"
+    }
+    $wire attach $net
+}
 
 # Every change must be a master of the same footprint
 set swapped 0
