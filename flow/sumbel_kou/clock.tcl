@@ -54,6 +54,150 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
+# ============================================================================
+# Gated subtrees
+# ============================================================================
+
+# The tree builder clusters no net of fewer than 200 sinks. It halves such
+# a net down to leaves of under 15, so each gate's 129 registers hung from
+# 16 leaf buffers under a middle level of 7 or 8 buffers, about ten upper
+# clock nets in a few square microns. Each gated subtree is built again
+# as one buffer under the gate driving a few strong leaf buffers, two upper
+# clock nets a gate. Dummy loads go with the buffers they balanced. The gate
+# keeps its root buffer because even an ICGx4 would reach the leaf buffers
+# at about 63 ps at SS.
+proc gate_subtree {gate} {
+    set registers {}
+    set cells {}
+    set nets {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF)} $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $iterm
+                continue
+            }
+            if {![regexp {^(BUF|INV|CKINV)} $cell]} {
+                return ""
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                # An inverter that drives anything would turn the clock
+                if {![regexp {^BUF} $cell]} {
+                    return ""
+                }
+                lappend nets $output
+                lappend pending $output
+            }
+            lappend cells $inst
+        }
+    }
+    return [list $registers $cells $nets]
+}
+
+# Halves along the longer side of the registers' box, down to size
+proc split_registers {registers size} {
+    if {[llength $registers] <= $size} {
+        return [list $registers]
+    }
+    set points [lmap iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm $x $y
+    }]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {([llength $points] + 1) / 2}]
+    set low [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+    set high [lmap point [lrange $points $half end] {lindex $point 0}]
+    return [concat [split_registers $low $size] [split_registers $high $size]]
+}
+
+proc centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc gate_buffer {name master x y input} {
+    set block_db [ord::get_db_block]
+    if {[$block_db findInst $name] ne "NULL" || [$block_db findNet $name] ne "NULL"} {
+        error "clock: $name exists already"
+    }
+    set buffer [odb::dbInst_create $block_db $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $block_db $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+
+set gate_master [[ord::get_db] findMaster $settings(clock_gate_buffer)]
+set gate_count 0
+set removed 0
+set leaf_count 0
+set kept {}
+set gates {}
+foreach inst [$block_db getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend gates $inst
+    }
+}
+foreach gate $gates {
+    set subtree [gate_subtree $gate]
+    if {$subtree eq "" || [llength [lindex $subtree 0]] <= $settings(clock_gate_leaf_size)} {
+        lappend kept [$gate getName]
+        continue
+    }
+    lassign $subtree registers cells nets
+    foreach iterm $registers {
+        $iterm disconnect
+    }
+    foreach inst $cells {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+    incr removed [llength $cells]
+
+    incr gate_count
+    lassign [centre $registers] x y
+    set root [gate_buffer "clkbuf_gate_$gate_count" $gate_master $x $y [[$gate findITerm GCLK] getNet]]
+    set index 0
+    foreach group [split_registers $registers $settings(clock_gate_leaf_size)] {
+        incr index
+        lassign [centre $group] x y
+        set leaf [gate_buffer "clkbuf_gate_${gate_count}_$index" $gate_master $x $y $root]
+        foreach iterm $group {
+            $iterm connect $leaf
+        }
+        incr leaf_count
+    }
+}
+puts "clock: $gate_count gated subtrees rebuilt, $removed tree cells removed, $leaf_count leaf buffers under $gate_count root buffers"
+if {[llength $kept]} {
+    puts "clock: gated subtrees kept as built: [join $kept {, }]"
+}
+detailed_placement
+global_connect
+
 # Leaf nets of the ungated tree under a clock net: nets driven by the tree's
 # buffers that reach registers' clock pins directly
 proc leaf_nets {root} {

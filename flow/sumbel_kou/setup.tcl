@@ -88,6 +88,11 @@ set settings(clock_cluster)     20
 set settings(clock_diameter)    40
 set settings(clock_trunk_levels) 3
 
+# Under each clock gate: a root buffer and leaf buffers of up to this many
+# registers, twice the tree's cluster size for twice the sink buffer's drive
+set settings(clock_gate_buffer) BUFx24_ASAP7_75t_L
+set settings(clock_gate_leaf_size) 40
+
 # Clock transition of the constraints (60 ps) less a margin for routed wire,
 # and the buffer steps that meet it
 set settings(clock_slew_limit)  50
