@@ -172,8 +172,9 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 # Five ECO rounds on the routed database, one session each, with the
 # parasitics extracted after the round before: two clock rounds, two rounds
 # of data-path repair and a round of threshold swaps. eco.tcl says why clock
-# and data rounds are apart. The second clock round checks the nets that the first one split and routed again: in
-# run r13 one of them came out at 102.7 ps at TT with no round after it.
+# and data rounds are apart. The second clock round checks the nets that the
+# first one split and routed again: in run r13 one of them came out at
+# 102.7 ps at TT with no round after it.
 ECO_DEPS := flow/sumbel_kou/eco.tcl flow/sumbel_kou/clock_guides.tcl flow/sumbel_kou/clock_repair.tcl $(LIBRARY) $(SDC)
 
 $(STAMPS)/eco_1: $(BUILD_DIR)/5_route.odb FORCE
