@@ -10,39 +10,45 @@ Slack is at the slow corner (SS, 0.63 V, 100 C) unless stated, with 35 ps setup
 and 10 ps hold uncertainty and 5% derates; hold is the worst of both corners.
 Area is standard-cell area without the macros.
 
-==== ================= ====== ================ ========== ============ ============ ========== ====== ============
-Run  RTL               Depth  Stage reached    WNS (ps)   TNS (ps)     Hold (ps)    Overflow   DRC    Area (um2)
-==== ================= ====== ================ ========== ============ ============ ========== ====== ============
-r01  da32c74 and tree  16     synthesis        n/a        n/a          n/a          n/a        n/a    12,419
-r02  da32c74 and tree  16     placement        -1,072.3   -2,438,931   -16.1 (FF)   n/a        n/a    14,424
-r03  da32c74 and tree  16     placement        +57.7      0            -13.1 (FF)   n/a        n/a    not kept
-r04  375918d           8      placement        +38.3      0            -14.1 (FF)   n/a        n/a    12,782
-r05  375918d           8      clock tree       +19.8      0            -20.0 (SS)   n/a        n/a    14,464
-r06  375918d           8      detailed route   not done   not done     not done     0 (final)  n/a    n/a
-r07  7d5a084           8      global route     -17.2      -747.4       -10.5 (FF)   583        n/a    14,421
-r08  7d5a084           8      GDS, views       +0.5       0            +9.6 (FF)    0          0      14,544
-r09  7d5a084           8      GDS              -2.5       -4.6         +9.8 (FF)    0          0      14,546
-r10  7d5a084           8      GDS, views       +5.5       0            +10.0 (FF)   0          0      14,547
-r11  7d5a084           8      sign-off         +7.3       0            +10.1 (FF)   0          0      13,639
-r11b 7d5a084           8      detailed route   -31.9      -1,637.2     -14.3 (SS)   0          0      13,617
-r11c 7d5a084           8      clock reroute    not timed  not timed    not timed    n/a        0      13,617
-r12  7d5a084           8      sign-off         -5.7       -24.2        +5.8 (FF)    0          0      13,622
-r12d 7d5a084           8      ECO round        +5.8       0            +10.0 (FF)   0          0      13,629
-r13  7d5a084           8      sign-off         +3.5       0            +10.0 (FF)   0          0      13,608
-r13b 7d5a084           8      sign-off         +8.5       0            +9.6 (FF)    0          0      13,619
-r14  7d5a084           8      sign-off         +8.5       0            +9.6 (FF)    0          0      13,619
-r15  7d5a084           8      detailed route   not timed  not timed    not timed    n/a        0      not kept
-r15s 7d5a084           8      clock tree       -10.0      -59.3        +9.5 (FF)    n/a        n/a    13,551
-r15a 7d5a084           8      clock route      n/a        n/a          n/a          0          0      not kept
-r15b 7d5a084           8      clock route      n/a        n/a          n/a          0          2,315  not kept
-r15c 7d5a084           8      clock route      n/a        n/a          n/a          0          10,919 not kept
-r15d 7d5a084           8      detailed route   n/a        n/a          n/a          0          412091 not kept
-r15e 7d5a084           8      clock route      n/a        n/a          n/a          0          0      not kept
-r15f 7d5a084           8      clock route      n/a        n/a          n/a          0          2,124  not kept
-r15g 7d5a084           8      detailed route   -49.2      -1,678.7     +3.2 (FF)    0          0      13,574
-r15h 7d5a084           8      detailed route   -37.8      -1,857.6     +4.1 (FF)    0          0      13,574
-r16  7d5a084           8      detailed route   -11.6      -188.7       +0.8 (FF)    0          0      13,570
-==== ================= ====== ================ ========== ============ ============ ========== ====== ============
+===== ================= ====== ================ =========== ============ ============ ========== ====== ============
+Run   RTL               Depth  Stage reached    WNS (ps)    TNS (ps)     Hold (ps)    Overflow   DRC    Area (um2)
+===== ================= ====== ================ =========== ============ ============ ========== ====== ============
+r01   da32c74 and tree  16     synthesis        n/a         n/a          n/a          n/a        n/a    12,419
+r02   da32c74 and tree  16     placement        -1,072.3    -2,438,931   -16.1 (FF)   n/a        n/a    14,424
+r03   da32c74 and tree  16     placement        +57.7       0            -13.1 (FF)   n/a        n/a    not kept
+r04   375918d           8      placement        +38.3       0            -14.1 (FF)   n/a        n/a    12,782
+r05   375918d           8      clock tree       +19.8       0            -20.0 (SS)   n/a        n/a    14,464
+r06   375918d           8      detailed route   not done    not done     not done     0 (final)  n/a    n/a
+r07   7d5a084           8      global route     -17.2       -747.4       -10.5 (FF)   583        n/a    14,421
+r08   7d5a084           8      GDS, views       +0.5        0            +9.6 (FF)    0          0      14,544
+r09   7d5a084           8      GDS              -2.5        -4.6         +9.8 (FF)    0          0      14,546
+r10   7d5a084           8      GDS, views       +5.5        0            +10.0 (FF)   0          0      14,547
+r11   7d5a084           8      sign-off         +7.3        0            +10.1 (FF)   0          0      13,639
+r11b  7d5a084           8      detailed route   -31.9       -1,637.2     -14.3 (SS)   0          0      13,617
+r11c  7d5a084           8      clock reroute    not timed   not timed    not timed    n/a        0      13,617
+r12   7d5a084           8      sign-off         -5.7        -24.2        +5.8 (FF)    0          0      13,622
+r12d  7d5a084           8      ECO round        +5.8        0            +10.0 (FF)   0          0      13,629
+r13   7d5a084           8      sign-off         +3.5        0            +10.0 (FF)   0          0      13,608
+r13b  7d5a084           8      sign-off         +8.5        0            +9.6 (FF)    0          0      13,619
+r14   7d5a084           8      sign-off         +8.5        0            +9.6 (FF)    0          0      13,619
+r15   7d5a084           8      detailed route   not timed   not timed    not timed    n/a        0      not kept
+r15s  7d5a084           8      clock tree       -10.0       -59.3        +9.5 (FF)    n/a        n/a    13,551
+r15a  7d5a084           8      clock route      n/a         n/a          n/a          0          0      not kept
+r15b  7d5a084           8      clock route      n/a         n/a          n/a          0          2,315  not kept
+r15c  7d5a084           8      clock route      n/a         n/a          n/a          0          10,919 not kept
+r15d  7d5a084           8      detailed route   n/a         n/a          n/a          0          412091 not kept
+r15e  7d5a084           8      clock route      n/a         n/a          n/a          0          0      not kept
+r15f  7d5a084           8      clock route      n/a         n/a          n/a          0          2,124  not kept
+r15g  7d5a084           8      detailed route   -49.2       -1,678.7     +3.2 (FF)    0          0      13,574
+r15h  7d5a084           8      detailed route   -37.8       -1,857.6     +4.1 (FF)    0          0      13,574
+r16   7d5a084           8      detailed route   -11.6       -188.7       +0.8 (FF)    0          0      13,570
+r17   7d5a084           8      sign-off         -6.9        -11.0        +10.0 (FF)   0          0      13,598
+r17p1 7d5a084           8      clock route      +20.9 (grt) 0            +7.5 (FF)    0          2      not kept
+r17p2 7d5a084           8      clock route      +14.1 (grt) 0            +6.7 (FF)    0          0      not kept
+r17fa 7d5a084           8      clock route      +29.8 (grt) 0            +9.4 (FF)    0          0      not kept
+r17fb 7d5a084           8      clock route      +30.5 (grt) 0            +9.9 (FF)    0          0      not kept
+r17e  7d5a084           8      ECO round        -15.1       -458.9       -6.1 (FF)    n/a        28     not kept
+===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
 in f65b24a, one leaf control term. Runs r05 and r06 are a second build of the
@@ -84,6 +90,17 @@ signals around them, from the global route database of trial r15
 trial ended or was stopped. Run r16 is ``make signoff`` on a clean checkout of
 aa6780c. It stopped in the first ECO round with DRT-1231, so r14 stays the build of
 record (runs/r16_build.rst).
+Run r17 is ``make signoff`` on a clean checkout of commit 896e75f; its sign-off
+failed on setup (runs/r17_build_of_record.rst). Run r17b continues a copy of r17's
+build folder in a clean checkout of the ECO stage's fixing commit, where make found
+every stage up to the ECO stage's data rounds unchanged and ran only what followed
+them; it is the build of record of release 1.1. Trials r17p1 and r17p2 space the clock
+cells after the tree (runs/r17_room_trials.rst), trials r17fa and r17fb rebuild the
+gated subtrees with fewer buffers (runs/r17_fewer_trials.rst), each from r16's
+placement through global route and the clock session, with the slack of global route.
+Trial r17e splits the first ECO clock round of r16's routed database into a clock
+session under the clock obstruction and a signal session
+(runs/r17_ecoclk_trials.rst).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -115,6 +132,9 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r15_sram_clock
    r15_clock_first_trials
    r16_build
+   r17_build_of_record
+   r17_room_trials
+   r17_fewer_trials
+   r17_ecoclk_trials
    throughput
    own_check_faults
-
