@@ -643,7 +643,11 @@ never touch them. A data repair timed against a split clock net before that net 
 routed and extracted sees no wire on it, and reads tens of picoseconds too
 optimistic. The flow runs two clock rounds ahead of the data rounds. The second
 checks the nets that the first split, once they are routed and extracted. Its own
-splits are checked by sign-off only.
+splits are checked by sign-off only. The last round swaps cells to a faster
+threshold flavour and nothing else. Such a swap keeps footprint, pins and wires, so
+the extracted parasitics stay exact, whereas a data round times a new cell or a pin
+swap against parasitics that no longer match its pins (run r17: +11.1 ps in the
+round, -6.9 ps once routed and extracted).
 
 The SRAM clock pins are sinks of the register tree, each behind a buffer of its
 own at the macro's clock pin. The flow connects the buffer to the tree net whose
@@ -664,7 +668,9 @@ its own. The branch is a chain of ``BUFx12f_ASAP7_75t_L``, one every 80 um of wi
 from the tree net whose arrival with the branch comes closest to the target, and it
 carries the trunk rule. Macros whose clock buffers lie within 40 um of
 each other share a branch. The metadata macros on the east edge take one, because
-the tree nets near them arrive only about 20 ps ahead of the mean (run r14).
+the tree nets near them arrive only about 20 ps ahead of the mean (run r14). In run
+r17b the clock report gives the eight macros 82.7 to 116.6 ps ahead of the mean at
+SS, and the metadata pair 95.7 and 92.8 ps through their branch.
 
 The metadata macros' own paths allow the advance at SS given in the following
 table, with the flow's margins of 10 ps on hold and 0 on setup. The least advance
