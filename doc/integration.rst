@@ -12,21 +12,31 @@ function, timing budget, floorplan and manufacturability rules are given in the
 Sumbel-KOU Specification, and its ports and registers in the Sumbel-KOU Interface.
 These notes give what the chip's top level receives and what it must provide.
 
-Every layout and timing figure below comes from run r14, the build of record
-(``make signoff`` on a clean checkout of commit c77ac85 with build/ empty, every stage
-rebuilt and the ECO stage with two clock rounds and two data rounds included,
-runs/r14_build_of_record.rst). The sign-off command passes run r14. ``signoff run``
-ended SIGNOFF PASS with 28 checks passed, and ``signoff run --release`` on the same
-build ended SIGNOFF PASS with 29. The worst setup slack at SS is +8.5 ps in func mode
-and +70.5 ps in shift mode, the worst hold slack is +9.6 ps at FF, and the data slew,
-clock slew and port skew limits are met (sections 6 and 8).
+Every layout and timing figure below comes from run r17b, the build of record of
+release 1.1, unless another run is named. Run r17 was ``make signoff`` on a clean
+checkout of commit 896e75f with build/ empty, every stage rebuilt. Its sign-off
+failed on setup alone, by 6.9 ps at SS, because the last data round of the ECO stage
+had timed its pin swaps and a cloned cell against parasitics extracted before them.
+Commits 64106df and b7f3f25 end the ECO stage with a round of threshold swaps
+(``5_eco_vt``), which keep each cell's footprint, pins and wires, so the extracted
+parasitics stay exact. Run r17b is ``make signoff`` in a clean checkout of commit
+b7f3f25 with a copy of r17's build folder. Make found every stage up to the last data
+round unchanged and rebuilt the threshold round, the finishing stage, the views, the
+sign-off and the project's own checks. The ECO stage of r17b thus has five rounds, two
+for the clock, two for data and one of threshold swaps. The run is recorded in the
+run record r17 Build of Record.
+
+The sign-off command passes run r17b. ``signoff run`` ended SIGNOFF PASS with 28
+checks passed, and ``signoff run --release`` on the same build ended SIGNOFF PASS with
+29. The worst setup slack at SS is +10.0 ps in func mode and +73.9 ps in shift mode,
+the worst hold slack is +8.1 ps at FF and +8.7 ps at SS, and the data slew, clock slew
+and port skew limits are met (sections 6 and 8).
 
 The block is nevertheless not signed off as a whole. The rule check of the
-requirements still fails the clock layer rule on run r14, with 583 clock wire pieces
-off M6 and M7 (section 7.3), and that rule stays pending after three recorded
-attempts. The package is also not yet clean at a chip top level, because some
-top-level wires must leave their reserved track over the block (section 7.4).
-Section 12 lists what is open.
+requirements still fails the clock layer rule on run r17b, with 311 clock wire pieces
+off M6 and M7 (section 7.3, r14: 583), and that rule stays pending with eight
+methods recorded. With a chip wire on every reserved track, the kit's deck adds no
+marker to the layout of r17b (section 7.4). Section 12 lists what is open.
 
 The run-dependent tables are printed for any build folder by
 ``integration_figures.py`` (section 13), so they can be refreshed from a later run.
@@ -69,9 +79,9 @@ itself.
 
 The SDC files carry the block's own constraints. Their input and output delays are
 given against a reference pin inside the block, the clock pin of the register
-nearest the mean clock arrival (section 8), which in the views of run r14 is
-``u_merge.leaf[1].u_leaf.slot[7].entry[101]$_DFF_P_/CLK`` for ``clk`` and
-``prdata[10]$_SDFFE_PN0P_/CLK`` for ``pclk``.
+nearest the mean clock arrival (section 8), which in the views of run r17b is
+``batch_base[48]$_DFFE_PP_/CLK`` for ``clk`` and ``prdata[10]$_SDFFE_PN0P_/CLK`` for
+``pclk``.
 
 The abstract is written by OpenROAD from the real shapes and then reduced by
 ``scripts/abstract_compact.py``. Below M6 the shapes become one cover of the die on
@@ -104,23 +114,26 @@ follow the transition of the top's driver, and the block's own sign-off, which
 drives every input with ``BUFx2_ASAP7_75t_L``, is the reference for a slow driver.
 The output arcs are tables of load.
 
-The views of the package were written by commit 502b51c from the finished database
-of run r14, with the view scripts for the compact abstract and the corrected models
-described above. The package and its manifest are recorded in runs/r14_handoff.rst.
-``make handoff`` took about 9.5 minutes on run r14, about 8.4 minutes of it in the
-three view sessions. Commit 780465b built the package again from the same views,
-adding ``rules/def_routing.tcl``, and that package is the one read in
-runs/r14_card_route.rst. Sections 3 to 10 take their figures from the run's build folder,
-which holds the views that the package copies.
+The views of the package were written by the views stage of run r17b from its
+finished database. The package was built by ``make handoff`` in a clean checkout of
+commit b7f3f25 with a copy of r17b's build folder, where make found the views up to
+date. It took 172 s. Its manifest gives the run as ``r17, make signoff of commit
+b7f3f25``, and the files it lists are those of r17b's views, the compact abstract and
+the corrected models included. ``make handoff`` ended with an error only because
+the package's rule check fails the clock layer rule with 311 pieces, as it did on run
+r14 with 583 (section 7.3). Sections 3 to 10 take their figures from the run's build
+folder, which holds the views that the package copies.
 
-The package of run r14 was read as a chip top level reads it, by ``make top-read`` on
-a card of four blocks. The first read failed part 5 (runs/r14_top_read.rst). After
-the change to the card route described in section 7.4, the second read of the same
-package, built by commit 780465b, passed all five parts (runs/r14_card_route.rst).
-Its results are given in the following table.
+The package of run r17b is read as a chip top level reads it by ``make top-read`` on
+a card of four blocks, and that read was still running when these notes took their
+figures. The table below is therefore that of run r14's package, built by commit
+780465b. Its first read failed part 5 (the run record r14 Package at a Top Level), and
+after the change to the card route described in section 7.4, the second read of the
+same package passed all five parts (the run record r14 Route over the Blocks, Second
+Read). Its results are given in the following table.
 
 ==== ============================================ ====== =====================================
-Part Check                                        Result Figures
+Part Check                                        Result Figures (run r14)
 ==== ============================================ ====== =====================================
 1    card of four blocks links on LEF and Liberty pass   4 of 4 instances linked
 2    pins and directions against the netlist      pass   ``VDD`` and ``VSS`` are ``pg_pin``
@@ -133,8 +146,8 @@ Part Check                                        Result Figures
 ==== ============================================ ====== =====================================
 
 Part 4 compares each port's slack in the models with that of the routed block and its
-extraction, setup at SS and hold at FF, so the corrected models match the block's own
-port timing to within 1 ps.
+extraction, setup at SS and hold at FF, so the corrected models of run r14 match the
+block's own port timing to within 1 ps.
 
 3 Outline and Pins
 ==================
@@ -142,7 +155,7 @@ port timing to within 1 ps.
 3.1 Outline
 -----------
 
-The block is a rectangle of 247.296 um by 176.640 um (run r14, 43,682.4 um2), with
+The block is a rectangle of 247.296 um by 176.640 um (run r17b, 43,682.4 um2), with
 its origin at the lower left corner. The core runs from 2.160 to 245.052 um in x and
 from 2.160 to 174.420 um in y. The sides are whole multiples of the reserved-track
 pitch of 0.256 um (section 7).
@@ -155,7 +168,7 @@ clock, reset and scan pins on the north edge. The south edge, along the macro ro
 has no pins. Every signal pin is a rectangle 0.240 um deep from the die edge, 0.024 um
 wide on M4 and M5 and 0.032 um wide on M7. The pins lie on the tracks of their layer,
 and the M7 pins keep one free track to each reserved track. The pin positions of run
-r14 are given in the following table, as y on the west and east edges and as x on the
+r17b are given in the following table, as y on the west and east edges and as x on the
 north edge, measured at the pin centre.
 
 ====================== ===================== ===== ===== ==== =================== ==========
@@ -193,13 +206,13 @@ scan                   ``scan_out``          north M5    16   154.572 to 242.412
 Bus bits are in ascending order along the edge, bit 0 lowest in y or in x. The pitch
 is the median step within the bus, and single steps can differ by one track where a
 track is skipped. The west edge holds 260 pins, the east edge 293 and the north edge
-119 (run r14). The scan pins of each chain are listed in section 10.
+119 (run r17b). The scan pins of each chain are listed in section 10.
 
 4 Macros
 ========
 
 The eight SRAM macros stand in one row along the south edge, with a 2 um placement
-halo. Their placement in run r14 is given in the following table, with the DEF
+halo. Their placement in run r17b is given in the following table, with the DEF
 orientation (FN is mirrored in x, FS mirrored in y). Macros of a pair face a shared
 pin channel. All eight are FIXED.
 
@@ -226,7 +239,7 @@ derate each way to their cell delays.
 --------------------------
 
 The block's supply pins are its VDD and VSS straps on M9, which run the height of the
-core. The top-level grid connects to them. The straps of run r14 are given in the
+core. The top-level grid connects to them. The straps of run r17b are given in the
 following table.
 
 ===== ===== ====== ========== ========== ====================== ================
@@ -252,25 +265,6 @@ full load (8.2 mW for the eight macros) at 0.63 V, which is 12.6 mV on each rail
 limit is the block's share only. The drop of the top-level grid up to the M9 pins adds
 to it, so the chip's budget must hold both.
 
-The sign-off of run r14 analysed the static drop with ideal supplies on the 12 M9 pin
-shapes of each net, at 0.7 V and with the power of the workload test at TT (49.0 mW
-in all). The sign-off's figure ``macro_power_mw`` puts 27.1 mW of it in the macros,
-which is the 18.9 mW of the eight macro instances in the power report's instance
-table plus the 8.2 mW that the sign-off limits add for them (``power.macro_mw``). The
-results are given in the following table.
-
-===== ========== ======= =================================================
-Net   Drop (mV)  Drop    Worst point
-===== ========== ======= =================================================
-VDD   4.33       0.618%  ``clkbuf_sram_u_meta_ram1_u_macro`` (197.802, 44.55)
-VSS   3.38       0.483%  ``clkbuf_sram_u_bank_b_ram0_u_macro`` (182.682, 85.86)
-===== ========== ======= =================================================
-
-The analysis at the specification's load (0.63 V, macros at full load) was not run on
-run r14. Note that the macros' typical power view alone gives them more power on the
-workload (18.9 mW) than the specification's full-load figure (8.2 mW). Both figures
-rest on the typical view and are estimates.
-
 The drop at the specification's load is analysed by ``make static-drop``
 (scripts/static_drop.tcl), which ``make signoff`` runs among its own checks after the
 sign-off command. It runs OpenROAD's power grid analysis on the finished database and
@@ -284,16 +278,46 @@ rail exceeds 2% of 0.63 V, and also when an input is missing, more than 1% of th
 pins take no workload activity, the macros differ from the table or the analysis
 does not complete. ``STATIC_DROP_ACTIVITY`` names another activity file.
 
+On run r17b the check passed on both rails. The cells took 19.09 mW from OpenSTA at
+SS, and the macros 8.20 mW at full load in place of the 18.29 mW of their Liberty
+views, 27.29 mW in all. The results are given in the following table, with the
+worst terminal of each rail.
+
+===== ========== ======= ======================================
+Net   Drop (mV)  Drop    Worst point
+===== ========== ======= ======================================
+VDD   3.11       0.493%  ``FILLER_156_3620`` (198.018, 44.550)
+VSS   2.99       0.475%  ``FILLER_309_3339`` (182.520, 85.860)
+===== ========== ======= ======================================
+
+The sign-off also analyses the static drop, with ideal supplies on the 12 M9 pin
+shapes of each net, at 0.7 V and with the power of the workload test at TT (49.0 mW
+in all, run r17b). The sign-off's figure ``macro_power_mw`` puts 27.1 mW of it in the
+macros, which is the 18.9 mW of the eight macro instances in the power report's
+instance table plus the 8.2 mW that the sign-off limits add for them
+(``power.macro_mw``). The results of run r17b are given in the following table.
+
+===== ========== ======= ======================================================
+Net   Drop (mV)  Drop    Worst point
+===== ========== ======= ======================================================
+VDD   3.52       0.503%  ``clkbuf_sram_u_meta_ram1_u_macro`` (198.126, 44.55)
+VSS   3.38       0.483%  ``clkbuf_sram_u_bank_b_ram0_u_macro`` (182.682, 85.86)
+===== ========== ======= ======================================================
+
+Note that the macros' typical power view alone gives them more power on the workload
+(18.9 mW) than the specification's full-load figure (8.2 mW). Both figures rest on
+the typical view and are estimates.
+
 6 Clocks
 ========
 
 ``clk`` (1.25 ns) and ``pclk`` (10 ns) are independent clocks and need no phase
 relation. Both enter on M7 at the middle of the north edge. Their trees are built
-inside the block to a clock transition of 60 ps at TT. In run r14 the worst register
-clock transition at TT is 42.1 ps, and none of the 19,501 register clock pins exceeds
+inside the block to a clock transition of 60 ps at TT. In run r17b the worst register
+clock transition at TT is 41.3 ps, and none of the 19,501 register clock pins exceeds
 60 ps.
 
-The clock insertion delay of run r14 from each clock pin to the register clock pins
+The clock insertion delay of run r17b from each clock pin to the register clock pins
 is given in the following table, from ``make clock-report`` (scripts/clock_report.tcl)
 on the finished database and its extraction, in func mode with the constraints'
 driving cells and derates (late arrival, 5% late derate).
@@ -301,38 +325,54 @@ driving cells and derates (late arrival, 5% late derate).
 ====== ======== ========== ========= ========= ========= ===========
 Corner Clock    Registers  Min (ps)  Mean (ps) Max (ps)  Spread (ps)
 ====== ======== ========== ========= ========= ========= ===========
-SS     ``clk``  19,233     262.2     290.6     325.3     63.1
-TT     ``clk``  19,233     195.5     217.5     247.2     51.7
-FF     ``clk``  19,233     157.9     176.4     203.5     45.5
-SS     ``pclk`` 268        132.1     136.1     144.6     12.5
-TT     ``pclk`` 268        99.4      103.5     110.4     11.0
-FF     ``pclk`` 268        80.4      84.7      91.0      10.6
+SS     ``clk``  19,233     265.9     291.7     331.4     65.6
+TT     ``clk``  19,233     198.5     218.2     253.6     55.1
+FF     ``clk``  19,233     160.5     176.8     209.7     49.2
+SS     ``pclk`` 268        132.1     136.1     146.2     14.1
+TT     ``pclk`` 268        99.3      103.5     111.9     12.7
+FF     ``pclk`` 268        80.3      84.7      92.5      12.2
 ====== ======== ========== ========= ========= ========= ===========
 
 The same figures without derates, from a session of ``integration_latency.tcl`` on
-the same database, are given in the following table. The top's clock tree should be
-balanced against the mean register arrival, because the port budgets are measured
-from it (section 8).
+the same database of run r17b, are given in the following table. The top's clock
+tree should be balanced against the mean register arrival, because the port budgets
+are measured from it (section 8).
 
 ====== ======== ========= ========= =========
 Corner Clock    Min (ps)  Mean (ps) Max (ps)
 ====== ======== ========= ========= =========
-SS     ``clk``  234.2     276.8     309.8
-TT     ``clk``  175.9     207.2     235.4
-FF     ``clk``  142.5     168.0     193.8
-SS     ``pclk`` 120.0     129.6     137.7
-TT     ``pclk`` 90.8      98.5      105.1
-FF     ``pclk`` 73.6      80.7      86.7
+SS     ``clk``  237.2     277.8     315.6
+TT     ``clk``  177.9     207.8     241.5
+FF     ``clk``  144.0     168.4     199.7
+SS     ``pclk`` 120.2     129.6     139.3
+TT     ``pclk`` 90.7      98.5      106.6
+FF     ``pclk`` 73.4      80.7      88.1
 ====== ======== ========= ========= =========
 
 In the first table all three figures are late arrivals. In the second, Min is the
 earliest early arrival and Mean and Max are taken over the late arrivals. The SRAM
 clock pins are sinks of the same tree and arrive ahead of the registers, against a
-target of 100 ps ahead of the registers' mean at SS. In run r14 the six suffix and
-bank macros arrive 88.6 to 116.7 ps ahead at SS, and the two metadata macros only
-21.0 and 17.7 ps ahead (``make clock-report``, section 12).
+target of 100 ps ahead of the registers' mean at SS with a tolerance of 20 ps.
+In run r17b all eight macros arrive within it, 82.7 to 116.6 ps ahead at SS, and
+``make clock-report`` passed. The two metadata macros are clocked through a branch
+of their own and arrive 95.7 and 92.8 ps ahead, where in run r14 they arrived only
+21.0 and 17.7 ps ahead. The arrivals of run r17b, from the same report with the
+constraints' derates, are given in the following table.
 
-The Liberty views carry the clock tree path arcs of the following table (run r14,
+========================= ============= ============= ============= =============
+Macro                     Arrival at SS Ahead at SS   Ahead at TT   Ahead at FF
+========================= ============= ============= ============= =============
+``u_suffix_ram0.u_macro`` 175.1 ps      116.6 ps      86.3 ps       69.8 ps
+``u_suffix_ram1.u_macro`` 209.0 ps      82.7 ps       57.7 ps       43.7 ps
+``u_bank_a_ram0.u_macro`` 191.1 ps      100.7 ps      72.7 ps       56.9 ps
+``u_bank_a_ram1.u_macro`` 193.8 ps      97.9 ps       71.4 ps       56.3 ps
+``u_bank_b_ram0.u_macro`` 198.2 ps      93.5 ps       68.4 ps       54.1 ps
+``u_bank_b_ram1.u_macro`` 200.1 ps      91.6 ps       66.6 ps       52.2 ps
+``u_meta_ram0.u_macro``   196.0 ps      95.7 ps       68.9 ps       53.9 ps
+``u_meta_ram1.u_macro``   199.0 ps      92.8 ps       65.6 ps       50.3 ps
+========================= ============= ============= ============= =============
+
+The Liberty views carry the clock tree path arcs of the following table (run r17b,
 rise / fall). Each arc is the block's clock arrival without derates and without a
 driving cell on the clock pin, the maximum taken over the registers and the minimum
 over every sink, the SRAM macros included. A session on the database of run r13
@@ -344,10 +384,10 @@ accounts for the difference between them and the arcs.
 ====== ======== ====================== ======================
 Corner Clock    min_clock_tree_path    max_clock_tree_path
 ====== ======== ====================== ======================
-SS     ``clk``  130.2 / 140.6 ps       277.8 / 300.7 ps
-SS     ``pclk`` 95.4 / 104.1 ps        112.5 / 120.3 ps
-FF     ``clk``  86.3 / 89.9 ps         181.4 / 191.4 ps
-FF     ``pclk`` 64.3 / 66.6 ps         77.1 / 79.9 ps
+SS     ``clk``  130.6 / 140.8 ps       283.1 / 306.3 ps
+SS     ``pclk`` 95.6 / 104.3 ps        114.0 / 121.7 ps
+FF     ``clk``  86.6 / 90.2 ps         187.0 / 197.5 ps
+FF     ``pclk`` 64.2 / 66.5 ps         78.6 / 81.4 ps
 ====== ======== ====================== ======================
 
 A top level that times the block from its Liberty models adds the delay of its own
@@ -356,8 +396,8 @@ compared with the tables. The mean register arrival, against which the top's clo
 tree is balanced, is given only in the tables, and it includes the delay of
 ``BUFx4_ASAP7_75t_L``.
 
-The pin capacitance is 15.24 fF on ``clk`` and 11.89 fF on ``pclk`` at SS, and 16.16 fF
-and 12.35 fF at FF (run r14 Liberty views).
+The pin capacitance is 15.47 fF on ``clk`` and 11.92 fF on ``pclk`` at SS, and 16.39 fF
+and 12.38 fF at FF (Liberty views of run r17b).
 
 7 Routing over the Block
 ========================
@@ -379,8 +419,8 @@ M7    vertical   x = 0.016 + 0.256n   0.064 um   0.032 um   966
 
 The positions count from the block origin. A top-level wire on a reserved track at
 the kit's width and spacing (0.032 um each) keeps clear of every block shape, and
-breaks no rule of the kit's LEF against them. The kit's KLayout deck finds four
-places where it does break a rule (section 7.4). The abstract LEF shows the reserved
+breaks no rule of the kit's LEF against them, and on run r17b the kit's KLayout deck
+finds no added marker either (section 7.4). The abstract LEF shows the reserved
 tracks open and blocks the remaining M6 and M7 tracks with obstructions taken from
 the real shapes.
 
@@ -424,30 +464,31 @@ shapes on or within spacing of a reserved track, clock wires off M6 and M7 above
 leaf level, and reserved tracks blocked in the abstract. The requirement is zero of
 each.
 
-7.3 Result on Run r14
----------------------
+7.3 Result on Run r17b
+----------------------
 
-The check of run r14 (``make rules-check`` on the finished database and its abstract)
-printed:
+The check of run r17b (``make rules-check`` on the finished database and its
+abstract) printed:
 
 .. code-block:: text
 
    check_rules: padding             0 violations among 27500 padded cells
    check_rules: reserved track      0 shapes on or within spacing of a reserved M6 or M7 track
-   check_rules: clock layers      583 wires off M6/M7 on 228 nets, of 763 clock nets above the leaf level (763 routed)
-   check_rules: FAIL clock layers: 583 wires
-   check_rules: abstract LEF       0 reserved tracks blocked, in 62758 M6 and M7 shapes
+   check_rules: clock layers      311 wires off M6/M7 on 117 nets, of 769 clock nets above the leaf level (769 routed)
+   check_rules: FAIL clock layers: 311 wires
+   check_rules: abstract LEF       0 reserved tracks blocked, in 65677 M6 and M7 shapes
    check_rules: FAILED (1)
 
 The reserved tracks are clear in the layout and open in the abstract, and no cell
-lacks its padding. The clock layer rule fails, with 583 wire pieces on 228 of the 763
-clock nets above the leaf level, and 104.0, 187.5, 133.0 and 39.6 um of upper clock
-wiring on M5, M4, M3 and M2. That rule concerns the block's clock routing and not the
-tracks that the chip uses. It stays pending after four recorded attempts
-(runs/r14_build_of_record.rst), so the block is signed off by the sign-off command but
-not as a whole. The check in the package of run r14 reads the package's DEF and
-abstract and gives the same result, so ``make handoff`` ends with an error after
-writing the package (runs/r14_handoff.rst).
+lacks its padding. The clock layer rule fails, with 311 wire pieces on 117 of the 769
+clock nets above the leaf level, and 51.8, 79.5, 72.9 and 17.2 um of upper clock
+wiring on M5, M4, M3 and M2 (run r14: 583 pieces on 228 of 763 nets). The route stage
+of r17 left 193 pieces on 104 nets, and the two clock rounds of the ECO stage added
+118 on the nets that they split or routed again. That rule concerns the block's clock
+routing and not the tracks that the chip uses. It stays pending with eight methods
+recorded, so the block is signed off by the sign-off command but not as a whole. The
+check in the package of run r17b reads the package's DEF and abstract and gives the
+same result, so ``make handoff`` ends with an error after writing the package.
 
 7.4 Route over the Block at a Top Level
 ---------------------------------------
@@ -456,45 +497,32 @@ Part 5 of the top-level read (section 2) places four blocks on a card and routes
 nets over them. Each of the 32 feedthroughs is a planned route on a reserved M6 or M7
 track, drawn straight from port to port before detailed routing, and the router
 routes the rest and checks everything. Left to itself, the router had taken 12 of
-the 32 off their track for short stretches (runs/r14_top_read.rst), although its
+the 32 off their track for short stretches on run r14's package, although its
 checker finds no violation with all of them straight, so a chip that routes its
 reserved-track nets itself should draw them on their tracks the same way. In the
 second read of run r14's package, the card routed with 0 router violations, 0
 unrouted nets, every feedthrough straight on its track, no M6 or M7 shape over a
 block off a reserved track, and 0 violations from the router's checker on the card
-read back from its database (runs/r14_card_route.rst).
+read back from its database.
 
 The kit's KLayout deck judges the real layout more strictly. ``make reserved-drc``
 runs its M6, M7, V6 and V7 sections on the block's GDS (the package's with
 ``RESERVED_FROM=handoff``) as it is and with a wire on every reserved track across
-the die. On run r14 the wires add 12 ``M6.S.4`` markers
-(tip-to-tip spacing between M6 on adjacent tracks, 40 nm) at four places, where M6
-line ends of the block meet the chip wire in that rule. The block alone has
-``M6.S.3`` markers there, a rule that the sign-off counts among those that stock
-blocks also break. The four places and the reserved M6
-track whose wire raises the markers are given in the following table, in block
-coordinates. A run with wires on these four tracks alone gave all 12 markers, and a
-run with wires on the reserved tracks on their other side gave none.
+the die. On the layout of run r17b, with 690 wires on M6 and 966 on M7, the check
+passed and the wires add no marker. The block alone has one marker in these sections
+(``V7.M8.AUX.2``), which the wired layout repeats, and no ``M6.S.3`` marker.
 
-================= ====================== ========
-Place (um)        Reserved M6 track (y)  Markers
-================= ====================== ========
-(117.96, 135.85)  135.696                2
-(143.43, 141.17)  141.328                2
-(156.30, 91.76)   91.920                 4
-(181.88, 111.28)  111.120                4
-================= ====================== ========
-
-At each place a power stack's M6 landing, which lies at rail height off the track
-grid, is 40 to 46 nm across from the wire on the third track from the reserved one,
-and that wire ends less than 40 nm beyond the landing. The deck requires 40 nm
-between such ends up to 48 nm across, the router's end-of-line rule up to 40 nm
-only. The route stage now blocks every track at 40 to 48 nm from a landing along it,
-and trial r15 of r14's placement gave no ``M6.S.3`` marker and no added marker
-(runs/r15_line_end_trial.rst). The package of run r14 still carries the markers, so
-a chip wire on these four tracks needs a build with the keep-out or a waiver of
-``M6.S.4`` (section 12). No M7, V6 or V7 rule is broken by the chip wires, and the
-deck's M7 tip-to-tip rules cannot report a wire on the M7 track grid.
+On run r14 the wires added 12 ``M6.S.4`` markers (tip-to-tip spacing between M6 on
+adjacent tracks, 40 nm) at four places. At each place a power stack's M6 landing,
+which lies at rail height off the track grid, was 40 to 46 nm across from a signal
+wire that ended less than 40 nm beyond the landing. The deck requires 40 nm between
+such ends up to 48 nm across, and the router's end-of-line rule covers 40 nm only.
+The route stage now blocks every M6 track at 40 to 48 nm from a landing, along the
+landing and 8 nm beyond (``line_ends::keep_out``), and the clock session of r17
+placed 1,240 such keep-outs on 40 tracks. With these keep-outs in the route of
+r17b, the block shows no ``M6.S.3`` marker and the chip wires add no ``M6.S.4``
+marker. No M7, V6 or V7 rule is broken by the chip wires, and the deck's M7
+tip-to-tip rules cannot report a wire on the M7 track grid.
 
 8 Port Budgets
 ==============
@@ -532,10 +560,10 @@ block's own timing assumes these, and the Liberty models cover other drivers and
 loads. Setup uncertainty is 35 ps and hold uncertainty 10 ps in
 every mode.
 
-In run r14 the port registers of ``clk`` lie within 24.4 ps of the mean arrival at SS
-(1,388 registers, limit 62.5 ps) and those of ``pclk`` within 3.3 ps. The worst output
-setup slack is 303 ps at SS (``s_ingest_tready``) and the worst output hold slack
-39 ps at FF (``m_sorted_tdata[80]``).
+In run r17b the port registers of ``clk`` lie within 15.2 ps of the mean arrival at
+SS (1,388 registers, limit 62.5 ps) and those of ``pclk`` within 3.4 ps (69
+registers). The worst output setup slack is 326 ps at SS (``s_ingest_tready``) and
+the worst output hold slack 44 ps at FF (``m_sorted_tdata[80]``).
 
 The resets have no budget. They take an input delay of 0, and the path from each
 reset pin to its synchronizers is bounded to 1,250 ps with no hold check. The fall of
@@ -574,7 +602,7 @@ shift   10 ns        10 ns        1             1             ``scan_en`` and ``
 
 While ``scan_mode`` is 1 the reset synchronizer outputs follow the reset pins, every
 SRAM chip enable is held low and the clock gates are enabled on their test enable.
-The ten synchronizer flip-flops stay out of the chains. The chains of run r14 and
+The ten synchronizer flip-flops stay out of the chains. The chains of run r17b and
 their pins, all on M5 on the north edge, are given in the following table. An
 inverting chain delivers the bit shifted in inverted at ``scan_out``.
 
@@ -599,11 +627,12 @@ Chain  Clock    Flops  Inverting   ``scan_in`` x (um)      ``scan_out`` x (um)
 15     ``pclk`` 264    no          82.668                  242.412
 ====== ======== ====== =========== ======================= ========================
 
-The chains hold 19,491 flip-flops in all (run r14). ``make scan-shift`` shifted a
-pattern through every chain of the finished database of run r14 in a gate-level
+The chains hold 19,491 flip-flops in all (run r17b). ``make scan-shift`` shifted a
+pattern through every chain of the finished database of run r17b in a gate-level
 simulation, with ``rst_n`` and ``presetn`` held high and ``pclk`` a quarter period
 behind ``clk``, and all 16 chains passed. The shift mode meets setup and hold at SS,
-TT and FF in the sign-off of run r14 (worst hold 9.6 ps at FF).
+TT and FF in the sign-off of run r17b (worst setup slack 73.9 ps at SS, worst hold
+slack 8.1 ps at FF).
 
 11 Stream Obligations
 =====================
@@ -637,25 +666,18 @@ at every corner. The following figures rest on it and are estimates:
 * the hold of the macro inputs, which the SRAM clock advance is sized for.
 
 The port budgets themselves do not depend on the macro views, but the block's paths
-behind the ports were not traced for macro arcs on run r14. The top-level owner
+behind the ports have not been traced for macro arcs (run r17b). The top-level owner
 should keep margin on paths to and from the block until characterized macro views
 exist.
 
-The following items are open or were not checked on run r14:
+The following items are open or were not checked on run r17b:
 
-* Run r14 is signed off by the sign-off command but not as a whole. The rule check of
-  the requirements fails the clock layer rule with 583 wire pieces off M6 and M7 on
-  228 of the 763 clock nets above the leaf level, and the rule stays pending after
-  four recorded attempts (section 7.3).
-* With a chip wire on every reserved track, the kit's deck finds 12 ``M6.S.4``
-  markers at four places of run r14's layout (section 7.4). The keep-outs that remove
-  them were shown in trial r15 only, and no package has been built with them.
-* The clock pins of the two metadata SRAMs arrive only 21.0 and 17.7 ps ahead of the
-  registers' mean at SS, against a target of 100 ps (section 6).
-* The static drop at the specification's load (0.63 V, macros at 8.2 mW) was not
-  analysed, and the 8.2 mW figure is below the macro power of the workload. No
-  dynamic drop analysis was run, and the electromigration figures of the drop
-  analysis were not checked against a limit.
+* Run r17b is signed off by the sign-off command but not as a whole. The rule check
+  of the requirements fails the clock layer rule with 311 wire pieces off M6 and M7 on
+  117 of the 769 clock nets above the leaf level, and the rule stays pending with
+  eight methods recorded (section 7.3).
+* No dynamic drop analysis was run, and the electromigration figures of the drop
+  analyses were not checked against a limit.
 * There is no TT Liberty view, no timing model of the shift mode and no capture-mode
   constraint, so test capture timing is not covered.
 * The scan shift was simulated only with both resets released.
@@ -674,7 +696,7 @@ follows:
 
 .. code-block:: sh
 
-   python3 scripts/integration_figures.py --build build/sumbel_kou --run r14 \
+   python3 scripts/integration_figures.py --build build/sumbel_kou --run r17b \
        --signoff build/signoff/sumbel_kou/report.json \
        --latency build/latency/ss.log --latency build/latency/tt.log --latency build/latency/ff.log
 
@@ -692,7 +714,8 @@ clock insertion delay      ../clock_report/{ss,tt,ff}.log of ``make clock-report
 underated insertion delay  logs of ``integration_latency.tcl``, one corner each
 sign-off clock arrival     ``clock_arrival_*`` figures of the sign-off's report.json
 rule check                 logs/rules_6_final.log and logs/rules_abstract.log
-static drop                ``ir`` check of the sign-off's report.json
+static drop, sign-off      ``ir`` check of the sign-off's report.json
+static drop, spec. load    static_drop.rpt of ``make static-drop``, not read by the script
 ========================== ====================================================================
 
 The insertion delay without derates comes from an OpenSTA session on the finished
