@@ -36,7 +36,9 @@ The block is nevertheless not signed off as a whole. The rule check of the
 requirements still fails the clock layer rule on run r17b, with 311 clock wire pieces
 off M6 and M7 (section 7.3, r14: 583), and that rule stays pending with eight
 methods recorded. With a chip wire on every reserved track, the kit's deck adds no
-marker to the layout of r17b (section 7.4). Section 12 lists what is open.
+marker to the layout of r17b (section 7.4), and the package of r17b reads at a top
+level of four blocks with all five parts passing (section 2). Section 12 lists what
+is open.
 
 The run-dependent tables are printed for any build folder by
 ``integration_figures.py`` (section 13), so they can be refreshed from a later run.
@@ -124,29 +126,27 @@ the package's rule check fails the clock layer rule with 311 pieces, as it did o
 r14 with 583 (section 7.3). Sections 3 to 10 take their figures from the run's build
 folder, which holds the views that the package copies.
 
-The package of run r17b is read as a chip top level reads it by ``make top-read`` on
-a card of four blocks, and that read was still running when these notes took their
-figures. The table below is therefore that of run r14's package, built by commit
-780465b. Its first read failed part 5 (the run record r14 Package at a Top Level), and
-after the change to the card route described in section 7.4, the second read of the
-same package passed all five parts (the run record r14 Route over the Blocks, Second
-Read). Its results are given in the following table.
+The package of run r17b was read as a chip top level reads it, by ``make top-read``
+on a card of four blocks, in the same checkout after ``make handoff``. The read took
+3,911 s and passed all five parts, with the card route described in section 7.4. Its
+results are given in the following table.
 
 ==== ============================================ ====== =====================================
-Part Check                                        Result Figures (run r14)
+Part Check                                        Result Figures (run r17b)
 ==== ============================================ ====== =====================================
 1    card of four blocks links on LEF and Liberty pass   4 of 4 instances linked
 2    pins and directions against the netlist      pass   ``VDD`` and ``VSS`` are ``pg_pin``
-3    timing arcs of every port                    pass
+3    timing arcs of every port                    pass   652 ports with arcs, 20 without as
+                                                         expected
 4    model accuracy against the routed block      pass   0 of 650 port checks outside 10 ps,
-                                                         worst 0.75 ps
+                                                         worst 0.65 ps
 5    card floorplan and route over the blocks     pass   32 of 32 feedthroughs straight, 0
                                                          router violations, 0 in the checker's
                                                          read-back (section 7.4)
 ==== ============================================ ====== =====================================
 
 Part 4 compares each port's slack in the models with that of the routed block and its
-extraction, setup at SS and hold at FF, so the corrected models of run r14 match the
+extraction, setup at SS and hold at FF, so the corrected models of run r17b match the
 block's own port timing to within 1 ps.
 
 3 Outline and Pins
@@ -500,7 +500,7 @@ routes the rest and checks everything. Left to itself, the router had taken 12 o
 the 32 off their track for short stretches on run r14's package, although its
 checker finds no violation with all of them straight, so a chip that routes its
 reserved-track nets itself should draw them on their tracks the same way. In the
-second read of run r14's package, the card routed with 0 router violations, 0
+read of run r17b's package, the card routed 60 nets with 0 router violations, 0
 unrouted nets, every feedthrough straight on its track, no M6 or M7 shape over a
 block off a reserved track, and 0 violations from the router's checker on the card
 read back from its database.
