@@ -10,7 +10,7 @@ second 256-bit AXI4-Stream to the flush writer. It is one flat block on ASAP7 at
 
 ![Routed depth-8 layout: parser (blue), window (red), merge tree (green), emitter (orange), APB (brown), suffix comparator (purple), macros (grey)](runs/layout_6_final.png)
 
-The picture is the finished layout of run r14, the build of record, drawn with
+The picture is the finished layout of run r17b, the build of record, drawn with
 the scripts of `make picture PICTURE_STAGE=6_final`. Cells outside the named units
 (clock tree, repair and hold buffers) are olive.
 
@@ -20,69 +20,115 @@ The sign-off command passes the block, but the block is **not signed off as a
 whole**: the requirements' own rule check still finds clock wiring off M6 and M7
 above the leaf level.
 
-The build of record is run r14: `make signoff` on a clean checkout of commit
-c77ac85 with build/ empty, every stage rebuilt, the ECO stage with its two clock
-rounds and two data rounds included (runs/r14_build_of_record.rst). Its whole
-`signoff run` ended `SIGNOFF PASS sumbel_kou: 28 passed`, and `signoff run
---release` on the same build ended `SIGNOFF PASS sumbel_kou: 29 passed`. The
-project's own checks on it pass the scan shift of all 16 chains, the tests and the
-four-state check, and the rule check passes padding, reserved tracks and the
-abstract but fails the clock layers (583 pieces). That item stays pending with
-five recorded methods (signoff/pending).
+The build of record is run r17b (runs/r17_build_of_record.rst). Run r17 is `make
+signoff` on a clean checkout of commit 896e75f with build/ empty, every stage
+rebuilt with the clock-first route stage, the M6 line-end keep-outs, the metadata
+SRAMs' clock branch and the ECO stage. Its sign-off failed on setup alone, by
+6.9 ps at SS, because the last data round timed its pin swaps and cloned cell
+against parasitics that no longer matched their pins. Commits 64106df and b7f3f25
+end the ECO stage with a round of threshold swaps, whose parasitics stay exact.
+Run r17b is `make signoff` in a clean checkout of b7f3f25 with a copy of r17's build
+folder: make found the inputs of every stage up to the last data round unchanged and
+ran the threshold round (+10.0 ps at SS), the finishing stage, the views, the
+sign-off and the own checks. Its whole `signoff run` ended `SIGNOFF PASS
+sumbel_kou: 28 passed`, and `signoff run --release` on the same build ended
+`SIGNOFF PASS sumbel_kou: 29 passed`.
 
-The hand-off package that commit 780465b built from r14's finished database reads at
-a top level of four blocks with all five parts passing, the route over the blocks
-included (runs/r14_card_route.rst). Its rule report still fails on the clock layers,
-and the kit's deck finds 12 `M6.S.4` markers at four places of the block's layout
-once a chip wire runs on every reserved track (`make reserved-drc`).
+The project's own checks on r17b pass the scan shift of all 16 chains, the tests
+and the four-state check, the clock report (every SRAM clock within 100 +/- 20 ps
+ahead of the registers' mean at SS), `make reserved-drc` and the static drop at the
+specification's load (3.11 mV on VDD, 2.99 mV on VSS). The rule check passes
+padding, reserved tracks and the abstract but fails the clock layers (311 pieces
+against r14's 583). That item stays pending with eight recorded methods
+(signoff/pending).
 
-Since r14 the flow routes the upper clock nets alone before the signals
-(runs/r15_clock_first_trials.rst), blocks the M6 tracks where the deck's line-end
-rule reaches beyond the router's (runs/r15_line_end_trial.rst), gives the metadata
-SRAMs a clock branch of their own (runs/r15_sram_clock.rst) and checks its tools
-before it starts (`make preflight`). Run r16, `make signoff` on a clean checkout of
-commit aa6780c, built these through the route stage and stopped in the first ECO
-round, where the detailed router found no access point on a register's D pin
-(DRT-1231) and the round's retry could not read the pin's name from the log file
-in time (runs/r16_build.rst; fixed in commit 99a6dc3). Its route stage
-left 193 clock wire pieces below M6 on 104 of 751 upper clock nets before its
-joining run, and 256 after it, since that run rerouted the nine trunk nets with
-double spacing; commit 8913f82 removes that cause (trial r15h). r16 has no finished
-database, so none of these changes is signed off yet and r14 stays the build of
-record.
+The hand-off package built from r17b reads at a top level of four blocks with all
+five parts passing, the route over the blocks included (`make top-read`: 0 of 650
+port checks outside 10 ps, 32 of 32 feedthroughs straight on their reserved tracks,
+0 router violations). With a chip wire on every reserved track, the kit's deck adds no
+marker to r17b's layout (`make reserved-drc`), where r14's showed 12 `M6.S.4`
+markers at four places.
+
+Since r17b the flow rebuilds each gated clock subtree as one buffer under the gate
+and leaf buffers of up to 40 registers (commit d9da861). From r16's placement this
+left 48 clock wire pieces below M6 on 24 nets after the clock session, against 193
+on 104, with global route at +29.8 ps (runs/r17_fewer_trials.rst). No finished
+build has it yet.
 
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
 56% starting utilization, also a goal of the locked limits.
 
 The table gives each target of the specification against the figure of the build
-of record, r14, unless another run is named (runs/index.rst lists the runs).
-runs/signoff.csv is r14's record.
+of record, r17b, unless another run is named (runs/index.rst lists the runs).
+runs/signoff.csv is r17b's record.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | +8.5 ps (func, SS); shift +70.5 ps. r13: +3.5 ps | r14, sign-off | met |
-| Hold at SS, TT and FF | >= 0 | +9.6 ps (FF), +28.5 ps (SS) | r14, sign-off | met |
-| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 24.4 ps at SS | r14, sign-off | met |
-| Clock slew at registers, TT | <= 60 ps | 42.1 ps, 0 of 19,501 pins over (r13: 102.7 ps at 4 pins) | r14, sign-off | met |
-| Clock insertion delay (clk, mean of registers) | none stated | 290.6 ps at SS, 217.5 ps at TT; spread 63.1 ps at SS | r14, clock report | recorded |
-| SRAM clock, ahead of the registers' mean at SS | 100 ps (specification, section 12) | at SS: 88.6 to 116.7 ps for six macros, 21.0 and 17.7 ps for the metadata macros; with their branch, 85.5 ps for both in r16's clock stage | r14, clock report; r16, clock stage | partly met |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst data slew 277.4 ps against 320 ps at SS | r14, sign-off | met |
-| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | r14, sign-off; runs/throughput.rst | met |
-| Cells | measured estimate 71,114 (specification, section 1; ceiling 100,000) | 71,114 synthesized; 78,448 placed (r10: 87,692) | r14, sign-off | met |
-| SLVT share | <= 32%, stops the flow | 0.9% of 78,448 cells after the ECO stage | r14, flow log | met |
-| Starting utilization | 56% | 55.3% at the floorplan; 63.0% finished | r14 | met |
-| Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 | r14, sign-off goals | met |
-| Static IR drop per rail | <= 2% | 0.62% (4.33 mV) on VDD, 0.48% on VSS | r14, sign-off | met (macro power from Liberty only) |
-| Power on the workload | none stated | 49.0 mW | r14, sign-off | recorded |
-| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r14, rule check | met |
-| Clock nets above the leaf level on M6 and M7 only | zero | 583 wire pieces off M6/M7 on 228 of 763 nets (r13: 553; trial r11c: 225); clock-first route: 193 on 104 of 751 nets after r16's clock session, before the ECO rounds | r14, rule check; r16, clock layer report | open |
-| Abstract LEF keeps the reserved tracks open | zero | 0 of 62,758 M6 and M7 shapes, in the record's abstract and in the package's compact one | r14, rule check; package | met |
-| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (38,925 in 13 rules that stock blocks also break); layout comparison passed | r14, sign-off | met |
-| Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r14, scan shift | met |
-| Four-state check after reset | no unknown control output | passed (39 tests passed) | r14, make test | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r14, sign-off | met |
-| Mutants | 85% of 30, 70% of 20 | 100%, 95%; the one survivor is proved equivalent (`make prove`) | r14, sign-off | met |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | +10.0 ps (func, SS); shift +73.9 ps. r17: -6.9 ps; r14: +8.5 ps | r17b, sign-off | met |
+| Hold at SS, TT and FF | >= 0 | +8.1 ps (FF), +8.7 ps (SS), +10.3 ps (TT) | r17b, sign-off | met |
+| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 15.2 ps at SS (r14: 24.4 ps) | r17b, sign-off | met |
+| Clock slew at registers, TT | <= 60 ps | 41.3 ps, 0 of 19,501 pins over | r17b, sign-off | met |
+| Clock insertion delay (clk, mean of registers) | none stated | 291.7 ps at SS, 218.2 ps at TT; spread 65.6 ps at SS | r17b, clock report | recorded |
+| SRAM clock, ahead of the registers' mean at SS | 100 +/- 20 ps (specification, section 12) | 82.7 to 116.6 ps for all eight; metadata macros 95.7 and 92.8 ps through their own branch (r14: 21.0 and 17.7 ps) | r17b, clock report | met |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst data slew 271.6 ps against 320 ps at SS | r17b, sign-off | met |
+| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | r17b, sign-off; runs/throughput.rst | met |
+| Cells | measured estimate 71,114 (specification, section 1; ceiling 100,000) | 71,114 synthesized; 78,265 placed | r17b, sign-off | met |
+| SLVT share | <= 32%, stops the flow | 0.8% of 78,265 cells after the ECO stage | r17b, flow log | met |
+| Starting utilization | 56% | 55.3% at the floorplan; 62.9% finished | r17b | met |
+| Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 | r17b, sign-off goals | met |
+| Static IR drop per rail, at the specification's load | <= 2% (12.6 mV at 0.63 V) | 3.11 mV (0.49%) on VDD, 2.99 mV (0.48%) on VSS, with 19.09 mW in the cells and 8.20 mW in the macros | r17b, `make static-drop` | met |
+| Static IR drop per rail, sign-off's load | <= 2% | 0.50% (3.52 mV) on VDD, 0.48% (3.38 mV) on VSS, at 0.7 V with 49.0 mW | r17b, sign-off | met |
+| Power on the workload | none stated | 49.0 mW | r17b, sign-off | recorded |
+| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r17b, rule check | met |
+| Clock nets above the leaf level on M6 and M7 only | zero | 311 wire pieces off M6/M7 on 117 of 769 nets (r14: 583); 193 on 104 after the route stage, 118 added by the ECO clock rounds | r17b, rule check and clock layer report | open |
+| Abstract LEF keeps the reserved tracks open | zero | 0 of 65,677 M6 and M7 shapes | r17b, rule check | met |
+| Chip wires on every reserved track, kit's M6, M7, V6, V7 rules | no added marker | 0 added with 690 wires on M6 and 966 on M7 (r14: 12 `M6.S.4` at four places) | r17b, `make reserved-drc` | met |
+| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (38,992 in rules that stock blocks also break); layout comparison passed | r17b, sign-off | met |
+| Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r17b, scan shift | met |
+| Four-state check after reset | no unknown control output | passed (39 tests passed) | r17b, make test | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r17b, sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | 100%, 95%; the one survivor is proved equivalent (`make prove`) | r17b, sign-off | met |
+
+## Release 1.1
+
+Release 1.1 is commit b7f3f25 with run r17b as its build of record. Its flow
+routes the upper clock nets alone before the signals, blocks the M6 tracks beside
+the power stacks' off-grid landings, gives the metadata SRAMs a clock branch of
+their own, checks its tools before it starts and ends the ECO stage with a round of
+threshold swaps (runs/r17_build_of_record.rst).
+
+- `signoff run --release` on r17b's build, from a clean checkout of b7f3f25 with a
+  copy of its build folder, ended `SIGNOFF PASS sumbel_kou: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults`. Everything that the command
+  checks is signed off: setup (+10.0 ps at SS), hold (+8.1 ps at FF), clock and
+  data slew, port skew, drc, lvs, IR drop, function, coverage and mutants among
+  them.
+- The block is still **not signed off as a whole**. Open: the clock layers of the
+  rule check, 311 pieces below M6 on 117 of 769 upper clock nets (r14: 583), so the
+  package's rule report is not clean and `make handoff` ends with its error. The
+  other own checks pass: `make reserved-drc` adds no marker, every SRAM clock
+  arrives within 100 +/- 20 ps ahead of the registers' mean at SS, the scan shift
+  passes all 16 chains, the tests pass, and the static drop at the specification's
+  load stays under 2% on both rails.
+- The package read at a top level of four blocks passes all five parts (`make
+  top-read`). Its manifest names the run as r17, the label given to the hand-off
+  target; its files are r17b's views.
+- Durations, on a machine with 15 cores and 47 GB of memory, at 8 threads a stage
+  and with other runs beside them: run r17's `make signoff` from a clean checkout
+  took 3 hours 28 minutes, 2 hours 41 minutes of it to the views. Run r17b's
+  continuation from the ECO stage's threshold round took 59 minutes, 15 of them to
+  the views, 25 in the sign-off command and 19 in the own checks. `signoff run
+  --release` took 28 minutes at 6 checks at a time, and `make handoff` 172 s with
+  the views up to date. `make top-read` took 65 minutes beside the other runs
+  (r14: 38).
+- The hand-off views and the package are built from r17b's finished database in a
+  clean checkout of b7f3f25 with a copy of its build folder, where make found the
+  views up to date.
+- r17b is not one `make signoff` from an empty build folder. Its stages up to the
+  ECO stage's last data round were built by r17 from commit 896e75f and copied, and
+  make found their inputs unchanged in b7f3f25 by content; the stamps are in the
+  build folder and the record names both commits.
 
 ## Release 1.0
 
@@ -125,7 +171,8 @@ Closed:
 - Flow from synthesis to GDS and hand-off views, with the floorplan, grid, scan,
   clock, routing, ECO and rule scripts, driven by make.
 - SIGNOFF PASS of the build of record r14 from a clean checkout, and of the
-  release run on it.
+  release run on it (release 1.0), and of the build of record r17b and the release
+  run on it (release 1.1).
 - SRAM clock pins as sinks of the tree, each with its own buffer and a latency
   target of 100 ps ahead of the registers' mean at SS (specification, section 12).
 - Scan chains ordered by clock leaf after the tree: hold cells fell from 12,522
@@ -143,7 +190,8 @@ Closed:
   open at the pins (64,072 obstructions instead of 3.3 million), and its timing
   models carry the block's derates, the shortest outputs at FF and supply pins.
 - The package read at a top level of four blocks (`make top-read`): all five parts
-  pass on r14's package (runs/r14_card_route.rst). Model accuracy has 0 of 650 port
+  pass on r14's package (runs/r14_card_route.rst) and on r17b's
+  (runs/r17_build_of_record.rst). Model accuracy has 0 of 650 port
   checks outside 10 ps (r13's models: 618). Over the card, the 32 feedthroughs are
   drawn straight on their reserved tracks and routed with 0 router violations, and
   the router's checker finds 0 on the card read back; a feedthrough moved two tracks
@@ -151,7 +199,8 @@ Closed:
 - The Liberty models' clock tree paths are the clock arrivals without derates and
   without a driving cell on the clock pins (doc/, integration notes, section 6).
 - The clock wiring above the leaf level by layer is drawn by `make
-  clock-tree-picture` (runs/r14_clock_tree_layers.png).
+  clock-tree-picture` (runs/r17b_clock_tree_layers.png; r14's in
+  runs/r14_clock_tree_layers.png).
 - The block is flat, with no hardened partition, so the check of flat timing across
   a hierarchy does not apply and is not run (specification, section 14).
 - `make preflight`, the first step of `make signoff`, stops it within seconds when a
@@ -160,56 +209,60 @@ Closed:
   `make signoff`.
 - CI no longer runs unit tests of build scripts; the fault cases of the own checks
   and the deck test of the reserved-track check stay.
+- Chip wires on the reserved tracks, judged by the kit's deck on the build's own
+  layout: `make reserved-drc` adds no marker on r17's or r17b's layout. The 12
+  `M6.S.4` markers of r14 came from signal line ends beside the power stacks'
+  off-grid M6 landings, and the route stage now blocks those tracks
+  (`line_ends::keep_out`, runs/r15_line_end_trial.rst).
+- SRAM clocks: all eight macros arrive within 100 +/- 20 ps ahead of the registers'
+  mean at SS in r17b (82.7 to 116.6 ps), the metadata pair (95.7 and 92.8 ps)
+  through its own branch.
+- The static drop at the specification's load (0.63 V, SS, each macro at its full
+  load of the specification's table) by OpenROAD's own grid analysis, `make
+  static-drop`, one of the own checks of `make signoff`: 3.11 mV (0.49%) on VDD and
+  2.99 mV (0.48%) on VSS in r17b.
+- The ECO stage ends with a round of threshold swaps, whose parasitics stay exact
+  (r17b: -6.9 ps to +10.0 ps at SS, 5 cells).
+- Trials of three more methods against the clock residue (runs/r17_room_trials.rst,
+  runs/r17_fewer_trials.rst, runs/r17_ecoclk_trials.rst).
 
 Open:
-- A clean `make signoff` of the current flow. Run r16 stopped in the first ECO
-  round on DRT-1231 (runs/r16_build.rst): the round's retry, which frees a pin
-  without an access point by unrouting its net, read the pin's name from a log file
-  that did not yet hold the router's last lines. Commit 99a6dc3 reads the router's
-  messages as they are written, and a repeat of that round then freed the pin's net
-  and routed again with 2 shorts on M2 left, which the second clock round cleared
-  (0 violations); the data rounds were not run. The ECO rounds, the finished database, the sign-off and the own
-  checks of the changes below have not run on any build yet.
-- Clock wiring above the leaf level off M6/M7: 583 pieces in r14, the build of
-  record. Five methods are recorded: the global router's layer range alone (r10,
-  r11: 1,319 and 1,529), the guide rewrite (r11b, r12, r13, r14: 556, 577, 553 and
-  583), a reroute of the failing nets with wider guides (trial r11c: 271, then 225),
-  a reroute with the detailed router held to M6 and M7, which cannot reach the
-  buffers' M1 pins and stops (trial r14e), and the clock-first route stage, which
-  routes the upper clock nets alone with M2 to M5 obstructed outside a box around
-  each of their pins (trials r15a to r15h, runs/r15_clock_first_trials.rst). The
-  last gives 193 pieces on 104 nets in r16's clock session. What it leaves lies in
-  the dense gated subtrees of the merge leaves, where the boxes of close pins of
-  different nets must overlap and a route can reach beyond its own. The ECO rounds
-  still route the clock nets they touch inside finished wiring, and their effect on
-  the count is not yet measured. The package's rule check fails on it, and
-  signoff/pending lists it.
-- Chip wires on the reserved tracks, judged by the kit's deck on the real layout
-  (`make reserved-drc`): a wire on every reserved M6 and M7 track adds 12 `M6.S.4`
-  markers at four places in r14. Each is a power stack's M6 landing, off the track
-  grid, 40 to 46 nm across from a signal line end that the router placed less than
-  40 nm along, which the deck judges and the router's end-of-line rule does not.
-  The route stage now blocks the tracks at that distance from each landing
-  (`line_ends::keep_out`), and trial r15 removed every such marker with 0 router
-  violations (runs/r15_line_end_trial.rst). Run r16 placed the same 1,240
-  keep-outs but stopped before its layout was finished, so no build shows it yet.
-- The two metadata macros' clocks arrive 21.0 and 17.7 ps ahead of the registers'
-  mean at SS instead of 100 ps, since no early tree net lies within reach of the
-  east edge, and the clock report now fails on it. The clock stage gives them a
-  branch of their own, which reached 85.5 ps ahead in the stage on r14's
-  placement and again in r16's clock stage (runs/r15_sram_clock.rst). No finished
-  build has it yet, so the arrival after routing is not measured.
-- Scan links between gated subtrees still take 2,298 hold cells in r14 (2,250 links);
+- Run r17b, the build of record, is not one `make signoff` from an empty build
+  folder. Its stages up to the ECO stage's last data round come from run r17 of
+  commit 896e75f, copied into the clean checkout of b7f3f25, where make found the
+  inputs of each of them unchanged by their content and rebuilt the rest. A clean
+  `make signoff` of the head of main, which also carries the rebuilt gated subtrees,
+  is the next build.
+- Clock wiring above the leaf level off M6/M7: 311 pieces on 117 of 769 nets in
+  r17b (r14: 583). The route stage leaves 193 on 104 nets in the gated subtrees of
+  the merge leaves, where pins of different upper clock nets lie closer than the
+  1 um pin-access allowance (6,392 pairs under 0.7 um), and the ECO stage's two
+  clock rounds add 118 on the nets that they split and route again inside the
+  finished wiring (runs/r17_ecoclk_trials.rst). Eight methods are recorded: the
+  global router's layer range alone (r10, r11: 1,319 and 1,529), the guide rewrite
+  (r11b to r14: 553 to 583), a reroute with wider guides (trial r11c: 225), a
+  reroute held to M6 and M7 (trial r14e, stopped), the clock-first route stage
+  (trials r15a to r15h; 193 after r17's clock session), clock cell spacing after the
+  tree (trials r17p1 and r17p2: 258 and 230 after the clock session, and 9.7 ps of
+  setup lost at global route), a split ECO clock round under the clock obstruction
+  (trial r17e: 236 against 299 after one round, with 28 router violations left), and
+  the gated subtrees rebuilt with fewer, stronger buffers (trial r17fa: 48 on 24
+  nets after the clock session, +29.8 ps at global route, in the flow since commit
+  d9da861 but in no finished build). The package's rule check fails on it, so
+  `make handoff` ends with an error, and signoff/pending lists it.
+- Scan links between gated subtrees still take 2,303 hold cells in r17b (2,274
+  links; r14: 2,298 on 2,250), of 3,011 hold cells in all;
   the order by leaf net does not keep a chain inside one gated subtree.
 - The timing models' check values are scalars measured with ideal input
   transitions, and part 4 of the top-level read measures the models under the
   same constraints that their margins were measured with, so it is no independent
   test of them under other drivers.
-- The static drop at the specification's own load was not analysed.
 - The cell count is 71,114 synthesized against the plan's first estimate of
   50,000; the specification gives the measured figure by unit.
 - Timing and power through the SRAMs rest on the macros' typical-only views and
-  are estimates. The static IR drop counts the macros' power from Liberty only.
+  are estimates. The sign-off's static drop adds the specification's macro power to
+  the macros' Liberty power; `make static-drop` gives them the specification's figure
+  alone.
 - The top-level read's Tcl scripts repeat their kit reading in each file, and
   scripts/clock_tree_picture.py repeats the view set-up of the other picture
   scripts.
@@ -231,12 +284,12 @@ floorplan and scan checks, and `signoff run --early` on the placed database.
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage, saving its database under build/sumbel_kou; `route` runs four sessions (global route, upper clock nets alone, signals, joining run) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage, saving its database under build/sumbel_kou; `route` runs four sessions (global route, upper clock nets alone, signals, joining run), `eco` five rounds (two clock, two data, one of threshold swaps) |
 | `make preflight` | the tools, Python modules, kit paths and sign-off configuration that `make signoff` needs |
 | `make test` | model tests and own simulations of the RTL |
 | `make prove` | the mutant proof and its set-up checks |
 | `make ci` | the CI steps |
-| `make signoff` | every stage to the views, the whole `signoff run` (`--record`, so it writes runs/signoff.csv), then every own check whatever the others gave: rule check, reserved-track deck check, scan shift, tests, clock report, hold census, worst paths |
+| `make signoff` | every stage to the views, the whole `signoff run` (`--record`, so it writes runs/signoff.csv), then every own check whatever the others gave: rule check, reserved-track deck check, scan shift, tests, clock report, hold census, worst paths, static drop at the specification's load |
 | `make rules-check`, `scan-shift` | the rule check and the scan shift simulation on the finished database |
 | `make clock-report`, `hold-census`, `worst-paths` | SRAM clock arrival against the registers' mean, register spread and clock slew at TT, SS and FF, failing when an SRAM clock at SS is off its target of 100 +/- 20 ps; hold cells by path class; the five worst paths of each sign-off timing report |
 | `make cell-units` | the synthesis with the top-level units kept, counted by unit |
@@ -244,6 +297,7 @@ floorplan and scan checks, and `signoff run --early` on the placed database.
 | `make picture` | the layout picture of a stage |
 | `make handoff` | the hand-off package in build/handoff, with its manifest and the rule check of the package |
 | `make top-read` | the package read at a top level of four blocks: link, pins, arcs, model accuracy, route over the blocks |
+| `make static-drop` | OpenROAD's grid analysis of both rails at SS and 0.63 V, the cells with the sign-off's workload activity and each macro at the specification's full load, failing above 2% |
 | `make reserved-drc` | the kit's M6, M7, V6 and V7 rules over the finished GDS, as it is and with a chip wire on every reserved track; `RESERVED_FROM=handoff` reads the package instead |
 | `make clock-tree-picture` | the picture of the clock wiring above the leaf level by layer |
 
