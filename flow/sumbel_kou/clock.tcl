@@ -625,8 +625,8 @@ estimate_parasitics -placement
 # The tree builder sizes for the library's limit. A driver whose clock pins
 # see more than the constraints' clock transition, less a margin for the
 # routed wire, is upsized a step at a time, and split at the largest size.
-for {set round 1} {$round <= 3} {incr round} {
-    set changed [clock_repair::slew $settings(clock_slew_limit) $settings(clock_upsize)]
+for {set round 1} {$round <= $settings(clock_slew_rounds)} {incr round} {
+    set changed [clock_repair::slew $settings(clock_slew_limit) $settings(clock_upsize) $settings(clock_gate_upsize)]
     puts "clock: slew round $round, [llength $changed] nets changed"
     if {[llength $changed] == 0} {
         break

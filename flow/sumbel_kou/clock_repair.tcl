@@ -91,8 +91,10 @@ proc clock_repair::split {net driver} {
 # One pass over both clock networks. A driver whose pins see more than
 # limit (ps) moves one step up the list of sizes, or is split once it is at
 # the top of the list or off it. With an empty list every such net is split.
-# Returns the nets whose connections changed, new ones included.
-proc clock_repair::slew {limit sizes} {
+# A clock gate moves one step up gate_sizes; it cannot be split, and at the
+# top of its list or off it the net is left as it is. Returns the nets whose
+# connections or driver changed, new ones included.
+proc clock_repair::slew {limit sizes {gate_sizes {}}} {
     set block_db [ord::get_db_block]
     set changed {}
     foreach port {clk pclk} {
@@ -113,7 +115,12 @@ proc clock_repair::slew {limit sizes} {
             }
             set master [[$driver getMaster] getName]
             set position [lsearch -exact $sizes $master]
-            if {$position >= 0 && $position < [llength $sizes] - 1} {
+            set gate_position [lsearch -exact $gate_sizes $master]
+            if {$gate_position >= 0 && $gate_position < [llength $gate_sizes] - 1} {
+                replace_cell [$driver getName] [lindex $gate_sizes [expr {$gate_position + 1}]]
+                puts [format "clock_repair: %s at %.1f ps, clock gate %s upsized" [$net getName] $worst [$driver getName]]
+                lappend changed [$net getName]
+            } elseif {$position >= 0 && $position < [llength $sizes] - 1} {
                 replace_cell [$driver getName] [lindex $sizes [expr {$position + 1}]]
                 puts [format "clock_repair: %s at %.1f ps, %s upsized" [$net getName] $worst [$driver getName]]
                 lappend changed [$net getName]

@@ -7,6 +7,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/sumbel_kou/setup.tcl
+source flow/sumbel_kou/clock_repair.tcl
 
 stage::open_database 4_cts.odb $settings(corners)
 stage::read_rules
@@ -20,6 +21,33 @@ global_route \
     -congestion_report_file [report::file_path 5_1_grt congestion.rpt] \
     -congestion_iterations 100 \
     -verbose
+
+# Clock slew on global-route parasitics, before any clock net is routed. The
+# clock stage judges the tree on placement estimates, and upper nets whose
+# guides run long on M6 and M7 came out of detailed routing over the clock
+# target; the ECO clock rounds then split them and routed them again inside
+# the finished wiring, off the clock layers. The global-route estimate
+# follows the routed slew more closely, so the repair is made here, to a
+# limit below the target by the estimate's error (setup says how much).
+for {set round 1} {$round <= $settings(clock_route_rounds)} {incr round} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set changed [clock_repair::slew $settings(clock_route_slew_limit) $settings(clock_upsize) $settings(clock_gate_upsize)]
+    puts "global_route: clock slew round $round, [llength $changed] nets changed"
+    if {[llength $changed]} {
+        detailed_placement
+        global_connect
+    }
+    global_route -end_incremental
+    if {[llength $changed] == 0} {
+        break
+    }
+}
+
+# The rounds' edits leave nets marked for a new estimate, which the
+# global-route estimate does not clear, and repair_design then stops with
+# EST-0104 (inconsistent parasitics state). A placement estimate clears them.
+estimate_parasitics -placement
 
 # One repair round on global-route parasitics
 estimate_parasitics -global_routing

@@ -97,6 +97,29 @@ set settings(clock_gate_leaf_size) 40
 # and the buffer steps that meet it
 set settings(clock_slew_limit)  50
 set settings(clock_upsize)      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Clock gates step up the same way. Each gate drives its subtree's root
+# buffer, which stands at its registers' centre, 0.7 to 26 um from the gate
+# (median 10 um): in run r18's clock stage 45 gate nets read 50.5 to 82.9 ps
+# at SS with ICGx1, over the constraints' 60 ps on the clock path.
+set settings(clock_gate_upsize) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# A gate may need four steps, and each step or split loads the net above
+set settings(clock_slew_rounds) 6
+
+# The same repair on global-route parasitics, before detailed routing. The
+# clock stage estimates every clock net with the trunk wire RC, and a leaf
+# net routes on M2 to M4: run r18's gated leaf nets of 32 registers read up
+# to 117.4 ps at SS on global-route parasitics (281 register clock pins over
+# 60 ps), which the ECO clock rounds would have split inside the finished
+# wiring. Run r17's clock nets read 0.86 to 1.16 times their global-route
+# slew once routed (upper nets, SS), and the net closest to the target over
+# it came in at 48.0 ps there and 52.8 ps routed: a limit of 45 ps catches
+# every net that its ECO clock rounds split.
+set settings(clock_route_slew_limit) 45
+# A split or a larger gate loads the net above, so the rounds repeat until
+# nothing changes, at most this often. On run r18's clock stage database the
+# rounds changed 312, 66, 7, 4, 3 and 1 nets, and 13 nets were still over the
+# target after the sixth.
+set settings(clock_route_rounds) 12
 
 # SRAM clocks: a buffer each, on the register tree, arriving this far (ps,
 # slow corner) ahead of the registers' mean, to cover the macros' write hold
