@@ -29,7 +29,15 @@ global_route \
 # the finished wiring, off the clock layers. The global-route estimate
 # follows the routed slew more closely, so the repair is made here, to a
 # limit below the target by the estimate's error (setup says how much).
-for {set round 1} {$round <= $settings(clock_route_rounds)} {incr round} {
+#
+# Rounds run on the router's incremental routes until one changes nothing.
+# Those routes can lag behind a round's edits: in run r19 a clock gate's net
+# that a split had given a second load read under the limit in every later
+# round and 85.7 ps at SS once the saved guides were estimated again, the
+# same as a new global route gave. So the design is then routed again from
+# scratch and judged afresh, until a fresh route leaves nothing to change.
+proc clock_slew_round {round} {
+    global settings
     estimate_parasitics -global_routing
     global_route -start_incremental
     set changed [clock_repair::slew $settings(clock_route_slew_limit) $settings(clock_upsize) $settings(clock_gate_upsize)]
@@ -39,8 +47,36 @@ for {set round 1} {$round <= $settings(clock_route_rounds)} {incr round} {
         global_connect
     }
     global_route -end_incremental
-    if {[llength $changed] == 0} {
+    return [llength $changed]
+}
+
+set round 0
+for {set pass 1} {$pass <= $settings(clock_route_passes)} {incr pass} {
+    if {$pass > 1} {
+        puts "global_route: clock slew pass $pass, the design routed again"
+        global_route -congestion_iterations 100
+    }
+    set pass_changes 0
+    set rounds_run 0
+    while {$round < $settings(clock_route_rounds)} {
+        incr round
+        incr rounds_run
+        set changes [clock_slew_round $round]
+        incr pass_changes $changes
+        if {$changes == 0} {
+            break
+        }
+    }
+    if {$rounds_run == 0} {
+        puts "global_route: clock slew not settled, $round rounds spent"
         break
+    }
+    if {$pass_changes == 0} {
+        puts "global_route: clock slew settled in pass $pass after $round rounds"
+        break
+    }
+    if {$pass == $settings(clock_route_passes)} {
+        puts "global_route: clock slew not settled after $pass passes"
     }
 }
 

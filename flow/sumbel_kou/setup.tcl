@@ -119,7 +119,9 @@ set settings(clock_route_slew_limit) 45
 # nothing changes, at most this often. On run r18's clock stage database the
 # rounds changed 312, 66, 7, 4, 3 and 1 nets, and 13 nets were still over the
 # target after the sixth.
-set settings(clock_route_rounds) 12
+set settings(clock_route_rounds) 16
+# Passes of rounds, each after a new global route (global_route.tcl says why)
+set settings(clock_route_passes) 3
 
 # SRAM clocks: a buffer each, on the register tree, arriving this far (ps,
 # slow corner) ahead of the registers' mean, to cover the macros' write hold
