@@ -18,6 +18,35 @@ file mkdir $views
 
 if {$step eq "final"} {
     stage::open_database 5_eco_vt.odb $settings(corners)
+
+    # A net that bears a cell's name cannot stand beside that cell in a
+    # Verilog netlist. The clock stage named the nets of the rebuilt gated
+    # subtrees after their buffers, and in run r20 the sign-off's netlist
+    # reader stopped on the first of 400 of them ("Cannot add cell
+    # `\clkbuf_gate_1' because a signal with the same name was already
+    # created"), and its extraction left those nets without parasitics. Such a
+    # net takes the suffix _net here, before anything is written.
+    set block_db [ord::get_db_block]
+    set renamed 0
+    foreach net [$block_db getNets] {
+        set name [$net getName]
+        if {[$block_db findInst $name] eq "NULL"} {
+            continue
+        }
+        set new_name "${name}_net"
+        if {[$block_db findNet $new_name] ne "NULL"} {
+            error "final: $name is also a cell's name, and $new_name is taken"
+        }
+        $net rename $new_name
+        incr renamed
+    }
+    puts "final: $renamed nets named like a cell renamed with the suffix _net"
+    foreach net [$block_db getNets] {
+        if {[$block_db findInst [$net getName]] ne "NULL"} {
+            error "final: net [$net getName] still bears a cell's name"
+        }
+    }
+
     stage::read_rules
     set ::clock_tree_built 1
     stage::constrain
