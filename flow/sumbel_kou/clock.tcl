@@ -133,16 +133,18 @@ proc centre {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# The buffer's output net takes the suffix _net: a net that bears its cell's
+# name cannot stand beside it in a Verilog netlist (run r20)
 proc gate_buffer {name master x y input} {
     set block_db [ord::get_db_block]
-    if {[$block_db findInst $name] ne "NULL" || [$block_db findNet $name] ne "NULL"} {
+    if {[$block_db findInst $name] ne "NULL" || [$block_db findNet ${name}_net] ne "NULL"} {
         error "clock: $name exists already"
     }
     set buffer [odb::dbInst_create $block_db $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
-    set net [odb::dbNet_create $block_db $name]
+    set net [odb::dbNet_create $block_db ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     return $net
