@@ -1,6 +1,6 @@
-===========================================================
+=============================================================
 r18 to r20 Clock Slew Before the Clock Route, and the Residue
-===========================================================
+=============================================================
 
 The ECO stage's two clock rounds split every clock net whose routed wiring puts a
 pin over the flow's clock target (50 ps at SS, setting ``clock_slew_limit``) and
@@ -28,7 +28,7 @@ slew to each estimate, over the nets above 30 ps routed, is given in the followi
 table.
 
 ================ ===== ================================ ================================
-Nets, r17, SS    Count Routed / global route           Routed / clock stage
+Nets, r17, SS    Count Routed / global route            Routed / clock stage
 ================ ===== ================================ ================================
 Upper nets       254   mean 0.98, from 0.86 to 1.16     mean 1.08, from 0.92 to 1.84
 Leaf nets        36    mean 1.03, from 0.90 to 1.20     mean 1.09, from 0.64 to 1.49
