@@ -12,33 +12,35 @@ function, timing budget, floorplan and manufacturability rules are given in the
 Sumbel-KOU Specification, and its ports and registers in the Sumbel-KOU Interface.
 These notes give what the chip's top level receives and what it must provide.
 
-Every layout and timing figure below comes from run r17b, the build of record of
-release 1.1, unless another run is named. Run r17 was ``make signoff`` on a clean
-checkout of commit 896e75f with build/ empty, every stage rebuilt. Its sign-off
-failed on setup alone, by 6.9 ps at SS, because the last data round of the ECO stage
-had timed its pin swaps and a cloned cell against parasitics extracted before them.
-Commits 64106df and b7f3f25 end the ECO stage with a round of threshold swaps
-(``5_eco_vt``), which keep each cell's footprint, pins and wires, so the extracted
-parasitics stay exact. Run r17b is ``make signoff`` in a clean checkout of commit
-b7f3f25 with a copy of r17's build folder. Make found every stage up to the last data
-round unchanged and rebuilt the threshold round, the finishing stage, the views, the
-sign-off and the project's own checks. The ECO stage of r17b thus has five rounds, two
-for the clock, two for data and one of threshold swaps. The run is recorded in the
-run record r17 Build of Record.
+Every layout and timing figure below comes from run r20b, the build of record of
+release 1.2, unless another run is named. Run r20 was ``make signoff`` on a clean
+checkout of commit fe201c4 with build/ empty. Its sign-off stopped in the equiv,
+power and ir checks, because 400 clock nets bore the name of their buffer
+(``clkbuf_gate_N``), which a Verilog netlist cannot hold. Commit c1eca70 renames such
+nets in the finishing stage with the suffix ``_net``. Run r20b is ``make signoff`` in
+a clean checkout of commit c1eca70 with a copy of r20's build folder. Make found every
+stage up to the threshold round of the ECO stage unchanged by the content of its
+inputs and reran the finishing stage, the views, the sign-off and the project's own
+checks. Run r20b is therefore not one build from an empty build folder, and its
+layout up to the threshold round is that of run r20. Since release 1.1 the flow
+upsizes the clock gates and repairs clock slew on global-route parasitics before the
+clock route, and the clock rounds of the ECO stage split no net in run r20. The run
+is recorded in the run record r20 Build of Record.
 
-The sign-off command passes run r17b. ``signoff run`` ended SIGNOFF PASS with 28
-checks passed, and ``signoff run --release`` on the same build ended SIGNOFF PASS with
-29. The worst setup slack at SS is +10.0 ps in func mode and +73.9 ps in shift mode,
-the worst hold slack is +8.1 ps at FF and +8.7 ps at SS, and the data slew, clock slew
-and port skew limits are met (sections 6 and 8).
+The sign-off command passes run r20b. ``signoff run`` ended SIGNOFF PASS with 28
+checks passed, and ``signoff run --release`` on a copy of the same build folder ended
+SIGNOFF PASS with 29. The worst setup slack at SS is +21.1 ps in func mode and
++93.4 ps in shift mode, the worst hold slack is +6.4 ps at FF and +26.0 ps at SS, and
+the data slew, clock slew and port skew limits are met (sections 6 and 8).
 
 The block is nevertheless not signed off as a whole. The rule check of the
-requirements still fails the clock layer rule on run r17b, with 311 clock wire pieces
-off M6 and M7 (section 7.3, r14: 583), and that rule stays pending with eight
-methods recorded. With a chip wire on every reserved track, the kit's deck adds no
-marker to the layout of r17b (section 7.4), and the package of r17b reads at a top
-level of four blocks with all five parts passing (section 2). Section 12 lists what
-is open.
+requirements still fails the clock layer rule on run r20b, with 74 clock wire pieces
+off M6 and M7 (section 7.3, r17b: 311), and that rule stays pending with eleven
+methods recorded. The clock report also fails on run r20b, because two SRAM clocks
+arrive less than 80 ps ahead of the registers' mean at SS (section 6). With a chip
+wire on every reserved track, the kit's deck adds no marker to the layout of r20b
+(section 7.4), and the package of r20b reads at a top level of four blocks with all
+five parts passing (section 2). Section 12 lists what is open.
 
 The run-dependent tables are printed for any build folder by
 ``integration_figures.py`` (section 13), so they can be refreshed from a later run.
@@ -81,9 +83,9 @@ itself.
 
 The SDC files carry the block's own constraints. Their input and output delays are
 given against a reference pin inside the block, the clock pin of the register
-nearest the mean clock arrival (section 8), which in the views of run r17b is
-``batch_base[48]$_DFFE_PP_/CLK`` for ``clk`` and ``prdata[10]$_SDFFE_PN0P_/CLK`` for
-``pclk``.
+nearest the mean clock arrival (section 8). In the func constraints of run r20b this
+is ``pass_entries[1]$_DFFE_PP_/CLK`` for ``clk`` and ``prdata[10]$_SDFFE_PN0P_/CLK`` for
+``pclk``, and the shift constraints take ``count_host$_SDFF_PP0_/CLK`` for ``clk``.
 
 The abstract is written by OpenROAD from the real shapes and then reduced by
 ``scripts/abstract_compact.py``. Below M6 the shapes become one cover of the die on
@@ -116,37 +118,37 @@ follow the transition of the top's driver, and the block's own sign-off, which
 drives every input with ``BUFx2_ASAP7_75t_L``, is the reference for a slow driver.
 The output arcs are tables of load.
 
-The views of the package were written by the views stage of run r17b from its
-finished database. The package was built by ``make handoff`` in a clean checkout of
-commit b7f3f25 with a copy of r17b's build folder, where make found the views up to
-date. It took 172 s. Its manifest gives the run as ``r17, make signoff of commit
-b7f3f25``, and the files it lists are those of r17b's views, the compact abstract and
-the corrected models included. ``make handoff`` ended with an error only because
-the package's rule check fails the clock layer rule with 311 pieces, as it did on run
-r14 with 583 (section 7.3). Sections 3 to 10 take their figures from the run's build
-folder, which holds the views that the package copies.
+The views of the package were written by the views stage of run r20b from its
+finished database. The package was built by ``make handoff HANDOFF_RUN=r20b`` in a
+clean checkout of commit c1eca70 with a copy of r20b's finished build folder, where
+make found the views up to date. It took 132 s. Its manifest gives the commit as
+c1eca70 and the run as r20b, and the files it lists are those of r20b's views, the
+compact abstract and the corrected models included. ``make handoff`` ended with an
+error only because the package's rule check fails the clock layer rule with 74
+pieces, as it did on run r17b with 311 (section 7.3). Sections 3 to 10 take their
+figures from the run's build folder, which holds the views that the package copies.
 
-The package of run r17b was read as a chip top level reads it, by ``make top-read``
+The package of run r20b was read as a chip top level reads it, by ``make top-read``
 on a card of four blocks, in the same checkout after ``make handoff``. The read took
-3,911 s and passed all five parts, with the card route described in section 7.4. Its
+3,413 s and passed all five parts, with the card route described in section 7.4. Its
 results are given in the following table.
 
 ==== ============================================ ====== =====================================
-Part Check                                        Result Figures (run r17b)
+Part Check                                        Result Figures (run r20b)
 ==== ============================================ ====== =====================================
 1    card of four blocks links on LEF and Liberty pass   4 of 4 instances linked
 2    pins and directions against the netlist      pass   ``VDD`` and ``VSS`` are ``pg_pin``
 3    timing arcs of every port                    pass   652 ports with arcs, 20 without as
                                                          expected
 4    model accuracy against the routed block      pass   0 of 650 port checks outside 10 ps,
-                                                         worst 0.65 ps
+                                                         worst 0.53 ps
 5    card floorplan and route over the blocks     pass   32 of 32 feedthroughs straight, 0
                                                          router violations, 0 in the checker's
                                                          read-back (section 7.4)
 ==== ============================================ ====== =====================================
 
 Part 4 compares each port's slack in the models with that of the routed block and its
-extraction, setup at SS and hold at FF, so the corrected models of run r17b match the
+extraction, setup at SS and hold at FF, so the corrected models of run r20b match the
 block's own port timing to within 1 ps.
 
 3 Outline and Pins
@@ -155,7 +157,7 @@ block's own port timing to within 1 ps.
 3.1 Outline
 -----------
 
-The block is a rectangle of 247.296 um by 176.640 um (run r17b, 43,682.4 um2), with
+The block is a rectangle of 247.296 um by 176.640 um (run r20b, 43,682.4 um2), with
 its origin at the lower left corner. The core runs from 2.160 to 245.052 um in x and
 from 2.160 to 174.420 um in y. The sides are whole multiples of the reserved-track
 pitch of 0.256 um (section 7).
@@ -168,7 +170,7 @@ clock, reset and scan pins on the north edge. The south edge, along the macro ro
 has no pins. Every signal pin is a rectangle 0.240 um deep from the die edge, 0.024 um
 wide on M4 and M5 and 0.032 um wide on M7. The pins lie on the tracks of their layer,
 and the M7 pins keep one free track to each reserved track. The pin positions of run
-r17b are given in the following table, as y on the west and east edges and as x on the
+r20b are given in the following table, as y on the west and east edges and as x on the
 north edge, measured at the pin centre.
 
 ====================== ===================== ===== ===== ==== =================== ==========
@@ -206,13 +208,13 @@ scan                   ``scan_out``          north M5    16   154.572 to 242.412
 Bus bits are in ascending order along the edge, bit 0 lowest in y or in x. The pitch
 is the median step within the bus, and single steps can differ by one track where a
 track is skipped. The west edge holds 260 pins, the east edge 293 and the north edge
-119 (run r17b). The scan pins of each chain are listed in section 10.
+119 (run r20b). The scan pins of each chain are listed in section 10.
 
 4 Macros
 ========
 
 The eight SRAM macros stand in one row along the south edge, with a 2 um placement
-halo. Their placement in run r17b is given in the following table, with the DEF
+halo. Their placement in run r20b is given in the following table, with the DEF
 orientation (FN is mirrored in x, FS mirrored in y). Macros of a pair face a shared
 pin channel. All eight are FIXED.
 
@@ -239,7 +241,7 @@ derate each way to their cell delays.
 --------------------------
 
 The block's supply pins are its VDD and VSS straps on M9, which run the height of the
-core. The top-level grid connects to them. The straps of run r17b are given in the
+core. The top-level grid connects to them. The straps of run r20b are given in the
 following table.
 
 ===== ===== ====== ========== ========== ====================== ================
@@ -278,30 +280,30 @@ rail exceeds 2% of 0.63 V, and also when an input is missing, more than 1% of th
 pins take no workload activity, the macros differ from the table or the analysis
 does not complete. ``STATIC_DROP_ACTIVITY`` names another activity file.
 
-On run r17b the check passed on both rails. The cells took 19.09 mW from OpenSTA at
+On run r20b the check passed on both rails. The cells took 18.36 mW from OpenSTA at
 SS, and the macros 8.20 mW at full load in place of the 18.29 mW of their Liberty
-views, 27.29 mW in all. The results are given in the following table, with the
+views, 26.56 mW in all. The results are given in the following table, with the
 worst terminal of each rail.
 
 ===== ========== ======= ======================================
 Net   Drop (mV)  Drop    Worst point
 ===== ========== ======= ======================================
 VDD   3.11       0.493%  ``FILLER_156_3620`` (198.018, 44.550)
-VSS   2.99       0.475%  ``FILLER_309_3339`` (182.520, 85.860)
+VSS   2.99       0.474%  ``FILLER_309_3339`` (182.520, 85.860)
 ===== ========== ======= ======================================
 
 The sign-off also analyses the static drop, with ideal supplies on the 12 M9 pin
-shapes of each net, at 0.7 V and with the power of the workload test at TT (49.0 mW
-in all, run r17b). The sign-off's figure ``macro_power_mw`` puts 27.1 mW of it in the
+shapes of each net, at 0.7 V and with the power of the workload test at TT (48.3 mW
+in all, run r20b). The sign-off's figure ``macro_power_mw`` puts 27.1 mW of it in the
 macros, which is the 18.9 mW of the eight macro instances in the power report's
 instance table plus the 8.2 mW that the sign-off limits add for them
-(``power.macro_mw``). The results of run r17b are given in the following table.
+(``power.macro_mw``). The results of run r20b are given in the following table.
 
 ===== ========== ======= ======================================================
 Net   Drop (mV)  Drop    Worst point
 ===== ========== ======= ======================================================
 VDD   3.52       0.503%  ``clkbuf_sram_u_meta_ram1_u_macro`` (198.126, 44.55)
-VSS   3.38       0.483%  ``clkbuf_sram_u_bank_b_ram0_u_macro`` (182.682, 85.86)
+VSS   3.37       0.482%  ``clkbuf_sram_u_bank_b_ram0_u_macro`` (182.682, 85.86)
 ===== ========== ======= ======================================================
 
 Note that the macros' typical power view alone gives them more power on the workload
@@ -313,11 +315,11 @@ the typical view and are estimates.
 
 ``clk`` (1.25 ns) and ``pclk`` (10 ns) are independent clocks and need no phase
 relation. Both enter on M7 at the middle of the north edge. Their trees are built
-inside the block to a clock transition of 60 ps at TT. In run r17b the worst register
-clock transition at TT is 41.3 ps, and none of the 19,501 register clock pins exceeds
+inside the block to a clock transition of 60 ps at TT. In run r20b the worst register
+clock transition at TT is 49.6 ps, and none of the 19,501 register clock pins exceeds
 60 ps.
 
-The clock insertion delay of run r17b from each clock pin to the register clock pins
+The clock insertion delay of run r20b from each clock pin to the register clock pins
 is given in the following table, from ``make clock-report`` (scripts/clock_report.tcl)
 on the finished database and its extraction, in func mode with the constraints'
 driving cells and derates (late arrival, 5% late derate).
@@ -325,54 +327,59 @@ driving cells and derates (late arrival, 5% late derate).
 ====== ======== ========== ========= ========= ========= ===========
 Corner Clock    Registers  Min (ps)  Mean (ps) Max (ps)  Spread (ps)
 ====== ======== ========== ========= ========= ========= ===========
-SS     ``clk``  19,233     265.9     291.7     331.4     65.6
-TT     ``clk``  19,233     198.5     218.2     253.6     55.1
-FF     ``clk``  19,233     160.5     176.8     209.7     49.2
-SS     ``pclk`` 268        132.1     136.1     146.2     14.1
-TT     ``pclk`` 268        99.3      103.5     111.9     12.7
-FF     ``pclk`` 268        80.3      84.7      92.5      12.2
+SS     ``clk``  19,233     242.3     275.8     313.8     71.5
+TT     ``clk``  19,233     181.2     207.3     235.4     54.2
+FF     ``clk``  19,233     145.8     168.6     191.3     45.5
+SS     ``pclk`` 268        125.6     129.7     137.0     11.4
+TT     ``pclk`` 268        94.2      98.1      104.0     9.9
+FF     ``pclk`` 268        75.9      80.0      85.4      9.5
 ====== ======== ========== ========= ========= ========= ===========
 
 The same figures without derates, from a session of ``integration_latency.tcl`` on
-the same database of run r17b, are given in the following table. The top's clock
+the same database of run r20b, are given in the following table. The top's clock
 tree should be balanced against the mean register arrival, because the port budgets
 are measured from it (section 8).
 
 ====== ======== ========= ========= =========
 Corner Clock    Min (ps)  Mean (ps) Max (ps)
 ====== ======== ========= ========= =========
-SS     ``clk``  237.2     277.8     315.6
-TT     ``clk``  177.9     207.8     241.5
-FF     ``clk``  144.0     168.4     199.7
-SS     ``pclk`` 120.2     129.6     139.3
-TT     ``pclk`` 90.7      98.5      106.6
-FF     ``pclk`` 73.4      80.7      88.1
+SS     ``clk``  214.7     262.7     298.9
+TT     ``clk``  162.0     197.4     224.2
+FF     ``clk``  131.9     160.6     182.2
+SS     ``pclk`` 114.0     123.5     130.4
+TT     ``pclk`` 85.8      93.4      99.1
+FF     ``pclk`` 69.5      76.2      81.3
 ====== ======== ========= ========= =========
 
 In the first table all three figures are late arrivals. In the second, Min is the
 earliest early arrival and Mean and Max are taken over the late arrivals. The SRAM
 clock pins are sinks of the same tree and arrive ahead of the registers, against a
 target of 100 ps ahead of the registers' mean at SS with a tolerance of 20 ps.
-In run r17b all eight macros arrive within it, 82.7 to 116.6 ps ahead at SS, and
-``make clock-report`` passed. The two metadata macros are clocked through a branch
-of their own and arrive 95.7 and 92.8 ps ahead, where in run r14 they arrived only
-21.0 and 17.7 ps ahead. The arrivals of run r17b, from the same report with the
-constraints' derates, are given in the following table.
+In run r20b the eight macros arrive 77.1 to 97.5 ps ahead at SS. Two of them,
+``u_meta_ram1`` (79.0 ps) and ``u_suffix_ram1`` (77.1 ps), lie outside the tolerance,
+so ``make clock-report`` fails on run r20b and the miss is listed in section 12. The
+clock stage chooses the taps against the mean of the registers outside the gated
+subtrees, whereas the report takes the mean of all registers, and in run r20b the
+gated registers arrive 32.6 ps before the others at SS (Sumbel-KOU Specification,
+section 12). The two metadata macros are clocked through a branch of their own and
+arrive 81.9 and 79.0 ps ahead (run r17b: 95.7 and 92.8 ps). The arrivals of run
+r20b, from the same report with the constraints' derates, are given in the
+following table.
 
 ========================= ============= ============= ============= =============
 Macro                     Arrival at SS Ahead at SS   Ahead at TT   Ahead at FF
 ========================= ============= ============= ============= =============
-``u_suffix_ram0.u_macro`` 175.1 ps      116.6 ps      86.3 ps       69.8 ps
-``u_suffix_ram1.u_macro`` 209.0 ps      82.7 ps       57.7 ps       43.7 ps
-``u_bank_a_ram0.u_macro`` 191.1 ps      100.7 ps      72.7 ps       56.9 ps
-``u_bank_a_ram1.u_macro`` 193.8 ps      97.9 ps       71.4 ps       56.3 ps
-``u_bank_b_ram0.u_macro`` 198.2 ps      93.5 ps       68.4 ps       54.1 ps
-``u_bank_b_ram1.u_macro`` 200.1 ps      91.6 ps       66.6 ps       52.2 ps
-``u_meta_ram0.u_macro``   196.0 ps      95.7 ps       68.9 ps       53.9 ps
-``u_meta_ram1.u_macro``   199.0 ps      92.8 ps       65.6 ps       50.3 ps
+``u_suffix_ram0.u_macro`` 178.4 ps      97.5 ps       72.1 ps       58.5 ps
+``u_suffix_ram1.u_macro`` 198.7 ps      77.1 ps       53.5 ps       40.4 ps
+``u_bank_a_ram0.u_macro`` 186.4 ps      89.4 ps       64.7 ps       50.6 ps
+``u_bank_a_ram1.u_macro`` 182.2 ps      93.7 ps       71.0 ps       58.1 ps
+``u_bank_b_ram0.u_macro`` 191.9 ps      83.9 ps       63.8 ps       52.0 ps
+``u_bank_b_ram1.u_macro`` 193.8 ps      82.1 ps       62.0 ps       50.2 ps
+``u_meta_ram0.u_macro``   194.0 ps      81.9 ps       59.5 ps       47.1 ps
+``u_meta_ram1.u_macro``   196.9 ps      79.0 ps       56.2 ps       43.6 ps
 ========================= ============= ============= ============= =============
 
-The Liberty views carry the clock tree path arcs of the following table (run r17b,
+The Liberty views carry the clock tree path arcs of the following table (run r20b,
 rise / fall). Each arc is the block's clock arrival without derates and without a
 driving cell on the clock pin, the maximum taken over the registers and the minimum
 over every sink, the SRAM macros included. A session on the database of run r13
@@ -384,10 +391,10 @@ accounts for the difference between them and the arcs.
 ====== ======== ====================== ======================
 Corner Clock    min_clock_tree_path    max_clock_tree_path
 ====== ======== ====================== ======================
-SS     ``clk``  130.6 / 140.8 ps       283.1 / 306.3 ps
-SS     ``pclk`` 95.6 / 104.3 ps        114.0 / 121.7 ps
-FF     ``clk``  86.6 / 90.2 ps         187.0 / 197.5 ps
-FF     ``pclk`` 64.2 / 66.5 ps         78.6 / 81.4 ps
+SS     ``clk``  133.8 / 142.9 ps       266.5 / 287.7 ps
+SS     ``pclk`` 90.6 / 99.3 ps         106.2 / 114.0 ps
+FF     ``clk``  88.4 / 91.2 ps         169.4 / 176.9 ps
+FF     ``pclk`` 60.0 / 61.9 ps         71.6 / 73.9 ps
 ====== ======== ====================== ======================
 
 A top level that times the block from its Liberty models adds the delay of its own
@@ -396,8 +403,8 @@ compared with the tables. The mean register arrival, against which the top's clo
 tree is balanced, is given only in the tables, and it includes the delay of
 ``BUFx4_ASAP7_75t_L``.
 
-The pin capacitance is 15.47 fF on ``clk`` and 11.92 fF on ``pclk`` at SS, and 16.39 fF
-and 12.38 fF at FF (Liberty views of run r17b).
+The pin capacitance is 15.25 fF on ``clk`` and 10.30 fF on ``pclk`` at SS, and 16.17 fF
+and 10.76 fF at FF (Liberty views of run r20b).
 
 7 Routing over the Block
 ========================
@@ -419,7 +426,7 @@ M7    vertical   x = 0.016 + 0.256n   0.064 um   0.032 um   966
 
 The positions count from the block origin. A top-level wire on a reserved track at
 the kit's width and spacing (0.032 um each) keeps clear of every block shape, and
-breaks no rule of the kit's LEF against them, and on run r17b the kit's KLayout deck
+breaks no rule of the kit's LEF against them, and on run r20b the kit's KLayout deck
 finds no added marker either (section 7.4). The abstract LEF shows the reserved
 tracks open and blocks the remaining M6 and M7 tracks with obstructions taken from
 the real shapes.
@@ -464,31 +471,33 @@ shapes on or within spacing of a reserved track, clock wires off M6 and M7 above
 leaf level, and reserved tracks blocked in the abstract. The requirement is zero of
 each.
 
-7.3 Result on Run r17b
+7.3 Result on Run r20b
 ----------------------
 
-The check of run r17b (``make rules-check`` on the finished database and its
+The check of run r20b (``make rules-check`` on the finished database and its
 abstract) printed:
 
 .. code-block:: text
 
    check_rules: padding             0 violations among 27500 padded cells
    check_rules: reserved track      0 shapes on or within spacing of a reserved M6 or M7 track
-   check_rules: clock layers      311 wires off M6/M7 on 117 nets, of 769 clock nets above the leaf level (769 routed)
-   check_rules: FAIL clock layers: 311 wires
-   check_rules: abstract LEF       0 reserved tracks blocked, in 65677 M6 and M7 shapes
+   check_rules: clock layers       74 wires off M6/M7 on 33 nets, of 315 clock nets above the leaf level (315 routed)
+   check_rules: FAIL clock layers: 74 wires
+   check_rules: abstract LEF       0 reserved tracks blocked, in 61500 M6 and M7 shapes
    check_rules: FAILED (1)
 
 The reserved tracks are clear in the layout and open in the abstract, and no cell
-lacks its padding. The clock layer rule fails, with 311 wire pieces on 117 of the 769
-clock nets above the leaf level, and 51.8, 79.5, 72.9 and 17.2 um of upper clock
-wiring on M5, M4, M3 and M2 (run r14: 583 pieces on 228 of 763 nets). The route stage
-of r17 left 193 pieces on 104 nets, and the two clock rounds of the ECO stage added
-118 on the nets that they split or routed again. That rule concerns the block's clock
-routing and not the tracks that the chip uses. It stays pending with eight methods
-recorded, so the block is signed off by the sign-off command but not as a whole. The
-check in the package of run r17b reads the package's DEF and abstract and gives the
-same result, so ``make handoff`` ends with an error after writing the package.
+lacks its padding. The clock layer rule fails, with 74 wire pieces on 33 of the 315
+clock nets above the leaf level, and 13.5, 13.4, 8.9 and 2.1 um of upper clock
+wiring on M5, M4, M3 and M2 (run r17b: 311 pieces on 117 of 769 nets). The clock
+session of run r20 left all 74 pieces. The clock rounds of the ECO stage split no
+net and the data rounds changed no upper clock wire, so the finished database keeps
+the same pieces (run r17: 193 after the route stage, 311 finished). That rule
+concerns the block's clock routing and not the tracks that the chip uses. It stays
+pending with eleven methods recorded, so the block is signed off by the sign-off
+command but not as a whole. The check in the package of run r20b reads the
+package's DEF and abstract and gives the same result, so ``make handoff`` ends with
+an error after writing the package.
 
 7.4 Route over the Block at a Top Level
 ---------------------------------------
@@ -500,7 +509,7 @@ routes the rest and checks everything. Left to itself, the router had taken 12 o
 the 32 off their track for short stretches on run r14's package, although its
 checker finds no violation with all of them straight, so a chip that routes its
 reserved-track nets itself should draw them on their tracks the same way. In the
-read of run r17b's package, the card routed 60 nets with 0 router violations, 0
+read of run r20b's package, the card routed 60 nets with 0 router violations, 0
 unrouted nets, every feedthrough straight on its track, no M6 or M7 shape over a
 block off a reserved track, and 0 violations from the router's checker on the card
 read back from its database.
@@ -508,7 +517,7 @@ read back from its database.
 The kit's KLayout deck judges the real layout more strictly. ``make reserved-drc``
 runs its M6, M7, V6 and V7 sections on the block's GDS (the package's with
 ``RESERVED_FROM=handoff``) as it is and with a wire on every reserved track across
-the die. On the layout of run r17b, with 690 wires on M6 and 966 on M7, the check
+the die. On the layout of run r20b, with 690 wires on M6 and 966 on M7, the check
 passed and the wires add no marker. The block alone has one marker in these sections
 (``V7.M8.AUX.2``), which the wired layout repeats, and no ``M6.S.3`` marker.
 
@@ -518,9 +527,9 @@ which lies at rail height off the track grid, was 40 to 46 nm across from a sign
 wire that ended less than 40 nm beyond the landing. The deck requires 40 nm between
 such ends up to 48 nm across, and the router's end-of-line rule covers 40 nm only.
 The route stage now blocks every M6 track at 40 to 48 nm from a landing, along the
-landing and 8 nm beyond (``line_ends::keep_out``), and the clock session of r17
+landing and 8 nm beyond (``line_ends::keep_out``), and the clock session of r20
 placed 1,240 such keep-outs on 40 tracks. With these keep-outs in the route of
-r17b, the block shows no ``M6.S.3`` marker and the chip wires add no ``M6.S.4``
+r20b, the block shows no ``M6.S.3`` marker and the chip wires add no ``M6.S.4``
 marker. No M7, V6 or V7 rule is broken by the chip wires, and the deck's M7
 tip-to-tip rules cannot report a wire on the M7 track grid.
 
@@ -560,10 +569,10 @@ block's own timing assumes these, and the Liberty models cover other drivers and
 loads. Setup uncertainty is 35 ps and hold uncertainty 10 ps in
 every mode.
 
-In run r17b the port registers of ``clk`` lie within 15.2 ps of the mean arrival at
-SS (1,388 registers, limit 62.5 ps) and those of ``pclk`` within 3.4 ps (69
-registers). The worst output setup slack is 326 ps at SS (``s_ingest_tready``) and
-the worst output hold slack 44 ps at FF (``m_sorted_tdata[80]``).
+In run r20b the port registers of ``clk`` lie within 31.7 ps of the mean arrival at
+SS (1,388 registers, limit 62.5 ps), 23.6 ps at TT and 21.0 ps at FF, and those of
+``pclk`` within 3.1 ps at SS (69 registers). The worst output setup slack is 322 ps at
+SS (``s_ingest_tready``) and the worst output hold slack 49 ps at FF (``prdata[0]``).
 
 The resets have no budget. They take an input delay of 0, and the path from each
 reset pin to its synchronizers is bounded to 1,250 ps with no hold check. The fall of
@@ -602,7 +611,7 @@ shift   10 ns        10 ns        1             1             ``scan_en`` and ``
 
 While ``scan_mode`` is 1 the reset synchronizer outputs follow the reset pins, every
 SRAM chip enable is held low and the clock gates are enabled on their test enable.
-The ten synchronizer flip-flops stay out of the chains. The chains of run r17b and
+The ten synchronizer flip-flops stay out of the chains. The chains of run r20b and
 their pins, all on M5 on the north edge, are given in the following table. An
 inverting chain delivers the bit shifted in inverted at ``scan_out``.
 
@@ -627,12 +636,12 @@ Chain  Clock    Flops  Inverting   ``scan_in`` x (um)      ``scan_out`` x (um)
 15     ``pclk`` 264    no          82.668                  242.412
 ====== ======== ====== =========== ======================= ========================
 
-The chains hold 19,491 flip-flops in all (run r17b). ``make scan-shift`` shifted a
-pattern through every chain of the finished database of run r17b in a gate-level
+The chains hold 19,491 flip-flops in all (run r20b). ``make scan-shift`` shifted a
+pattern through every chain of the finished database of run r20b in a gate-level
 simulation, with ``rst_n`` and ``presetn`` held high and ``pclk`` a quarter period
 behind ``clk``, and all 16 chains passed. The shift mode meets setup and hold at SS,
-TT and FF in the sign-off of run r17b (worst setup slack 73.9 ps at SS, worst hold
-slack 8.1 ps at FF).
+TT and FF in the sign-off of run r20b (worst setup slack 93.4 ps at SS, worst hold
+slack 6.4 ps at FF).
 
 11 Stream Obligations
 =====================
@@ -661,21 +670,27 @@ at every corner. The following figures rest on it and are estimates:
 * the SS and FF Liberty models, wherever a path inside the block touches a macro,
 * the SRAM clock arrivals and the insertion delay figures of section 6 at the SRAM
   clock pins,
-* the block's power (49.0 mW at TT on the workload, 27.1 mW of it in the macros by
-  the sign-off's figure ``macro_power_mw``) and the static drop of section 5.2,
+* the block's power (48.3 mW at TT on the workload in run r20b, 27.1 mW of it in the
+  macros by the sign-off's figure ``macro_power_mw``) and the static drop of
+  section 5.2,
 * the hold of the macro inputs, which the SRAM clock advance is sized for.
 
 The port budgets themselves do not depend on the macro views, but the block's paths
-behind the ports have not been traced for macro arcs (run r17b). The top-level owner
-should keep margin on paths to and from the block until characterized macro views
-exist.
+behind the ports have not been traced for macro arcs on run r20b. The top-level
+owner should keep margin on paths to and from the block until characterized macro
+views exist.
 
-The following items are open or were not checked on run r17b:
+The following items are open or were not checked on run r20b:
 
-* Run r17b is signed off by the sign-off command but not as a whole. The rule check
-  of the requirements fails the clock layer rule with 311 wire pieces off M6 and M7 on
-  117 of the 769 clock nets above the leaf level, and the rule stays pending with
-  eight methods recorded (section 7.3).
+* Run r20b is signed off by the sign-off command but not as a whole. The rule check
+  of the requirements fails the clock layer rule with 74 wire pieces off M6 and M7 on
+  33 of the 315 clock nets above the leaf level, and the rule stays pending with
+  eleven methods recorded (section 7.3).
+* ``make clock-report`` fails on run r20b. The SRAM clocks arrive 77.1 to 97.5 ps
+  ahead of the registers' mean at SS, and ``u_meta_ram1`` (79.0 ps) and
+  ``u_suffix_ram1`` (77.1 ps) lie outside the target of 100 ps with its tolerance of
+  20 ps (section 6). This is a listed miss. The sign-off's hold slack passes at every
+  corner (+6.4 ps at FF).
 * No dynamic drop analysis was run, and the electromigration figures of the drop
   analyses were not checked against a limit.
 * There is no TT Liberty view, no timing model of the shift mode and no capture-mode
@@ -696,7 +711,7 @@ follows:
 
 .. code-block:: sh
 
-   python3 scripts/integration_figures.py --build build/sumbel_kou --run r17b \
+   python3 scripts/integration_figures.py --build build/sumbel_kou --run r20b \
        --signoff build/signoff/sumbel_kou/report.json \
        --latency build/latency/ss.log --latency build/latency/tt.log --latency build/latency/ff.log
 

@@ -633,12 +633,19 @@ those pins.
 The nets of the first three levels below each clock port that drive only buffers
 (the trunk) carry a non-default rule of double spacing on M6 and M7. The roots of
 the 80 gated subtrees keep the default rule, because with it they overflowed
-global routing. Every clock pin must switch within 60 ps at TT, and the
+global routing. Each gated subtree is one root buffer under its gate and leaf
+buffers of up to 40 registers, built by the clock stage in place of the tree
+builder's subtree. Every clock pin must switch within 60 ps at TT, and the
 constraints set this limit as the clock transition. The clock stage holds every
 clock net to 50 ps at SS on placement estimates, by a larger driver or, at the
-largest, by a second driver that takes half the sinks. The ECO stage does the same
-on the extracted wires, where a leaf net whose sinks lie far apart can route long
-on the lower layers. Its clock rounds change only clock nets, and its data rounds
+largest, by a second driver that takes half the sinks. A clock gate steps up from
+``ICGx1`` to ``ICGx5`` and is never split. The clock stage times every clock net
+with the trunk's wire resistance and capacitance, while a leaf net routes on M2 to
+M4, so the global route stage repeats the repair on global-route parasitics to
+45 ps before any clock net is routed, in passes that each start from a new global
+route. The ECO stage does the same on the extracted wires. In run r20 its clock
+rounds found no net to split, where in run r17 they split 21 nets and added 118
+wire pieces below M6. Its clock rounds change only clock nets, and its data rounds
 never touch them. A data repair timed against a split clock net before that net is
 routed and extracted sees no wire on it, and reads tens of picoseconds too
 optimistic. The flow runs two clock rounds ahead of the data rounds. The second
@@ -669,8 +676,16 @@ from the tree net whose arrival with the branch comes closest to the target, and
 carries the trunk rule. Macros whose clock buffers lie within 40 um of
 each other share a branch. The metadata macros on the east edge take one, because
 the tree nets near them arrive only about 20 ps ahead of the mean (run r14). In run
-r17b the clock report gives the eight macros 82.7 to 116.6 ps ahead of the mean at
-SS, and the metadata pair 95.7 and 92.8 ps through their branch.
+r17b the clock report gave the eight macros 82.7 to 116.6 ps ahead of the mean at
+SS. In run r20b it gives 77.1 to 97.5 ps, the metadata pair 81.9 and 79.0 ps
+through their branch, so ``u_meta_ram1`` (79.0 ps) and ``u_suffix_ram1`` (77.1 ps)
+miss the tolerance. The clock stage chooses the taps against the mean of the
+registers outside the gated subtrees, while the clock report takes the mean of all
+registers. With the rebuilt gated subtrees and the larger gates, the gated
+registers arrive 32.6 ps before the others at SS in r20b (260.7 against 293.3 ps),
+so the mean of all registers lies 17.5 ps before the one that the taps were chosen
+against. Against the mean outside the gated subtrees, the eight macros are 94.6 to
+114.9 ps ahead.
 
 The metadata macros' own paths allow the advance at SS given in the following
 table, with the flow's margins of 10 ps on hold and 0 on setup. The least advance

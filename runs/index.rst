@@ -48,6 +48,13 @@ r17p2 7d5a084           8      clock route      +14.1 (grt) 0            +6.7 (F
 r17fa 7d5a084           8      clock route      +29.8 (grt) 0            +9.4 (FF)    0          0      not kept
 r17fb 7d5a084           8      clock route      +30.5 (grt) 0            +9.9 (FF)    0          0      not kept
 r17e  7d5a084           8      ECO round        -15.1       -458.9       -6.1 (FF)    n/a        28     not kept
+r18   7d5a084           8      clock route      +29.8 (grt) 0            +9.4 (FF)    0          n/a    not kept
+r18g  7d5a084           8      clock route      +29.8 (grt) 0            +10.0 (FF)   0          0      not kept
+r19   7d5a084           8      detailed route   +11.6 (grt) 0            +10.0 (FF)   0          0      not kept
+r20   7d5a084           8      sign-off         +10.1       0            +10.0 (FF)   0          0      12,992
+r20b  7d5a084           8      sign-off         +21.1       0            +6.4 (FF)    0          0      12,992
+r20sa 7d5a084           8      clock route      +28.6 (grt) 0            +9.8 (FF)    0          0      not kept
+r20sb 7d5a084           8      detailed route   -24.1       -321.9       -8.0 (FF)    0          0      not kept
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -101,6 +108,18 @@ placement through global route and the clock session, with the slack of global r
 Trial r17e splits the first ECO clock round of r16's routed database into a clock
 session under the clock obstruction and a signal session
 (runs/r17_ecoclk_trials.rst).
+Run r18 is ``make signoff`` on a clean checkout of commit 3273ecd, stopped in its
+clock session; run r19, of 13fdcca, was stopped in its joining run; trial r18g runs
+the clock slew repair on global-route parasitics from r18's clock stage database
+(runs/r20_clock_slew_trials.rst). Run r20 is ``make signoff`` on a clean checkout
+of fe201c4; its sign-off stopped on net names, and its slack figures from the route
+stage on are timed with 400 gated clock nets unannotated. Run r20b continues a copy
+of r20's build folder in a clean checkout of c1eca70, where make reran the finishing
+stage and what follows it; it is the build of record of release 1.2
+(runs/r20_build_of_record.rst). Trials r20sa and r20sb act on the residue of the
+clock session, from r19's clock stage database and r20's placement
+(runs/r20_clock_slew_trials.rst); r20sb's route-stage figures carry the same 400
+unannotated nets.
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -136,5 +155,7 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r17_room_trials
    r17_fewer_trials
    r17_ecoclk_trials
+   r20_clock_slew_trials
+   r20_build_of_record
    throughput
    own_check_faults

@@ -10,7 +10,7 @@ second 256-bit AXI4-Stream to the flush writer. It is one flat block on ASAP7 at
 
 ![Routed depth-8 layout: parser (blue), window (red), merge tree (green), emitter (orange), APB (brown), suffix comparator (purple), macros (grey)](runs/layout_6_final.png)
 
-The picture is the finished layout of run r17b, the build of record, drawn with
+The picture is the finished layout of run r20b, the build of record, drawn with
 the scripts of `make picture PICTURE_STAGE=6_final`. Cells outside the named units
 (clock tree, repair and hold buffers) are olive.
 
@@ -18,77 +18,120 @@ the scripts of `make picture PICTURE_STAGE=6_final`. Cells outside the named uni
 
 The sign-off command passes the block, but the block is **not signed off as a
 whole**: the requirements' own rule check still finds clock wiring off M6 and M7
-above the leaf level.
+above the leaf level, and the clock report finds two SRAM clocks outside their
+tolerance.
 
-The build of record is run r17b (runs/r17_build_of_record.rst). Run r17 is `make
-signoff` on a clean checkout of commit 896e75f with build/ empty, every stage
-rebuilt with the clock-first route stage, the M6 line-end keep-outs, the metadata
-SRAMs' clock branch and the ECO stage. Its sign-off failed on setup alone, by
-6.9 ps at SS, because the last data round timed its pin swaps and cloned cell
-against parasitics that no longer matched their pins. Commits 64106df and b7f3f25
-end the ECO stage with a round of threshold swaps, whose parasitics stay exact.
-Run r17b is `make signoff` in a clean checkout of b7f3f25 with a copy of r17's build
-folder: make found the inputs of every stage up to the last data round unchanged and
-ran the threshold round (+10.0 ps at SS), the finishing stage, the views, the
-sign-off and the own checks. Its whole `signoff run` ended `SIGNOFF PASS
-sumbel_kou: 28 passed`, and `signoff run --release` on the same build ended
-`SIGNOFF PASS sumbel_kou: 29 passed`.
+The build of record is run r20b (runs/r20_build_of_record.rst). Run r20 is `make
+signoff` on a clean checkout of commit fe201c4 with build/ empty. It is the first
+finished build with the rebuilt gated clock subtrees, the clock gates upsized by the
+slew repair, and the clock slew repaired on global-route parasitics before any clock
+net is routed (runs/r20_clock_slew_trials.rst). Its sign-off stopped in equiv, power
+and ir, because 400 clock nets bore the name of their buffer, which a Verilog
+netlist cannot hold. Commit c1eca70 renames such nets in the finishing stage. Run
+r20b is `make signoff` in a clean checkout of c1eca70 with a copy of r20's build
+folder: make found every stage up to the ECO stage's threshold round unchanged by
+the content of its inputs and ran the finishing stage, the views, the sign-off and
+the own checks. Its `signoff run` ended `SIGNOFF PASS sumbel_kou: 28 passed`, and
+`signoff run --release` on the same build ended `SIGNOFF PASS sumbel_kou: 29
+passed`.
 
-The project's own checks on r17b pass the scan shift of all 16 chains, the tests
-and the four-state check, the clock report (every SRAM clock within 100 +/- 20 ps
-ahead of the registers' mean at SS), `make reserved-drc` and the static drop at the
-specification's load (3.11 mV on VDD, 2.99 mV on VSS). The rule check passes
-padding, reserved tracks and the abstract but fails the clock layers (311 pieces
-against r14's 583). That item stays pending with eight recorded methods
-(signoff/pending).
+The ECO stage's clock rounds split no net in r20, so the clock layers stay at what
+the clock session leaves: 74 wire pieces below M6 on 33 of 315 upper clock nets
+(r17b: 311 on 117 of 769). That item stays pending with eleven recorded methods
+(signoff/pending). The other own checks on r20b pass, except the clock report: the
+SRAM clocks are 77.1 to 97.5 ps ahead of the registers' mean at SS, and two of them
+miss the 100 +/- 20 ps target, because the clock stage chooses their taps against
+the mean of the registers outside the gated subtrees, which now arrive 32.6 ps
+later than the gated ones.
 
-The hand-off package built from r17b reads at a top level of four blocks with all
-five parts passing, the route over the blocks included (`make top-read`: 0 of 650
-port checks outside 10 ps, 32 of 32 feedthroughs straight on their reserved tracks,
-0 router violations). With a chip wire on every reserved track, the kit's deck adds no
-marker to r17b's layout (`make reserved-drc`), where r14's showed 12 `M6.S.4`
-markers at four places.
+The hand-off package built from r20b reads at a top level of four blocks with all
+five parts passing, the route over the blocks included (`make top-read`: 0 port
+checks outside 10 ps, 32 of 32 feedthroughs straight on their reserved tracks, 0
+router violations). With a chip wire on every reserved track, the kit's deck adds no
+marker to r20b's layout (`make reserved-drc`).
 
-Since r17b the flow rebuilds each gated clock subtree as one buffer under the gate
-and leaf buffers of up to 40 registers (commit d9da861). From r16's placement this
-left 48 clock wire pieces below M6 on 24 nets after the clock session, against 193
-on 104, with global route at +29.8 ps (runs/r17_fewer_trials.rst). No finished
-build has it yet.
+Run r20 and the trials beside it read 400 gated clock nets without parasitics from
+the route stage on, since the parasitics reader found no net of their name. The
+ECO clock rounds of r20 therefore read them without wire. On r20b's correct
+parasitics one of them is over the flow's 50 ps clock target (52.0 ps at SS), and
+two clock gate nets read 72.0 and 70.6 ps at SS, over the constraints' 60 ps
+clock-path transition; the sign-off reports no pin over its limit. Commit bd8708e
+names those nets apart in the clock stage; no build has it yet.
 
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
 56% starting utilization, also a goal of the locked limits.
 
 The table gives each target of the specification against the figure of the build
-of record, r17b, unless another run is named (runs/index.rst lists the runs).
-runs/signoff.csv is r17b's record.
+of record, r20b, unless another run is named (runs/index.rst lists the runs).
+runs/signoff.csv is r20b's record.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | +10.0 ps (func, SS); shift +73.9 ps. r17: -6.9 ps; r14: +8.5 ps | r17b, sign-off | met |
-| Hold at SS, TT and FF | >= 0 | +8.1 ps (FF), +8.7 ps (SS), +10.3 ps (TT) | r17b, sign-off | met |
-| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 15.2 ps at SS (r14: 24.4 ps) | r17b, sign-off | met |
-| Clock slew at registers, TT | <= 60 ps | 41.3 ps, 0 of 19,501 pins over | r17b, sign-off | met |
-| Clock insertion delay (clk, mean of registers) | none stated | 291.7 ps at SS, 218.2 ps at TT; spread 65.6 ps at SS | r17b, clock report | recorded |
-| SRAM clock, ahead of the registers' mean at SS | 100 +/- 20 ps (specification, section 12) | 82.7 to 116.6 ps for all eight; metadata macros 95.7 and 92.8 ps through their own branch (r14: 21.0 and 17.7 ps) | r17b, clock report | met |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst data slew 271.6 ps against 320 ps at SS | r17b, sign-off | met |
-| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | r17b, sign-off; runs/throughput.rst | met |
-| Cells | measured estimate 71,114 (specification, section 1; ceiling 100,000) | 71,114 synthesized; 78,265 placed | r17b, sign-off | met |
-| SLVT share | <= 32%, stops the flow | 0.8% of 78,265 cells after the ECO stage | r17b, flow log | met |
-| Starting utilization | 56% | 55.3% at the floorplan; 62.9% finished | r17b | met |
-| Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 | r17b, sign-off goals | met |
-| Static IR drop per rail, at the specification's load | <= 2% (12.6 mV at 0.63 V) | 3.11 mV (0.49%) on VDD, 2.99 mV (0.48%) on VSS, with 19.09 mW in the cells and 8.20 mW in the macros | r17b, `make static-drop` | met |
-| Static IR drop per rail, sign-off's load | <= 2% | 0.50% (3.52 mV) on VDD, 0.48% (3.38 mV) on VSS, at 0.7 V with 49.0 mW | r17b, sign-off | met |
-| Power on the workload | none stated | 49.0 mW | r17b, sign-off | recorded |
-| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r17b, rule check | met |
-| Clock nets above the leaf level on M6 and M7 only | zero | 311 wire pieces off M6/M7 on 117 of 769 nets (r14: 583); 193 on 104 after the route stage, 118 added by the ECO clock rounds | r17b, rule check and clock layer report | open |
-| Abstract LEF keeps the reserved tracks open | zero | 0 of 65,677 M6 and M7 shapes | r17b, rule check | met |
-| Chip wires on every reserved track, kit's M6, M7, V6, V7 rules | no added marker | 0 added with 690 wires on M6 and 966 on M7 (r14: 12 `M6.S.4` at four places) | r17b, `make reserved-drc` | met |
-| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (38,992 in rules that stock blocks also break); layout comparison passed | r17b, sign-off | met |
-| Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r17b, scan shift | met |
-| Four-state check after reset | no unknown control output | passed (39 tests passed) | r17b, make test | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r17b, sign-off | met |
-| Mutants | 85% of 30, 70% of 20 | 100%, 95%; the one survivor is proved equivalent (`make prove`) | r17b, sign-off | met |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | +21.1 ps (func, SS); shift +93.4 ps. r17b: +10.0 ps | r20b, sign-off | met |
+| Hold at SS, TT and FF | >= 0 | +6.4 ps (FF), +26.0 ps (SS), +16.4 ps (TT) | r20b, sign-off | met |
+| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 31.7 ps at SS (r17b: 15.2 ps) | r20b, sign-off | met |
+| Clock slew at registers, TT | <= 60 ps | 49.6 ps, 0 of 19,501 pins over (r17b: 41.3 ps) | r20b, sign-off | met |
+| Clock insertion delay (clk, mean of registers) | none stated | 255.8 ps at SS, 192.7 ps at TT; spread 71.5 ps at SS | r20b, sign-off and clock report | recorded |
+| SRAM clock, ahead of the registers' mean at SS | 100 +/- 20 ps (specification, section 12) | 77.1 to 97.5 ps; `u_meta_ram1` at 79.0 ps and `u_suffix_ram1` at 77.1 ps miss (r17b: 82.7 to 116.6 ps, all eight met) | r20b, clock report | open |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst data slew 270.9 ps against 320 ps at SS | r20b, sign-off | met |
+| Clock-path transition of the constraints at SS | 60 ps | two clock gate nets at 72.0 and 70.6 ps (52.3 ps and under at TT), from the project's own timing of the finished database; the sign-off reports no pin over | r20b, `scripts/clock_net_slew.tcl` | open |
+| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | r20b, sign-off; runs/throughput.rst | met |
+| Cells | measured estimate 71,114 (specification, section 1; ceiling 100,000) | 71,114 synthesized; 75,245 placed | r20b, sign-off | met |
+| SLVT share | <= 32%, stops the flow | 0.8% of 75,245 cells after the ECO stage | r20b, flow log | met |
+| Starting utilization | 56% | 55.3% at the floorplan; 61.5% finished | r20b | met |
+| Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 | r20b, sign-off goals | met |
+| Static IR drop per rail, at the specification's load | <= 2% (12.6 mV at 0.63 V) | 3.11 mV (0.49%) on VDD, 2.99 mV (0.47%) on VSS, with 18.36 mW in the cells and 8.20 mW in the macros | r20b, `make static-drop` | met |
+| Static IR drop per rail, sign-off's load | <= 2% | 0.50% (3.52 mV) on VDD, 0.48% (3.37 mV) on VSS, at 0.7 V with 48.3 mW | r20b, sign-off | met |
+| Power on the workload | none stated | 48.3 mW | r20b, sign-off | recorded |
+| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r20b, rule check | met |
+| Clock nets above the leaf level on M6 and M7 only | zero | 74 wire pieces off M6/M7 on 33 of 315 nets, all left by the clock session (r17b: 311 on 117 of 769, 118 of them added by the ECO clock rounds; r14: 583) | r20b, rule check and clock layer report | open |
+| Abstract LEF keeps the reserved tracks open | zero | 0 of 61,500 M6 and M7 shapes | r20b, rule check | met |
+| Chip wires on every reserved track, kit's M6, M7, V6, V7 rules | no added marker | 0 added with 690 wires on M6 and 966 on M7 | r20b, `make reserved-drc` | met |
+| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (36,303 in rules that stock blocks also break); layout comparison passed | r20b, sign-off | met |
+| Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r20b, scan shift | met |
+| Four-state check after reset | no unknown control output | passed (39 tests passed) | r20b, make test | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r20b, sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | 100%, 95%; the one survivor is proved equivalent (`make prove`) | r20b, sign-off | met |
+
+## Release 1.2
+
+Release 1.2 is run r20b, built from commit fe201c4 up to the ECO stage and from
+commit c1eca70 from the finishing stage on. Its flow upsizes clock gates in the
+slew repair, repairs clock slew on global-route parasitics before the clock route,
+so that the ECO stage's clock rounds found nothing to split, and renames nets that
+bear a cell's name before the layout is written (runs/r20_build_of_record.rst,
+runs/r20_clock_slew_trials.rst).
+
+- `signoff run --release` on r20b's build, in a clean checkout of c1eca70 with a
+  copy of its build folder and r20b's runs/signoff.csv, ended `SIGNOFF PASS
+  sumbel_kou: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+  Everything that the command checks is signed off: setup (+21.1 ps at SS), hold
+  (+6.4 ps at FF), clock and data slew, port skew, drc, lvs, IR drop, function,
+  coverage and mutants among them.
+- The block is still **not signed off as a whole**. Open: the clock layers of the
+  rule check (74 pieces below M6 on 33 of 315 upper clock nets), so the package's
+  rule report is not clean and `make handoff` ends with its error, and the clock
+  report, where two SRAM clocks arrive 79.0 and 77.1 ps ahead of the registers'
+  mean at SS against 100 +/- 20 ps. The other own checks pass: `make reserved-drc`
+  adds no marker, the scan shift passes all 16 chains, the tests pass, and the
+  static drop at the specification's load stays under 2% on both rails.
+- The package read at a top level of four blocks passes all five parts (`make
+  top-read`, 3,413 s beside the other runs). Its manifest names the run as r20b and
+  the commit as c1eca70.
+- Durations, on a machine with 15 cores and 47 GB of memory, at 8 threads a stage
+  and with other runs beside them: run r20's `make signoff` from a clean checkout
+  took 2 hours 11 minutes to the views, and its sign-off was stopped after 7
+  minutes. Run r20b's continuation from the finishing stage took 44 minutes, 8 of
+  them to the views, 17 in the sign-off command and 19 in the own checks. `signoff
+  run --release` took 20.5 minutes at 6 checks at a time, `make handoff` 132 s with
+  the views up to date, and `make top-read` 57 minutes (r17b: 65).
+- r20b is not one `make signoff` from an empty build folder. Its stages up to the
+  ECO stage's threshold round were built by r20 from commit fe201c4 and copied, and
+  make found their inputs unchanged in c1eca70 by content; the stamps are in the
+  build folder and the record names both commits. The head of main has one more
+  flow commit, bd8708e, which names the gated subtrees' nets apart in the clock
+  stage, in no build yet.
 
 ## Release 1.1
 
@@ -171,8 +214,16 @@ Closed:
 - Flow from synthesis to GDS and hand-off views, with the floorplan, grid, scan,
   clock, routing, ECO and rule scripts, driven by make.
 - SIGNOFF PASS of the build of record r14 from a clean checkout, and of the
-  release run on it (release 1.0), and of the build of record r17b and the release
-  run on it (release 1.1).
+  release run on it (release 1.0), of the build of record r17b and the release
+  run on it (release 1.1), and of the build of record r20b and the release run on
+  it (release 1.2).
+- Clock slew judged on global-route parasitics before any clock net is routed, with
+  clock gates upsized by the slew repair: the ECO stage's clock rounds split no net
+  in r20, and the clock wiring below M6 fell from 311 pieces (r17b) to the clock
+  session's 74 (runs/r20_clock_slew_trials.rst).
+- Gated clock subtrees rebuilt as one root buffer under each gate and leaf buffers
+  of up to 40 registers: 315 upper clock nets in r20b against 769 in r17b, and
+  1,994 hold cells against 3,011.
 - SRAM clock pins as sinks of the tree, each with its own buffer and a latency
   target of 100 ps ahead of the registers' mean at SS (specification, section 12).
 - Scan chains ordered by clock leaf after the tree: hold cells fell from 12,522
@@ -199,8 +250,8 @@ Closed:
 - The Liberty models' clock tree paths are the clock arrivals without derates and
   without a driving cell on the clock pins (doc/, integration notes, section 6).
 - The clock wiring above the leaf level by layer is drawn by `make
-  clock-tree-picture` (runs/r17b_clock_tree_layers.png; r14's in
-  runs/r14_clock_tree_layers.png).
+  clock-tree-picture` (runs/r20b_clock_tree_layers.png; r17b's and r14's in
+  runs/r17b_clock_tree_layers.png and runs/r14_clock_tree_layers.png).
 - The block is flat, with no hardened partition, so the check of flat timing across
   a hierarchy does not apply and is not run (specification, section 14).
 - `make preflight`, the first step of `make signoff`, stops it within seconds when a
@@ -210,49 +261,56 @@ Closed:
 - CI no longer runs unit tests of build scripts; the fault cases of the own checks
   and the deck test of the reserved-track check stay.
 - Chip wires on the reserved tracks, judged by the kit's deck on the build's own
-  layout: `make reserved-drc` adds no marker on r17's or r17b's layout. The 12
+  layout: `make reserved-drc` adds no marker on r17's, r17b's or r20b's layout. The 12
   `M6.S.4` markers of r14 came from signal line ends beside the power stacks'
   off-grid M6 landings, and the route stage now blocks those tracks
   (`line_ends::keep_out`, runs/r15_line_end_trial.rst).
-- SRAM clocks: all eight macros arrive within 100 +/- 20 ps ahead of the registers'
-  mean at SS in r17b (82.7 to 116.6 ps), the metadata pair (95.7 and 92.8 ps)
-  through its own branch.
 - The static drop at the specification's load (0.63 V, SS, each macro at its full
   load of the specification's table) by OpenROAD's own grid analysis, `make
   static-drop`, one of the own checks of `make signoff`: 3.11 mV (0.49%) on VDD and
-  2.99 mV (0.48%) on VSS in r17b.
+  2.99 mV (0.47%) on VSS in r20b.
 - The ECO stage ends with a round of threshold swaps, whose parasitics stay exact
   (r17b: -6.9 ps to +10.0 ps at SS, 5 cells).
-- Trials of three more methods against the clock residue (runs/r17_room_trials.rst,
-  runs/r17_fewer_trials.rst, runs/r17_ecoclk_trials.rst).
+- Trials of five more methods against the clock residue (runs/r17_room_trials.rst,
+  runs/r17_fewer_trials.rst, runs/r17_ecoclk_trials.rst,
+  runs/r20_clock_slew_trials.rst).
+- The finishing stage renames every net that bears a cell's name before the layout
+  is written, and stops if one is left (r20b: 400 renamed).
 
 Open:
-- Run r17b, the build of record, is not one `make signoff` from an empty build
-  folder. Its stages up to the ECO stage's last data round come from run r17 of
-  commit 896e75f, copied into the clean checkout of b7f3f25, where make found the
+- Run r20b, the build of record, is not one `make signoff` from an empty build
+  folder. Its stages up to the ECO stage's threshold round come from run r20 of
+  commit fe201c4, copied into the clean checkout of c1eca70, where make found the
   inputs of each of them unchanged by their content and rebuilt the rest. A clean
-  `make signoff` of the head of main, which also carries the rebuilt gated subtrees,
-  is the next build.
-- Clock wiring above the leaf level off M6/M7: 311 pieces on 117 of 769 nets in
-  r17b (r14: 583). The route stage leaves 193 on 104 nets in the gated subtrees of
-  the merge leaves, where pins of different upper clock nets lie closer than the
-  1 um pin-access allowance (6,392 pairs under 0.7 um), and the ECO stage's two
-  clock rounds add 118 on the nets that they split and route again inside the
-  finished wiring (runs/r17_ecoclk_trials.rst). Eight methods are recorded: the
-  global router's layer range alone (r10, r11: 1,319 and 1,529), the guide rewrite
-  (r11b to r14: 553 to 583), a reroute with wider guides (trial r11c: 225), a
-  reroute held to M6 and M7 (trial r14e, stopped), the clock-first route stage
-  (trials r15a to r15h; 193 after r17's clock session), clock cell spacing after the
-  tree (trials r17p1 and r17p2: 258 and 230 after the clock session, and 9.7 ps of
-  setup lost at global route), a split ECO clock round under the clock obstruction
-  (trial r17e: 236 against 299 after one round, with 28 router violations left), and
-  the gated subtrees rebuilt with fewer, stronger buffers (trial r17fa: 48 on 24
-  nets after the clock session, +29.8 ps at global route, in the flow since commit
-  d9da861 but in no finished build). The package's rule check fails on it, so
-  `make handoff` ends with an error, and signoff/pending lists it.
-- Scan links between gated subtrees still take 2,303 hold cells in r17b (2,274
-  links; r14: 2,298 on 2,250), of 3,011 hold cells in all;
-  the order by leaf net does not keep a chain inside one gated subtree.
+  `make signoff` of the head of main is the next build.
+- Clock wiring above the leaf level off M6/M7: 74 pieces on 33 of 315 nets in r20b
+  (r17b: 311, r14: 583), all left by the clock session. By the kind of the closest
+  pair of pins at each piece, 55 on 24 nets lie where buffers of two gated subtrees
+  of a merge leaf stand side by side, 11 on 4 nets inside a clock gate, 4 on 2 nets
+  in the ungated tree and 4 on 4 nets with no close pair. Eleven methods are
+  recorded (runs/r20_clock_slew_trials.rst and the earlier trial records); no fix
+  was tried for the kinds inside one cell and in the ungated tree. The package's
+  rule check fails on it, so `make handoff` ends with an error, and
+  signoff/pending lists it.
+- SRAM clocks: `u_meta_ram1` and `u_suffix_ram1` arrive 79.0 and 77.1 ps ahead of
+  the registers' mean at SS in r20b, outside 100 +/- 20 ps. The clock stage chooses
+  the taps against the mean of the registers outside the gated subtrees, which now
+  arrive 32.6 ps after the gated ones (specification, section 12).
+- Two clock gate nets read 72.0 and 70.6 ps at SS on r20b's finished database, over
+  the constraints' 60 ps clock-path transition: each gate drives two root buffers 30
+  to 44 um away, and the slew repair never splits a gate. Trial r20sb, with the root
+  buffer placed at its gate, kept every gate net under 53 ps.
+- From the route stage on, run r20 timed the 80 root and 320 leaf nets of the gated
+  subtrees without parasitics, because they bore their buffer's name. Its ECO
+  rounds repaired against that clock, and one of those nets is over the clock target
+  on correct parasitics (52.0 ps at SS). Commit bd8708e names them apart in the clock
+  stage, in no build yet.
+- Setup at global route fell from +29.8 ps (r18) to +7.9 ps (r20), as the gated
+  registers arrive earlier with stronger gates and shorter leaf nets and the flow
+  does not balance them against the others; the global route stage's clock rounds
+  did not settle in three passes. Trial r20sb gave +24.4 ps.
+- Scan links between gated subtrees still take 828 hold cells on 785 links in r20b
+  (r17b: 2,303 on 2,274), of 1,994 hold cells in all.
 - The timing models' check values are scalars measured with ideal input
   transitions, and part 4 of the top-level read measures the models under the
   same constraints that their margins were measured with, so it is no independent
