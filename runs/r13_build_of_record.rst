@@ -93,7 +93,7 @@ metadata macros, against the target of 100 ps at SS.
 4 Before and After
 ==================
 
-The table compares the builds of record of this issue's classes.
+The table compares the builds of record r10, r12 and r13.
 
 ============================== ================== ================== ==================
 Figure                         r10                r12                r13
