@@ -35,7 +35,7 @@ the data slew, clock slew and port skew limits are met (sections 6 and 8).
 
 The block is nevertheless not signed off as a whole. The rule check of the
 requirements still fails the clock layer rule on run r20b, with 74 clock wire pieces
-off M6 and M7 (section 7.3, r17b: 311), and that rule stays pending with eleven
+off M6 and M7 (section 7.3, r17b: 311), and that rule stays pending with twelve
 methods recorded. The clock report also fails on run r20b, because two SRAM clocks
 arrive less than 80 ps ahead of the registers' mean at SS (section 6). With a chip
 wire on every reserved track, the kit's deck adds no marker to the layout of r20b
@@ -494,7 +494,7 @@ session of run r20 left all 74 pieces. The clock rounds of the ECO stage split n
 net and the data rounds changed no upper clock wire, so the finished database keeps
 the same pieces (run r17: 193 after the route stage, 311 finished). That rule
 concerns the block's clock routing and not the tracks that the chip uses. It stays
-pending with eleven methods recorded, so the block is signed off by the sign-off
+pending with twelve methods recorded, so the block is signed off by the sign-off
 command but not as a whole. The check in the package of run r20b reads the
 package's DEF and abstract and gives the same result, so ``make handoff`` ends with
 an error after writing the package.
@@ -685,7 +685,7 @@ The following items are open or were not checked on run r20b:
 * Run r20b is signed off by the sign-off command but not as a whole. The rule check
   of the requirements fails the clock layer rule with 74 wire pieces off M6 and M7 on
   33 of the 315 clock nets above the leaf level, and the rule stays pending with
-  eleven methods recorded (section 7.3).
+  twelve methods recorded (section 7.3).
 * ``make clock-report`` fails on run r20b. The SRAM clocks arrive 77.1 to 97.5 ps
   ahead of the registers' mean at SS, and ``u_meta_ram1`` (79.0 ps) and
   ``u_suffix_ram1`` (77.1 ps) lie outside the target of 100 ps with its tolerance of

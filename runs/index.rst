@@ -55,6 +55,7 @@ r20   7d5a084           8      sign-off         +10.1       0            +10.0 (
 r20b  7d5a084           8      sign-off         +21.1       0            +6.4 (FF)    0          0      12,992
 r20sa 7d5a084           8      clock route      +28.6 (grt) 0            +9.8 (FF)    0          0      not kept
 r20sb 7d5a084           8      detailed route   -24.1       -321.9       -8.0 (FF)    0          0      not kept
+r20sc 7d5a084           8      detailed route   -36.8       n/a          -4.6 (FF)    0          0      not kept
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -116,8 +117,9 @@ of fe201c4; its sign-off stopped on net names, and its slack figures from the ro
 stage on are timed with 400 gated clock nets unannotated. Run r20b continues a copy
 of r20's build folder in a clean checkout of c1eca70, where make reran the finishing
 stage and what follows it; it is the build of record of release 1.2
-(runs/r20_build_of_record.rst). Trials r20sa and r20sb act on the residue of the
-clock session, from r19's clock stage database and r20's placement
+(runs/r20_build_of_record.rst). Trials r20sa, r20sb and r20sc act on the residue of
+the clock session, from r19's clock stage database, r20's placement and r20's global
+route
 (runs/r20_clock_slew_trials.rst); r20sb's route-stage figures carry the same 400
 unannotated nets.
 runs/signoff.csv holds the main figures of the last whole run, written

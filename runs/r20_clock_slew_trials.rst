@@ -10,7 +10,7 @@ pieces below M6 (r17 Build of Record, section 2). This record measures why those
 nets are found only after detailed routing, gives the method now in the flow,
 which judges clock slew on global-route parasitics before any clock net is routed,
 and the trials of it and of the residue that the clock session leaves. It covers
-runs r18, r19 and r20 and the trials r18g, r20sa and r20sb. The measuring scripts
+runs r18, r19 and r20 and the trials r18g, r20sa, r20sb and r20sc. The measuring scripts
 are ``scripts/clock_net_slew.tcl`` (slew, sinks, span and wire by layer of every
 clock net, on any parasitics, one corner a session) and
 ``scripts/clock_pin_census.tcl`` (close pin pairs of upper clock nets by kind, and
@@ -307,6 +307,38 @@ but for one. The root at its gate keeps every gate net under the constraints'
 60 ps and gives back half the setup lost at the route stage, but leaves the clock
 rounds three nets to split.
 
+4.3 Trial r20sc: Close Pins Cut Apart to 0.1 um
+-----------------------------------------------
+
+The clock session cuts the 1 um access boxes of two close pins of different nets
+apart half-way, but keeps at least 0.3 um around each pin (setting
+``clock_access_keep``). Pins closer than that, such as a clock gate's ``CLK`` and
+``GCLK`` 0.2 to 0.5 um apart, keep their whole boxes, each inside the other's, and
+the net routed second then finds the shared vias taken and leaves its box. Trial
+r20sc runs r20's clock session from its global route database with the keep at
+0.1 um, so that those pairs are cut as well. The session logged 931 pairs of close
+pins left sharing boxes, against 2,274 in r20, and ended with 0 violations in
+417 s (r20: 375 s).
+
+====================================== ============== ==============
+Clock session, by kind                 r20            r20sc
+====================================== ============== ==============
+Inside one cell                        11 (4 nets)    7 (3 nets)
+Two gated subtrees side by side        55 (24)        52 (22)
+Ungated tree                           4 (2)          5 (2)
+No close pair                          4 (4)          4 (4)
+All                                    74 (33)        68 (29)
+====================================== ============== ==============
+
+The keep of 0.1 um cuts the residue by 6 pieces, 4 of them inside one cell. Setup
+at global route is not affected, since the change acts in the clock session only.
+
+The trial then ran the signal route (30,712 to 0 violations in 1,441 s) and the
+joining run, which changed none of the 315 upper clock nets. On the extracted
+parasitics of its ``5_route``, with the same 400 unannotated gated nets as r20's,
+the worst register clock slew is 45.0 ps at TT and 48.1 ps at SS, against 44.5 and
+47.6 ps in r20, and the route stage reads -36.8 ps setup at SS against -47.0 ps.
+
 5 What Is in the Flow and What Is Open
 ======================================
 
@@ -342,7 +374,12 @@ route, fewer pieces) it stays out of the flow; it is the next candidate, with th
 root's clones held to a lower limit. Trial r20sa (nudged buffers) added pieces and
 stays out.
 
-Not tried: a fix for the pieces inside one cell (11 on 4 nets, at clock gates) and
-in the ungated tree (4 on 2 nets). The cores of this work went to the builds r18 to
-r20 and the trials r18g, r20sa and r20sb, so each of those kinds has its count and
-cause here and no trial.
+Trial r20sc, the access boxes of close pins cut apart down to 0.1 um, took the
+residue after the clock session from 74 to 68 pieces, inside one cell from 11 to 7.
+The register clock slew at TT came out 0.5 ps worse than r20's, so by the bar of
+this work (fewer pieces without losing setup at global route or clock slew at TT) it
+stays out of the flow; it is the nearest to that bar of the trials.
+
+Not tried: a fix for the pieces in the ungated tree (4 on 2 nets). The cores of this
+work went to the builds r18 to r20 and the trials r18g and r20sa to r20sc, so that
+kind has its count and cause here and no trial.

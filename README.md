@@ -37,7 +37,7 @@ passed`.
 
 The ECO stage's clock rounds split no net in r20, so the clock layers stay at what
 the clock session leaves: 74 wire pieces below M6 on 33 of 315 upper clock nets
-(r17b: 311 on 117 of 769). That item stays pending with eleven recorded methods
+(r17b: 311 on 117 of 769). That item stays pending with twelve recorded methods
 (signoff/pending). The other own checks on r20b pass, except the clock report: the
 SRAM clocks are 77.1 to 97.5 ps ahead of the registers' mean at SS, and two of them
 miss the 100 +/- 20 ps target, because the clock stage chooses their taps against
@@ -271,7 +271,7 @@ Closed:
   2.99 mV (0.47%) on VSS in r20b.
 - The ECO stage ends with a round of threshold swaps, whose parasitics stay exact
   (r17b: -6.9 ps to +10.0 ps at SS, 5 cells).
-- Trials of five more methods against the clock residue (runs/r17_room_trials.rst,
+- Trials of six more methods against the clock residue (runs/r17_room_trials.rst,
   runs/r17_fewer_trials.rst, runs/r17_ecoclk_trials.rst,
   runs/r20_clock_slew_trials.rst).
 - The finishing stage renames every net that bears a cell's name before the layout
@@ -287,9 +287,11 @@ Open:
   (r17b: 311, r14: 583), all left by the clock session. By the kind of the closest
   pair of pins at each piece, 55 on 24 nets lie where buffers of two gated subtrees
   of a merge leaf stand side by side, 11 on 4 nets inside a clock gate, 4 on 2 nets
-  in the ungated tree and 4 on 4 nets with no close pair. Eleven methods are
-  recorded (runs/r20_clock_slew_trials.rst and the earlier trial records); no fix
-  was tried for the kinds inside one cell and in the ungated tree. The package's
+  in the ungated tree and 4 on 4 nets with no close pair. Twelve methods are
+  recorded (runs/r20_clock_slew_trials.rst and the earlier trial records). Trial
+  r20sc, with the access boxes of close pins cut apart down to 0.1 um, left 68
+  pieces after the clock session but 0.5 ps more register clock slew at TT, and
+  stays out of the flow; no fix was tried for the ungated tree. The package's
   rule check fails on it, so `make handoff` ends with an error, and
   signoff/pending lists it.
 - SRAM clocks: `u_meta_ram1` and `u_suffix_ram1` arrive 79.0 and 77.1 ps ahead of
