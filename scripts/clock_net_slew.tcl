@@ -238,6 +238,33 @@ foreach clock {clk pclk} {
             [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
     }
 }
+# SRAM clock pins against the mean of all registers on clk, gated and
+# ungated, as the specification's clocking section sets their advance
+set clk_values {}
+foreach key [dict keys $arrivals "clk *"] {
+    lappend clk_values {*}[dict get $arrivals $key]
+}
+if {[llength $clk_values] == 0} {
+    error "clock_net_slew: no register on clk"
+}
+set clk_mean [expr {[tcl::mathop::+ {*}$clk_values] / double([llength $clk_values])}]
+set macros 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [pin_of [$inst findITerm clk]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival in {"" INF -INF}} {
+        error "clock_net_slew: [$inst getName]/clk has no clock arrival"
+    }
+    puts [format "macro %-22s arrives %6.1f ps, %5.1f ps ahead of the mean of all clk registers (target %s +/- %s)" \
+        [$inst getName] $arrival [expr {$clk_mean - $arrival}] $settings(sram_clock_advance) $settings(sram_clock_tolerance)]
+    incr macros
+}
+if {$macros == 0} {
+    error "clock_net_slew: no macro found"
+}
 puts [format "clock nets: worst slew %.1f ps on upper nets, %.1f ps on leaf nets" \
     [dict get $worst upper] [dict get $worst leaf]]
 puts "clock nets over the flow's clock target of $settings(clock_slew_limit) ps: [llength $over]"

@@ -161,6 +161,197 @@ foreach inst [$block_db getInsts] {
         lappend gates $inst
     }
 }
+
+# Leaf buffers of the ungated register tree under a clock port: buffers
+# whose output reaches register clock pins directly, with their input net
+# and place. The search does not pass clock gates.
+proc ungated_leaf_buffers {port} {
+    set leaves {}
+    set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal] && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+                    lassign [$inst getLocation] x y
+                    lappend leaves [list $inst $net $x $y]
+                    break
+                }
+            }
+            lappend pending $output
+        }
+    }
+    return $leaves
+}
+
+# A dummy load of the tree builder: a buffer or inverter whose output is
+# left open
+proc dummy_load {inst} {
+    return [expr {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"}]
+}
+
+# Buffers of a clock port's tree whose outputs reach nothing but dummy
+# loads, removed with those loads from the leaves up; returns how many
+proc remove_idle_buffers {port} {
+    set block_db [ord::get_db_block]
+    set count 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach net [clock_repair::network [[$block_db findBTerm $port] getNet]] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {![regexp {^BUF} [[$inst getMaster] getName]] || [dummy_load $inst]} {
+                    continue
+                }
+                set output [[$inst findITerm Y] getNet]
+                set dummies {}
+                set real 0
+                foreach load [$output getITerms] {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    if {[dummy_load [$load getInst]]} {
+                        lappend dummies [$load getInst]
+                    } else {
+                        incr real
+                    }
+                }
+                if {$real == 0} {
+                    foreach dummy $dummies {
+                        odb::dbInst_destroy $dummy
+                    }
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $output
+                    incr count [expr {1 + [llength $dummies]}]
+                    set found 1
+                    break
+                }
+            }
+            if {$found} {
+                break
+            }
+        }
+    }
+    return $count
+}
+
+# Clock port whose network holds a clock gate's clock pin
+proc gate_port {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    foreach port {clk pclk} {
+        if {[lsearch -exact [clock_repair::network [[[ord::get_db_block] findBTerm $port] getNet]] $net] >= 0} {
+            return $port
+        }
+    }
+    error "clock: no clock port reaches [$gate getName]"
+}
+
+if {$settings(clock_gate_method) eq "clones"} {
+    # Each clock gate is cloned once for each cluster of up to the leaf size
+    # of its registers, and each clone stands at its cluster's centre and
+    # drives it directly. Its clock pin goes on the input net of the nearest
+    # leaf buffer of the ungated tree, so that a clone and its registers
+    # stand where a leaf buffer and its registers stand. The enable and scan
+    # enable of the clones are data nets, repaired as such.
+    set ports {}
+    set leaf_buffers [dict create]
+    foreach gate $gates {
+        dict set ports $gate [gate_port $gate]
+    }
+    foreach port [lsort -unique [dict values $ports]] {
+        dict set leaf_buffers $port [ungated_leaf_buffers $port]
+        if {[llength [dict get $leaf_buffers $port]] == 0} {
+            error "clock: no leaf buffer under $port"
+        }
+    }
+    set clone_count 0
+    foreach gate $gates {
+        set subtree [gate_subtree $gate]
+        if {$subtree eq ""} {
+            lappend kept [$gate getName]
+            continue
+        }
+        lassign $subtree registers cells nets
+        foreach iterm $registers {
+            $iterm disconnect
+        }
+        foreach inst $cells {
+            odb::dbInst_destroy $inst
+        }
+        foreach net $nets {
+            odb::dbNet_destroy $net
+        }
+        incr removed [llength $cells]
+        incr gate_count
+        set port [dict get $ports $gate]
+        set first 1
+        foreach group [split_registers $registers $settings(clock_gate_leaf_size)] {
+            lassign [centre $group] x y
+            if {$first} {
+                set clone $gate
+                set output [[$gate findITerm GCLK] getNet]
+                set first 0
+            } else {
+                incr clone_count
+                set name "clkgate_clone_$clone_count"
+                if {[$block_db findInst $name] ne "NULL" || [$block_db findNet ${name}_net] ne "NULL"} {
+                    error "clock: $name exists already"
+                }
+                set clone [odb::dbInst_create $block_db [$gate getMaster] $name]
+                foreach iterm [$gate getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                    }
+                }
+                set output [odb::dbNet_create $block_db ${name}_net]
+                $output setSigType CLOCK
+                [$clone findITerm GCLK] connect $output
+            }
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            foreach iterm $group {
+                $iterm connect $output
+            }
+            set best ""
+            set best_distance 0
+            foreach leaf [dict get $leaf_buffers $port] {
+                lassign $leaf buffer input leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $input
+                    set best_distance $distance
+                }
+            }
+            set clock_pin [$clone findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $best
+            incr leaf_count
+        }
+    }
+    set idle 0
+    foreach port {clk pclk} {
+        incr idle [remove_idle_buffers $port]
+    }
+    puts "clock: $gate_count clock gates cloned to $leaf_count gates at the leaf level ($clone_count new), $removed tree cells removed, $idle idle tree cells removed"
+    set gates {}
+}
+
 foreach gate $gates {
     set subtree [gate_subtree $gate]
     if {$subtree eq "" || [llength [lindex $subtree 0]] <= $settings(clock_gate_leaf_size)} {
@@ -193,7 +384,9 @@ foreach gate $gates {
         incr leaf_count
     }
 }
-puts "clock: $gate_count gated subtrees rebuilt, $removed tree cells removed, $leaf_count leaf buffers under $gate_count root buffers"
+if {$settings(clock_gate_method) ne "clones"} {
+    puts "clock: $gate_count gated subtrees rebuilt, $removed tree cells removed, $leaf_count leaf buffers under $gate_count root buffers"
+}
 if {[llength $kept]} {
     puts "clock: gated subtrees kept as built: [join $kept {, }]"
 }
@@ -301,10 +494,15 @@ proc pin_arrival {iterm} {
     return $arrival
 }
 
+# Mean arrival over every register under a clock net, gated and ungated:
+# the specification's clocking section sets the macros' advance against
+# the mean of all registers, and the gated registers arrive earlier than
+# the others (run r20b: 32.6 ps at SS), so a mean of the ungated ones alone
+# left two macros 79.0 and 77.1 ps ahead
 proc register_mean_arrival {root} {
     set sum 0.0
     set count 0
-    foreach net [leaf_nets $root] {
+    foreach net [clock_repair::network $root] {
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
                 set arrival [pin_arrival $iterm]
@@ -318,6 +516,7 @@ proc register_mean_arrival {root} {
     if {$count == 0} {
         error "no register arrival under [$root getName]"
     }
+    puts [format "clock: %d registers under %s, mean arrival %.1f ps" $count [$root getName] [expr {$sum / $count}]]
     return [expr {$sum / $count}]
 }
 

@@ -42,8 +42,11 @@ proc clock_repair::pin_slew {iterm} {
 }
 
 # The driver is cloned, and the clone takes the sinks on one side of the
-# median, along the longer side of their box. Returns the clone's net.
-proc clock_repair::split {net driver} {
+# median, along the longer side of their box. A clone has every input of
+# the driver on the same net: a clock gate's clone has the gate's clock,
+# enable and scan enable, so each register keeps the same gating function.
+# Returns the clone's net.
+proc clock_repair::split {net driver {prefix clkbuf_split}} {
     variable splits
     set block_db [ord::get_db_block]
     set sinks {}
@@ -62,10 +65,10 @@ proc clock_repair::split {net driver} {
     set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
 
     incr splits
-    set name "clkbuf_split_$splits"
-    while {[$block_db findInst $name] ne "NULL"} {
+    set name "${prefix}_$splits"
+    while {[$block_db findInst $name] ne "NULL" || [$block_db findNet ${name}_net] ne "NULL"} {
         incr splits
-        set name "clkbuf_split_$splits"
+        set name "${prefix}_$splits"
     }
     set clone [odb::dbInst_create $block_db [$driver getMaster] $name]
     set sum_x 0
@@ -76,10 +79,18 @@ proc clock_repair::split {net driver} {
     }
     $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
     $clone setPlacementStatus PLACED
-    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    set output ""
+    foreach iterm [$driver getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set output $pin
+        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$clone findITerm $pin] connect [$iterm getNet]
+        }
+    }
     set clone_net [odb::dbNet_create $block_db "${name}_net"]
     $clone_net setSigType CLOCK
-    [$clone findITerm Y] connect $clone_net
+    [$clone findITerm $output] connect $clone_net
     foreach sink $moved {
         set iterm [lindex $sink 0]
         $iterm disconnect
@@ -91,9 +102,10 @@ proc clock_repair::split {net driver} {
 # One pass over both clock networks. A driver whose pins see more than
 # limit (ps) moves one step up the list of sizes, or is split once it is at
 # the top of the list or off it. With an empty list every such net is split.
-# A clock gate moves one step up gate_sizes; it cannot be split, and at the
-# top of its list or off it the net is left as it is. Returns the nets whose
-# connections or driver changed, new ones included.
+# A clock gate moves one step up gate_sizes, and at the top of that list or
+# off it (an empty list) it is cloned like a buffer (run r20b: two gate nets
+# left at 72.0 and 70.6 ps at SS). Returns the nets whose connections or
+# driver changed, new ones included.
 proc clock_repair::slew {limit sizes {gate_sizes {}}} {
     set block_db [ord::get_db_block]
     set changed {}
@@ -127,6 +139,10 @@ proc clock_repair::slew {limit sizes {gate_sizes {}}} {
             } elseif {$sinks >= 2 && [regexp {^BUF} $master]} {
                 set clone_net [split $net $driver]
                 puts [format "clock_repair: %s at %.1f ps, split to %s" [$net getName] $worst [$clone_net getName]]
+                lappend changed [$net getName] [$clone_net getName]
+            } elseif {$sinks >= 2 && [regexp {^ICG} $master]} {
+                set clone_net [split $net $driver clkgate_split]
+                puts [format "clock_repair: %s at %.1f ps, clock gate %s cloned to %s" [$net getName] $worst [$driver getName] [$clone_net getName]]
                 lappend changed [$net getName] [$clone_net getName]
             } else {
                 puts [format "clock_repair: %s at %.1f ps, driven by %s, left as it is" [$net getName] $worst $master]

@@ -92,6 +92,10 @@ set settings(clock_trunk_levels) 3
 # registers, twice the tree's cluster size for twice the sink buffer's drive
 set settings(clock_gate_buffer) BUFx24_ASAP7_75t_L
 set settings(clock_gate_leaf_size) 40
+# buffers: each clock gate keeps its place and drives a root buffer and the
+# leaf buffers; clones: each gate is cloned down to clusters of the leaf
+# size, each clone on the ungated tree where a leaf buffer would stand
+set settings(clock_gate_method) buffers
 
 # Clock transition of the constraints (60 ps) less a margin for routed wire,
 # and the buffer steps that meet it
