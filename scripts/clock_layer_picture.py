@@ -3,9 +3,13 @@
 # PNG of clock pieces off the clock layers
 # ============================================================================
 
+import os
 import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import picture_view  # noqa: E402
 
 
 def fail(message):
@@ -116,26 +120,9 @@ for index, kind, layer, box, label in shapes:
         top.shapes(layer_index["label"]).insert(pya.DText(label, pya.DTrans(box[0] + dx + 0.05, box[1] + dy + 0.05)))
 
 width = int(globals().get("width", "1500"))
-view = pya.LayoutView()
-cell_view = view.create_layout(True)
-view.cellview(cell_view).layout().assign(layout)
-view.select_cell(view.cellview(cell_view).layout().top_cell().cell_index(), cell_view)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-font", "0")
-view.set_config("default-text-size", "0.12")
-for number, (name, colour, filled, frame, dither) in enumerate(styles, 1):
-    properties = pya.LayerPropertiesNode()
-    properties.source = "%d/0@%d" % (number, cell_view + 1)
-    properties.name = name
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = dither if filled else 1
-    properties.width = frame
-    properties.transparent = False
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier()
-view.zoom_box(top.dbbox().enlarged(0.3, 0.3))
+view, cell_view = picture_view.open_view(layout, text_size=0.12)
+picture_view.add_styles(view, cell_view, [(name, colour, dither if filled else 1, frame)
+                                          for name, colour, filled, frame, dither in styles])
 height = int(width * (top.dbbox().height() + 0.6) / (top.dbbox().width() + 0.6))
-view.save_image(png_file, width, height)
+picture_view.save(view, "clock_layer_picture", png_file, width, height, top.dbbox().enlarged(0.3, 0.3))
 print("clock_layer_picture: %d windows, %d shapes, %s" % (len(windows), len(shapes), png_file))

@@ -3,9 +3,13 @@
 # PNG of the upper clock tree by layer
 # ============================================================================
 
+import os
 import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import picture_view  # noqa: E402
 
 
 def fail(message):
@@ -63,26 +67,9 @@ legend = "clock wires above the leaf level: M7 lilac, M6 light blue, M5 pink, M4
 top.shapes(layer_index["label"]).insert(pya.DText(legend, pya.DTrans(die_box[0], die_box[1] - 4)))
 
 width = int(globals().get("width", "1600"))
-view = pya.LayoutView()
-cell_view = view.create_layout(True)
-view.cellview(cell_view).layout().assign(layout)
-view.select_cell(view.cellview(cell_view).layout().top_cell().cell_index(), cell_view)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-font", "0")
-view.set_config("default-text-size", "3")
-for number, (name, colour, filled, frame) in enumerate(styles, 1):
-    properties = pya.LayerPropertiesNode()
-    properties.source = "%d/0@%d" % (number, cell_view + 1)
-    properties.name = name
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 0 if filled else 1
-    properties.width = frame
-    properties.transparent = False
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier()
-view.zoom_box(top.dbbox().enlarged(5, 5))
+view, cell_view = picture_view.open_view(layout, text_size=3)
+picture_view.add_styles(view, cell_view, [(name, colour, 0 if filled else 1, frame)
+                                          for name, colour, filled, frame in styles])
 height = int(width * (top.dbbox().height() + 10) / (top.dbbox().width() + 10))
-view.save_image(png_file, width, height)
+picture_view.save(view, "clock_tree_picture", png_file, width, height, top.dbbox().enlarged(5, 5))
 print("clock_tree_picture: %s, %s" % (png_file, ", ".join("%s %d" % item for item in sorted(counts.items()))))

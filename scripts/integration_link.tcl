@@ -3,22 +3,15 @@
 # Card of four blocks linked on LEF and Liberty
 # ============================================================================
 
-source flow/lib/kit.tcl
-source flow/sumbel_kou/setup.tcl
-
-proc require_file {path what} {
-    if {$path eq "" || ![file readable $path]} {
-        error "$what missing: $path"
-    }
-}
+source scripts/integration_views.tcl
 
 set package    $::env(INTEGRATION_PACKAGE)
 set block_name $::env(INTEGRATION_BLOCK)
 set card       $::env(INTEGRATION_CARD)
 set result     $::env(INTEGRATION_RESULT)
 set lef        [file join $package $block_name.lef]
-require_file $lef "abstract LEF"
-require_file $card "card netlist"
+integration::require_file $lef "abstract LEF"
+integration::require_file $card "card netlist"
 
 set output [open $result w]
 proc record {args} {
@@ -31,16 +24,12 @@ proc record {args} {
 # Views
 # ============================================================================
 
-read_lef [kit::tech_lef]
-foreach vt [list $settings(vt_base) $settings(vt_fast)] {
-    read_lef [kit::cell_lef $vt]
-}
-read_lef $lef
+integration::read_lefs $lef
 
 define_corners ss ff
 foreach corner {ss ff} {
     set liberty [file join $package ${block_name}_$corner.lib]
-    require_file $liberty "block Liberty"
+    integration::require_file $liberty "block Liberty"
     read_liberty -corner $corner $liberty
 }
 

@@ -3,14 +3,7 @@
 # Card floorplan and route over the block abstracts
 # ============================================================================
 
-source flow/lib/kit.tcl
-source flow/sumbel_kou/setup.tcl
-
-proc require_file {path what} {
-    if {$path eq "" || ![file readable $path]} {
-        error "$what missing: $path"
-    }
-}
+source scripts/integration_views.tcl
 
 set package      $::env(INTEGRATION_PACKAGE)
 set block_name   $::env(INTEGRATION_BLOCK)
@@ -22,7 +15,7 @@ set feedthroughs $::env(INTEGRATION_FEEDTHROUGHS)
 set lef          [file join $package $block_name.lef]
 foreach {path what} [list $lef "abstract LEF" [file join $package ${block_name}_ss.lib] "block Liberty" \
     $card_netlist "card netlist" $rules "manufacturability rules"] {
-    require_file $path $what
+    integration::require_file $path $what
 }
 
 set output [open $result w]
@@ -36,11 +29,7 @@ proc record {args} {
 # Card netlist
 # ============================================================================
 
-read_lef [kit::tech_lef]
-foreach vt [list $settings(vt_base) $settings(vt_fast)] {
-    read_lef [kit::cell_lef $vt]
-}
-read_lef $lef
+integration::read_lefs $lef
 read_liberty [file join $package ${block_name}_ss.lib]
 read_verilog $card_netlist
 link_design ${block_name}_card_route
@@ -71,7 +60,7 @@ set die_width  [expr {2 * $width + 3 * $channel}]
 set die_height [expr {2 * $height + 3 * $channel}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
-source [file join $kit::platform openRoad make_tracks.tcl]
+integration::make_tracks
 record die [format %.3f $die_width] [format %.3f $die_height]
 
 set instances [lsort [lmap inst [$block getInsts] {$inst getName}]]

@@ -6,14 +6,7 @@
 # One corner per session. INTEGRATION_SIDE selects the Liberty model in a
 # one-instance wrapper (model) or the routed database with its SPEF (block).
 
-source flow/lib/kit.tcl
-source flow/sumbel_kou/setup.tcl
-
-proc require_file {path what} {
-    if {$path eq "" || ![file readable $path]} {
-        error "$what missing: $path"
-    }
-}
+source scripts/integration_views.tcl
 
 set side    $::env(INTEGRATION_SIDE)
 set corner  $::env(INTEGRATION_CORNER)
@@ -21,8 +14,8 @@ set block   $::env(INTEGRATION_BLOCK)
 set sdc     $::env(INTEGRATION_SDC)
 set ports   $::env(INTEGRATION_PORTS)
 set result  $::env(INTEGRATION_RESULT)
-require_file $sdc "constraints"
-require_file $ports "port list"
+integration::require_file $sdc "constraints"
+integration::require_file $ports "port list"
 
 # ============================================================================
 # Design
@@ -34,18 +27,17 @@ if {$side eq "model"} {
     set lef     [file join $package $block.lef]
     set liberty [file join $package ${block}_$corner.lib]
     foreach {path what} [list $lef "abstract LEF" $liberty "block Liberty" $wrapper "wrapper netlist"] {
-        require_file $path $what
+        integration::require_file $path $what
     }
-    read_lef [kit::tech_lef]
-    read_lef $lef
+    integration::read_lefs $lef 0
     read_liberty $liberty
     read_verilog $wrapper
     link_design ${block}_wrapper
 } elseif {$side eq "block"} {
     set database $::env(INTEGRATION_DB)
     set spef     $::env(INTEGRATION_SPEF)
-    require_file $database "block database"
-    require_file $spef "block parasitics"
+    integration::require_file $database "block database"
+    integration::require_file $spef "block parasitics"
     kit::read_timing [list $corner] [list $settings(vt_base) $settings(vt_fast)] $settings(macros)
     read_db $database
 } else {

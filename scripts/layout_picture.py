@@ -3,9 +3,13 @@
 # PNG of the instance boxes, one colour a unit
 # ============================================================================
 
+import os
 import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import picture_view  # noqa: E402
 
 
 def fail(message):
@@ -54,12 +58,7 @@ if count < 2:
     fail("no instances in %s" % boxes)
 
 width = int(globals().get("width", "900"))
-view = pya.LayoutView()
-index = view.create_layout(True)
-view.cellview(index).layout().assign(layout)
-view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
+view, index = picture_view.open_view(layout)
 view.add_missing_layers()
 for layer in view.each_layer():
     name = layer.source_name if hasattr(layer, "source_name") else ""
@@ -67,8 +66,5 @@ for layer in view.each_layer():
     layer.fill_color = colours.get(unit, other_colour)
     layer.frame_color = colours.get(unit, other_colour)
     layer.dither_pattern = 0
-view.max_hier()
-view.zoom_fit()
-if not view.save_image(png_file, width, int(width / 1.4) + 20):
-    fail("could not write %s" % png_file)
+picture_view.save(view, "layout_picture", png_file, width, int(width / 1.4) + 20)
 print("layout_picture: %d boxes, wrote %s" % (count, png_file))
