@@ -182,15 +182,20 @@ SRAM advance at SS, global route (ps)       84.1 - 100.2 75.4 - 113.3 62.6 - 114
 - Setup: +30.2 and +27.0 ps at global route against r21's +20.9 ps. The clock gate
   enables are far from binding: on r21d's global route the worst of the 1,116
   enables has +438.6 ps at SS (``clkgate_split_767/ENA`` from
-  ``u_merge.leaf[2].u_leaf.fill_lane1``), the median +618.0 ps.
+  ``u_merge.leaf[2].u_leaf.fill_lane1``), the median +618.0 ps; on r21's the worst
+  of its 87 enables has +407.0 ps (``u_merge.leaf[2].u_leaf.slot[6].u_gate.u_icg``),
+  the median +545.1 ps.
 - Clock slew: r21d leaves four clock nets over 50 ps at SS on its saved guides
   (``clknet_1_1_0_clk_regs``, a ``BUFx12f`` to 7 sinks, at 65.7 ps, and three split
   nets at 50.8 to 54.7 ps) and two at TT; r21e leaves two at SS (57.0 and 52.0 ps,
   the second a ``BUFx24`` to one sink) and one at TT; r21f two at SS and one at TT.
   In r21e and r21f the last round after the repair changed nothing, so each of
   these nets read under the stage's 45 ps limit on the router's routes in memory,
-  and over 50 ps once the saved guides were estimated afresh. r21, the reference,
-  has three at SS.
+  and over 50 ps once the saved guides were estimated afresh. A global route from
+  scratch on r21e's saved database put ``clkbuf_split_888_net`` at 66.5 ps
+  (57.0 ps on the saved guides) and the one-sink net at 40.9 ps (52.0 ps): the
+  router's clock routes, and with them these nets' slew, change from one route of
+  the same design to the next. r21, the reference, has three at SS.
 - Logic checks on a netlist of the trial: ``signoff run signoff/sumbel_kou.toml
   --only equiv,structure --out build/signoff_t3`` on r21d's ``5_1_grt.odb`` (in a
   scratch checkout, as its ``6_final.odb``, with r20's synthesised netlist):
