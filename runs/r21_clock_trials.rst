@@ -6,7 +6,8 @@ This record gives the trials run before and beside run r21, the build of record 
 release 1.3 (r21 Build of Record). Trials r21a to r21c judge the SRAM clock taps
 and the clock gates' own slew repair that went into r21's commit 9ad1f1a; trials
 r21d to r21f judge a second way to build the gated clock subtrees, each clock gate
-cloned down to the leaf, against r21. Every trial starts from run r20's placement
+cloned down to the leaf, against r21, and trial r21g the close pins' access boxes
+cut apart on r21's databases. Every trial starts from run r20's placement
 database (``3_place.odb`` of commit fe201c4, whose placement stage is unchanged in
 9ad1f1a) or from a trial's clock stage database, and runs the flow's own stage
 scripts in a folder of its own. Trial stages ran at 6 or 8 threads, reports at 2.
@@ -225,7 +226,8 @@ the global route stage, and the pin access of the clones' ``CLK`` pins, where 38
 
 Trial r20sc (r18 to r20 Clock Slew Before the Clock Route, section 4) changes only
 the clock session: the access boxes of close upper clock pins are cut apart down
-to 0.1 um (setting ``clock_access_keep``). The bar above holds for it as well. It
-was not run on r21's or r21d's databases: it leaves the global route as it is, and
-both already have clock nets over 50 ps at SS there, so it cannot meet the bar on
-either. It stays out.
+to 0.1 um (setting ``clock_access_keep``). The bar above holds for it as well.
+Trial r21g ran r21's clock session on r21's global route database with the setting
+at 0.1 um: it left 97 pieces on 40 nets against r21's 98 on 42. It leaves the
+global route as it is, where three clock nets are over 50 ps at SS, so it cannot
+meet the bar on r21's databases, nor on r21d's, which has four; it stays out.
