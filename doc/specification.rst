@@ -639,13 +639,16 @@ builder's subtree. Every clock pin must switch within 60 ps at TT, and the
 constraints set this limit as the clock transition. The clock stage holds every
 clock net to 50 ps at SS on placement estimates, by a larger driver or, at the
 largest, by a second driver that takes half the sinks. A clock gate steps up from
-``ICGx1`` to ``ICGx5`` and is never split. The clock stage times every clock net
+``ICGx1`` to ``ICGx5`` and, at the largest, is cloned: the clone has the gate's
+clock, enable and scan enable on the same nets and takes half the sinks, so every
+register keeps its gating. The clock stage times every clock net
 with the trunk's wire resistance and capacitance, while a leaf net routes on M2 to
 M4, so the global route stage repeats the repair on global-route parasitics to
 45 ps before any clock net is routed, in passes that each start from a new global
-route. The ECO stage does the same on the extracted wires. In run r20 its clock
-rounds found no net to split, where in run r17 they split 21 nets and added 118
-wire pieces below M6. Its clock rounds change only clock nets, and its data rounds
+route. The ECO stage does the same on the extracted wires, and clones a clock gate
+over the target at once. In run r20 its clock rounds found no net to split, where
+in run r17 they split 21 nets and added 118 wire pieces below M6; in run r21 they
+split two buffer nets and cloned two clock gates, and added 61. Its clock rounds change only clock nets, and its data rounds
 never touch them. A data repair timed against a split clock net before that net is
 routed and extracted sees no wire on it, and reads tens of picoseconds too
 optimistic. The flow runs two clock rounds ahead of the data rounds. The second
@@ -675,17 +678,16 @@ its own. The branch is a chain of ``BUFx12f_ASAP7_75t_L``, one every 80 um of wi
 from the tree net whose arrival with the branch comes closest to the target, and it
 carries the trunk rule. Macros whose clock buffers lie within 40 um of
 each other share a branch. The metadata macros on the east edge take one, because
-the tree nets near them arrive only about 20 ps ahead of the mean (run r14). In run
-r17b the clock report gave the eight macros 82.7 to 116.6 ps ahead of the mean at
-SS. In run r20b it gives 77.1 to 97.5 ps, the metadata pair 81.9 and 79.0 ps
-through their branch, so ``u_meta_ram1`` (79.0 ps) and ``u_suffix_ram1`` (77.1 ps)
-miss the tolerance. The clock stage chooses the taps against the mean of the
-registers outside the gated subtrees, while the clock report takes the mean of all
-registers. With the rebuilt gated subtrees and the larger gates, the gated
-registers arrive 32.6 ps before the others at SS in r20b (260.7 against 293.3 ps),
-so the mean of all registers lies 17.5 ps before the one that the taps were chosen
-against. Against the mean outside the gated subtrees, the eight macros are 94.6 to
-114.9 ps ahead.
+the tree nets near them arrive only about 20 ps ahead of the mean (run
+r14). The clock stage takes the mean over every register under ``clk``, gated and
+ungated, as the clock report does. Up to run r20b it took the registers outside the
+gated subtrees only, which arrived 32.6 ps after the gated ones there, so two macros
+ended at 79.0 and 77.1 ps ahead. In run r21 the clock report gives the eight macros
+76.6 to 103.2 ps ahead at SS; ``u_bank_b_ram0`` (78.3 ps) and ``u_bank_b_ram1``
+(76.6 ps) miss the tolerance. They were 86.0 and 84.1 ps ahead on global-route
+parasitics, and 79.1 and 78.0 ps on the clock stage's estimate, where the choice
+accepted them within the tolerance; from global route to sign-off the macros moved
+by -11.2 to +6.4 ps against the mean.
 
 The metadata macros' own paths allow the advance at SS given in the following
 table, with the flow's margins of 10 ps on hold and 0 on setup. The least advance

@@ -56,6 +56,14 @@ r20b  7d5a084           8      sign-off         +21.1       0            +6.4 (F
 r20sa 7d5a084           8      clock route      +28.6 (grt) 0            +9.8 (FF)    0          0      not kept
 r20sb 7d5a084           8      detailed route   -24.1       -321.9       -8.0 (FF)    0          0      not kept
 r20sc 7d5a084           8      detailed route   -36.8       n/a          -4.6 (FF)    0          0      not kept
+r21   7d5a084           8      sign-off         +19.2       0            +6.6 (FF)    0          0      12,987
+r21a  7d5a084           8      global route     +20.9 (grt) 0            +10.0 (FF)   0          n/a    not kept
+r21b  7d5a084           8      global route     +20.0 (grt) 0            +10.0 (FF)   0          n/a    not kept
+r21c  7d5a084           8      global route     n/a         n/a          n/a          0          n/a    not kept
+r21d  7d5a084           8      clock route      +30.2 (grt) 0            +9.5 (FF)    0          0      not kept
+r21e  7d5a084           8      clock route      +27.0 (grt) 0            +2.0 (FF)    0          0      not kept
+r21f  7d5a084           8      global route     +11.6 (grt) 0            -4.4 (FF)    0          n/a    not kept
+r21g  7d5a084           8      clock route      +20.9 (grt) 0            +10.0 (FF)   0          0      not kept
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -122,6 +130,13 @@ the clock session, from r19's clock stage database, r20's placement and r20's gl
 route
 (runs/r20_clock_slew_trials.rst); r20sb's route-stage figures carry the same 400
 unannotated nets.
+Run r21 is ``make signoff`` on a clean checkout of 9ad1f1a with its own empty build
+folder, in one go; it is the build of record of release 1.3
+(runs/r21_build_of_record.rst). Trials r21a to r21g start from r20's placement or a
+trial's clock stage database: r21a is r21's own flow to global route, r21b and r21c
+choose the SRAM clock taps otherwise, r21d to r21f clone the clock gates down to the
+leaf, and r21g cuts close pins' access boxes apart in r21's clock session
+(runs/r21_clock_trials.rst).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -159,5 +174,7 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r17_ecoclk_trials
    r20_clock_slew_trials
    r20_build_of_record
+   r21_clock_trials
+   r21_build_of_record
    throughput
    own_check_faults

@@ -175,8 +175,10 @@ SRAM advance at SS, global route (ps)       84.1 - 100.2 75.4 - 113.3 62.6 - 114
   subtrees stand side by side, 12 inside one cell, 10 in the ungated tree and 3 with
   no close pair; r21d has 0 beside two gated subtrees, 3 inside one cell, 23 in the
   ungated tree and 40 with no close pair (short M2 and M3 runs at the clones'
-  ``CLK`` pins), and r21e 0, 5, 24 and 38. The close pin pairs after the clock stage
-  fell from 1,998 on 258 upper nets (r21) to 409 on 133 (r21d).
+  ``CLK`` pins), and r21e 0, 5, 24 and 38. The close pin pairs (under 0.7 um) after
+  the clock stage fell from 1,998 on 258 upper nets in r21 (1,231 between two gated
+  subtrees, 256 inside one cell, 503 in the ungated tree, 8 within one gated
+  subtree) to 409 on 133 in r21d (131 inside one cell, 278 in the ungated tree).
 - Balance: the gated registers arrive 9.7 ps (r21d) and 7.0 ps (r21e) after the
   others, against 37.8 ps before them in r21, within the bar's 15 ps, and the
   arrival spread of ``clk`` halves.

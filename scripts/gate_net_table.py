@@ -53,6 +53,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tables", nargs="+", help="LABEL=PATH of a clock_net_slew.tcl table")
     parser.add_argument("--limit", type=float, default=50.0)
+    parser.add_argument("--title", default="", help="a comment line printed first, e.g. the run")
     options = parser.parse_args()
     tables = []
     for entry in options.tables:
@@ -63,6 +64,8 @@ def main():
     nets = sorted(set().union(*(rows.keys() for label, rows in tables)))
     if not nets:
         fail("no net driven by a clock gate")
+    if options.title:
+        print("# %s" % options.title)
     print("# gate_net_table.py: worst sink slew (ps) of each net driven by a clock gate; '-' where a table lacks the net")
     print("%-48s" % "net" + "".join(" %-22s" % label for label, rows in tables))
     over = [0] * len(tables)

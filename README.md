@@ -10,7 +10,7 @@ second 256-bit AXI4-Stream to the flush writer. It is one flat block on ASAP7 at
 
 ![Routed depth-8 layout: parser (blue), window (red), merge tree (green), emitter (orange), APB (brown), suffix comparator (purple), macros (grey)](runs/layout_6_final.png)
 
-The picture is the finished layout of run r20b, the build of record, drawn with
+The picture is the finished layout of run r21, the build of record, drawn with
 the scripts of `make picture PICTURE_STAGE=6_final`. Cells outside the named units
 (clock tree, repair and hold buffers) are olive.
 
@@ -21,78 +21,113 @@ whole**: the requirements' own rule check still finds clock wiring off M6 and M7
 above the leaf level, and the clock report finds two SRAM clocks outside their
 tolerance.
 
-The build of record is run r20b (runs/r20_build_of_record.rst). Run r20 is `make
-signoff` on a clean checkout of commit fe201c4 with build/ empty. It is the first
-finished build with the rebuilt gated clock subtrees, the clock gates upsized by the
-slew repair, and the clock slew repaired on global-route parasitics before any clock
-net is routed (runs/r20_clock_slew_trials.rst). Its sign-off stopped in equiv, power
-and ir, because 400 clock nets bore the name of their buffer, which a Verilog
-netlist cannot hold. Commit c1eca70 renames such nets in the finishing stage. Run
-r20b is `make signoff` in a clean checkout of c1eca70 with a copy of r20's build
-folder: make found every stage up to the ECO stage's threshold round unchanged by
-the content of its inputs and ran the finishing stage, the views, the sign-off and
-the own checks. Its `signoff run` ended `SIGNOFF PASS sumbel_kou: 28 passed`, and
-`signoff run --release` on the same build ended `SIGNOFF PASS sumbel_kou: 29
-passed`.
+The build of record is run r21 (runs/r21_build_of_record.rst): `make signoff` on a
+clean checkout of commit 9ad1f1a with its own empty build folder, in one go. Its
+`signoff run` ended `SIGNOFF PASS sumbel_kou: 28 passed`, and `signoff run
+--release` on the same build ended `SIGNOFF PASS sumbel_kou: 29 passed`. Against
+release 1.2 its flow names the gated subtrees' nets apart in the clock stage, so
+every net is annotated from the route stage on; chooses the SRAM clock taps against
+the mean of all registers, gated and ungated (specification, section 12); and
+clones a clock gate that is at the top of its size list. On the finished database
+no clock net driven by a cell is over the flow's 50 ps target at SS, where r20b had
+two clock gate nets at 72.0 and 70.6 ps.
 
-The ECO stage's clock rounds split no net in r20, so the clock layers stay at what
-the clock session leaves: 74 wire pieces below M6 on 33 of 315 upper clock nets
-(r17b: 311 on 117 of 769). That item stays pending with twelve recorded methods
-(signoff/pending). The other own checks on r20b pass, except the clock report: the
-SRAM clocks are 77.1 to 97.5 ps ahead of the registers' mean at SS, and two of them
-miss the 100 +/- 20 ps target, because the clock stage chooses their taps against
-the mean of the registers outside the gated subtrees, which now arrive 32.6 ps
-later than the gated ones.
+The clock layers are worse than in r20b: the clock session left 98 wire pieces
+below M6 on 42 of 324 upper clock nets, and the ECO stage's clock rounds, which
+split one buffer net and cloned two clock gates in their first round and split one
+more net in their second, added 61, so the finished block has 159 pieces on 46 of
+328 nets (r20b: 74 on 33 of 315). That item stays pending with thirteen recorded
+methods (signoff/pending). The clock report fails on two macros: `u_bank_b_ram0`
+and `u_bank_b_ram1` arrive 78.3 and 76.6 ps ahead of the mean of all registers at
+SS, against 100 +/- 20 ps; the six others are 89.0 to 103.2 ps ahead. The other own
+checks pass.
 
-The hand-off package built from r20b reads at a top level of four blocks with all
+The hand-off package built from r21 reads at a top level of four blocks with all
 five parts passing, the route over the blocks included (`make top-read`: 0 port
 checks outside 10 ps, 32 of 32 feedthroughs straight on their reserved tracks, 0
 router violations). With a chip wire on every reserved track, the kit's deck adds no
-marker to r20b's layout (`make reserved-drc`).
+marker to r21's layout (`make reserved-drc`).
 
-Run r20 and the trials beside it read 400 gated clock nets without parasitics from
-the route stage on, since the parasitics reader found no net of their name. The
-ECO clock rounds of r20 therefore read them without wire. On r20b's correct
-parasitics one of them is over the flow's 50 ps clock target (52.0 ps at SS), and
-two clock gate nets read 72.0 and 70.6 ps at SS, over the constraints' 60 ps
-clock-path transition; the sign-off reports no pin over its limit. Commit bd8708e
-names those nets apart in the clock stage; no build has it yet.
+Beside the build, a second way to build the gated clock subtrees was tried, each
+clock gate cloned down to clusters of up to 40 registers and hung where a leaf
+buffer of the ungated tree stands (runs/r21_clock_trials.rst). It left 66 pieces
+after the clock session against r21's 98, brought the gated registers to within
+9.7 ps of the others (r21: 37.8 ps before them) and gained setup at global route
+(+30.2 against +20.9 ps), but it left four clock nets over 50 ps at SS on
+global-route parasitics, where the bar allows none, so it stays out of the flow
+(setting `clock_gate_method`, default `buffers`).
 
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
 56% starting utilization, also a goal of the locked limits.
 
 The table gives each target of the specification against the figure of the build
-of record, r20b, unless another run is named (runs/index.rst lists the runs).
-runs/signoff.csv is r20b's record.
+of record, r21, unless another run is named (runs/index.rst lists the runs).
+runs/signoff.csv is r21's record.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | +21.1 ps (func, SS); shift +93.4 ps. r17b: +10.0 ps | r20b, sign-off | met |
-| Hold at SS, TT and FF | >= 0 | +6.4 ps (FF), +26.0 ps (SS), +16.4 ps (TT) | r20b, sign-off | met |
-| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 31.7 ps at SS (r17b: 15.2 ps) | r20b, sign-off | met |
-| Clock slew at registers, TT | <= 60 ps | 49.6 ps, 0 of 19,501 pins over (r17b: 41.3 ps) | r20b, sign-off | met |
-| Clock insertion delay (clk, mean of registers) | none stated | 255.8 ps at SS, 192.7 ps at TT; spread 71.5 ps at SS | r20b, sign-off and clock report | recorded |
-| SRAM clock, ahead of the registers' mean at SS | 100 +/- 20 ps (specification, section 12) | 77.1 to 97.5 ps; `u_meta_ram1` at 79.0 ps and `u_suffix_ram1` at 77.1 ps miss (r17b: 82.7 to 116.6 ps, all eight met) | r20b, clock report | open |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst data slew 270.9 ps against 320 ps at SS | r20b, sign-off | met |
-| Clock-path transition of the constraints at SS | 60 ps | two clock gate nets at 72.0 and 70.6 ps (52.3 ps and under at TT), from the project's own timing of the finished database; the sign-off reports no pin over | r20b, `scripts/clock_net_slew.tcl` | open |
-| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | r20b, sign-off; runs/throughput.rst | met |
-| Cells | measured estimate 71,114 (specification, section 1; ceiling 100,000) | 71,114 synthesized; 75,245 placed | r20b, sign-off | met |
-| SLVT share | <= 32%, stops the flow | 0.8% of 75,245 cells after the ECO stage | r20b, flow log | met |
-| Starting utilization | 56% | 55.3% at the floorplan; 61.5% finished | r20b | met |
-| Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 | r20b, sign-off goals | met |
-| Static IR drop per rail, at the specification's load | <= 2% (12.6 mV at 0.63 V) | 3.11 mV (0.49%) on VDD, 2.99 mV (0.47%) on VSS, with 18.36 mW in the cells and 8.20 mW in the macros | r20b, `make static-drop` | met |
-| Static IR drop per rail, sign-off's load | <= 2% | 0.50% (3.52 mV) on VDD, 0.48% (3.37 mV) on VSS, at 0.7 V with 48.3 mW | r20b, sign-off | met |
-| Power on the workload | none stated | 48.3 mW | r20b, sign-off | recorded |
-| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r20b, rule check | met |
-| Clock nets above the leaf level on M6 and M7 only | zero | 74 wire pieces off M6/M7 on 33 of 315 nets, all left by the clock session (r17b: 311 on 117 of 769, 118 of them added by the ECO clock rounds; r14: 583) | r20b, rule check and clock layer report | open |
-| Abstract LEF keeps the reserved tracks open | zero | 0 of 61,500 M6 and M7 shapes | r20b, rule check | met |
-| Chip wires on every reserved track, kit's M6, M7, V6, V7 rules | no added marker | 0 added with 690 wires on M6 and 966 on M7 | r20b, `make reserved-drc` | met |
-| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (36,303 in rules that stock blocks also break); layout comparison passed | r20b, sign-off | met |
-| Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r20b, scan shift | met |
-| Four-state check after reset | no unknown control output | passed (39 tests passed) | r20b, make test | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r20b, sign-off | met |
-| Mutants | 85% of 30, 70% of 20 | 100%, 95%; the one survivor is proved equivalent (`make prove`) | r20b, sign-off | met |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | +19.2 ps (func, SS); shift +85.0 ps. r20b: +21.1 ps | r21, sign-off | met |
+| Hold at SS, TT and FF | >= 0 | +6.6 ps (FF), +7.8 ps (SS), +15.8 ps (TT) | r21, sign-off | met |
+| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 35.9 ps at SS (r20b: 31.7 ps) | r21, sign-off | met |
+| Clock slew at registers, TT | <= 60 ps | 46.9 ps, 0 of 19,501 pins over (r20b: 49.6 ps) | r21, sign-off | met |
+| Clock insertion delay (clk, mean of registers) | none stated | 254.8 ps at SS, 192.1 ps at TT; spread 72.4 ps at SS | r21, sign-off and `scripts/clock_net_slew.tcl` | recorded |
+| SRAM clock, ahead of the registers' mean at SS | 100 +/- 20 ps (specification, section 12) | 76.6 to 103.2 ps; `u_bank_b_ram0` at 78.3 ps and `u_bank_b_ram1` at 76.6 ps miss (r20b: 77.1 to 97.5 ps, two missed) | r21, clock report | open |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst data slew 270.6 ps against 320 ps at SS | r21, sign-off | met |
+| Clock-path transition of the constraints | 60 ps at TT (specification and constraints); the flow holds every clock net to 50 ps at SS | TT: worst clock net driven by a cell 46.9 ps, 0 over 60 ps. SS: 0 nets driven by a cell over 50 ps, worst 49.5 ps (a leaf net), worst clock gate net 48.5 ps (r20b: 72.0 and 70.6 ps); the `clk` port's net 60.7 ps with the constraints' input driver | r21, `scripts/clock_net_slew.tcl` on the finished database | met |
+| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | r21, sign-off; runs/throughput.rst | met |
+| Cells | measured estimate 71,114 (specification, section 1; ceiling 100,000) | 71,114 synthesized; 75,158 placed | r21, sign-off | met |
+| SLVT share | <= 32%, stops the flow | 0.8% of 75,158 cells after the ECO stage | r21, flow log | met |
+| Starting utilization | 56% | 55.3% at the floorplan; 61.5% finished | r21 | met |
+| Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 | r21, sign-off goals | met |
+| Static IR drop per rail, at the specification's load | <= 2% (12.6 mV at 0.63 V) | 3.11 mV (0.49%) on VDD, 3.00 mV (0.48%) on VSS, with 18.40 mW in the cells and 8.20 mW in the macros | r21, `make static-drop` | met |
+| Static IR drop per rail, sign-off's load | <= 2% | 0.505% (3.54 mV), at 0.7 V with 48.4 mW | r21, sign-off | met |
+| Power on the workload | none stated | 48.4 mW | r21, sign-off | recorded |
+| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r21, rule check | met |
+| Clock nets above the leaf level on M6 and M7 only | zero | 159 wire pieces off M6/M7 on 46 of 328 nets: 98 left by the clock session, 61 added by the ECO clock rounds (r20b: 74 on 33 of 315; r17b: 311; r14: 583) | r21, rule check and clock layer report | open |
+| Abstract LEF keeps the reserved tracks open | zero | 0 of 61,566 M6 and M7 shapes | r21, rule check | met |
+| Chip wires on every reserved track, kit's M6, M7, V6, V7 rules | no added marker | 0 added with 690 wires on M6 and 966 on M7 | r21, `make reserved-drc` | met |
+| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (36,498 in rules that stock blocks also break); layout comparison passed | r21, sign-off | met |
+| Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r21, scan shift | met |
+| Four-state check after reset | no unknown control output | passed (39 tests passed) | r21, make test | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r21, sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | 100%, 95%; the one survivor is proved equivalent (`make prove`) | r21, sign-off | met |
+
+## Release 1.3
+
+Release 1.3 is run r21, `make signoff` of commit 9ad1f1a from an empty build folder
+(runs/r21_build_of_record.rst). Its flow names the gated subtrees' nets apart in
+the clock stage, chooses the SRAM clock taps against the mean of all registers,
+and clones clock gates that the slew repair cannot upsize further
+(runs/r21_clock_trials.rst).
+
+- `signoff run` ended `SIGNOFF PASS sumbel_kou: 28 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record`, and `signoff run --release` on the same
+  build, in r21's checkout with its runs/signoff.csv, ended `SIGNOFF PASS
+  sumbel_kou: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
+  the record check included. Everything that
+  the command checks is signed off: setup (+19.2 ps at SS), hold (+6.6 ps at FF),
+  clock and data slew, port skew, drc, lvs, IR drop, function, coverage and mutants
+  among them.
+- The block is still **not signed off as a whole**. Open: the clock layers of the
+  rule check (159 pieces below M6 on 46 of 328 upper clock nets), so the package's
+  rule report is not clean and `make handoff` ends with its error, and the clock
+  report, where `u_bank_b_ram0` and `u_bank_b_ram1` arrive 78.3 and 76.6 ps ahead
+  of the registers' mean at SS against 100 +/- 20 ps. The other own checks pass:
+  `make reserved-drc` adds no marker, the scan shift passes all 16 chains, the 39
+  tests pass, and the static drop at the specification's load stays under 2% on
+  both rails.
+- The package: `make handoff HANDOFF_RUN=r21` in r21's checkout took 123 s with the
+  views up to date; its manifest names run r21 and commit 9ad1f1a. `make
+  top-read` of that package, run with the top-level read scripts of commit c07f404
+  (kit reading in one shared file, the read's logic unchanged), passed all five
+  parts in 3,779 s at 2 threads beside the own checks and the release run: 0 of 650
+  port checks outside 10 ps, 32 of 32 feedthroughs straight, 0 router violations.
+- Durations, on a machine with 15 cores and 47 GB of memory, at 8 threads a stage
+  and with trials beside it: `make signoff` took 3 hours 11 minutes from an empty
+  build folder, 2 hours 31 minutes of it to the views, about 18 minutes in the
+  sign-off command and 22 in the own checks. `signoff run --release` took
+  23 minutes (1,408 s) at 6 checks at a time.
 
 ## Release 1.2
 
@@ -129,9 +164,9 @@ runs/r20_clock_slew_trials.rst).
 - r20b is not one `make signoff` from an empty build folder. Its stages up to the
   ECO stage's threshold round were built by r20 from commit fe201c4 and copied, and
   make found their inputs unchanged in c1eca70 by content; the stamps are in the
-  build folder and the record names both commits. The head of main has one more
-  flow commit, bd8708e, which names the gated subtrees' nets apart in the clock
-  stage, in no build yet.
+  build folder and the record names both commits. The head of main then had one
+  more flow commit, bd8708e, which names the gated subtrees' nets apart in the
+  clock stage; run r21 (release 1.3) is the first build with it.
 
 ## Release 1.1
 
@@ -215,8 +250,9 @@ Closed:
   clock, routing, ECO and rule scripts, driven by make.
 - SIGNOFF PASS of the build of record r14 from a clean checkout, and of the
   release run on it (release 1.0), of the build of record r17b and the release
-  run on it (release 1.1), and of the build of record r20b and the release run on
-  it (release 1.2).
+  run on it (release 1.1), of the build of record r20b and the release run on it
+  (release 1.2), and of the build of record r21 and the release run on it
+  (release 1.3).
 - Clock slew judged on global-route parasitics before any clock net is routed, with
   clock gates upsized by the slew repair: the ECO stage's clock rounds split no net
   in r20, and the clock wiring below M6 fell from 311 pieces (r17b) to the clock
@@ -241,8 +277,8 @@ Closed:
   open at the pins (64,072 obstructions instead of 3.3 million), and its timing
   models carry the block's derates, the shortest outputs at FF and supply pins.
 - The package read at a top level of four blocks (`make top-read`): all five parts
-  pass on r14's package (runs/r14_card_route.rst) and on r17b's
-  (runs/r17_build_of_record.rst). Model accuracy has 0 of 650 port
+  pass on r14's package (runs/r14_card_route.rst), on r17b's
+  (runs/r17_build_of_record.rst), on r20b's and on r21's (runs/r21_build_of_record.rst). Model accuracy has 0 of 650 port
   checks outside 10 ps (r13's models: 618). Over the card, the 32 feedthroughs are
   drawn straight on their reserved tracks and routed with 0 router violations, and
   the router's checker finds 0 on the card read back; a feedthrough moved two tracks
@@ -250,8 +286,9 @@ Closed:
 - The Liberty models' clock tree paths are the clock arrivals without derates and
   without a driving cell on the clock pins (doc/, integration notes, section 6).
 - The clock wiring above the leaf level by layer is drawn by `make
-  clock-tree-picture` (runs/r20b_clock_tree_layers.png; r17b's and r14's in
-  runs/r17b_clock_tree_layers.png and runs/r14_clock_tree_layers.png).
+  clock-tree-picture` (runs/r21_clock_tree_layers.png; r20b's, r17b's and r14's in
+  runs/r20b_clock_tree_layers.png, runs/r17b_clock_tree_layers.png and
+  runs/r14_clock_tree_layers.png).
 - The block is flat, with no hardened partition, so the check of flat timing across
   a hierarchy does not apply and is not run (specification, section 14).
 - `make preflight`, the first step of `make signoff`, stops it within seconds when a
@@ -261,58 +298,61 @@ Closed:
 - CI no longer runs unit tests of build scripts; the fault cases of the own checks
   and the deck test of the reserved-track check stay.
 - Chip wires on the reserved tracks, judged by the kit's deck on the build's own
-  layout: `make reserved-drc` adds no marker on r17's, r17b's or r20b's layout. The 12
+  layout: `make reserved-drc` adds no marker on r17's, r17b's, r20b's or r21's layout. The 12
   `M6.S.4` markers of r14 came from signal line ends beside the power stacks'
   off-grid M6 landings, and the route stage now blocks those tracks
   (`line_ends::keep_out`, runs/r15_line_end_trial.rst).
 - The static drop at the specification's load (0.63 V, SS, each macro at its full
   load of the specification's table) by OpenROAD's own grid analysis, `make
   static-drop`, one of the own checks of `make signoff`: 3.11 mV (0.49%) on VDD and
-  2.99 mV (0.47%) on VSS in r20b.
+  3.00 mV (0.48%) on VSS in r21.
 - The ECO stage ends with a round of threshold swaps, whose parasitics stay exact
   (r17b: -6.9 ps to +10.0 ps at SS, 5 cells).
 - Trials of six more methods against the clock residue (runs/r17_room_trials.rst,
   runs/r17_fewer_trials.rst, runs/r17_ecoclk_trials.rst,
   runs/r20_clock_slew_trials.rst).
 - The finishing stage renames every net that bears a cell's name before the layout
-  is written, and stops if one is left (r20b: 400 renamed).
+  is written, and stops if one is left (r20b: 400 renamed); since bd8708e the clock
+  stage names those nets apart itself (r21: 0 renamed).
+- A build of record that is one `make signoff` of one commit from an empty build
+  folder: run r21 of 9ad1f1a, with SIGNOFF PASS, the release run, the package and
+  the top-level read on it.
+- The SRAM clock taps are chosen against the mean of all registers under `clk`,
+  gated and ungated, as the specification's clocking section states.
+- The slew repair clones a clock gate that it cannot upsize further: no clock net
+  driven by a cell is over 50 ps at SS on r21's finished database, against two gate
+  nets at 72.0 and 70.6 ps in r20b.
+- The top-level read's OpenROAD scripts take their kit and package reading from one
+  file (scripts/integration_views.tcl), and the picture scripts share one view
+  set-up (scripts/picture_view.py); outputs are unchanged, line for line and byte
+  for byte, on r20b's package and pictures.
 
 Open:
-- Run r20b, the build of record, is not one `make signoff` from an empty build
-  folder. Its stages up to the ECO stage's threshold round come from run r20 of
-  commit fe201c4, copied into the clean checkout of c1eca70, where make found the
-  inputs of each of them unchanged by their content and rebuilt the rest. A clean
-  `make signoff` of the head of main is the next build.
-- Clock wiring above the leaf level off M6/M7: 74 pieces on 33 of 315 nets in r20b
-  (r17b: 311, r14: 583), all left by the clock session. By the kind of the closest
-  pair of pins at each piece, 55 on 24 nets lie where buffers of two gated subtrees
-  of a merge leaf stand side by side, 11 on 4 nets inside a clock gate, 4 on 2 nets
-  in the ungated tree and 4 on 4 nets with no close pair. Twelve methods are
-  recorded (runs/r20_clock_slew_trials.rst and the earlier trial records). Trial
-  r20sc, with the access boxes of close pins cut apart down to 0.1 um, left 68
-  pieces after the clock session but 0.5 ps more register clock slew at TT, and
-  stays out of the flow; no fix was tried for the ungated tree. The package's
-  rule check fails on it, so `make handoff` ends with an error, and
-  signoff/pending lists it.
-- SRAM clocks: `u_meta_ram1` and `u_suffix_ram1` arrive 79.0 and 77.1 ps ahead of
-  the registers' mean at SS in r20b, outside 100 +/- 20 ps. The clock stage chooses
-  the taps against the mean of the registers outside the gated subtrees, which now
-  arrive 32.6 ps after the gated ones (specification, section 12).
-- Two clock gate nets read 72.0 and 70.6 ps at SS on r20b's finished database, over
-  the constraints' 60 ps clock-path transition: each gate drives two root buffers 30
-  to 44 um away, and the slew repair never splits a gate. Trial r20sb, with the root
-  buffer placed at its gate, kept every gate net under 53 ps.
-- From the route stage on, run r20 timed the 80 root and 320 leaf nets of the gated
-  subtrees without parasitics, because they bore their buffer's name. Its ECO
-  rounds repaired against that clock, and one of those nets is over the clock target
-  on correct parasitics (52.0 ps at SS). Commit bd8708e names them apart in the clock
-  stage, in no build yet.
-- Setup at global route fell from +29.8 ps (r18) to +7.9 ps (r20), as the gated
-  registers arrive earlier with stronger gates and shorter leaf nets and the flow
-  does not balance them against the others; the global route stage's clock rounds
-  did not settle in three passes. Trial r20sb gave +24.4 ps.
-- Scan links between gated subtrees still take 828 hold cells on 785 links in r20b
-  (r17b: 2,303 on 2,274), of 1,994 hold cells in all.
+- Clock wiring above the leaf level off M6/M7: 159 pieces on 46 of 328 nets in r21
+  (r20b: 74, r17b: 311, r14: 583). The clock session left 98 on 42 of 324 nets, 73
+  of them where buffers of two gated subtrees of a merge leaf stand side by side;
+  the ECO stage's clock rounds, which split one buffer net, cloned two clock gates
+  and split one more net, added 61 on the nets that they routed again. Thirteen
+  methods are recorded (runs/r21_clock_trials.rst and the earlier trial records).
+  The last, clock gates cloned down to the leaf (trials r21d and r21e), left 66 and
+  67 pieces after the clock session but missed its bar on clock slew at global
+  route, and stays out of the flow. The package's rule check fails on it, so
+  `make handoff` ends with an error, and signoff/pending lists it.
+- SRAM clocks: `u_bank_b_ram0` and `u_bank_b_ram1` arrive 78.3 and 76.6 ps ahead of
+  the registers' mean at SS in r21, outside 100 +/- 20 ps. They were 86.0 and
+  84.1 ps ahead at global route; from global route to sign-off the macros moved by
+  -11.2 to +6.4 ps against the mean in r21. Choosing the taps after the clock stage's slew
+  rounds (trial r21b) and aiming them again on global-route parasitics (trial r21c)
+  did not hold the target and stay out.
+- Clock nets that the global route stage's rounds leave under their 45 ps limit
+  read over 50 ps on the saved guides (r21: three gate nets, 51.2 to 56.2 ps at SS),
+  because the router's clock routes change from one route of the same design to
+  the next; the ECO clock rounds then repair them inside the finished wiring. The
+  stage did not settle in its 16 rounds.
+- The gated registers arrive 28.4 ps before the others at SS in r21 (261.7 against
+  290.1 ps), which costs setup at the port registers and hold cells on scan links:
+  815 such links between gated subtrees take 852 of r21's 1,877 hold cells (r20b:
+  828 of 1,994).
 - The timing models' check values are scalars measured with ideal input
   transitions, and part 4 of the top-level read measures the models under the
   same constraints that their margins were measured with, so it is no independent
@@ -323,9 +363,6 @@ Open:
   are estimates. The sign-off's static drop adds the specification's macro power to
   the macros' Liberty power; `make static-drop` gives them the specification's figure
   alone.
-- The top-level read's Tcl scripts repeat their kit reading in each file, and
-  scripts/clock_tree_picture.py repeats the view set-up of the other picture
-  scripts.
 
 ## Tools
 
