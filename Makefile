@@ -135,13 +135,13 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/place
 # ============================================================================
 
 $(STAMPS)/cts: $(BUILD_DIR)/3_place.odb $(RULES_TCL) FORCE
-	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/clock.tcl flow/sumbel_kou/clock_repair.tcl flow/sumbel_kou/scan.tcl $(LIBRARY) $(SDC)
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/clock.tcl flow/sumbel_kou/clock_repair.tcl flow/sumbel_kou/clock_gates.tcl flow/sumbel_kou/scan.tcl $(LIBRARY) $(SDC)
 
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(call timed,4_cts) $(OPENROAD) -log $(LOGS)/4_cts.log flow/sumbel_kou/clock.tcl
 
 $(STAMPS)/grt: $(BUILD_DIR)/4_cts.odb $(RULES_TCL) FORCE
-	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/global_route.tcl flow/sumbel_kou/clock_repair.tcl $(LIBRARY) $(SDC)
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/global_route.tcl flow/sumbel_kou/clock_repair.tcl flow/sumbel_kou/clock_guide_check.tcl $(LIBRARY) $(SDC)
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt
 	$(call timed,5_1_grt) $(OPENROAD) -log $(LOGS)/5_1_grt.log flow/sumbel_kou/global_route.tcl

@@ -9,6 +9,7 @@ source flow/lib/report.tcl
 source flow/sumbel_kou/setup.tcl
 source flow/sumbel_kou/scan.tcl
 source flow/sumbel_kou/clock_repair.tcl
+source flow/sumbel_kou/clock_gates.tcl
 
 stage::open_database 3_place.odb $settings(corners)
 stage::read_rules
@@ -155,6 +156,7 @@ set gate_count 0
 set removed 0
 set leaf_count 0
 set kept {}
+set rebuilt {}
 set gates {}
 foreach inst [$block_db getInsts] {
     if {[regexp {^ICG} [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
@@ -371,6 +373,7 @@ foreach gate $gates {
     incr removed [llength $cells]
 
     incr gate_count
+    lappend rebuilt $gate
     lassign [centre $registers] x y
     set root [gate_buffer "clkbuf_gate_$gate_count" $gate_master $x $y [[$gate findITerm GCLK] getNet]]
     set index 0
@@ -424,15 +427,24 @@ proc leaf_nets {root} {
 }
 
 # ============================================================================
-# Trunk rule
+# Clock gates balanced with the ungated registers
 # ============================================================================
 
-# Double spacing on M6 and M7 for the nets of the first levels from each
-# clock port, above the clock gates. The gated subtrees' roots stay on the
-# default rule: with it they overflowed (run r07).
-create_ndr -name clock_trunk \
-    -spacing [list M6 [expr {2 * 0.032}] M7 [expr {2 * 0.032}]] \
-    -width   [list M6 0.032 M7 0.032]
+# Each group of clock gates gets a tap chain on the gates' own tree, so that
+# the gated registers meet the ungated registers' mean (clock_gates.tcl)
+set_propagated_clock [all_clocks]
+
+proc pin_arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        return ""
+    }
+    return $arrival
+}
 
 proc tree_loads {net} {
     set loads {}
@@ -443,6 +455,62 @@ proc tree_loads {net} {
     }
     return $loads
 }
+
+# Nets of the ungated register tree driven by a clock buffer, with the
+# arrival at the buffer's output
+proc tree_taps {root} {
+    set taps {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [tree_loads $net] {
+            set inst [$iterm getInst]
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL"} {
+                continue
+            }
+            set arrival [pin_arrival $output]
+            if {$arrival ne ""} {
+                lassign [$output getAvgXY] found x y
+                lappend taps [list [$output getNet] $arrival $x $y]
+            }
+            lappend pending [$output getNet]
+        }
+    }
+    return $taps
+}
+
+# Taps for the SRAM clocks: the register tree's nets and the gates' tree's,
+# less the clock gates' tap chains and the SRAM buffers and branches
+proc free_taps {root} {
+    set taps {}
+    foreach tap [tree_taps $root] {
+        set driver [[lindex $tap 0] getFirstOutput]
+        if {$driver ne "NULL" && ![regexp {^clkbuf_(gate_tap|sram)_} [[$driver getInst] getName]]} {
+            lappend taps $tap
+        }
+    }
+    return $taps
+}
+
+if {$settings(clock_gate_balance) eq "taps" && [llength $rebuilt]} {
+    clock_gates::first $rebuilt
+}
+
+# ============================================================================
+# Trunk rule
+# ============================================================================
+
+# Double spacing on M6 and M7 for the nets of the first levels from each
+# clock port, above the clock gates. The gated subtrees' roots stay on the
+# default rule: with it they overflowed (run r07).
+create_ndr -name clock_trunk \
+    -spacing [list M6 [expr {2 * 0.032}] M7 [expr {2 * 0.032}]] \
+    -width   [list M6 0.032 M7 0.032]
 
 set trunk_nets {}
 foreach port {clk pclk} {
@@ -482,18 +550,6 @@ puts "clock: trunk rule on [llength $trunk_nets] nets: [join $trunk_nets {, }]"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc pin_arrival {iterm} {
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL" || $pin eq ""} {
-        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-        return ""
-    }
-    return $arrival
-}
-
 # Mean arrival over every register under a clock net, gated and ungated:
 # the specification's clocking section sets the macros' advance against
 # the mean of all registers, and the gated registers arrive earlier than
@@ -520,34 +576,6 @@ proc register_mean_arrival {root} {
     return [expr {$sum / $count}]
 }
 
-# Nets of the ungated register tree driven by a clock buffer, with the
-# arrival at the buffer's output
-proc tree_taps {root} {
-    set taps {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [tree_loads $net] {
-            set inst [$iterm getInst]
-            if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-                continue
-            }
-            set output [$inst findITerm Y]
-            if {[$output getNet] eq "NULL"} {
-                continue
-            }
-            set arrival [pin_arrival $output]
-            if {$arrival ne ""} {
-                lassign [$output getAvgXY] found x y
-                lappend taps [list [$output getNet] $arrival $x $y]
-            }
-            lappend pending [$output getNet]
-        }
-    }
-    return $taps
-}
-
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster $settings(sram_clock_buffer)]
 
@@ -572,6 +600,21 @@ proc sram_tap {taps pin_x pin_y target delay} {
     return $best
 }
 
+# The taps of lowest cost as sram_tap counts it, best first, at most count
+proc sram_candidates {taps pin_x pin_y target delay count} {
+    global settings dbu
+    set costed {}
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        if {$distance > $settings(sram_clock_reach)} {
+            continue
+        }
+        lappend costed [list [expr {abs($arrival + $delay - $target) + $distance / 4.0}] $tap]
+    }
+    return [lmap entry [lrange [lsort -real -index 0 $costed] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
 set root_means [dict create]
 set root_taps [dict create]
 set sram_entries {}
@@ -579,7 +622,7 @@ foreach entry $macro_clocks {
     lassign $entry inst root
     if {![dict exists $root_means $root]} {
         dict set root_means $root [register_mean_arrival $root]
-        dict set root_taps $root [tree_taps $root]
+        dict set root_taps $root [free_taps $root]
     }
     set mean [dict get $root_means $root]
     set target [expr {$mean - $settings(sram_clock_advance)}]
@@ -809,13 +852,135 @@ foreach entry $sram_entries {
         $settings(sram_clock_advance)]
 }
 
+# The SRAM clocks aimed once more, after the clock gates' last choice of tap
+# chains, which moves the registers' mean: in trial r22a, with the taps
+# chosen before it only, four macros were 108.0 to 123.1 ps ahead at SS on
+# global-route parasitics. This aim is closer than the first choice's, and
+# short of the advance by the drift set in setup: in trial r22d, aimed at
+# the advance itself, the macros gained 7.2 to 16.0 ps of advance from the
+# clock stage to global route (one ended 124.0 ps ahead), and in run r21
+# they moved by -11.2 to +6.4 ps from global route to sign-off.
+proc sram_again {} {
+    global settings sram_entries branches root_means
+    set taps [dict create]
+    foreach root [dict keys $root_means] {
+        dict set root_means $root [register_mean_arrival $root]
+        dict set taps $root [free_taps $root]
+    }
+    set advance [expr {$settings(sram_clock_advance) - $settings(sram_clock_drift)}]
+    set on_branch {}
+    set moved 0
+    for {set index 0} {$index < [llength $branches]} {incr index} {
+        lassign [lindex $branches $index] members root end_x end_y tap buffers
+        set target [expr {[dict get $root_means $root] - $advance}]
+        set loads [lmap entry $members {[lindex $entry 1] findITerm A}]
+        foreach entry $members {
+            lappend on_branch [[lindex $entry 0] getName]
+        }
+        set macro_arrival [mean_arrival [lmap entry $members {[lindex $entry 0] findITerm clk}]]
+        if {abs($macro_arrival - $target) <= $settings(sram_clock_aim)} {
+            continue
+        }
+        set input_arrival [mean_arrival $loads]
+        set source_arrival [pin_arrival [[lindex $buffers 0] findITerm A]]
+        set stage_delay [expr {($input_arrival - $source_arrival) / [llength $buffers]}]
+        set buffer_delay [expr {$macro_arrival - $input_arrival}]
+        set choice [branch_source [dict get $taps $root] $end_x $end_y $target $stage_delay $buffer_delay]
+        if {$choice eq "" || [lindex $choice 0] eq [[[lindex $buffers 0] findITerm A] getNet]} {
+            continue
+        }
+        # Built and timed; the old branch comes back unless the new one is
+        # closer
+        set old_error [expr {abs($macro_arrival - $target)}]
+        remove_branch $buffers
+        set buffers [build_branch $choice $end_x $end_y $loads]
+        detailed_placement
+        global_connect
+        estimate_parasitics -placement
+        set new_arrival [mean_arrival [lmap entry $members {[lindex $entry 0] findITerm clk}]]
+        if {abs($new_arrival - $target) >= $old_error} {
+            remove_branch $buffers
+            set buffers [build_branch $tap $end_x $end_y $loads]
+            detailed_placement
+            global_connect
+            estimate_parasitics -placement
+            continue
+        }
+        lset branches $index [list $members $root $end_x $end_y $choice $buffers]
+        incr moved
+    }
+    foreach entry $sram_entries {
+        lassign $entry inst buffer root
+        if {[lsearch -exact $on_branch [$inst getName]] >= 0} {
+            continue
+        }
+        set target [expr {[dict get $root_means $root] - $advance}]
+        set measured [pin_arrival [$inst findITerm clk]]
+        if {abs($measured - $target) <= $settings(sram_clock_aim)} {
+            continue
+        }
+        # The nearest candidates on the estimate are each tried and timed,
+        # and the best one stays, the present tap included: a move judged on
+        # the estimate alone left two macros 69.6 and 71.7 ps ahead, aimed
+        # at 93 ps, since the new tap's wire differs from the old one's
+        set input [$buffer findITerm A]
+        set original [$input getNet]
+        lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+        set delay [expr {$measured - [pin_arrival $input]}]
+        set best_net $original
+        set best_error [expr {abs($measured - $target)}]
+        set candidates [sram_candidates [dict get $taps $root] $pin_x $pin_y $target $delay $settings(sram_clock_tries)]
+        foreach tap $candidates {
+            set net [lindex $tap 0]
+            if {$net eq $original} {
+                continue
+            }
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set error [expr {abs([pin_arrival [$inst findITerm clk]] - $target)}]
+            if {$error < $best_error} {
+                set best_net $net
+                set best_error $error
+            }
+        }
+        if {[$input getNet] ne $best_net} {
+            $input disconnect
+            $input connect $best_net
+        }
+        estimate_parasitics -placement
+        if {$best_net ne $original} {
+            incr moved
+        }
+    }
+    if {$moved} {
+        detailed_placement
+        global_connect
+        estimate_parasitics -placement
+    }
+    foreach entry $sram_entries {
+        lassign $entry inst buffer root
+        set mean [dict get $root_means $root]
+        set measured [pin_arrival [$inst findITerm clk]]
+        puts [format "clock: %s again, on %s, %.1f ps ahead of the register mean %.1f ps (aim %.1f)" \
+            [$inst getName] [[[$buffer findITerm A] getNet] getName] [expr {$mean - $measured}] $mean \
+            $advance]
+    }
+    puts "clock: SRAM clocks aimed again, $moved taps or branch sources moved"
+}
+
 # ============================================================================
 # Scan order
 # ============================================================================
 
 # The chains were stitched by location before the tree existed. A shift
-# between leaf nets sees their skew, which hold repair then buffers.
-scan::order_by_leaf [stage::path scan_chains.txt] [stage::path scan_chains_4_cts.txt]
+# between leaf nets sees their skew, which hold repair then buffers: run
+# r21 kept 852 hold cells on 815 links between gated subtrees.
+switch -- $settings(scan_order) {
+    subtree { scan::order_by_subtree [stage::path scan_chains.txt] [stage::path scan_chains_4_cts.txt] }
+    leaf    { scan::order_by_leaf [stage::path scan_chains.txt] [stage::path scan_chains_4_cts.txt] }
+    default { error "clock: unknown scan order $settings(scan_order)" }
+}
 global_connect
 estimate_parasitics -placement
 
@@ -826,15 +991,31 @@ estimate_parasitics -placement
 # The tree builder sizes for the library's limit. A driver whose clock pins
 # see more than the constraints' clock transition, less a margin for the
 # routed wire, is upsized a step at a time, and split at the largest size.
-for {set round 1} {$round <= $settings(clock_slew_rounds)} {incr round} {
-    set changed [clock_repair::slew $settings(clock_slew_limit) $settings(clock_upsize) $settings(clock_gate_upsize)]
-    puts "clock: slew round $round, [llength $changed] nets changed"
-    if {[llength $changed] == 0} {
-        break
+proc slew_rounds {} {
+    global settings
+    for {set round 1} {$round <= $settings(clock_slew_rounds)} {incr round} {
+        set changed [clock_repair::slew $settings(clock_slew_limit) $settings(clock_upsize) $settings(clock_gate_upsize)]
+        puts "clock: slew round $round, [llength $changed] nets changed"
+        if {[llength $changed] == 0} {
+            break
+        }
+        detailed_placement
+        global_connect
+        estimate_parasitics -placement
     }
-    detailed_placement
-    global_connect
+}
+slew_rounds
+
+# The rounds upsize clock gates, which shortens their subtrees: the gates'
+# tap chains are chosen once more, and the rounds repeat for what changed
+if {$settings(clock_gate_balance) eq "taps" && [llength $rebuilt]} {
+    clock_gates::settle "clock slew repair"
     estimate_parasitics -placement
+    slew_rounds
+    estimate_parasitics -placement
+    clock_gates::report "last slew rounds" 0
+    sram_again
+    slew_rounds
 }
 
 # ============================================================================

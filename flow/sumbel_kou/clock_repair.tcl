@@ -104,13 +104,19 @@ proc clock_repair::split {net driver {prefix clkbuf_split}} {
 # the top of the list or off it. With an empty list every such net is split.
 # A clock gate moves one step up gate_sizes, and at the top of that list or
 # off it (an empty list) it is cloned like a buffer (run r20b: two gate nets
-# left at 72.0 and 70.6 ps at SS). Returns the nets whose connections or
-# driver changed, new ones included.
-proc clock_repair::slew {limit sizes {gate_sizes {}}} {
+# left at 72.0 and 70.6 ps at SS). With a dict of measured slews by net
+# name, those figures stand for the nets named and no other net is read,
+# and a driver moves one step for each 10 ps over the limit, since each
+# measurement costs a session of its own. Returns the nets whose
+# connections or driver changed, new ones included.
+proc clock_repair::slew {limit sizes {gate_sizes {}} {measured {}}} {
     set block_db [ord::get_db_block]
     set changed {}
     foreach port {clk pclk} {
         foreach net [network [[$block_db findBTerm $port] getNet]] {
+            if {[dict size $measured] && ![dict exists $measured [$net getName]]} {
+                continue
+            }
             set worst 0.0
             set driver ""
             set sinks 0
@@ -118,9 +124,14 @@ proc clock_repair::slew {limit sizes {gate_sizes {}}} {
                 if {[$iterm isOutputSignal]} {
                     set driver [$iterm getInst]
                 } elseif {[$iterm isInputSignal]} {
-                    set worst [expr {max($worst, [pin_slew $iterm])}]
+                    if {![dict size $measured]} {
+                        set worst [expr {max($worst, [pin_slew $iterm])}]
+                    }
                     incr sinks
                 }
+            }
+            if {[dict size $measured]} {
+                set worst [dict get $measured [$net getName]]
             }
             if {$worst <= $limit || $driver eq ""} {
                 continue
@@ -128,13 +139,19 @@ proc clock_repair::slew {limit sizes {gate_sizes {}}} {
             set master [[$driver getMaster] getName]
             set position [lsearch -exact $sizes $master]
             set gate_position [lsearch -exact $gate_sizes $master]
+            set steps 1
+            if {[dict size $measured]} {
+                set steps [expr {max(1, int(ceil(($worst - $limit) / 10.0)))}]
+            }
             if {$gate_position >= 0 && $gate_position < [llength $gate_sizes] - 1} {
-                replace_cell [$driver getName] [lindex $gate_sizes [expr {$gate_position + 1}]]
-                puts [format "clock_repair: %s at %.1f ps, clock gate %s upsized" [$net getName] $worst [$driver getName]]
+                set size [lindex $gate_sizes [expr {min($gate_position + $steps, [llength $gate_sizes] - 1)}]]
+                replace_cell [$driver getName] $size
+                puts [format "clock_repair: %s at %.1f ps, clock gate %s upsized to %s" [$net getName] $worst [$driver getName] $size]
                 lappend changed [$net getName]
             } elseif {$position >= 0 && $position < [llength $sizes] - 1} {
-                replace_cell [$driver getName] [lindex $sizes [expr {$position + 1}]]
-                puts [format "clock_repair: %s at %.1f ps, %s upsized" [$net getName] $worst [$driver getName]]
+                set size [lindex $sizes [expr {min($position + $steps, [llength $sizes] - 1)}]]
+                replace_cell [$driver getName] $size
+                puts [format "clock_repair: %s at %.1f ps, %s upsized to %s" [$net getName] $worst [$driver getName] $size]
                 lappend changed [$net getName]
             } elseif {$sinks >= 2 && [regexp {^BUF} $master]} {
                 set clone_net [split $net $driver]

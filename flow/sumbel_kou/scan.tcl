@@ -370,75 +370,72 @@ proc scan::read_chains {report_path} {
     return $result
 }
 
-# Within each chain, flops on one clock leaf net follow each other, so that
-# a shift from one flop to the next sees no skew beyond its own leaf. Leaf
-# groups keep the serpentine order of their centres; the first and last
-# flops stay in place, so the scan ports keep their wiring. SI pins are
-# moved; what drove only an old SI connection is removed.
-proc scan::order_by_leaf {placed_path report_path} {
-    set chains [read_chains $placed_path]
-    set ordered {}
+# Serpentine over the centres of groups of flops (a dict of name to flops),
+# west half south-bound; within a group, nearest neighbour from where the
+# last one ended, starting from the first flop. Returns the flops in order.
+proc scan::group_order {first groups} {
+    set centres {}
+    dict for {key members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [center $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        lappend centres [list $key [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    set centres [lsort -integer -index 1 $centres]
+    set half [expr {([llength $centres] + 1) / 2}]
+    set west [lsort -integer -decreasing -index 2 [lrange $centres 0 [expr {$half - 1}]]]
+    set east [lsort -integer -increasing -index 2 [lrange $centres $half end]]
+
+    set order {}
+    lassign [center $first] here_x here_y
+    foreach entry [concat $west $east] {
+        set members [dict get $groups [lindex $entry 0]]
+        while {[llength $members]} {
+            set best 0
+            set best_distance -1
+            set position 0
+            foreach inst $members {
+                lassign [center $inst] x y
+                set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $position
+                    set best_distance $distance
+                }
+                incr position
+            }
+            set inst [lindex $members $best]
+            set members [lreplace $members $best $best]
+            lappend order $inst
+            lassign [center $inst] here_x here_y
+        }
+    }
+    return $order
+}
+
+# Flops of one group in runs of one leaf net each: leaf runs in nearest
+# order of their centres from the given point, flops by nearest neighbour
+proc scan::leaf_runs {from flops} {
+    set leaves [dict create]
+    foreach inst $flops {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    return [group_order $from $leaves]
+}
+
+# New SI connections for chains given as {clock flops}, each chain's first
+# and last flops where they were; what drove only an old SI connection is
+# removed. Returns how many SI pins moved.
+proc scan::connect_orders {chains} {
     set moved 0
     set old_nets {}
     foreach chain $chains {
-        lassign $chain clock flops
-        if {[llength $flops] < 4} {
-            lappend ordered $chain
-            continue
-        }
-        set first [lindex $flops 0]
-        set last [lindex $flops end]
-        set groups [dict create]
-        foreach inst [lrange $flops 1 end-1] {
-            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-        }
-
-        # Serpentine over the group centres, west half south-bound
-        set centres {}
-        dict for {leaf members} $groups {
-            set sum_x 0
-            set sum_y 0
-            foreach inst $members {
-                lassign [center $inst] x y
-                incr sum_x $x
-                incr sum_y $y
-            }
-            set count [llength $members]
-            lappend centres [list $leaf [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-        }
-        set centres [lsort -integer -index 1 $centres]
-        set half [expr {([llength $centres] + 1) / 2}]
-        set west [lsort -integer -decreasing -index 2 [lrange $centres 0 [expr {$half - 1}]]]
-        set east [lsort -integer -increasing -index 2 [lrange $centres $half end]]
-
-        # Nearest neighbour inside each group, from where the last one ended
-        set order [list $first]
-        lassign [center $first] here_x here_y
-        foreach entry [concat $west $east] {
-            set members [dict get $groups [lindex $entry 0]]
-            while {[llength $members]} {
-                set best 0
-                set best_distance -1
-                set position 0
-                foreach inst $members {
-                    lassign [center $inst] x y
-                    set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
-                    if {$best_distance < 0 || $distance < $best_distance} {
-                        set best $position
-                        set best_distance $distance
-                    }
-                    incr position
-                }
-                set inst [lindex $members $best]
-                set members [lreplace $members $best $best]
-                lappend order $inst
-                lassign [center $inst] here_x here_y
-            }
-        }
-        lappend order $last
-
-        # New SI connections, chain head and tail untouched
-        set previous [output_net $first]
+        lassign $chain clock order
+        set previous [output_net [lindex $order 0]]
         foreach inst [lrange $order 1 end] {
             set si [$inst findITerm SI]
             set old [$si getNet]
@@ -450,10 +447,7 @@ proc scan::order_by_leaf {placed_path report_path} {
             }
             set previous [output_net $inst]
         }
-        lappend ordered [list $clock $order]
     }
-
-    # Buffers that drove only an old SI connection
     set block_db [ord::get_db_block]
     foreach name [lsort -unique $old_nets] {
         set net [$block_db findNet $name]
@@ -470,7 +464,162 @@ proc scan::order_by_leaf {placed_path report_path} {
             remove_dead_net $net
         }
     }
+    return $moved
+}
 
+# Within each chain, flops on one clock leaf net follow each other, so that
+# a shift from one flop to the next sees no skew beyond its own leaf. Leaf
+# groups keep the serpentine order of their centres; the first and last
+# flops stay in place, so the scan ports keep their wiring. SI pins are
+# moved; what drove only an old SI connection is removed.
+proc scan::order_by_leaf {placed_path report_path} {
+    set chains [read_chains $placed_path]
+    set ordered {}
+    foreach chain $chains {
+        lassign $chain clock flops
+        if {[llength $flops] < 4} {
+            lappend ordered $chain
+            continue
+        }
+        set first [lindex $flops 0]
+        set groups [dict create]
+        foreach inst [lrange $flops 1 end-1] {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        lappend ordered [list $clock [concat [list $first] [group_order $first $groups] [list [lindex $flops end]]]]
+    }
+    set moved [connect_orders $ordered]
     write_chains $report_path $ordered
     puts "scan: chains ordered by clock leaf, $moved SI connections moved"
+}
+
+# Clock group of a register: the clock gate above its leaf net, or the leaf
+# net itself where buffers alone lead up to the clock port
+proc scan::clock_group {inst} {
+    set leaf [[$inst findITerm CLK] getNet]
+    set net $leaf
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return "leaf [$leaf getName]"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "leaf [$leaf getName]"
+        }
+        set driver_inst [$driver getInst]
+        set cell [[$driver_inst getMaster] getName]
+        if {[string match ICG* $cell]} {
+            return "gate [$driver_inst getName]"
+        }
+        if {![regexp {^(BUF|INV|CKINV)} $cell]} {
+            return "leaf [$leaf getName]"
+        }
+        set net [[$driver_inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return "leaf [$leaf getName]"
+        }
+    }
+    error "scan: no clock root within 32 levels of [$inst getName]"
+}
+
+# The chains of each clock take their flops by clock group: the registers
+# of one gated subtree, and of one ungated leaf net, follow each other in
+# one run, so that a shift crosses from one group to the next about as
+# often as there are groups and chains. Groups go to the chains from west
+# to east by their centres, each chain keeping its length, so that a chain
+# keeps its first and last flops (and the scan ports their wiring) and
+# stays near them; a group that would overfill a chain is cut there, and
+# its rest opens the next chain. Within a chain the groups follow a
+# serpentine over their centres, and within a group its leaf runs follow
+# each other.
+proc scan::order_by_subtree {placed_path report_path} {
+    set chains [read_chains $placed_path]
+    set by_clock [dict create]
+    set index 0
+    foreach chain $chains {
+        lassign $chain clock flops
+        if {[llength $flops] >= 4} {
+            dict lappend by_clock $clock $index
+        }
+        incr index
+    }
+    set ordered $chains
+    set crossings 0
+    dict for {clock indices} $by_clock {
+        # Groups of the interior flops of this clock's chains
+        set groups [dict create]
+        foreach index $indices {
+            foreach inst [lrange [lindex $chains $index 1] 1 end-1] {
+                dict lappend groups [clock_group $inst] $inst
+            }
+        }
+        set centres {}
+        dict for {key members} $groups {
+            set sum_x 0
+            foreach inst $members {
+                incr sum_x [lindex [center $inst] 0]
+            }
+            lappend centres [list $key [expr {$sum_x / [llength $members]}]]
+        }
+        # One sequence of flops, groups west to east, each in leaf runs
+        set sequence {}
+        set group_of [dict create]
+        foreach entry [lsort -integer -index 1 $centres] {
+            set key [lindex $entry 0]
+            set members [dict get $groups $key]
+            foreach inst [leaf_runs [lindex $members 0] $members] {
+                lappend sequence $inst
+                dict set group_of $inst $key
+            }
+        }
+        # Cut into the chains at their interior lengths
+        set start 0
+        foreach index $indices {
+            lassign [lindex $chains $index] chain_clock flops
+            set length [expr {[llength $flops] - 2}]
+            set part [lrange $sequence $start [expr {$start + $length - 1}]]
+            incr start $length
+            set parts [dict create]
+            foreach inst $part {
+                dict lappend parts [dict get $group_of $inst] $inst
+            }
+            set first [lindex $flops 0]
+            set units [dict create]
+            dict for {key members} $parts {
+                dict set units $key $members
+            }
+            # Serpentine over the groups' centres, each group in leaf runs
+            set order [list $first]
+            set interior {}
+            foreach inst [group_order $first $units] {
+                lappend interior $inst
+            }
+            # group_order keeps each group's flops together; lay each group
+            # out again in its leaf runs from where the previous one ended
+            set laid {}
+            set previous_key ""
+            set run {}
+            foreach inst $interior {
+                set key [dict get $group_of $inst]
+                if {$key ne $previous_key && [llength $run]} {
+                    set laid [concat $laid [leaf_runs [expr {[llength $laid] ? [lindex $laid end] : $first}] $run]]
+                    set run {}
+                }
+                lappend run $inst
+                set previous_key $key
+            }
+            if {[llength $run]} {
+                set laid [concat $laid [leaf_runs [expr {[llength $laid] ? [lindex $laid end] : $first}] $run]]
+            }
+            set order [concat $order $laid [list [lindex $flops end]]]
+            lset ordered $index [list $chain_clock $order]
+            incr crossings [expr {[dict size $parts] - 1}]
+        }
+        if {$start != [llength $sequence]} {
+            error "scan: $clock chains took $start of [llength $sequence] flops"
+        }
+    }
+    set moved [connect_orders $ordered]
+    write_chains $report_path $ordered
+    puts "scan: chains ordered by clock group, $crossings changes of group inside the chains, $moved SI connections moved"
 }

@@ -48,6 +48,11 @@ set settings(synchronizers)     {kou_sync kou_reset_sync}
 
 set settings(scan_chains)       16
 set settings(scan_pclk_chain)   15
+# Order of the chains after the tree. subtree: the chains of a clock take
+# their flops by clock group, the registers of a gated subtree or of an
+# ungated leaf net in one run; leaf: each chain keeps the flops of its
+# stripe, in runs of one leaf net each.
+set settings(scan_order)        subtree
 
 # Flop and its scan twin, same drive
 set settings(scan_twins) {
@@ -96,6 +101,26 @@ set settings(clock_gate_leaf_size) 40
 # leaf buffers; clones: each gate is cloned down to clusters of the leaf
 # size, each clone on the ungated tree where a leaf buffer would stand
 set settings(clock_gate_method) buffers
+# taps: the clock gates that stand within the group distance (um) of one
+# another share a tap chain of up to the stage count of buffers, fed from
+# the net of the gates' own tree whose arrival, with the chain (estimated
+# at the stage delay, ps, at first) and the gates' subtree delay, meets the
+# ungated registers' mean; taps lie within the reach (um), and a group
+# further off than the tolerance (ps) gets another choice on measured
+# delays (clock_gates.tcl). none: the gates stay on the tree that the tree
+# builder makes for them.
+set settings(clock_gate_balance) taps
+set settings(clock_gate_tap_buffer) BUFx12f_ASAP7_75t_L
+set settings(clock_gate_tap_delay) 30
+set settings(clock_gate_tap_stages) 2
+set settings(clock_gate_tap_group) 5
+set settings(clock_gate_tap_reach) 60
+set settings(clock_gate_tap_tolerance) 8
+set settings(clock_gate_tap_rounds) 4
+# Aim of the gated registers' mean against the ungated mean at the clock
+# stage (ps, SS): the gated registers fall behind once routed
+# (clock_gates.tcl says by how much)
+set settings(clock_gate_tap_offset) -8
 
 # Clock transition of the constraints (60 ps) less a margin for routed wire,
 # and the buffer steps that meet it
@@ -126,6 +151,9 @@ set settings(clock_route_slew_limit) 45
 set settings(clock_route_rounds) 16
 # Passes of rounds, each after a new global route (global_route.tcl says why)
 set settings(clock_route_passes) 3
+# Checks of the saved guides, each in a session of its own, and repairs on
+# their figures (global_route.tcl says why)
+set settings(clock_guide_checks) 4
 
 # SRAM clocks: a buffer each, on the register tree, arriving this far (ps,
 # slow corner) ahead of the registers' mean, to cover the macros' write hold
@@ -134,6 +162,13 @@ set settings(sram_clock_advance) 100
 set settings(sram_buffer_delay) 40
 set settings(sram_clock_reach)  100
 set settings(sram_clock_tolerance) 20
+# The SRAM clocks aimed again once the clock gates are settled, within this
+# much (ps) of the advance less the drift (ps) that the macros gain against
+# the registers' mean from the clock stage to sign-off (clock.tcl says why)
+set settings(sram_clock_aim)    8
+set settings(sram_clock_drift)  7
+# Taps tried and timed for each macro in that aim
+set settings(sram_clock_tries)  4
 
 # Branch for SRAMs out of reach of an early enough tree net: a buffer every
 # span (um), each stage estimated at the delay given (ps, slow corner)
