@@ -508,6 +508,21 @@ reset synchronizer outputs follow the reset pins directly, every SRAM chip enabl
 is held low, and the clock gates (ICG cells in ``kou_clock_gate``) are enabled by
 ``scan_en`` on their test enable. Synchronizer flip-flops stay out of the chains.
 
+Chains 0 to 14 take the ``clk`` flip-flops and chain 15 the ``pclk`` flip-flops.
+Stitching after global placement gives each chain a stripe of the core, west to
+east, in a serpentine that starts and ends near the scan ports on the north edge.
+Once the clock tree is built, the chains of each clock take their flip-flops by
+clock group: the registers of one gated subtree, or of one ungated leaf net, follow
+each other in one run. The groups go to the chains from west to east by their
+centres, each chain keeping its length and its first and last flip-flops; a group
+that would overfill a chain is cut there and its rest opens the next chain. Within a
+chain the groups follow a serpentine over their centres, and within a gated group
+its leaf nets follow each other. A shift from one group to the next sees the skew
+between them, so the chains change group about as often as there are groups and
+chains. After the clock stage of trial r22b, 105 shift links joined flip-flops
+under different clock gates, or a gated and an ungated one, against 866 in run
+r21, which ordered each stripe by leaf net only.
+
 10 Timing Budget
 ================
 
@@ -554,6 +569,16 @@ clock periods after the synchronized request, and one core period keeps that tru
 in both directions. No crossing is a false path.
 
 SLVT cells are limited to 32% of the cells. LVT is the base flavour.
+
+Hold repair works to a margin of 10 ps beyond the constraints' 10 ps of hold
+uncertainty, at every stage that repairs hold: the clock stage on placement
+estimates, the global route stage on global-route parasitics, and the ECO stage's
+data rounds on extracted parasitics. The margin covers two known losses. Routing
+and extraction move the slack that a stage repaired to: in run r21 every stage
+repaired to +10.0 ps at FF and sign-off read +6.6 ps. And the block's hold, read
+flat inside a top with the block's own parasitics, came out 4 to 6 ps worse than
+the block alone on this kit. The margin adds no uncertainty to the sign-off, which
+keeps the constraints' 10 ps.
 
 11 Floorplan
 ============
@@ -635,7 +660,16 @@ The nets of the first three levels below each clock port that drive only buffers
 the 80 gated subtrees keep the default rule, because with it they overflowed
 global routing. Each gated subtree is one root buffer under its gate and leaf
 buffers of up to 40 registers, built by the clock stage in place of the tree
-builder's subtree. Every clock pin must switch within 60 ps at TT, and the
+builder's subtree. The tree builder hangs the 80 gates on a tree of their own and
+balances it against the deeper subtrees that it built, so with the rebuilt ones
+the gated registers arrived 36.7 ps before the others at SS in run r21 (28.4 ps at
+sign-off). The clock stage therefore gives each group of gates that stand within
+5 um of one another a tap chain of one or two ``BUFx12f_ASAP7_75t_L``, fed from the
+net of the gates' own tree whose arrival, with the chain and the gates' subtree
+delay, comes nearest the target: the ungated registers' mean less 8 ps at SS on its
+estimate, since the gated registers fall behind once routed. It chooses again on
+measured delays until no group moves, and once more after the slew repair below,
+and removes what the gates' tree no longer feeds. Every clock pin must switch within 60 ps at TT, and the
 constraints set this limit as the clock transition. The clock stage holds every
 clock net to 50 ps at SS on placement estimates, by a larger driver or, at the
 largest, by a second driver that takes half the sinks. A clock gate steps up from
@@ -645,7 +679,13 @@ register keeps its gating. The clock stage times every clock net
 with the trunk's wire resistance and capacitance, while a leaf net routes on M2 to
 M4, so the global route stage repeats the repair on global-route parasitics to
 45 ps before any clock net is routed, in passes that each start from a new global
-route. The ECO stage does the same on the extracted wires, and clones a clock gate
+route. The router's routes in memory read lower than the guides that it saves,
+which the detailed router follows: in run r21 three gate nets read under 45 ps in
+memory and 51.2 to 56.2 ps from the saved guides. So the stage saves its database,
+a session of its own reads it back and lists the clock nets over 45 ps at SS on the
+saved guides, and the stage repairs those on its figures and checks again, up to
+four times before the data repair and four times after it, with hold repaired
+again after each change. The ECO stage repeats the repair on the extracted wires, and clones a clock gate
 over the target at once. In run r20 its clock rounds found no net to split, where
 in run r17 they split 21 nets and added 118 wire pieces below M6; in run r21 they
 split two buffer nets and cloned two clock gates, and added 61. Its clock rounds change only clock nets, and its data rounds
@@ -671,6 +711,15 @@ clocked up to 85 ps after the mean at FF, and hold repair put 909 delay cells on
 their inputs. The advance costs the write setup paths, which had 496 ps or more of
 slack at SS in that run, and the read paths gain the same amount. The read hold
 paths start with the macros' 218 ps clock-to-output and keep ample slack.
+
+The clock gates' last choice of tap chains moves the registers' mean, so the clock
+stage aims the SRAM clocks again after it, within 8 ps of 93 ps ahead of the
+mean: the macros gain advance against the mean once the clock nets are routed,
+7.2 to 16.0 ps from the clock stage to global route in trial r22d, where they were
+aimed at 100 ps and one ended 124.0 ps ahead. Each macro tries the six taps of
+lowest cost on the estimate, timing each, and keeps the best, its present tap
+included; a branch is built anew only if the new one times closer. Since a move
+loads the tap's net, a second pass follows when a tap moved.
 
 A macro that still misses the target by more than its tolerance after the choice
 of tap, because no tree net within 100 um arrives early enough, gets a branch of
@@ -710,10 +759,11 @@ macro's FF and SS arrivals, 0.62 and 0.63. Each limit is the arrival at which th
 slack that sets it meets its margin.
 
 The scan chains are stitched by location after global placement and ordered again
-after the tree, so that successive flops of a chain share a leaf net where they
-can. A shift between leaf nets, and above all between gated subtrees, sees their
-skew and needs hold delay; in run r10, 11,015 of 12,522 hold cells sat on such
-shifts.
+after the tree by clock group (section 9.4), so that successive flops of a chain
+share a gated subtree or a leaf net where they can. A shift between leaf nets, and
+above all between gated subtrees, sees their skew and needs hold delay; in run r10,
+11,015 of 12,522 hold cells sat on such shifts, and in run r21 852 of 1,877 sat on
+815 links between gated subtrees.
 
 Signals route on M1 to M7. The power grid has its straps on M8 and M9, with via
 stacks down to the cell rails and to the macro power pins. The block's supply pins

@@ -64,6 +64,10 @@ r21d  7d5a084           8      clock route      +30.2 (grt) 0            +9.5 (F
 r21e  7d5a084           8      clock route      +27.0 (grt) 0            +2.0 (FF)    0          0      not kept
 r21f  7d5a084           8      global route     +11.6 (grt) 0            -4.4 (FF)    0          n/a    not kept
 r21g  7d5a084           8      clock route      +20.9 (grt) 0            +10.0 (FF)   0          0      not kept
+r22a  7d5a084           8      clock route      +28.8 (grt) 0            +10.0 (FF)   0          0      12,836 (grt)
+r22b  7d5a084           8      clock route      +30.6 (grt) 0            +10.0 (FF)   0          0      12,894 (grt)
+r22c  7d5a084           8      clock route      +18.6 (grt) 0            -5.5 (FF)    0          0      12,847 (grt)
+r22d  7d5a084           8      clock route      +24.3 (grt) 0            +10.0 (FF)   0          0      12,851 (grt)
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -137,6 +141,14 @@ trial's clock stage database: r21a is r21's own flow to global route, r21b and r
 choose the SRAM clock taps otherwise, r21d to r21f clone the clock gates down to the
 leaf, and r21g cuts close pins' access boxes apart in r21's clock session
 (runs/r21_clock_trials.rst).
+
+Trials r22a to r22d start from r21's placement or r22a's clock stage database and
+run to the clock session: r22a balances the clock gates by tap chains on their own
+tree and orders the scan chains by clock group, r22b orders the chains only, r22c
+checks clock slew on the saved global-route guides after the data repair, and r22d
+checks before and after it, as commit 45ca80f does; that commit adds the gated
+mean's offset and a timed aim of the SRAM clocks, which r22d had not
+(runs/r22_clock_trials.rst).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -176,5 +188,6 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r20_build_of_record
    r21_clock_trials
    r21_build_of_record
+   r22_clock_trials
    throughput
    own_check_faults

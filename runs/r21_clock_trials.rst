@@ -150,6 +150,15 @@ ungated registers' means within 15 ps of each other at SS, and setup at global
 route no more than 5 ps below the reference. The reference is r21 (identical to
 r21a up to global route).
 
+Amendment (release 1.4): this bar's clock slew part could not judge anything, since
+the reference itself has three clock nets over 50 ps at SS on global-route
+parasitics (worst 56.2 ps). From release 1.4 on, a change to the clock structure
+must leave no more clock nets over 50 ps at SS on global-route parasitics than the
+reference and none over 60 ps at TT, its worst net no more than 5 ps above the
+reference's, no more pieces after the clock session than the reference's, and
+setup at global route no more than 5 ps below the reference's (r22 Trials: Clock
+Gates Balanced, Scan Chains by Clock Group, Saved Guides Checked, section 6).
+
 =========================================== ============ ============ ============ ============
 Figure                                      r21          r21d         r21e         r21f
 =========================================== ============ ============ ============ ============

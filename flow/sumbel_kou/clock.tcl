@@ -967,6 +967,7 @@ proc sram_again {} {
             $advance]
     }
     puts "clock: SRAM clocks aimed again, $moved taps or branch sources moved"
+    return $moved
 }
 
 # ============================================================================
@@ -1014,7 +1015,13 @@ if {$settings(clock_gate_balance) eq "taps" && [llength $rebuilt]} {
     slew_rounds
     estimate_parasitics -placement
     clock_gates::report "last slew rounds" 0
-    sram_again
+    # Each move loads the tap's net and so moves the macros already aimed
+    # there: a second pass aims them again
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        if {[sram_again] == 0} {
+            break
+        }
+    }
     slew_rounds
 }
 

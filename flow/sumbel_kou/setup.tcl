@@ -168,7 +168,7 @@ set settings(sram_clock_tolerance) 20
 set settings(sram_clock_aim)    8
 set settings(sram_clock_drift)  7
 # Taps tried and timed for each macro in that aim
-set settings(sram_clock_tries)  4
+set settings(sram_clock_tries)  6
 
 # Branch for SRAMs out of reach of an early enough tree net: a buffer every
 # span (um), each stage estimated at the delay given (ps, slow corner)

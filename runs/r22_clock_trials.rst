@@ -1,0 +1,232 @@
+==============================================================================
+r22 Trials: Clock Gates Balanced, Scan Chains by Clock Group, Saved Guides Checked
+==============================================================================
+
+This record gives the trials run for release 1.4, which recovers area and power on
+the frozen RTL by changing the flow's clock, scan and repair scripts. Run r21, the
+build of record of release 1.3 (commit 9ad1f1a), is the reference for every figure.
+Each trial starts from r21's placement database (``3_place.odb``) or from a trial's
+clock stage database, and runs the flow's own stage scripts in a folder of its own,
+at 4 threads a trial, side by side (the clock stage of r22e's check at 6 or 8);
+reports ran at 2 threads. The measuring scripts are ``scripts/hold_census.tcl``
+(hold cells by path class and scan links by clock relation, here without timing),
+``scripts/clock_net_slew.tcl`` (every clock net's worst sink slew, the registers'
+arrivals and the SRAM advance, from the saved database's guides) and
+``scripts/clock_layer_report.tcl`` (clock wiring off M6 and M7 after the clock
+session).
+
+1 Where r21's Hold Cells Go
+===========================
+
+The census of r21's databases by stage, without timing:
+
+============================ ========== ============ ===============
+Class                        Clock      Global       Finished
+                             stage      route        (sign-off)
+============================ ========== ============ ===============
+Scan shift links             883        1,088        1,154
+Register paths               107        248          266
+Ports                        453        457          457
+Total                        1,443      1,793        1,877
+============================ ========== ============ ===============
+
+After r21's clock stage, 745 of the scan links with hold cells joined flip-flops
+under different clock gates, or a gated and an ungated one (768 cells), 120 joined
+leaf nets under one gate or two ungated leaf nets, and none lay on one leaf net.
+Two causes were known (release 1.4's issue): the gated registers arrived 36.7 ps
+before the others at SS on the clock stage's estimate, and the chains, stitched in
+stripes before the tree, crossed between gated subtrees 866 times.
+
+The cause of the first, read on r21's clock stage: the tree builder hangs the 80
+clock gates on a tree of their own ("Clock net clk for macros has 80 sinks") and
+balances it against the subtrees that it builds under the gates, three levels
+deep. The clock stage then rebuilds each subtree as one root buffer and leaf
+buffers of up to 40 registers, which is faster: on r21's clock stage database the
+gates' clock pins arrived at 137 to 185 ps at SS and their subtrees took 101 to
+121 ps, so the gated registers' means lay at 241 to 288 ps against 291 ps for the
+ungated ones.
+
+2 Scan Chains by Clock Group (Trial r22b)
+=========================================
+
+Setting ``scan_order`` at ``subtree`` (commit 45ca80f): once the tree is built, the
+chains of each clock take their flip-flops by clock group, the registers of one
+gated subtree or of one ungated leaf net in one run. The groups go to the chains
+from west to east by their centres, each chain keeping its length and its first
+and last flip-flops; a group that would overfill a chain is cut there. Within a
+chain the groups follow a serpentine over their centres, and within a gated group
+its leaf nets follow each other. The specification's scan section states the order.
+
+Trial r22b runs r21's clock stage, global route stage and clock session with this
+order and nothing else changed. The chains change group 538 times in all; after the
+clock stage, 105 shift links join flip-flops under different gates (r21: 866), and
+the scan class falls from 883 to 144 cells there and from 1,088 to 288 at global
+route. The clock structure is r21's, so the gated registers still arrive 38.2 ps
+early, and the port and register classes stay as they were (455 and 274 cells at
+global route).
+
+3 Clock Gates Balanced
+======================
+
+3.1 Methods
+-----------
+
+- On the register tree. Each gate's clock taken from the register tree net whose
+  arrival, plus the gate's subtree delay, comes nearest the ungated mean, as the
+  SRAM taps are chosen. Tried in sessions on r21's placement: the gates need their
+  clock at about 150 to 190 ps, which only the first two levels of the register
+  tree give (four nets at the second level), and hung there the gates raised the
+  ungated registers' mean from 272.0 to 358.3 ps; with a buffer for each group of
+  gates, to 307.0 ps. Not taken further.
+- Tap chains on the gates' own tree (setting ``clock_gate_balance`` at ``taps``,
+  ``flow/sumbel_kou/clock_gates.tcl``). Gates whose clock pins lie within 5 um of
+  one another form a group (80 gates, 14 groups). Each group gets a chain of one or
+  two ``BUFx12f_ASAP7_75t_L`` at its centre, fed from the net of the gates' own tree
+  whose arrival, with the chain (30 ps a stage at first) and the group's subtree
+  delay, comes nearest the target; choices repeat on the delays just measured
+  until none moves, and again after the clock slew rounds, which upsize gates and
+  shorten their subtrees. What the gates' tree then no longer feeds is removed
+  (13 to 17 cells). The register tree is not loaded, so the ungated mean stays.
+- Insertion delay for the tree builder. The tree builder balances the gates against
+  the subtrees that it builds itself, which the clock stage replaces; it has no
+  way to take a delay given for a gate's pin (it ignores set_clock_latency on pins),
+  so this would need the rebuilt subtrees before the tree is built. Not tried.
+- Clock gates cloned to the leaf (setting ``clock_gate_method`` at ``clones``),
+  re-judged on trial r21d's global route database: 2,077 hold cells (1,689 on scan
+  links, 87 on register paths, 301 at ports) against r21's 1,793, 76,011 cells and
+  13,156.6 um2 against 75,009 and 12,968.2, and four clock nets over 50 ps at SS
+  (r21 Trials: SRAM Clock Taps and Clock Gates Cloned Down to the Leaf). It raises
+  cells, area and hold cells, and stays out.
+
+3.2 Trial r22a
+--------------
+
+Trial r22a is the tap chains with the scan order of section 2, through the clock
+stage, the global route stage of r21 and the clock session. At the end of the
+clock stage the gated mean was 290.8 ps against 289.2 ps for the ungated
+registers (estimate); at global route 308.6 against 305.1 ps, +3.5 ps (r21:
+-37.8 ps), and the spread of all ``clk`` registers fell from 88.7 to 60.1 ps. Hold
+cells fell to 512 at the clock stage and 658 at global route, the port class from
+457 to 306 and the register class from 248 to 88, since the registers now sit
+closer to the mean that the port budgets count from. Two things missed: the SRAM
+taps, chosen before the gates' last choice, left four macros 108.0 to 123.1 ps
+ahead at global route; and 16 clock nets read over 50 ps at SS on the saved guides,
+the worst a clock gate's net at 93.2 ps, two over 60 ps at TT. The global route
+stage's own rounds had read every one under 45 ps in memory (section 4).
+
+4 Clock Slew on the Saved Guides (Trials r22c and r22d)
+=======================================================
+
+4.1 Cause
+---------
+
+A database read back from its file estimates its wires from the guides saved with
+it, which the detailed router follows, and that estimate differs from the one of
+the router's routes in memory. On r21's global route database, three clock gate
+nets read 51.2, 52.4 and 56.2 ps at SS from the saved guides; in the same session,
+after the guides were written and read back (``write_guides``, ``read_guides``),
+and after an incremental route that changed nothing, only one net in the design
+read over 44 ps (44.5 ps). A new global route of the same database in memory put 20
+nets over 44 ps, the worst at 61.9 ps, and written and read back those too fell to
+the one at 44.5 ps. The rounds of the global route stage judge on the routes in
+memory; in r21 the ECO stage's clock rounds then split or cloned the drivers of the
+nets that the saved guides had put over the target, inside the finished wiring,
+which added 61 of r21's 159 pieces.
+
+4.2 Method
+----------
+
+The global route stage saves its database, and a session of its own
+(``flow/sumbel_kou/clock_guide_check.tcl``) reads it back, estimates from the saved
+guides at SS and writes each clock net driven by a cell over 45 ps. The stage
+repairs those nets on these figures (one size step for each 10 ps over, or a split
+or clone at the largest size), saves and checks again, up to four checks, before
+the data repair and again after it; after each change following the data repair,
+hold is repaired again.
+
+- Trial r22c: r22a's clock stage, with the checks after the data repair only and no
+  hold repair after them. Checks found 25, 15, 14 and 8 nets over 45 ps; at the end
+  one net read over 50 ps at SS (57.4 ps), and none over 60 ps at TT, and the clock
+  session left 92 pieces. Hold at FF fell to -5.5 ps, setup to +18.6 ps: the gates
+  upsized by the checks moved the clocks after hold had been repaired.
+- Trial r22d: the tap chains, the scan order and the SRAM clocks aimed again once
+  after the gates' last choice, on the estimate alone and at the advance itself,
+  then the checks before and after the data repair. Commit 45ca80f is this flow
+  with the changes named at the end of section 6. Checks before the repair found 12, 7, 2 and 1 nets over 45 ps; after it,
+  1 each time, ``clkbuf_gate_73_net`` at 53.1 ps, a ``BUFx24_ASAP7_75t_L`` to one
+  sink, which the repair leaves as it is. The stage took 1,557 s at 4 threads
+  (r22a: 847 s).
+
+5 Hold Margin
+=============
+
+The flow repairs hold to a margin of 10 ps beyond the constraints' 10 ps of hold
+uncertainty, at the clock stage (placement estimates), the global route stage
+(global-route parasitics) and the ECO stage's data rounds (extracted parasitics).
+Its reasons now stand in the specification's timing budget: r21 repaired to +10.0
+ps at FF at every stage and read +6.6 ps at sign-off, and a block's hold read flat
+inside a top came out 4 to 6 ps worse than alone on this kit. The trials keep it.
+
+6 Against the Bar
+=================
+
+The bar for a change to the clock structure, against the reference at the same
+stages: no more clock nets over 50 ps at SS on global-route parasitics than the
+reference and none over 60 ps at TT, the worst no more than 5 ps above the
+reference's, no more pieces after the clock session than the reference's, and
+setup at global route no more than 5 ps below the reference's. r21's clock trials
+record is amended to say so.
+
+=========================================== ============ ============ ============ ============ ============
+Figure                                      r21          r22a         r22b         r22c         r22d
+=========================================== ============ ============ ============ ============ ============
+Hold cells, clock stage                     1,443        512          703          512          483
+  scan / register / port                    883/107/453  141/71/300   144/106/453  141/71/300   140/42/301
+Hold cells, global route                    1,793        658          1,017        658 (1)      646
+  scan / register / port                    1088/248/457 264/88/306   288/274/455  264/88/306   278/63/305
+Cells, clock stage                          74,444       73,520       73,703       73,520       73,491
+Cells, global route                         75,009       73,844       74,245       73,869       73,866
+Cell area, global route (um2)               12,968.2     12,835.5     12,894.1     12,846.6     12,850.7
+Gated mean at SS, global route (ps)         265.8        308.6        266.2        308.7        312.1
+Ungated mean at SS, global route (ps)       303.6        305.1        304.4        305.1        306.1
+Gated less ungated (ps)                     -37.8        +3.5         -38.2        +3.6         +6.0
+Register arrival spread, clk, SS (ps)       88.7         60.1         88.2         56.9         55.7
+SRAM advance at SS, global route (ps)       84.1 - 100.2 99.1 - 123.1 84.5 - 100.6 96.9 - 123.2 106.8 - 124.0
+Setup at global route, SS (ps)              +20.9        +28.8        +30.6        +18.6        +24.3
+Hold at global route, FF (ps)               +10.0        +10.0        +10.0        -5.5         +10.0
+Clock nets over 50 ps at SS, global route   3            16           3            1            1
+Worst clock net at SS, global route (ps)    56.2         93.2         63.0         57.4         53.1
+Clock nets over 60 ps at TT, global route   0            2            0            0            0
+Pieces below M6 after the clock session     98 on 42     94 on 39     99 on 42     92 on 42     84 on 40
+Upper clock nets after the clock session    324          317          335          329          340
+=========================================== ============ ============ ============ ============ ============
+
+(1) r22c's census counts the cells of r22a's repair; its checks added no hold cells.
+
+- r22d meets every part of the bar: one clock net over 50 ps at SS against three,
+  none over 60 ps at TT, the worst at 53.1 ps against 56.2 + 5 ps, 84 pieces against
+  98, and setup +24.3 ps against +20.9 - 5 ps. r22a misses it on clock slew (16 nets,
+  93.2 ps), r22b on the worst net (63.0 ps, with r21's clock structure: the route
+  alone moves it), and r22c on hold.
+- Logic checks on a netlist of r22d: ``signoff run signoff/sumbel_kou.toml --only
+  equiv,structure --out build/signoff_eq`` in a scratch checkout, with r22d's
+  ``5_1_grt.odb`` as its ``6_final.odb`` and r21's synthesised netlist:
+
+  .. code-block:: text
+
+     PASS  structure    7 of 7 items passed, 26 s
+     PASS  equiv        6 of 6 items passed, 39 s
+     SIGNOFF PARTIAL sumbel_kou (not signed off): 2 passed; not run: ...
+
+- Still open after r22d: the SRAM clocks gained 7.2 to 16.0 ps of advance from the
+  clock stage to global route, one macro ending 124.0 ps ahead; and the gated
+  registers fell 2.4 ps further behind from the clock stage to global route, where
+  r21's fell 9.4 ps behind from global route to sign-off. Commit 45ca80f therefore
+  aims the gated mean 8 ps before the ungated mean at the clock stage, and aims the
+  SRAM clocks again after the gates' last choice at 93 ps (the advance less a drift
+  of 7 ps) within 8 ps, each candidate tap timed before it stays. A first form of
+  that aim, which moved taps on the estimate alone, left two macros 69.6 and 71.7
+  ps ahead in a check of the clock stage alone on r21's placement.
+  Timed with four candidates in one pass, a second check left seven macros within
+  92.0 to 100.3 ps and one at 75.1 ps; the flow now times six candidates and makes a
+  second pass when a tap moved.

@@ -57,6 +57,20 @@ after the clock session against r21's 98, brought the gated registers to within
 global-route parasitics, where the bar allows none, so it stays out of the flow
 (setting `clock_gate_method`, default `buffers`).
 
+Release 1.4, a recovery of area and power on the frozen RTL, is under way and has
+no build of record yet; the figures of the table below stay r21's. Its trials,
+each from r21's placement through the clock stage, the global route stage and the
+clock session (runs/r22_clock_trials.rst), chose three changes, now in the flow
+(commit 45ca80f): the clock gates balanced with the ungated registers by tap chains
+on their own tree, the scan chains ordered by clock group, and clock slew checked
+on the saved global-route guides in a session of its own. In trial r22d, at global
+route against r21: 646 hold cells against 1,793, 73,866 cells against 75,009,
+12,850.7 um2 of cell area against 12,968.2, the gated registers 6.0 ps after the
+others against 37.8 ps before them, one clock net over 50 ps at SS on the saved
+guides against three, setup +24.3 against +20.9 ps, and 84 pieces below M6 after
+the clock session against 98. The SRAM clocks ended 106.8 to 124.0 ps ahead there,
+one outside 100 +/- 20 ps, and the commit aims them again in the clock stage.
+
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
 56% starting utilization, also a goal of the locked limits.
@@ -345,14 +359,20 @@ Open:
   rounds (trial r21b) and aiming them again on global-route parasitics (trial r21c)
   did not hold the target and stay out.
 - Clock nets that the global route stage's rounds leave under their 45 ps limit
-  read over 50 ps on the saved guides (r21: three gate nets, 51.2 to 56.2 ps at SS),
-  because the router's clock routes change from one route of the same design to
-  the next; the ECO clock rounds then repair them inside the finished wiring. The
-  stage did not settle in its 16 rounds.
+  read over 50 ps on the saved guides (r21: three gate nets, 51.2 to 56.2 ps at SS):
+  the routes in memory read lower than the guides saved with the database, which
+  the detailed router follows. The ECO clock rounds then repair them inside the
+  finished wiring. Commit 45ca80f checks the saved guides in a session of its own
+  and repairs on its figures (trial r22d: one net over 50 ps at SS, 53.1 ps, a
+  buffer to one sink that the repair leaves as it is); no build has run it to the
+  finished block yet.
 - The gated registers arrive 28.4 ps before the others at SS in r21 (261.7 against
   290.1 ps), which costs setup at the port registers and hold cells on scan links:
   815 such links between gated subtrees take 852 of r21's 1,877 hold cells (r20b:
-  828 of 1,994).
+  828 of 1,994). Commit 45ca80f balances them and orders the chains by clock group
+  (trial r22d at global route: 6.0 ps after the others, 646 hold cells against
+  1,793); release 1.4's build of record, with its targets of at most 1,000 hold
+  cells and the two means within 10 ps on the finished database, is still to run.
 - The timing models' check values are scalars measured with ideal input
   transitions, and part 4 of the top-level read measures the models under the
   same constraints that their margins were measured with, so it is no independent
