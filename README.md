@@ -96,7 +96,7 @@ runs/signoff.csv is r21's record.
 | Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 | r21, sign-off goals | met |
 | Static IR drop per rail, at the specification's load | <= 2% (12.6 mV at 0.63 V) | 3.11 mV (0.49%) on VDD, 3.00 mV (0.48%) on VSS, with 18.40 mW in the cells and 8.20 mW in the macros | r21, `make static-drop` | met |
 | Static IR drop per rail, sign-off's load | <= 2% | 0.505% (3.54 mV), at 0.7 V with 48.4 mW | r21, sign-off | met |
-| Power on the workload | none stated | 48.4 mW | r21, sign-off | recorded |
+| Power on the workload | none stated | 48.4 mW: clock network 7.5, registers 10.9, combinational 2.9, macros 27.1 (the sign-off's groups; the macros' 8.2 mW of the specification's load included) | r21, sign-off | recorded |
 | Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r21, rule check | met |
 | Clock nets above the leaf level on M6 and M7 only | zero | 159 wire pieces off M6/M7 on 46 of 328 nets: 98 left by the clock session, 61 added by the ECO clock rounds (r20b: 74 on 33 of 315; r17b: 311; r14: 583) | r21, rule check and clock layer report | open |
 | Abstract LEF keeps the reserved tracks open | zero | 0 of 61,566 M6 and M7 shapes | r21, rule check | met |
