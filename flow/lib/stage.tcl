@@ -55,11 +55,19 @@ proc stage::repair_setup {{margin ""}} {
 }
 
 # Hold repair. The kit's delay cells fall under the xp rule elsewhere, but
-# one of them replaces two or three buffers on a short path.
-proc stage::repair_hold {} {
+# one of them replaces two or three buffers on a short path. A delay cell
+# may not take a path's setup slack below the stage's setup margin: at 0,
+# global route put a 61.8 ps cell on the net of an input port, ahead of its
+# port buffer, and the port's setup paths fell from +64.6 to +7.2 ps (run
+# r22e against trial r22d).
+proc stage::repair_hold {{setup_margin ""}} {
     global settings
+    if {$setup_margin eq ""} {
+        set setup_margin $settings(setup_margin)
+    }
     unset_dont_use [get_lib_cells $settings(hold_cells)]
-    repair_timing -hold -hold_margin $settings(hold_margin) -max_utilization $settings(max_utilization)
+    repair_timing -hold -hold_margin $settings(hold_margin) -setup_margin $setup_margin \
+        -max_utilization $settings(max_utilization)
     set_dont_use [get_lib_cells $settings(hold_cells)]
 }
 

@@ -952,6 +952,34 @@ proc sram_again {} {
         if {$best_net ne $original} {
             incr moved
         }
+        # Still off: a branch of its own, as for a macro that no tap reaches
+        # in time, built, timed and kept only if closer. The taps near a
+        # macro can lie far apart in arrival: u_suffix_ram0 had 75.1 and
+        # 111.6 ps ahead against an aim of 93 ps on r21's placement.
+        if {$best_error > $settings(sram_clock_aim)} {
+            set buffer_delay [expr {[pin_arrival [$inst findITerm clk]] - [pin_arrival $input]}]
+            set choice [branch_source [dict get $taps $root] $pin_x $pin_y $target $settings(sram_branch_delay) $buffer_delay]
+            if {$choice ne ""} {
+                set buffers [build_branch $choice $pin_x $pin_y [list $input]]
+                detailed_placement
+                global_connect
+                estimate_parasitics -placement
+                set error [expr {abs([pin_arrival [$inst findITerm clk]] - $target)}]
+                if {$error < $best_error} {
+                    lappend branches [list [list $entry] $root $pin_x $pin_y $choice $buffers]
+                    lappend on_branch [$inst getName]
+                    if {$best_net eq $original} {
+                        incr moved
+                    }
+                } else {
+                    remove_branch $buffers
+                    $input connect $best_net
+                    detailed_placement
+                    global_connect
+                    estimate_parasitics -placement
+                }
+            }
+        }
     }
     if {$moved} {
         detailed_placement

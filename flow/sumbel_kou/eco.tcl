@@ -140,7 +140,7 @@ if {$mode eq "clock"} {
     repair_design -max_utilization $settings(max_utilization) \
         -slew_margin $settings(eco_slew_margin) -cap_margin $settings(eco_slew_margin)
     stage::repair_setup $settings(eco_setup_margin)
-    stage::repair_hold
+    stage::repair_hold $settings(eco_setup_margin)
 }
 eco::legalize $before
 global_connect

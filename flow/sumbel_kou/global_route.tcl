@@ -123,7 +123,9 @@ proc guide_check {label round} {
 # change. The database is saved as it ends.
 proc guide_checks {label hold} {
     global settings
+    set checks_run 0
     for {set check 1} {$check <= $settings(clock_guide_checks)} {incr check} {
+        set checks_run $check
         stage::save 5_1_grt.odb
         set measured [guide_check $label $check]
         puts "global_route: guide check $check $label, [dict size $measured] clock nets over $settings(clock_route_slew_limit) ps on the saved guides"
@@ -146,14 +148,14 @@ proc guide_checks {label hold} {
             estimate_parasitics -placement
             estimate_parasitics -global_routing
             global_route -start_incremental
-            stage::repair_hold
+            stage::repair_hold $settings(route_setup_margin)
             detailed_placement
             global_connect
             global_route -end_incremental
         }
     }
     stage::save 5_1_grt.odb
-    puts "global_route: clock slew on the saved guides not settled $label after $settings(clock_guide_checks) checks"
+    puts "global_route: clock slew on the saved guides not settled $label after $checks_run checks"
 }
 
 # The rounds' edits leave nets marked for a new estimate, which the
@@ -168,7 +170,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -max_utilization $settings(max_utilization)
 stage::repair_setup $settings(route_setup_margin)
-stage::repair_hold
+stage::repair_hold $settings(route_setup_margin)
 detailed_placement
 global_connect
 global_route -end_incremental \
