@@ -578,7 +578,11 @@ and extraction move the slack that a stage repaired to: in run r21 every stage
 repaired to +10.0 ps at FF and sign-off read +6.6 ps. And the block's hold, read
 flat inside a top with the block's own parasitics, came out 4 to 6 ps worse than
 the block alone on this kit. The margin adds no uncertainty to the sign-off, which
-keeps the constraints' 10 ps.
+keeps the constraints' 10 ps. A delay cell may not take a path's setup slack below
+the stage's setup margin (0 in the clock stage, 30 ps at global route, 10 ps in the
+ECO stage): without that bound, global route in run r22e put a 61.8 ps cell on an
+input port's net ahead of its port buffer, and setup fell to +7.2 ps there, where
+the same stage with the bound read +30.2 ps (trial r22f).
 
 11 Floorplan
 ============
@@ -718,8 +722,9 @@ mean: the macros gain advance against the mean once the clock nets are routed,
 7.2 to 16.0 ps from the clock stage to global route in trial r22d, where they were
 aimed at 100 ps and one ended 124.0 ps ahead. Each macro tries the six taps of
 lowest cost on the estimate, timing each, and keeps the best, its present tap
-included; a branch is built anew only if the new one times closer. Since a move
-loads the tap's net, a second pass follows when a tap moved.
+included; a branch is built anew only if the new one times closer, and a macro
+that no tap brings within 8 ps gets a branch of its own, kept only if it times
+closer. Since a move loads the tap's net, a second pass follows when a tap moved.
 
 A macro that still misses the target by more than its tolerance after the choice
 of tap, because no tree net within 100 um arrives early enough, gets a branch of

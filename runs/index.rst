@@ -68,6 +68,7 @@ r22a  7d5a084           8      clock route      +28.8 (grt) 0            +10.0 (
 r22b  7d5a084           8      clock route      +30.6 (grt) 0            +10.0 (FF)   0          0      12,894 (grt)
 r22c  7d5a084           8      clock route      +18.6 (grt) 0            -5.5 (FF)    0          0      12,847 (grt)
 r22d  7d5a084           8      clock route      +24.3 (grt) 0            +10.0 (FF)   0          0      12,851 (grt)
+r22f  7d5a084           8      global route     +30.2 (grt) 0            +9.7 (FF)    0          n/a    12,843 (grt)
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -147,7 +148,10 @@ run to the clock session: r22a balances the clock gates by tap chains on their o
 tree and orders the scan chains by clock group, r22b orders the chains only, r22c
 checks clock slew on the saved global-route guides after the data repair, and r22d
 checks before and after it, as commit 45ca80f does; that commit adds the gated
-mean's offset and a timed aim of the SRAM clocks, which r22d had not
+mean's offset and a timed aim of the SRAM clocks, which r22d had not. Run r22e is
+``make signoff`` of commit d0661a0 from an empty build folder, a trial of the whole
+flow and no build of record; r22f runs r22e's clock stage database through the
+global route stage of commit c31a799, whose hold repair keeps the setup margin
 (runs/r22_clock_trials.rst).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.

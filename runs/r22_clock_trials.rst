@@ -230,3 +230,46 @@ Upper clock nets after the clock session    324          317          335       
   Timed with four candidates in one pass, a second check left seven macros within
   92.0 to 100.3 ps and one at 75.1 ps; the flow now times six candidates and makes a
   second pass when a tap moved.
+
+7 The Whole Flow of Commit d0661a0 (Run r22e) and Two Fixes After It
+====================================================================
+
+Run r22e is ``make signoff`` on a clean checkout of commit d0661a0 with its own
+empty build folder, started at 07:46 as a trial of the whole flow ahead of the
+build of record; its placement database is r21's, byte for byte. It is no build of
+record: it did not start at the beginning of a session, and two fixes came after
+it (below).
+
+At global route, against r21 and r22d:
+
+=========================================== ============ ============ ============
+Figure                                      r21          r22d         r22e
+=========================================== ============ ============ ============
+Hold cells, global route                    1,793        646          616
+  scan / register / port                    1088/248/457 278/63/305   271/38/307
+Cells, global route                         75,009       73,866       73,823
+Cell area, global route (um2)               12,968.2     12,850.7     12,842.5
+Gated less ungated at SS (ps)               -37.8        +6.0         -1.0
+Register arrival spread, clk, SS (ps)       88.7         55.7         65.9
+SRAM advance at SS, global route (ps)       84.1 - 100.2 106.8 - 124.0 89.3 - 120.7
+Setup at global route, SS (ps)              +20.9        +24.3        +7.2
+Hold at global route, FF (ps)               +10.0        +10.0        +9.7
+Clock nets over 50 ps at SS, global route   3            1            1
+Worst clock net at SS, global route (ps)    56.2         53.1         52.8
+Clock nets over 60 ps at TT, global route   0            0            0
+=========================================== ============ ============ ============
+
+- Setup: r22e's worst path at global route runs from input ``m_sorted_tready``
+  through a 61.8 ps delay cell (``HB4xp67_ASAP7_75t_L``) that hold repair had put on
+  the port's net, ahead of its port buffer and so ahead of every path from the port;
+  in r22d the same path had +64.6 ps. Hold repair worked to a setup margin of 0.
+  Commit c31a799 gives it each stage's setup margin (30 ps at global route). Trial
+  r22f, r22e's clock stage database through the global route stage of c31a799,
+  reads +30.2 ps of setup with hold at FF +9.7 ps and the same 73,823 cells and
+  12,842.5 um2.
+- SRAM clocks: ``u_suffix_ram0`` ended 120.7 ps ahead at global route. The taps near
+  it gave 75.1 and 111.6 ps on the clock stage's estimate against an aim of 93 ps,
+  and the second pass took the later one. Commit c31a799 gives a macro that no tap
+  brings within 8 ps of its aim a branch of its own, kept only if it times closer;
+  its clock stage alone on r21's placement put all eight macros within 89.2 to
+  98.3 ps (``u_suffix_ram0`` at 90.0 ps on its branch).
