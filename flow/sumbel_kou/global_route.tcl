@@ -100,19 +100,22 @@ proc guide_check {label round} {
     file delete $out
     set ::env(GUIDE_CHECK_DB) [stage::path 5_1_grt.odb]
     set ::env(GUIDE_CHECK_LIMIT) $settings(clock_route_slew_limit)
+    set ::env(GUIDE_CHECK_GATE_LIMIT) $settings(clock_route_gate_slew_limit)
     set ::env(GUIDE_CHECK_OUT) $out
     exec openroad -no_init -no_splash -threads [ord::thread_count] -exit \
         -log [report::file_path 5_1_grt guide_check_${label}_$round.log] \
         flow/sumbel_kou/clock_guide_check.tcl >@ stdout 2>@ stderr
     stage::require $out "clock slew on the saved guides"
+    # Each net's excess over its own limit, put against the common limit
+    # that the repair takes
     set measured [dict create]
     set handle [open $out]
     while {[gets $handle line] >= 0} {
-        if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} {
+        if {![regexp {^(\S+) ([0-9.]+) ([0-9.]+)$} $line -> name slew limit]} {
             close $handle
             error "global_route: unparsed line in $out: $line"
         }
-        dict set measured $name $slew
+        dict set measured $name [expr {$settings(clock_route_slew_limit) + $slew - $limit}]
     }
     close $handle
     return $measured
@@ -128,7 +131,7 @@ proc guide_checks {label hold} {
         set checks_run $check
         stage::save 5_1_grt.odb
         set measured [guide_check $label $check]
-        puts "global_route: guide check $check $label, [dict size $measured] clock nets over $settings(clock_route_slew_limit) ps on the saved guides"
+        puts "global_route: guide check $check $label, [dict size $measured] clock nets over $settings(clock_route_slew_limit) ps, or $settings(clock_route_gate_slew_limit) ps on a clock gate's net, on the saved guides"
         if {[dict size $measured] == 0} {
             return
         }

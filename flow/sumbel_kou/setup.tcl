@@ -154,6 +154,10 @@ set settings(clock_route_passes) 3
 # Checks of the saved guides, each in a session of its own, and repairs on
 # their figures (global_route.tcl says why)
 set settings(clock_guide_checks) 4
+# The limit on the saved guides for a clock gate's net: run r22e's gate nets
+# read up to 1.19 times their saved-guide slew once routed, and 40 ps times
+# 1.19 stays under the ECO stage's 50 ps
+set settings(clock_route_gate_slew_limit) 40
 
 # SRAM clocks: a buffer each, on the register tree, arriving this far (ps,
 # slow corner) ahead of the registers' mean, to cover the macros' write hold
