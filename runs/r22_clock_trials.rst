@@ -273,3 +273,39 @@ Clock nets over 60 ps at TT, global route   0            0            0
   brings within 8 ps of its aim a branch of its own, kept only if it times closer;
   its clock stage alone on r21's placement put all eight macros within 89.2 to
   98.3 ps (``u_suffix_ram0`` at 90.0 ps on its branch).
+
+8 The Flow of Commits c31a799 and d533337 to the Clock Session (Trials r22g, r22h)
+================================================================================
+
+Both start from the clock stage of commit c31a799 on r21's placement (the SRAM aim
+with its branch fallback; 73,486 cells and 12,740.2 um2 there, the eight macros
+85.3 to 98.3 ps ahead on the estimate against an aim of 93 ps). Trial r22g runs
+c31a799's global route stage and the clock session; trial r22h runs d533337's,
+whose saved-guide check holds a clock gate's net to 40 ps, since r22e's ECO stage
+cloned a gate whose net had read 42.4 ps on the saved guides and 50.6 ps routed.
+
+=========================================== ============ ============ ============
+Figure                                      r21          r22g         r22h
+=========================================== ============ ============ ============
+Hold cells, global route                    1,793        681          739
+  scan / register / port                    1088/248/457 284/93/304   290/145/304
+Cells, global route                         75,009       73,921       73,983
+Cell area, global route (um2)               12,968.2     12,860.9     12,868.5
+Gated mean at SS, global route (ps)         265.8        304.0        302.3
+Ungated mean at SS, global route (ps)       303.6        297.4        297.4
+Gated less ungated (ps)                     -37.8        +6.6         +4.9
+Register arrival spread, clk, SS (ps)       88.7         60.3         59.2
+SRAM advance at SS, global route (ps)       84.1 - 100.2 93.7 - 107.0 92.8 - 106.1
+Setup at global route, SS (ps)              +20.9        +30.2        +29.7
+Hold at global route, FF (ps)               +10.0        +10.0        +10.0
+Clock nets over 50 ps at SS, global route   3            0            0
+Worst clock net at SS, global route (ps)    56.2         49.2         49.2
+Clock nets over 60 ps at TT, global route   0            0            0
+Pieces below M6 after the clock session     98 on 42     79 on 37     see below
+Upper clock nets after the clock session    324          349          see below
+=========================================== ============ ============ ============
+
+Both meet the bar of section 6. The ungated mean at global route moves between
+routes of the same clock stage database by up to 12 ps (r22e: 309.2 ps, r22g:
+297.4 ps), so the gated mean's offset of 8 ps at the clock stage is an estimate,
+and the finished database decides the release's target.
