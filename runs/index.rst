@@ -69,6 +69,8 @@ r22b  7d5a084           8      clock route      +30.6 (grt) 0            +10.0 (
 r22c  7d5a084           8      clock route      +18.6 (grt) 0            -5.5 (FF)    0          0      12,847 (grt)
 r22d  7d5a084           8      clock route      +24.3 (grt) 0            +10.0 (FF)   0          0      12,851 (grt)
 r22f  7d5a084           8      global route     +30.2 (grt) 0            +9.7 (FF)    0          n/a    12,843 (grt)
+r22g  7d5a084           8      clock route      +30.2 (grt) 0            +10.0 (FF)   0          0      12,861 (grt)
+r22h  7d5a084           8      clock route      +29.7 (grt) 0            +10.0 (FF)   0          0      12,869 (grt)
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -151,8 +153,9 @@ checks before and after it, as commit 45ca80f does; that commit adds the gated
 mean's offset and a timed aim of the SRAM clocks, which r22d had not. Run r22e is
 ``make signoff`` of commit d0661a0 from an empty build folder, a trial of the whole
 flow and no build of record; r22f runs r22e's clock stage database through the
-global route stage of commit c31a799, whose hold repair keeps the setup margin
-(runs/r22_clock_trials.rst).
+global route stage of commit c31a799, whose hold repair keeps the setup margin;
+r22g and r22h run c31a799's clock stage with the global route stages of c31a799
+and d533337 to the clock session (runs/r22_clock_trials.rst).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 

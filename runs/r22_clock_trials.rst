@@ -301,11 +301,13 @@ Hold at global route, FF (ps)               +10.0        +10.0        +10.0
 Clock nets over 50 ps at SS, global route   3            0            0
 Worst clock net at SS, global route (ps)    56.2         49.2         49.2
 Clock nets over 60 ps at TT, global route   0            0            0
-Pieces below M6 after the clock session     98 on 42     79 on 37     see below
-Upper clock nets after the clock session    324          349          see below
+Pieces below M6 after the clock session     98 on 42     79 on 37     90 on 41
+Upper clock nets after the clock session    324          349          353
 =========================================== ============ ============ ============
 
-Both meet the bar of section 6. The ungated mean at global route moves between
+Both meet the bar of section 6; r22h's gate nets cost 62 cells more and 9 pieces
+more after the clock session than r22g's, to spare the ECO stage's clock rounds the
+nets that r22e's cloned. The ungated mean at global route moves between
 routes of the same clock stage database by up to 12 ps (r22e: 309.2 ps, r22g:
 297.4 ps), so the gated mean's offset of 8 ps at the clock stage is an estimate,
 and the finished database decides the release's target.
