@@ -68,6 +68,7 @@ r22a  7d5a084           8      clock route      +28.8 (grt) 0            +10.0 (
 r22b  7d5a084           8      clock route      +30.6 (grt) 0            +10.0 (FF)   0          0      12,894 (grt)
 r22c  7d5a084           8      clock route      +18.6 (grt) 0            -5.5 (FF)    0          0      12,847 (grt)
 r22d  7d5a084           8      clock route      +24.3 (grt) 0            +10.0 (FF)   0          0      12,851 (grt)
+r22e  7d5a084           8      sign-off         +12.4       0            +10.0 (FF)   0          0      12,860
 r22f  7d5a084           8      global route     +30.2 (grt) 0            +9.7 (FF)    0          n/a    12,843 (grt)
 r22g  7d5a084           8      clock route      +30.2 (grt) 0            +10.0 (FF)   0          0      12,861 (grt)
 r22h  7d5a084           8      clock route      +29.7 (grt) 0            +10.0 (FF)   0          0      12,869 (grt)

@@ -1,6 +1,6 @@
-==============================================================================
+==================================================================================
 r22 Trials: Clock Gates Balanced, Scan Chains by Clock Group, Saved Guides Checked
-==============================================================================
+==================================================================================
 
 This record gives the trials run for release 1.4, which recovers area and power on
 the frozen RTL by changing the flow's clock, scan and repair scripts. Run r21, the
@@ -177,9 +177,9 @@ reference's, no more pieces after the clock session than the reference's, and
 setup at global route no more than 5 ps below the reference's. r21's clock trials
 record is amended to say so.
 
-=========================================== ============ ============ ============ ============ ============
+=========================================== ============ ============ ============ ============ =============
 Figure                                      r21          r22a         r22b         r22c         r22d
-=========================================== ============ ============ ============ ============ ============
+=========================================== ============ ============ ============ ============ =============
 Hold cells, clock stage                     1,443        512          703          512          483
   scan / register / port                    883/107/453  141/71/300   144/106/453  141/71/300   140/42/301
 Hold cells, global route                    1,793        658          1,017        658 (1)      646
@@ -199,7 +199,7 @@ Worst clock net at SS, global route (ps)    56.2         93.2         63.0      
 Clock nets over 60 ps at TT, global route   0            2            0            0            0
 Pieces below M6 after the clock session     98 on 42     94 on 39     99 on 42     92 on 42     84 on 40
 Upper clock nets after the clock session    324          317          335          329          340
-=========================================== ============ ============ ============ ============ ============
+=========================================== ============ ============ ============ ============ =============
 
 (1) r22c's census counts the cells of r22a's repair; its checks added no hold cells.
 
@@ -242,22 +242,22 @@ it (below).
 
 At global route, against r21 and r22d:
 
-=========================================== ============ ============ ============
-Figure                                      r21          r22d         r22e
-=========================================== ============ ============ ============
-Hold cells, global route                    1,793        646          616
-  scan / register / port                    1088/248/457 278/63/305   271/38/307
-Cells, global route                         75,009       73,866       73,823
-Cell area, global route (um2)               12,968.2     12,850.7     12,842.5
-Gated less ungated at SS (ps)               -37.8        +6.0         -1.0
-Register arrival spread, clk, SS (ps)       88.7         55.7         65.9
+=========================================== ============ ============= ============
+Figure                                      r21          r22d          r22e
+=========================================== ============ ============= ============
+Hold cells, global route                    1,793        646           616
+  scan / register / port                    1088/248/457 278/63/305    271/38/307
+Cells, global route                         75,009       73,866        73,823
+Cell area, global route (um2)               12,968.2     12,850.7      12,842.5
+Gated less ungated at SS (ps)               -37.8        +6.0          -1.0
+Register arrival spread, clk, SS (ps)       88.7         55.7          65.9
 SRAM advance at SS, global route (ps)       84.1 - 100.2 106.8 - 124.0 89.3 - 120.7
-Setup at global route, SS (ps)              +20.9        +24.3        +7.2
-Hold at global route, FF (ps)               +10.0        +10.0        +9.7
-Clock nets over 50 ps at SS, global route   3            1            1
-Worst clock net at SS, global route (ps)    56.2         53.1         52.8
-Clock nets over 60 ps at TT, global route   0            0            0
-=========================================== ============ ============ ============
+Setup at global route, SS (ps)              +20.9        +24.3         +7.2
+Hold at global route, FF (ps)               +10.0        +10.0         +9.7
+Clock nets over 50 ps at SS, global route   3            1             1
+Worst clock net at SS, global route (ps)    56.2         53.1          52.8
+Clock nets over 60 ps at TT, global route   0            0             0
+=========================================== ============ ============= ============
 
 - Setup: r22e's worst path at global route runs from input ``m_sorted_tready``
   through a 61.8 ps delay cell (``HB4xp67_ASAP7_75t_L``) that hold repair had put on
@@ -274,8 +274,47 @@ Clock nets over 60 ps at TT, global route   0            0            0
   its clock stage alone on r21's placement put all eight macros within 89.2 to
   98.3 ps (``u_suffix_ram0`` at 90.0 ps on its branch).
 
+7.1 r22e to the End
+-------------------
+
+``make signoff`` of r22e ended ``SIGNOFF PASS sumbel_kou: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`` (``make signoff``
+started at 07:46; the sign-off command ended at 10:41). Against r21 and release
+1.4's targets:
+
+=========================================== ================== ================== =========================
+Figure (sign-off unless named)              r21                r22e               Release 1.4 target
+=========================================== ================== ================== =========================
+Placed cells                                75,158             73,970             below r21's: met
+Cell area (um2)                             12,986.7           12,859.8           below r21's: met
+Power on the workload (mW)                  48.38              48.47              below r21's: missed
+  clock network / registers                 7.50               /                  10.90 7.60 / 10.90
+  combinational / macros                    2.87               /                  27.11 2.85 / 27.11
+Setup at SS (ps)                            +19.2              +12.4              at least +14.2: missed
+Hold at FF / SS / TT (ps)                   +6.6/+7.8/+15.8    +10.0/+15.9/+15.5  at least 0: met
+Port skew (ps)                              35.9               24.0               within 62.5: met
+Register clock slew at TT (ps)              46.9               46.5
+Clock wire pieces below M6, finished        159 on 46          123 on 43          see below
+  left by the clock session                 98                 84                 at most 98: met
+=========================================== ================== ================== =========================
+
+- Setup: the worst path runs from ``u_merge.node[1].u_node.read_slot`` (clock at
+  290.3 ps at SS) to ``u_merge.node[4].u_node.slot[1].record[94]``, a gated register
+  whose clock arrives at 265.0 ps. The tap chains balance the gates' groups to
+  within about 15 ps of their aim on the clock stage's estimate, and some groups end
+  25 ps early once routed; the ECO stage's data rounds repair setup only below
+  +10 ps.
+- Power: the sign-off's groups show the clock network 0.10 mW above r21's (the tap
+  chains' buffers and larger gates), and combinational power 0.02 mW below; the
+  hold cells saved sit mostly on scan links, which the functional workload does
+  not toggle.
+- Clock layers: the ECO stage's first clock round cloned
+  ``u_merge.leaf[5].u_leaf.slot[3].u_gate.u_icg``, whose net read 42.4 ps on the
+  saved guides and 50.6 ps routed, and the round's routing took the pieces from 84
+  to 123. Commit d533337 holds clock gates' nets to 40 ps on the saved guides.
+
 8 The Flow of Commits c31a799 and d533337 to the Clock Session (Trials r22g, r22h)
-================================================================================
+==================================================================================
 
 Both start from the clock stage of commit c31a799 on r21's placement (the SRAM aim
 with its branch fallback; 73,486 cells and 12,740.2 um2 there, the eight macros

@@ -58,18 +58,32 @@ global-route parasitics, where the bar allows none, so it stays out of the flow
 (setting `clock_gate_method`, default `buffers`).
 
 Release 1.4, a recovery of area and power on the frozen RTL, is under way and has
-no build of record yet; the figures of the table below stay r21's. Its trials,
-each from r21's placement through the clock stage, the global route stage and the
-clock session (runs/r22_clock_trials.rst), chose three changes, now in the flow
-(commit 45ca80f): the clock gates balanced with the ungated registers by tap chains
-on their own tree, the scan chains ordered by clock group, and clock slew checked
-on the saved global-route guides in a session of its own. In trial r22d, at global
-route against r21: 646 hold cells against 1,793, 73,866 cells against 75,009,
-12,850.7 um2 of cell area against 12,968.2, the gated registers 6.0 ps after the
-others against 37.8 ps before them, one clock net over 50 ps at SS on the saved
-guides against three, setup +24.3 against +20.9 ps, and 84 pieces below M6 after
-the clock session against 98. The SRAM clocks ended 106.8 to 124.0 ps ahead there,
-one outside 100 +/- 20 ps, and the commit aims them again in the clock stage.
+no build of record yet; the figures of the table below stay r21's. Its trials
+(runs/r22_clock_trials.rst), each from r21's placement through the clock stage,
+the global route stage and the clock session, chose these changes, now in the flow
+(commits 45ca80f to d533337): the clock gates balanced with the ungated registers
+by tap chains on their own tree; the scan chains ordered by clock group; clock
+slew checked on the saved global-route guides in a session of its own, with a
+lower limit on clock gates' nets; the SRAM clocks aimed again once the gates are
+settled, each move timed; and hold repair bounded by each stage's setup margin. In
+trial r22h, the flow of d533337 to the clock session, at global route against r21:
+739 hold cells against 1,793, 73,983 cells against 75,009, the gated registers
+4.9 ps after the others against 37.8 ps before them, the SRAM clocks 92.8 to
+106.1 ps ahead, no clock net over 50 ps at SS on the saved guides against three,
+setup +29.7 against +20.9 ps, and 90 pieces below M6 after the clock session
+against 98.
+
+Run r22e, `make signoff` of the earlier commit d0661a0 from an empty build folder,
+tried the whole flow; it is no build of record (it started mid-session and two
+fixes came after it). It ended `SIGNOFF PASS sumbel_kou: 28 passed` with 73,970
+placed cells (r21: 75,158), 12,859.8 um2 of cell area (12,986.7), hold at FF
++10.0 ps (+6.6) and port skew 24.0 ps (35.9). It missed two of release 1.4's
+targets: setup +12.4 ps at SS, against r21's +19.2 ps less 5, on a path into
+gated registers that arrive 25 ps before their launch; and power 48.47 mW against
+r21's 48.38 mW, the clock network's 7.60 mW against 7.50. Its ECO stage cloned one
+clock gate whose net had read 42.4 ps on the saved guides and 50.6 ps routed, which
+took the clock layers from the clock session's 84 pieces to 123 (r21: 98 and 159);
+commit d533337 holds gate nets to 40 ps on the saved guides for that.
 
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
