@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 r21 Trials: SRAM Clock Taps and Clock Gates Cloned Down to the Leaf
-==================================================================
+===================================================================
 
 This record gives the trials run before and beside run r21, the build of record of
 release 1.3 (r21 Build of Record). Trials r21a to r21c judge the SRAM clock taps

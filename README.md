@@ -354,8 +354,31 @@ Closed:
   file (scripts/integration_views.tcl), and the picture scripts share one view
   set-up (scripts/picture_view.py); outputs are unchanged, line for line and byte
   for byte, on r20b's package and pictures.
+- Release 1.4's flow changes, each judged by trials from r21's placement against
+  r21 at the same stages (runs/r22_clock_trials.rst): the clock gates balanced by
+  tap chains on their own tree (gated registers 4.9 ps after the others at global
+  route in trial r22h, against 37.8 ps before them in r21); the scan chains
+  ordered by clock group (105 shift links between differently gated flip-flops
+  after the clock stage, against 866); clock slew checked on the saved
+  global-route guides, with clock gates' nets held to 40 ps (no clock net over
+  50 ps at SS there, against three); the SRAM clocks aimed again once the gates
+  are settled, each move timed; hold repair bounded by each stage's setup margin.
+  Their netlist passes the sign-off's equiv and structure checks (trial r22d).
+- The hold repair margin and its reasons are stated (specification, timing budget):
+  10 ps beyond the constraints' 10 ps uncertainty at every stage.
 
 Open:
+- Release 1.4's build of record: one `make signoff` of one commit from an empty
+  build folder, started at the beginning of a session, with `signoff run
+  --release`, `make handoff` and `make top-read` on it. Its targets against r21:
+  at most 1,000 hold cells; placed cells, cell area and power below r21's; the
+  gated and ungated means within 10 ps at SS and all eight SRAM clocks within
+  100 +/- 20 ps on the finished database; no more clock wire pieces below M6 than
+  the clock session left, and no more than 98; setup no more than 5 ps below
+  r21's +19.2 ps. The whole-flow trial r22e (commit d0661a0) met the cell and area
+  targets and missed setup (+12.4 ps, gated registers that arrive 25 ps before
+  their launch) and power (48.47 mW against 48.38, the clock network 0.10 mW
+  higher); its own checks' figures are in runs/r22_clock_trials.rst.
 - Clock wiring above the leaf level off M6/M7: 159 pieces on 46 of 328 nets in r21
   (r20b: 74, r17b: 311, r14: 583). The clock session left 98 on 42 of 324 nets, 73
   of them where buffers of two gated subtrees of a merge leaf stand side by side;
