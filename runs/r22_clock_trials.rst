@@ -298,12 +298,16 @@ Clock wire pieces below M6, finished        159 on 46          123 on 43        
   left by the clock session                 98                 84                 at most 98: met
 =========================================== ================== ================== =========================
 
-- Setup: the worst path runs from ``u_merge.node[1].u_node.read_slot`` (clock at
+- Setup: the five worst paths of each sign-off timing report are in
+  runs/r22e_worst_paths.txt (written by ``scripts/worst_paths.py`` from the
+  sign-off's timing folder, as ``make worst-paths`` does). The worst path runs from
+  ``u_merge.node[1].u_node.read_slot`` (clock at
   290.3 ps at SS) to ``u_merge.node[4].u_node.slot[1].record[94]``, a gated register
   whose clock arrives at 265.0 ps. The tap chains balance the gates' groups to
   within about 15 ps of their aim on the clock stage's estimate, and some groups end
   25 ps early once routed; the ECO stage's data rounds repair setup only below
-  +10 ps.
+  +10 ps. r21's worst path joined the same two units (to
+  ``u_merge.node[4].u_node.slot[0].record[44]``, +19.2 ps).
 - Power: the sign-off's groups show the clock network 0.10 mW above r21's (the tap
   chains' buffers and larger gates), and combinational power 0.02 mW below; the
   hold cells saved sit mostly on scan links, which the functional workload does
