@@ -298,6 +298,24 @@ Clock wire pieces below M6, finished        159 on 46          123 on 43        
   left by the clock session                 98                 84                 at most 98: met
 =========================================== ================== ================== =========================
 
+``make signoff`` ended at 11:03, 3 hours 17 minutes after it started, at 8 threads a
+stage with trials beside it. The own checks on r22e's finished database:
+
+- Hold cells (``make hold-census``): 691, 334 on scan shift links, 49 on register
+  paths and 308 at ports (r21: 1,877, of them 1,154, 266 and 457); release 1.4's
+  target of at most 1,000 is met.
+- Clock report: all eight SRAM clocks within 100 +/- 20 ps at SS, 93.8 to 117.3 ps
+  ahead (``u_suffix_ram0`` at 117.3 ps; r21: two macros at 78.3 and 76.6 ps, a
+  fail). Register arrival spread of ``clk`` 64.0 ps at SS (r21: 72.4 ps).
+- Gated and ungated means on the finished database (``scripts/clock_net_slew.tcl``
+  with the extracted parasitics, SS): 297.9 against 294.1 ps, the gated registers
+  3.8 ps after the others (r21: 28.4 ps before them); the target of 10 ps is met.
+  No clock net driven by a cell over 50 ps at SS (worst 50.0 ps, a gate net that
+  the repair left at ``ICGx2``), none over 60 ps at TT (worst 46.5 ps).
+- Rule check: fails on the clock layers alone, 123 pieces on 43 of 339 upper nets.
+- Scan shift 17 passed, tests 39 passed, ``make reserved-drc`` passed, static drop
+  3.87 mV (0.61%) on VDD and 2.97 mV (0.47%) on VSS, under 2%.
+
 - Setup: the five worst paths of each sign-off timing report are in
   runs/r22e_worst_paths.txt (written by ``scripts/worst_paths.py`` from the
   sign-off's timing folder, as ``make worst-paths`` does). The worst path runs from

@@ -77,7 +77,11 @@ Run r22e, `make signoff` of the earlier commit d0661a0 from an empty build folde
 tried the whole flow; it is no build of record (it started mid-session and two
 fixes came after it). It ended `SIGNOFF PASS sumbel_kou: 28 passed` with 73,970
 placed cells (r21: 75,158), 12,859.8 um2 of cell area (12,986.7), hold at FF
-+10.0 ps (+6.6) and port skew 24.0 ps (35.9). It missed two of release 1.4's
++10.0 ps (+6.6) and port skew 24.0 ps (35.9). Its own checks: 691 hold cells
+(1,877); all eight SRAM clocks within 100 +/- 20 ps, 93.8 to 117.3 ps ahead at SS
+(two missed in r21); the gated registers 3.8 ps after the others on the finished
+database (28.4 ps before them in r21); scan shift, tests, reserved-track deck and
+static drop passing; the rule check failing on the clock layers alone. It missed two of release 1.4's
 targets: setup +12.4 ps at SS, against r21's +19.2 ps less 5, on a path into
 gated registers that arrive 25 ps before their launch; and power 48.47 mW against
 r21's 48.38 mW, the clock network's 7.60 mW against 7.50. Its ECO stage cloned one
@@ -375,10 +379,13 @@ Open:
   gated and ungated means within 10 ps at SS and all eight SRAM clocks within
   100 +/- 20 ps on the finished database; no more clock wire pieces below M6 than
   the clock session left, and no more than 98; setup no more than 5 ps below
-  r21's +19.2 ps. The whole-flow trial r22e (commit d0661a0) met the cell and area
-  targets and missed setup (+12.4 ps, gated registers that arrive 25 ps before
-  their launch) and power (48.47 mW against 48.38, the clock network 0.10 mW
-  higher); its own checks' figures are in runs/r22_clock_trials.rst.
+  r21's +19.2 ps. The whole-flow trial r22e (commit d0661a0) met the targets on
+  hold cells (691), cells, area, the two means (3.8 ps apart) and the SRAM clocks,
+  and missed setup (+12.4 ps, gated registers that arrive 25 ps before their
+  launch), power (48.47 mW against 48.38, the clock network 0.10 mW higher) and
+  the ECO stage's pieces (84 after the clock session, 123 finished, from one clock
+  gate cloned, which commit d533337 addresses); runs/r22_clock_trials.rst has its
+  figures.
 - Clock wiring above the leaf level off M6/M7: 159 pieces on 46 of 328 nets in r21
   (r20b: 74, r17b: 311, r14: 583). The clock session left 98 on 42 of 324 nets, 73
   of them where buffers of two gated subtrees of a merge leaf stand side by side;
