@@ -672,7 +672,8 @@ sign-off). The clock stage therefore gives each group of gates that stand within
 net of the gates' own tree whose arrival, with the chain and the gates' subtree
 delay, comes nearest the target: the ungated registers' mean less 8 ps at SS on its
 estimate, since the gated registers fall behind once routed. It chooses again on
-measured delays until no group moves, and once more after the slew repair below,
+measured delays until no group moves, at most four times, and as often again
+after the slew repair below,
 and removes what the gates' tree no longer feeds. Every clock pin must switch within 60 ps at TT, and the
 constraints set this limit as the clock transition. The clock stage holds every
 clock net to 50 ps at SS on placement estimates, by a larger driver or, at the
@@ -687,7 +688,9 @@ route. The router's routes in memory read lower than the guides that it saves,
 which the detailed router follows: in run r21 three gate nets read under 45 ps in
 memory and 51.2 to 56.2 ps from the saved guides. So the stage saves its database,
 a session of its own reads it back and lists the clock nets over 45 ps at SS on the
-saved guides, and the stage repairs those on its figures and checks again, up to
+saved guides, or over 40 ps on a clock gate's net (in run r22e two gate nets read
+42.4 and 43.8 ps there and 50.6 and 50.0 ps routed), and the stage repairs those
+on its figures and checks again, up to
 four times before the data repair and four times after it, with hold repaired
 again after each change. The ECO stage repeats the repair on the extracted wires, and clones a clock gate
 over the target at once. In run r20 its clock rounds found no net to split, where
