@@ -664,7 +664,11 @@ The nets of the first three levels below each clock port that drive only buffers
 the 80 gated subtrees keep the default rule, because with it they overflowed
 global routing. Each gated subtree is one root buffer under its gate and leaf
 buffers of up to 40 registers, built by the clock stage in place of the tree
-builder's subtree. The tree builder hangs the 80 gates on a tree of their own and
+builder's subtree. The ungated registers hang in leaves of up to 20 behind
+``BUFx8_ASAP7_75t_L``, which the tree builder is given as its leaf buffer: its own
+choice, ``BUFx12f_ASAP7_75t_L``, made the leaf buffers 4.8 of the clock network's
+8.0 mW at global route on the workload's activity, and ``BUFx8`` saved 0.97 mW of
+it (trial r22j; builds up to run r23 used ``BUFx12f``). The tree builder hangs the 80 gates on a tree of their own and
 balances it against the deeper subtrees that it built, so with the rebuilt ones
 the gated registers arrived 36.7 ps before the others at SS in run r21 (28.4 ps at
 sign-off). The clock stage therefore gives each group of gates that stand within

@@ -72,6 +72,8 @@ r22e  7d5a084           8      sign-off         +12.4       0            +10.0 (
 r22f  7d5a084           8      global route     +30.2 (grt) 0            +9.7 (FF)    0          n/a    12,843 (grt)
 r22g  7d5a084           8      clock route      +30.2 (grt) 0            +10.0 (FF)   0          0      12,861 (grt)
 r22h  7d5a084           8      clock route      +29.7 (grt) 0            +10.0 (FF)   0          0      12,869 (grt)
+r22i  7d5a084           8      global route     +26.1 (grt) 0            +10.0 (FF)   0          n/a    12,858 (grt)
+r22j  7d5a084           8      clock route      +23.7 (grt) 0            +10.0 (FF)   0          0      12,821 (grt)
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -156,7 +158,9 @@ mean's offset and a timed aim of the SRAM clocks, which r22d had not. Run r22e i
 flow and no build of record; r22f runs r22e's clock stage database through the
 global route stage of commit c31a799, whose hold repair keeps the setup margin;
 r22g and r22h run c31a799's clock stage with the global route stages of c31a799
-and d533337 to the clock session (runs/r22_clock_trials.rst).
+and d533337 to the clock session; r22i and r22j, from r21's placement to global
+route and the clock session, try smaller tap chain buffers and smaller leaf
+buffers for clock power (runs/r22_clock_trials.rst).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 

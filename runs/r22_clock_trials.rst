@@ -372,3 +372,76 @@ nets that r22e's cloned. The ungated mean at global route moves between
 routes of the same clock stage database by up to 12 ps (r22e: 309.2 ps, r22g:
 297.4 ps), so the gated mean's offset of 8 ps at the clock stage is an estimate,
 and the finished database decides the release's target.
+
+9 Clock Network Power (Trials r22i and r22j)
+============================================
+
+Run r22e missed release 1.4's power target by 0.08 mW, its clock network 0.10 mW
+above r21's (section 7.1). ``scripts/clock_power.tcl`` reads the clock network's
+power by role on any stage's database: an OpenSTA session at TT with the pin
+activity of a sign-off's workload run, matched by name. On r21's and r22e's
+finished databases, each with its own extraction and activity, it gives the clock
+network at 7.50 and 7.60 mW, the sign-off's ``clock_power_mw`` of each; it stops on
+missing activity (``clock_power: FAIL workload activity missing``). Below, every
+database is read with r22e's activity on its global-route guides.
+
+By role, r22h's flow (the flow of the build of record, run r23, which repeats
+r22h's global route figure for figure) against r21 at global route: the 22 tap
+chain buffers, which switch at the full clock rate, take 0.21 mW; two SRAM branch
+buffers 0.03 mW; 14 fewer ungated leaf buffers save 0.16 mW. The ungated leaf
+buffers are most of the clock network: 466 ``BUFx12f`` at 4.77 of 7.88 mW for all
+clock cells, 2.15 mW of it their own internal power. A ``BUFx12f`` takes an
+internal energy of about 1.05 per transition against 0.76 for ``BUFx8`` and 0.53
+for ``BUFx6f`` (the kit's Liberty at TT, same slew and load), and loads the level
+above with 2.44 fF against 0.88 and 1.25. Two trials, each from r21's placement
+through the clock stage and the global route stage of the flow of d533337:
+
+- r22i: tap chain buffers ``BUFx6f`` in place of ``BUFx12f`` (setting
+  ``clock_gate_tap_buffer``).
+- r22j: the tree builder's leaf buffer ``BUFx8`` in place of its own choice,
+  ``BUFx12f`` (``-sink_clustering_buffer``; the leaf size stays 20 registers).
+
+=========================================== ============ ============ ============ ============
+Figure (global route unless named)          r21          r22h         r22i         r22j
+=========================================== ============ ============ ============ ============
+Clock network, workload activity (mW)       7.95         8.02         7.83         7.05
+  tap chains / ungated leaves (mW)          0 / 4.92     0.21 / 4.77  0.11 / 4.76  0.21 / 4.04
+  all clock cells (mW)                      7.78         7.88         7.69         6.93
+All cells and macros, same session (mW)     40.1         40.1         39.9         39.1
+Hold cells                                  1,793        739          739          856
+  scan / register / port                    1088/248/457 290/145/304  293/145/301  271/285/300
+Cells                                       75,009       73,983       73,970       74,065
+Cell area (um2)                             12,968.2     12,868.5     12,858.0     12,820.9
+Gated less ungated at SS (ps)               -37.8        +4.9         -2.9         -6.1
+Register arrival spread, clk, SS (ps)       88.7         59.2         80.6         64.3
+SRAM advance at SS (ps)                     84.1 - 100.2 92.8 - 106.1 89.6 - 102.3 90.6 - 108.8
+Setup, SS (ps)                              +20.9        +29.7        +26.1        +23.7
+Hold, FF (ps)                               +10.0        +10.0        +10.0        +10.0
+Clock nets over 50 ps at SS                 3            0            0            1
+Worst clock net at SS (ps)                  56.2         49.2         44.8         58.7
+Clock nets over 60 ps at TT                 0            0            0            0
+Pieces below M6 after the clock session     98 on 42     90 on 41     not run      78 on 40
+Upper clock nets after the clock session    324          353          not run      313
+=========================================== ============ ============ ============ ============
+
+- r22i saves 0.19 mW, but the smaller chain buffers left the gates' groups further
+  from their aim on the clock stage's estimate (worst group 26.7 ps before it,
+  against 15.6 ps after it in r23's clock stage), and the register spread rose from 59.2 to 80.6 ps.
+  It stays out of the flow.
+- r22j saves 0.97 mW of the clock network, 0.72 mW of it in the leaf buffers' own
+  internal power, and 0.17 mW in the level above, which now drives the smaller
+  inputs with fewer splits (181 against 218). Its leaf nets stay within 44.3 ps at
+  SS. Its one clock net over 50 ps is ``clkbuf_gate_75_net`` (58.7 ps at SS,
+  57.0 ps at TT), a gated subtree's root buffer with one load beside it, whose slew
+  is the gate's own net's passed on; the bar allows it (no more nets over 50 ps than
+  r21's three, worst within 5 ps of r21's 56.2 ps, none over 60 ps at TT). The hold
+  cells on register paths rose from 145 to 285 with the slower leaves, 856 in all,
+  under release 1.4's 1,000. Setup at global route is +23.7 ps against r21's
+  +20.9 ps and r22h's +29.7 ps. The clock session left 78 pieces below M6 on 40 of
+  313 upper nets. The sign-off's ``equiv`` and ``structure`` pass on r22j's clock
+  session database (``signoff run --only equiv,structure``, 6 of 6 and 7 of 7
+  items).
+- r22j's leaf buffer goes into the flow after release 1.4's build of record (setting
+  ``clock_sink_buffer``); r23 was started before these trials, with the tree
+  builder's own leaf buffer, and no build has run r22j's flow to the finished block
+  yet.

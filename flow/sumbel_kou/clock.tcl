@@ -49,6 +49,7 @@ clock_tree_synthesis \
     -apply_ndr none \
     -root_buf $settings(clock_root_buffer) \
     -buf_list $settings(clock_buffers) \
+    -sink_clustering_buffer $settings(clock_sink_buffer) \
     -sink_clustering_enable \
     -sink_clustering_size $settings(clock_cluster) \
     -sink_clustering_max_diameter $settings(clock_diameter) \

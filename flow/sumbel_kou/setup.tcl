@@ -90,6 +90,13 @@ set settings(clock_layers)      M6-M7
 set settings(clock_root_buffer) BUFx24_ASAP7_75t_L
 set settings(clock_buffers)     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set settings(clock_cluster)     20
+# The leaf buffer of the ungated tree. The tree builder's own choice was
+# BUFx12f, with an internal energy of 1.05 a transition against 0.76 for
+# BUFx8 and an input of 2.44 fF against 0.88: with BUFx8 the clock network
+# read 0.97 mW less at global route on the workload's activity, its leaf nets
+# stayed within 44.3 ps at SS, and the other figures met the bar of the clock
+# trials (trial r22j against r22h)
+set settings(clock_sink_buffer) BUFx8_ASAP7_75t_L
 set settings(clock_diameter)    40
 set settings(clock_trunk_levels) 3
 
