@@ -579,8 +579,10 @@ repaired to +10.0 ps at FF and sign-off read +6.6 ps. And the block's hold, read
 flat inside a top with the block's own parasitics, came out 4 to 6 ps worse than
 the block alone on this kit. The margin adds no uncertainty to the sign-off, which
 keeps the constraints' 10 ps. A delay cell may not take a path's setup slack below
-the stage's setup margin (0 in the clock stage, 30 ps at global route, 10 ps in the
-ECO stage): without that bound, global route in run r22e put a 61.8 ps cell on an
+the stage's setup margin (0 in the clock stage, 30 ps at global route, 20 ps in the
+ECO stage, which repairs setup to the same margin; runs up to r23 used 10 ps there,
+and ended at +12.4 and +13.6 ps at SS in runs r22e and r23, where 20 ps on r23's own
+routed database ended at +20.8 ps for 3 cells more in trial r23a): without that bound, global route in run r22e put a 61.8 ps cell on an
 input port's net ahead of its port buffer, and setup fell to +7.2 ps there, where
 the same stage with the bound read +30.2 ps (trial r22f).
 

@@ -203,7 +203,10 @@ set settings(hold_margin)       10
 # Margins of the data rounds of the ECO stage, on extracted parasitics. The
 # last round of run r12, repaired to +0.1 ps in the session, read -5.7 ps
 # and 18 pins up to 12% over the slew limit once its touched nets were routed.
-set settings(eco_setup_margin)  10
+# At 10 ps, runs r22e and r23 ended at +12.4 and +13.6 ps, under release 1.4's
+# +14.2 ps; at 20 ps, r23's own data rounds ended at +20.8 ps for 3 cells and
+# 0.5 um2 more (trial r23a)
+set settings(eco_setup_margin)  20
 set settings(eco_slew_margin)   15
 set settings(hold_cells)        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set settings(max_utilization)   75
