@@ -701,7 +701,8 @@ four times before the data repair and four times after it, with hold repaired
 again after each change. The ECO stage repeats the repair on the extracted wires, and clones a clock gate
 over the target at once. In run r20 its clock rounds found no net to split, where
 in run r17 they split 21 nets and added 118 wire pieces below M6; in run r21 they
-split two buffer nets and cloned two clock gates, and added 61. Its clock rounds change only clock nets, and its data rounds
+split two buffer nets and cloned two clock gates, and added 61; in run r23, with the
+saved guides checked, they split one gated leaf net and added none. Its clock rounds change only clock nets, and its data rounds
 never touch them. A data repair timed against a split clock net before that net is
 routed and extracted sees no wire on it, and reads tens of picoseconds too
 optimistic. The flow runs two clock rounds ahead of the data rounds. The second
@@ -745,12 +746,10 @@ the tree nets near them arrive only about 20 ps ahead of the mean (run
 r14). The clock stage takes the mean over every register under ``clk``, gated and
 ungated, as the clock report does. Up to run r20b it took the registers outside the
 gated subtrees only, which arrived 32.6 ps after the gated ones there, so two macros
-ended at 79.0 and 77.1 ps ahead. In run r21 the clock report gives the eight macros
-76.6 to 103.2 ps ahead at SS; ``u_bank_b_ram0`` (78.3 ps) and ``u_bank_b_ram1``
-(76.6 ps) miss the tolerance. They were 86.0 and 84.1 ps ahead on global-route
-parasitics, and 79.1 and 78.0 ps on the clock stage's estimate, where the choice
-accepted them within the tolerance; from global route to sign-off the macros moved
-by -11.2 to +6.4 ps against the mean.
+ended at 79.0 and 77.1 ps ahead. In run r21, with one choice on the clock stage's
+estimate, two macros ended at 78.3 and 76.6 ps. In run r23, with the second aim,
+the clock report gives the eight macros 85.8 to 105.4 ps ahead at SS, all within
+the tolerance; the metadata pair, on its branch, is at 105.4 and 102.1 ps.
 
 The metadata macros' own paths allow the advance at SS given in the following
 table, with the flow's margins of 10 ps on hold and 0 on setup. The least advance
@@ -777,7 +776,9 @@ after the tree by clock group (section 9.4), so that successive flops of a chain
 share a gated subtree or a leaf net where they can. A shift between leaf nets, and
 above all between gated subtrees, sees their skew and needs hold delay; in run r10,
 11,015 of 12,522 hold cells sat on such shifts, and in run r21 852 of 1,877 sat on
-815 links between gated subtrees.
+815 links between gated subtrees. With the chains ordered by clock group, run r23
+has 813 hold cells, 347 of them on scan links and 90 on 90 links between
+differently gated flip-flops.
 
 Signals route on M1 to M7. The power grid has its straps on M8 and M9, with via
 stacks down to the cell rails and to the macro power pins. The block's supply pins

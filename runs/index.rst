@@ -74,6 +74,8 @@ r22g  7d5a084           8      clock route      +30.2 (grt) 0            +10.0 (
 r22h  7d5a084           8      clock route      +29.7 (grt) 0            +10.0 (FF)   0          0      12,869 (grt)
 r22i  7d5a084           8      global route     +26.1 (grt) 0            +10.0 (FF)   0          n/a    12,858 (grt)
 r22j  7d5a084           8      clock route      +23.7 (grt) 0            +10.0 (FF)   0          0      12,821 (grt)
+r23   7d5a084           8      sign-off         +13.6       0            +10.0 (FF)   0          0      12,887
+r23a  7d5a084           8      ECO round        +20.8       0            +10.0 (FF)   0          n/a    not kept
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -161,6 +163,11 @@ r22g and r22h run c31a799's clock stage with the global route stages of c31a799
 and d533337 to the clock session; r22i and r22j, from r21's placement to global
 route and the clock session, try smaller tap chain buffers and smaller leaf
 buffers for clock power (runs/r22_clock_trials.rst).
+Run r23 is ``make signoff`` on a clean checkout of 9c445af with its own empty build
+folder, started at the beginning of a session and run in one go; it is the build
+of record of release 1.4 (runs/r23_build_of_record.rst). Trial r23a runs the ECO
+stage's data rounds and threshold round on r23's ``5_eco_1b`` database with a
+setup margin of 20 ps in place of 10 (runs/r23_build_of_record.rst, section 7).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -201,5 +208,6 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r21_clock_trials
    r21_build_of_record
    r22_clock_trials
+   r23_build_of_record
    throughput
    own_check_faults

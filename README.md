@@ -10,7 +10,7 @@ second 256-bit AXI4-Stream to the flush writer. It is one flat block on ASAP7 at
 
 ![Routed depth-8 layout: parser (blue), window (red), merge tree (green), emitter (orange), APB (brown), suffix comparator (purple), macros (grey)](runs/layout_6_final.png)
 
-The picture is the finished layout of run r21, the build of record, drawn with
+The picture is the finished layout of run r23, the build of record, drawn with
 the scripts of `make picture PICTURE_STAGE=6_final`. Cells outside the named units
 (clock tree, repair and hold buffers) are olive.
 
@@ -18,112 +18,137 @@ the scripts of `make picture PICTURE_STAGE=6_final`. Cells outside the named uni
 
 The sign-off command passes the block, but the block is **not signed off as a
 whole**: the requirements' own rule check still finds clock wiring off M6 and M7
-above the leaf level, and the clock report finds two SRAM clocks outside their
-tolerance.
+above the leaf level.
 
-The build of record is run r21 (runs/r21_build_of_record.rst): `make signoff` on a
-clean checkout of commit 9ad1f1a with its own empty build folder, in one go. Its
-`signoff run` ended `SIGNOFF PASS sumbel_kou: 28 passed`, and `signoff run
---release` on the same build ended `SIGNOFF PASS sumbel_kou: 29 passed`. Against
-release 1.2 its flow names the gated subtrees' nets apart in the clock stage, so
-every net is annotated from the route stage on; chooses the SRAM clock taps against
-the mean of all registers, gated and ungated (specification, section 12); and
-clones a clock gate that is at the top of its size list. On the finished database
-no clock net driven by a cell is over the flow's 50 ps target at SS, where r20b had
-two clock gate nets at 72.0 and 70.6 ps.
+The build of record is run r23 (runs/r23_build_of_record.rst), release 1.4: `make
+signoff` on a clean checkout of commit 9c445af with its own empty build folder,
+started at the beginning of a session and run in one go. Its `signoff run` ended
+`SIGNOFF PASS sumbel_kou: 28 passed`, and `signoff run --release` on the same build
+ended `SIGNOFF PASS sumbel_kou: 29 passed`. Release 1.4 recovers area and power on the
+frozen RTL with the flow's clock, scan and repair scripts: the clock gates are
+balanced with the ungated registers by tap chains on their own tree, the scan
+chains are ordered by clock group, clock slew is checked on the global route
+stage's saved guides, the SRAM clocks are aimed again once the gates are settled,
+and hold repair keeps each stage's setup margin (runs/r22_clock_trials.rst).
 
-The clock layers are worse than in r20b: the clock session left 98 wire pieces
-below M6 on 42 of 324 upper clock nets, and the ECO stage's clock rounds, which
-split one buffer net and cloned two clock gates in their first round and split one
-more net in their second, added 61, so the finished block has 159 pieces on 46 of
-328 nets (r20b: 74 on 33 of 315). That item stays pending with thirteen recorded
-methods (signoff/pending). The clock report fails on two macros: `u_bank_b_ram0`
-and `u_bank_b_ram1` arrive 78.3 and 76.6 ps ahead of the mean of all registers at
-SS, against 100 +/- 20 ps; the six others are 89.0 to 103.2 ps ahead. The other own
-checks pass.
+Against r21, the build of record of release 1.3: 813 hold cells against 1,877,
+74,142 placed cells against 75,158, 12,886.7 um2 of cell area against 12,986.7,
+all eight SRAM clocks within 100 +/- 20 ps (85.8 to 105.4 ps ahead at SS; two
+missed in r21), hold at FF +10.0 ps (+6.6), port skew 28.5 ps (35.9), and 90 clock
+wire pieces below M6 on 41 of 353 upper clock nets, all left by the clock session,
+against 159 (the ECO stage now adds none, against 61). Every own check passes but the
+rule check, which fails on the clock layers alone.
 
-The hand-off package built from r21 reads at a top level of four blocks with all
+Three of release 1.4's targets are missed and stand in signoff/pending: setup at
+SS is +13.6 ps against r21's +19.2 ps less 5, power on the workload is 48.51 mW
+against r21's 48.38 mW (the clock network's 7.64 against 7.50 mW, most of it in the
+tap chains, which switch at the full clock rate), and the gated registers arrive
+12.6 ps after the others at SS on the finished database against 10 ps. Two flow
+changes since r23 address them, each judged by a trial and in no build yet: the
+ECO stage repairs setup to 20 ps in place of 10 (commit cc4376f; trial r23a on
+r23's own routed database: +20.8 ps for 3 cells more), and the ungated tree takes
+`BUFx8` leaf buffers in place of `BUFx12f` (commit 73fd299; trial r22j: 0.97 mW less
+clock network power at global route, the gated registers 6.1 ps before the others
+there).
+
+The hand-off package built from r23 reads at a top level of four blocks with all
 five parts passing, the route over the blocks included (`make top-read`: 0 port
 checks outside 10 ps, 32 of 32 feedthroughs straight on their reserved tracks, 0
-router violations). With a chip wire on every reserved track, the kit's deck adds no
-marker to r21's layout (`make reserved-drc`).
-
-Beside the build, a second way to build the gated clock subtrees was tried, each
-clock gate cloned down to clusters of up to 40 registers and hung where a leaf
-buffer of the ungated tree stands (runs/r21_clock_trials.rst). It left 66 pieces
-after the clock session against r21's 98, brought the gated registers to within
-9.7 ps of the others (r21: 37.8 ps before them) and gained setup at global route
-(+30.2 against +20.9 ps), but it left four clock nets over 50 ps at SS on
-global-route parasitics, where the bar allows none, so it stays out of the flow
-(setting `clock_gate_method`, default `buffers`).
-
-Release 1.4, a recovery of area and power on the frozen RTL, is under way and has
-no build of record yet; the figures of the table below stay r21's. Its trials
-(runs/r22_clock_trials.rst), each from r21's placement through the clock stage,
-the global route stage and the clock session, chose these changes, now in the flow
-(commits 45ca80f to d533337): the clock gates balanced with the ungated registers
-by tap chains on their own tree; the scan chains ordered by clock group; clock
-slew checked on the saved global-route guides in a session of its own, with a
-lower limit on clock gates' nets; the SRAM clocks aimed again once the gates are
-settled, each move timed; and hold repair bounded by each stage's setup margin. In
-trial r22h, the flow of d533337 to the clock session, at global route against r21:
-739 hold cells against 1,793, 73,983 cells against 75,009, the gated registers
-4.9 ps after the others against 37.8 ps before them, the SRAM clocks 92.8 to
-106.1 ps ahead, no clock net over 50 ps at SS on the saved guides against three,
-setup +29.7 against +20.9 ps, and 90 pieces below M6 after the clock session
-against 98.
-
-Run r22e, `make signoff` of the earlier commit d0661a0 from an empty build folder,
-tried the whole flow; it is no build of record (it started mid-session and two
-fixes came after it). It ended `SIGNOFF PASS sumbel_kou: 28 passed` with 73,970
-placed cells (r21: 75,158), 12,859.8 um2 of cell area (12,986.7), hold at FF
-+10.0 ps (+6.6) and port skew 24.0 ps (35.9). Its own checks: 691 hold cells
-(1,877); all eight SRAM clocks within 100 +/- 20 ps, 93.8 to 117.3 ps ahead at SS
-(two missed in r21); the gated registers 3.8 ps after the others on the finished
-database (28.4 ps before them in r21); scan shift, tests, reserved-track deck and
-static drop passing; the rule check failing on the clock layers alone. It missed two of release 1.4's
-targets: setup +12.4 ps at SS, against r21's +19.2 ps less 5, on a path into
-gated registers that arrive 25 ps before their launch; and power 48.47 mW against
-r21's 48.38 mW, the clock network's 7.60 mW against 7.50. Its ECO stage cloned one
-clock gate whose net had read 42.4 ps on the saved guides and 50.6 ps routed, which
-took the clock layers from the clock session's 84 pieces to 123 (r21: 98 and 159);
-commit d533337 holds gate nets to 40 ps on the saved guides for that.
+router violations). With a chip wire on every reserved track, the
+kit's deck adds no marker to r23's layout (`make reserved-drc`).
 
 The RTL is frozen at commit 7d5a084 (specification, section 11): 71,114 cells at
 `WINDOW_DEPTH` = 8, outline 247.296 x 176.640 um (43,682.4 um2, ratio 1.4000) from
 56% starting utilization, also a goal of the locked limits.
 
 The table gives each target of the specification against the figure of the build
-of record, r21, unless another run is named (runs/index.rst lists the runs).
-runs/signoff.csv is r21's record.
+of record, r23, unless another run is named (runs/index.rst lists the runs).
+runs/signoff.csv is r23's record.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | +19.2 ps (func, SS); shift +85.0 ps. r20b: +21.1 ps | r21, sign-off | met |
-| Hold at SS, TT and FF | >= 0 | +6.6 ps (FF), +7.8 ps (SS), +15.8 ps (TT) | r21, sign-off | met |
-| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 35.9 ps at SS (r20b: 31.7 ps) | r21, sign-off | met |
-| Clock slew at registers, TT | <= 60 ps | 46.9 ps, 0 of 19,501 pins over (r20b: 49.6 ps) | r21, sign-off | met |
-| Clock insertion delay (clk, mean of registers) | none stated | 254.8 ps at SS, 192.1 ps at TT; spread 72.4 ps at SS | r21, sign-off and `scripts/clock_net_slew.tcl` | recorded |
-| SRAM clock, ahead of the registers' mean at SS | 100 +/- 20 ps (specification, section 12) | 76.6 to 103.2 ps; `u_bank_b_ram0` at 78.3 ps and `u_bank_b_ram1` at 76.6 ps miss (r20b: 77.1 to 97.5 ps, two missed) | r21, clock report | open |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst data slew 270.6 ps against 320 ps at SS | r21, sign-off | met |
-| Clock-path transition of the constraints | 60 ps at TT (specification and constraints); the flow holds every clock net to 50 ps at SS | TT: worst clock net driven by a cell 46.9 ps, 0 over 60 ps. SS: 0 nets driven by a cell over 50 ps, worst 49.5 ps (a leaf net), worst clock gate net 48.5 ps (r20b: 72.0 and 70.6 ps); the `clk` port's net 60.7 ps with the constraints' input driver | r21, `scripts/clock_net_slew.tcl` on the finished database | met |
-| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | r21, sign-off; runs/throughput.rst | met |
-| Cells | measured estimate 71,114 (specification, section 1; ceiling 100,000) | 71,114 synthesized; 75,158 placed | r21, sign-off | met |
-| SLVT share | <= 32%, stops the flow | 0.8% of 75,158 cells after the ECO stage | r21, flow log | met |
-| Starting utilization | 56% | 55.3% at the floorplan; 61.5% finished | r21 | met |
-| Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 | r21, sign-off goals | met |
-| Static IR drop per rail, at the specification's load | <= 2% (12.6 mV at 0.63 V) | 3.11 mV (0.49%) on VDD, 3.00 mV (0.48%) on VSS, with 18.40 mW in the cells and 8.20 mW in the macros | r21, `make static-drop` | met |
-| Static IR drop per rail, sign-off's load | <= 2% | 0.505% (3.54 mV), at 0.7 V with 48.4 mW | r21, sign-off | met |
-| Power on the workload | none stated | 48.4 mW: clock network 7.5, registers 10.9, combinational 2.9, macros 27.1 (the sign-off's groups; the macros' 8.2 mW of the specification's load included) | r21, sign-off | recorded |
-| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r21, rule check | met |
-| Clock nets above the leaf level on M6 and M7 only | zero | 159 wire pieces off M6/M7 on 46 of 328 nets: 98 left by the clock session, 61 added by the ECO clock rounds (r20b: 74 on 33 of 315; r17b: 311; r14: 583) | r21, rule check and clock layer report | open |
-| Abstract LEF keeps the reserved tracks open | zero | 0 of 61,566 M6 and M7 shapes | r21, rule check | met |
-| Chip wires on every reserved track, kit's M6, M7, V6, V7 rules | no added marker | 0 added with 690 wires on M6 and 966 on M7 | r21, `make reserved-drc` | met |
-| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (36,498 in rules that stock blocks also break); layout comparison passed | r21, sign-off | met |
-| Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r21, scan shift | met |
-| Four-state check after reset | no unknown control output | passed (39 tests passed) | r21, make test | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r21, sign-off | met |
-| Mutants | 85% of 30, 70% of 20 | 100%, 95%; the one survivor is proved equivalent (`make prove`) | r21, sign-off | met |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | +13.6 ps (func, SS); shift +60.5 ps. r21: +19.2 ps | r23, sign-off | met |
+| Hold at SS, TT and FF | >= 0 | +10.0 ps (FF), +14.1 ps (SS), +16.9 ps (TT) | r23, sign-off | met |
+| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 28.5 ps at SS (r21: 35.9 ps) | r23, sign-off | met |
+| Clock slew at registers, TT | <= 60 ps | 43.0 ps, 0 of 19,501 pins over (r21: 46.9 ps) | r23, sign-off | met |
+| Clock insertion delay (clk, mean of registers) | none stated | 268.3 ps at SS, 202.7 ps at TT; spread 68.5 ps at SS (r21: 72.4 ps) | r23, sign-off and `scripts/clock_net_slew.tcl` | recorded |
+| SRAM clock, ahead of the registers' mean at SS | 100 +/- 20 ps (specification, section 12) | 85.8 to 105.4 ps (r21: 76.6 to 103.2 ps, two missed) | r23, clock report | met |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst data slew 271.4 ps against 320 ps at SS | r23, sign-off | met |
+| Clock-path transition of the constraints | 60 ps at TT (specification and constraints); the flow holds every clock net to 50 ps at SS | TT: worst clock net driven by a cell 46.1 ps, 0 over 60 ps. SS: 0 nets driven by a cell over 50 ps, worst 48.0 ps; the `clk` port's net 60.3 ps with the constraints' input driver | r23, `scripts/clock_net_slew.tcl` on the finished database | met |
+| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`); depth test at 8, 16, 24: worst 1,703 | r23, sign-off; runs/throughput.rst | met |
+| Cells | measured estimate 71,114 (specification, section 1; ceiling 100,000) | 71,114 synthesized; 74,142 placed (r21: 75,158) | r23, sign-off | met |
+| SLVT share | <= 32%, stops the flow | 0.7% of 74,142 cells after the ECO stage | r23, flow log | met |
+| Starting utilization | 56% | 55.3% at the floorplan; 61.2% finished | r23 | met |
+| Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 | r23, sign-off goals | met |
+| Static IR drop per rail, at the specification's load | <= 2% (12.6 mV at 0.63 V) | 3.87 mV (0.61%) on VDD, 3.70 mV (0.59%) on VSS, with 18.49 mW in the cells and 8.20 mW in the macros | r23, `make static-drop` | met |
+| Static IR drop per rail, sign-off's load | <= 2% | 0.61% (4.27 mV), at 0.7 V with 48.5 mW | r23, sign-off | met |
+| Power on the workload | none stated | 48.5 mW: clock network 7.6, registers 10.9, combinational 2.9, macros 27.1 (the sign-off's groups; the macros' 8.2 mW of the specification's load included) | r23, sign-off | recorded |
+| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r23, rule check | met |
+| Clock nets above the leaf level on M6 and M7 only | zero | 90 wire pieces off M6/M7 on 41 of 353 nets, all left by the clock session (r21: 159 on 46 of 328, 61 of them added by the ECO clock rounds; r20b: 74; r17b: 311; r14: 583) | r23, rule check and clock layer report | open |
+| Abstract LEF keeps the reserved tracks open | zero | 0 of 62,786 M6 and M7 shapes | r23, rule check | met |
+| Chip wires on every reserved track, kit's M6, M7, V6, V7 rules | no added marker | 0 added with 690 wires on M6 and 966 on M7 | r23, `make reserved-drc` | met |
+| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (37,401 in rules that stock blocks also break); layout comparison passed | r23, sign-off | met |
+| Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r23, scan shift | met |
+| Four-state check after reset | no unknown control output | passed (39 tests passed) | r23, make test | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r23, sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | 100%, 95%; the one survivor is proved equivalent (`make prove`) | r23, sign-off | met |
+
+Release 1.4's own targets, against r21 (runs/r23_build_of_record.rst, section 6):
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Hold cells | at most 1,000 | 813: 347 on scan links, 153 on register paths, 304 at ports, 9 on SRAM paths (r21: 1,877) | r23, hold census | met |
+| Placed cells, cell area | below r21's 75,158 and 12,986.7 um2 | 74,142 and 12,886.7 um2 | r23, sign-off | met |
+| Power on the workload | below r21's 48.38 mW | 48.51 mW: clock network 7.64 (r21: 7.50), registers 10.90 (10.90), combinational 2.85 (2.87), macros 27.11 (27.11) | r23, sign-off | missed, pending |
+| Gated against ungated registers, SS, finished | within 10 ps | gated 12.6 ps after the others (295.1 against 282.5 ps; r21: 28.4 ps before them) | r23, `scripts/clock_net_slew.tcl` | missed, pending |
+| SRAM clocks | 100 +/- 20 ps, all eight | 85.8 to 105.4 ps | r23, clock report | met |
+| Clock wire pieces below M6 | no more than the clock session's, and no more than r21's 98 | 90 after the clock session, 90 finished | r23, clock layer report | met |
+| Setup at SS | no more than 5 ps below r21's +19.2 ps | +13.6 ps | r23, sign-off | missed, pending |
+| Hold at every corner, port skew | >= 0; within 62.5 ps | +10.0 ps at FF; 28.5 ps | r23, sign-off | met |
+| Scan shift, tests, static drop, reserved-track deck | pass | pass | r23, own checks | met |
+
+## Release 1.4
+
+Release 1.4 is run r23, `make signoff` of commit 9c445af from an empty build folder
+(runs/r23_build_of_record.rst). It recovers area and power on the frozen RTL: the
+clock gates are balanced by tap chains on their own tree, the scan chains are
+ordered by clock group, clock slew is checked on the global route stage's saved
+guides with clock gates' nets held to 40 ps at SS, the SRAM clocks are aimed again
+once the gates are settled, and hold repair keeps each stage's setup margin
+(runs/r22_clock_trials.rst).
+
+- `signoff run` ended `SIGNOFF PASS sumbel_kou: 28 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record`, and `signoff run --release` on the
+  same build, in r23's checkout with the runs/signoff.csv that it had just written,
+  ended `SIGNOFF PASS sumbel_kou: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults`, the record check included. Everything that
+  the command checks is signed off: setup (+13.6 ps at SS), hold (+10.0 ps at FF),
+  clock and data slew, port skew, drc, lvs, IR drop, function, coverage and mutants
+  among them.
+- Gained against r21: hold cells 813 against 1,877, placed cells 74,142 against
+  75,158, cell area 12,886.7 against 12,986.7 um2, all eight SRAM clocks within their
+  tolerance (two missed in r21), hold at FF +10.0 against +6.6 ps, port skew 28.5
+  against 35.9 ps, register clock slew at TT 43.0 against 46.9 ps, and the clock
+  wiring below M6 down from 159 to 90 pieces, none of them added by the ECO stage.
+- Missed, in signoff/pending: setup +13.6 ps against the release's +14.2 ps, power
+  48.51 against r21's 48.38 mW, and the gated registers 12.6 ps after the others
+  against 10 ps. The fixes since r23 (commits 73fd299 and cc4376f) have run only in
+  trials.
+- The block is still **not signed off as a whole**: the rule check fails the clock
+  layers (90 pieces below M6 on 41 of 353 upper clock nets), so the package's rule
+  report is not clean and `make handoff` ends with its error. The other own checks
+  pass: the clock report (85.8 to 105.4 ps), `make reserved-drc`, the scan shift of
+  all 16 chains, the 39 tests and the static drop at the specification's load.
+- The package: `make handoff HANDOFF_RUN=r23` in r23's checkout took 130 s with the
+  views up to date; its manifest names run r23 and commit 9c445af. `make
+  top-read` of that package passed all five parts in 3,881 s at 2 threads beside
+  the own checks and the release run: 0 of 650 port checks outside 10 ps at setup
+  and at hold, 32 of 32 feedthroughs straight, 0 router violations.
+- Durations, on a machine with 15 cores and 47 GB of memory, at 8 threads a stage
+  and with trials beside it: `make signoff` took 3 hours 17 minutes from an empty
+  build folder, 2 hours 35 minutes of it to the views, about 19 minutes in the
+  sign-off command and 23 in the own checks. `signoff run --release` took
+  25 minutes (1,516 s) at 6 checks at a time, beside the top-level read.
 
 ## Release 1.3
 
@@ -283,8 +308,9 @@ Closed:
 - SIGNOFF PASS of the build of record r14 from a clean checkout, and of the
   release run on it (release 1.0), of the build of record r17b and the release
   run on it (release 1.1), of the build of record r20b and the release run on it
-  (release 1.2), and of the build of record r21 and the release run on it
-  (release 1.3).
+  (release 1.2), of the build of record r21 and the release run on it
+  (release 1.3), and of the build of record r23 and the release run on it
+  (release 1.4).
 - Clock slew judged on global-route parasitics before any clock net is routed, with
   clock gates upsized by the slew repair: the ECO stage's clock rounds split no net
   in r20, and the clock wiring below M6 fell from 311 pieces (r17b) to the clock
@@ -310,7 +336,8 @@ Closed:
   models carry the block's derates, the shortest outputs at FF and supply pins.
 - The package read at a top level of four blocks (`make top-read`): all five parts
   pass on r14's package (runs/r14_card_route.rst), on r17b's
-  (runs/r17_build_of_record.rst), on r20b's and on r21's (runs/r21_build_of_record.rst). Model accuracy has 0 of 650 port
+  (runs/r17_build_of_record.rst), on r20b's, on r21's (runs/r21_build_of_record.rst)
+  and on r23's (runs/r23_build_of_record.rst). Model accuracy has 0 of 650 port
   checks outside 10 ps (r13's models: 618). Over the card, the 32 feedthroughs are
   drawn straight on their reserved tracks and routed with 0 router violations, and
   the router's checker finds 0 on the card read back; a feedthrough moved two tracks
@@ -318,9 +345,9 @@ Closed:
 - The Liberty models' clock tree paths are the clock arrivals without derates and
   without a driving cell on the clock pins (doc/, integration notes, section 6).
 - The clock wiring above the leaf level by layer is drawn by `make
-  clock-tree-picture` (runs/r21_clock_tree_layers.png; r20b's, r17b's and r14's in
-  runs/r20b_clock_tree_layers.png, runs/r17b_clock_tree_layers.png and
-  runs/r14_clock_tree_layers.png).
+  clock-tree-picture` (runs/r23_clock_tree_layers.png; r21's, r20b's, r17b's and
+  r14's in runs/r21_clock_tree_layers.png, runs/r20b_clock_tree_layers.png,
+  runs/r17b_clock_tree_layers.png and runs/r14_clock_tree_layers.png).
 - The block is flat, with no hardened partition, so the check of flat timing across
   a hierarchy does not apply and is not run (specification, section 14).
 - `make preflight`, the first step of `make signoff`, stops it within seconds when a
@@ -330,14 +357,14 @@ Closed:
 - CI no longer runs unit tests of build scripts; the fault cases of the own checks
   and the deck test of the reserved-track check stay.
 - Chip wires on the reserved tracks, judged by the kit's deck on the build's own
-  layout: `make reserved-drc` adds no marker on r17's, r17b's, r20b's or r21's layout. The 12
+  layout: `make reserved-drc` adds no marker on r17's, r17b's, r20b's, r21's or r23's layout. The 12
   `M6.S.4` markers of r14 came from signal line ends beside the power stacks'
   off-grid M6 landings, and the route stage now blocks those tracks
   (`line_ends::keep_out`, runs/r15_line_end_trial.rst).
 - The static drop at the specification's load (0.63 V, SS, each macro at its full
   load of the specification's table) by OpenROAD's own grid analysis, `make
-  static-drop`, one of the own checks of `make signoff`: 3.11 mV (0.49%) on VDD and
-  3.00 mV (0.48%) on VSS in r21.
+  static-drop`, one of the own checks of `make signoff`: 3.87 mV (0.61%) on VDD and
+  3.70 mV (0.59%) on VSS in r23.
 - The ECO stage ends with a round of threshold swaps, whose parasitics stay exact
   (r17b: -6.9 ps to +10.0 ps at SS, 5 cells).
 - Trials of six more methods against the clock residue (runs/r17_room_trials.rst,
@@ -347,13 +374,14 @@ Closed:
   is written, and stops if one is left (r20b: 400 renamed); since bd8708e the clock
   stage names those nets apart itself (r21: 0 renamed).
 - A build of record that is one `make signoff` of one commit from an empty build
-  folder: run r21 of 9ad1f1a, with SIGNOFF PASS, the release run, the package and
-  the top-level read on it.
+  folder, started at the beginning of a session: run r23 of 9c445af (and r21 of
+  9ad1f1a before it), with SIGNOFF PASS, the release run, the package and the
+  top-level read on it.
 - The SRAM clock taps are chosen against the mean of all registers under `clk`,
   gated and ungated, as the specification's clocking section states.
 - The slew repair clones a clock gate that it cannot upsize further: no clock net
-  driven by a cell is over 50 ps at SS on r21's finished database, against two gate
-  nets at 72.0 and 70.6 ps in r20b.
+  driven by a cell is over 50 ps at SS on r21's or r23's finished database, against
+  two gate nets at 72.0 and 70.6 ps in r20b.
 - The top-level read's OpenROAD scripts take their kit and package reading from one
   file (scripts/integration_views.tcl), and the picture scripts share one view
   set-up (scripts/picture_view.py); outputs are unchanged, line for line and byte
@@ -367,56 +395,43 @@ Closed:
   global-route guides, with clock gates' nets held to 40 ps (no clock net over
   50 ps at SS there, against three); the SRAM clocks aimed again once the gates
   are settled, each move timed; hold repair bounded by each stage's setup margin.
-  Their netlist passes the sign-off's equiv and structure checks (trial r22d).
+  Their netlist passes the sign-off's equiv and structure checks (trial r22d). In
+  release 1.4's build of record r23 they gave 813 hold cells against r21's 1,877,
+  74,142 placed cells against 75,158, 12,886.7 against 12,986.7 um2 of cell area,
+  and 28.5 ps of port skew against 35.9 ps.
+- All eight SRAM clocks within 100 +/- 20 ps ahead of the registers' mean at SS on
+  r23's finished database, 85.8 to 105.4 ps (r21: two missed, at 78.3 and 76.6 ps).
+- No clock wire piece from the ECO stage: the global route stage judges clock slew
+  on the guides that it saves, in a session of its own (commit 45ca80f), and holds
+  clock gates' nets to 40 ps there (d533337). In r23 the ECO stage's clock rounds
+  split one gated leaf net and left the clock session's 90 pieces as they were
+  (r21: 98 to 159).
+- Clock power read by role on any stage's database at the workload's activity
+  (`scripts/clock_power.tcl`); on r21's and r23's finished databases it gives the
+  sign-off's clock network figure.
 - The hold repair margin and its reasons are stated (specification, timing budget):
   10 ps beyond the constraints' 10 ps uncertainty at every stage.
 
 Open:
-- Release 1.4's build of record: one `make signoff` of one commit from an empty
-  build folder, started at the beginning of a session, with `signoff run
-  --release`, `make handoff` and `make top-read` on it. Its targets against r21:
-  at most 1,000 hold cells; placed cells, cell area and power below r21's; the
-  gated and ungated means within 10 ps at SS and all eight SRAM clocks within
-  100 +/- 20 ps on the finished database; no more clock wire pieces below M6 than
-  the clock session left, and no more than 98; setup no more than 5 ps below
-  r21's +19.2 ps. The whole-flow trial r22e (commit d0661a0) met the targets on
-  hold cells (691), cells, area, the two means (3.8 ps apart) and the SRAM clocks,
-  and missed setup (+12.4 ps, gated registers that arrive 25 ps before their
-  launch), power (48.47 mW against 48.38, the clock network 0.10 mW higher) and
-  the ECO stage's pieces (84 after the clock session, 123 finished, from one clock
-  gate cloned, which commit d533337 addresses); runs/r22_clock_trials.rst has its
-  figures.
-- Clock wiring above the leaf level off M6/M7: 159 pieces on 46 of 328 nets in r21
-  (r20b: 74, r17b: 311, r14: 583). The clock session left 98 on 42 of 324 nets, 73
-  of them where buffers of two gated subtrees of a merge leaf stand side by side;
-  the ECO stage's clock rounds, which split one buffer net, cloned two clock gates
-  and split one more net, added 61 on the nets that they routed again. Thirteen
-  methods are recorded (runs/r21_clock_trials.rst and the earlier trial records).
-  The last, clock gates cloned down to the leaf (trials r21d and r21e), left 66 and
-  67 pieces after the clock session but missed its bar on clock slew at global
-  route, and stays out of the flow. The package's rule check fails on it, so
+- Three of release 1.4's targets, missed by r23 and listed in signoff/pending:
+  setup +13.6 ps at SS against +14.2 ps (r21's +19.2 less 5); power 48.51 mW on the
+  workload against r21's 48.38 mW, all of it in the clock network (7.64 against
+  7.50 mW), whose 22 tap chain buffers switch at the full clock rate; and the gated
+  registers 12.6 ps after the others at SS on the finished database against 10 ps.
+  Two flow changes after r23 address them and have run only in trials: the ECO
+  stage repairs setup to 20 ps (commit cc4376f; trial r23a on r23's routed
+  database: +20.8 ps for 3 cells and 0.5 um2 more), and the ungated tree takes
+  `BUFx8` leaf buffers (commit 73fd299; trial r22j to the clock session: 0.97 mW
+  less clock network power at global route, the gated registers 6.1 ps before the
+  others there, 78 pieces after the clock session, setup +23.7 ps). The next build
+  of record, from an empty folder at the start of a session, is to judge them.
+- Clock wiring above the leaf level off M6/M7: 90 pieces on 41 of 353 nets in r23,
+  all left by the clock session (r21: 159, r20b: 74, r17b: 311, r14: 583). Thirteen
+  methods up to release 1.3 are recorded (runs/r21_clock_trials.rst and the earlier
+  trial records); clock gates cloned down to the leaf (trials r21d and r21e) left 66
+  and 67 pieces after the clock session but missed their bar on clock slew at
+  global route, and stay out of the flow. The package's rule check fails on it, so
   `make handoff` ends with an error, and signoff/pending lists it.
-- SRAM clocks: `u_bank_b_ram0` and `u_bank_b_ram1` arrive 78.3 and 76.6 ps ahead of
-  the registers' mean at SS in r21, outside 100 +/- 20 ps. They were 86.0 and
-  84.1 ps ahead at global route; from global route to sign-off the macros moved by
-  -11.2 to +6.4 ps against the mean in r21. Choosing the taps after the clock stage's slew
-  rounds (trial r21b) and aiming them again on global-route parasitics (trial r21c)
-  did not hold the target and stay out.
-- Clock nets that the global route stage's rounds leave under their 45 ps limit
-  read over 50 ps on the saved guides (r21: three gate nets, 51.2 to 56.2 ps at SS):
-  the routes in memory read lower than the guides saved with the database, which
-  the detailed router follows. The ECO clock rounds then repair them inside the
-  finished wiring. Commit 45ca80f checks the saved guides in a session of its own
-  and repairs on its figures (trial r22d: one net over 50 ps at SS, 53.1 ps, a
-  buffer to one sink that the repair leaves as it is); no build has run it to the
-  finished block yet.
-- The gated registers arrive 28.4 ps before the others at SS in r21 (261.7 against
-  290.1 ps), which costs setup at the port registers and hold cells on scan links:
-  815 such links between gated subtrees take 852 of r21's 1,877 hold cells (r20b:
-  828 of 1,994). Commit 45ca80f balances them and orders the chains by clock group
-  (trial r22d at global route: 6.0 ps after the others, 646 hold cells against
-  1,793); release 1.4's build of record, with its targets of at most 1,000 hold
-  cells and the two means within 10 ps on the finished database, is still to run.
 - The timing models' check values are scalars measured with ideal input
   transitions, and part 4 of the top-level read measures the models under the
   same constraints that their margins were measured with, so it is no independent
