@@ -443,5 +443,27 @@ Upper clock nets after the clock session    324          353          not run   
   items).
 - r22j's leaf buffer goes into the flow after release 1.4's build of record (setting
   ``clock_sink_buffer``); r23 was started before these trials, with the tree
-  builder's own leaf buffer, and no build has run r22j's flow to the finished block
-  yet.
+  builder's own leaf buffer.
+
+r22j then ran the signal route and the joining run (4 threads, 0 violations). Its
+routed and extracted database against r23's at the same stage (``5_route``), both
+read with r23's workload activity:
+
+=========================================== ============ ============
+Figure (``5_route``, extracted)             r23          r22j
+=========================================== ============ ============
+Clock network, workload activity (mW)       7.63         6.81
+All cells and macros, same session (mW)     39.6         38.8
+Setup, SS (ps)                              -12.6        -9.8
+Hold, FF (ps)                               +4.4         +2.3
+Gated mean at SS (ps)                       295.6        289.3
+Ungated mean at SS (ps)                     282.8        287.3
+Gated less ungated (ps)                     +12.8        +2.0
+Register arrival spread, clk, SS (ps)       69.2         61.7
+Pieces below M6 on upper clock nets         90 on 41     78 on 40
+Cells                                       73,983       74,065
+=========================================== ============ ============
+
+r23's own ECO stage took its setup from -12.6 ps there to +13.6 ps. r22j has not run
+the ECO stage, the finishing stage or the sign-off, so its finished figures are not
+known.

@@ -310,16 +310,17 @@ Three targets are missed and stand in signoff/pending:
 - Power, by 0.12 mW, all in the clock network (section 3). The tap chains cost
   0.21 mW at the full clock rate. Trial r22j gave the tree builder ``BUFx8`` as its
   leaf buffer in place of ``BUFx12f``, and read 0.97 mW less clock network power at
-  global route on the workload's activity with the clock trials' bar met; commit
-  73fd299 takes it into the flow, after r23 had started; no build has run it to the
+  global route on the workload's activity with the clock trials' bar met, and
+  0.82 mW less than r23 on their routed and extracted databases; commit 73fd299
+  takes it into the flow, after r23 had started; no build has run it to the
   finished block.
 - Gated against ungated, by 2.6 ps: the gated registers arrive 12.6 ps after the
   others on the finished database. The tap chains aim the gates' groups at the
   ungated mean less 8 ps on the clock stage's estimate, and the two means move
   apart by 16.9 ps from there to the finished database (r22e: 8.1 ps). In trial
-  r22j the slower ``BUFx8`` leaves put the gated registers 6.1 ps before the others
-  at global route, against 4.9 ps after them in r21's flow of the same stage; its
-  finished figure is not known.
+  r22j the slower ``BUFx8`` leaves put the gated registers 2.0 ps after the others
+  on its routed and extracted database, against 12.8 ps for r23 at the same stage;
+  its finished figure is not known.
 
 7 Trial r23a: the ECO Stage's Setup Margin
 ==========================================

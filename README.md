@@ -47,9 +47,9 @@ tap chains, which switch at the full clock rate), and the gated registers arrive
 changes since r23 address them, each judged by a trial and in no build yet: the
 ECO stage repairs setup to 20 ps in place of 10 (commit cc4376f; trial r23a on
 r23's own routed database: +20.8 ps for 3 cells more), and the ungated tree takes
-`BUFx8` leaf buffers in place of `BUFx12f` (commit 73fd299; trial r22j: 0.97 mW less
-clock network power at global route, the gated registers 6.1 ps before the others
-there).
+`BUFx8` leaf buffers in place of `BUFx12f` (commit 73fd299; trial r22j, routed and
+extracted, against r23 at the same stage: 0.82 mW less clock network power, the
+gated registers 2.0 ps after the others against 12.8 ps).
 
 The hand-off package built from r23 reads at a top level of four blocks with all
 five parts passing, the route over the blocks included (`make top-read`: 0 port
@@ -421,9 +421,10 @@ Open:
   Two flow changes after r23 address them and have run only in trials: the ECO
   stage repairs setup to 20 ps (commit cc4376f; trial r23a on r23's routed
   database: +20.8 ps for 3 cells and 0.5 um2 more), and the ungated tree takes
-  `BUFx8` leaf buffers (commit 73fd299; trial r22j to the clock session: 0.97 mW
-  less clock network power at global route, the gated registers 6.1 ps before the
-  others there, 78 pieces after the clock session, setup +23.7 ps). The next build
+  `BUFx8` leaf buffers (commit 73fd299; trial r22j to the joining route run, against
+  r23 at the same stage with r23's activity: clock network 6.81 against 7.63 mW,
+  the gated registers 2.0 ps after the others against 12.8 ps, 78 pieces below M6
+  against 90, setup -9.8 against -12.6 ps before the ECO stage). The next build
   of record, from an empty folder at the start of a session, is to judge them.
 - Clock wiring above the leaf level off M6/M7: 90 pieces on 41 of 353 nets in r23,
   all left by the clock session (r21: 159, r20b: 74, r17b: 311, r14: 583). Thirteen
