@@ -76,6 +76,7 @@ r22i  7d5a084           8      global route     +26.1 (grt) 0            +10.0 (
 r22j  7d5a084           8      clock route      +23.7 (grt) 0            +10.0 (FF)   0          0      12,821 (grt)
 r23   7d5a084           8      sign-off         +13.6       0            +10.0 (FF)   0          0      12,887
 r23a  7d5a084           8      ECO round        +20.8       0            +10.0 (FF)   0          n/a    not kept
+r23b  7d5a084           8      sign-off, part   +22.4       0            -0.03 (SS)   0          0      12,838
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -167,7 +168,9 @@ Run r23 is ``make signoff`` on a clean checkout of 9c445af with its own empty bu
 folder, started at the beginning of a session and run in one go; it is the build
 of record of release 1.4 (runs/r23_build_of_record.rst). Trial r23a runs the ECO
 stage's data rounds and threshold round on r23's ``5_eco_1b`` database with a
-setup margin of 20 ps in place of 10 (runs/r23_build_of_record.rst, section 7).
+setup margin of 20 ps in place of 10, and trial r23b the ECO and finishing stages of
+3f01186 on trial r22j's routed database with ``signoff run --only
+slack,power,clocks`` after them (runs/r23_build_of_record.rst, section 7).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 

@@ -342,6 +342,46 @@ Hold stays at +10.0 ps at FF in both, and the cell area grows from 12,886.7 to
 in r22e and r23 the flow's last figure equalled the sign-off's (+12.4 and +13.6 ps).
 r23a's database went through no sign-off.
 
+7.1 Trial r23b: Both Fixes on r22j's Routed Database
+----------------------------------------------------
+
+Trial r23b runs the ECO stage and the finishing stage of commit 3f01186 (ECO setup
+margin 20 ps) at 8 threads on trial r22j's routed database (``BUFx8`` leaf buffers,
+r22 Trials, section 9), and then ``signoff run --only slack,power,clocks`` on the
+result. It is no build: its stages before the ECO stage ran in trial folders, from
+r21's placement.
+
+The ECO stage's clock rounds split nothing. The first data round read +20.5 ps in
+its session and -2.9 ps once its 70 slew buffers, 66 hold cells and resized cells
+were routed and extracted; the second ended at +9.2 ps, and the threshold round
+swapped 39 cells and ended at +22.4 ps. Against r23 and r21:
+
+=========================================== ================== ================== ==================
+Figure (sign-off unless named)              r21                r23                r23b
+=========================================== ================== ================== ==================
+Setup at SS (ps)                            +19.2              +13.6              +22.4
+Hold at FF / SS / TT (ps)                   +6.6/+7.8/+15.8    +10.0/+14.1/+16.9  +7.9/-0.03/+6.9
+Port skew (ps)                              35.9               28.5               22.8
+Register clock slew at TT (ps)              46.9               43.0               44.7
+Power on the workload (mW)                  48.38              48.51              47.07
+  clock network / registers                 7.50 / 10.90       7.64 / 10.90       6.20 / 10.91
+  combinational / macros                    2.87 / 27.11       2.85 / 27.11       2.86 / 27.11
+Placed cells (flow)                         75,158             74,142             74,202
+Cell area (flow, um2)                       12,986.7           12,886.7           12,838.4
+Hold cells (census)                         1,877              813                923
+Gated less ungated, SS (ps)                 -28.4              +12.6              +1.8
+SRAM clocks ahead at SS (ps)                76.6 - 103.2       85.8 - 105.4       92.4 - 107.1
+Pieces below M6, finished                   159                90                 78
+=========================================== ================== ================== ==================
+
+Setup, power and the gated balance meet release 1.4's targets in r23b, but its
+sign-off fails hold at SS by 0.03 ps on one path, from the input ``scan_in[10]`` to
+``u_merge.leaf[6].u_leaf.slot[3].entry[120]``, a gated register whose clock arrives
+53 ps after the register that the sign-off's port budget counts from. The flow read
++11.9 ps of hold at SS on the same database, since its constraints count the port
+budgets from the registers' mean arrival. That difference is not yet resolved, and
+the next build of record has to close it as well.
+
 8 Durations
 ===========
 

@@ -424,8 +424,15 @@ Open:
   `BUFx8` leaf buffers (commit 73fd299; trial r22j to the joining route run, against
   r23 at the same stage with r23's activity: clock network 6.81 against 7.63 mW,
   the gated registers 2.0 ps after the others against 12.8 ps, 78 pieces below M6
-  against 90, setup -9.8 against -12.6 ps before the ECO stage). The next build
-  of record, from an empty folder at the start of a session, is to judge them.
+  against 90, setup -9.8 against -12.6 ps before the ECO stage). Trial r23b ran
+  the ECO and finishing stages of 3f01186 on r22j's routed database and the
+  sign-off's slack, power and clocks checks after them: setup +22.4 ps, power
+  47.07 mW (clock network 6.20 mW), the gated registers 1.8 ps after the others and
+  78 pieces below M6, but hold at SS -0.03 ps on one path from `scan_in[10]` into a
+  gated register, where the flow's own constraints read +11.9 ps, because they count
+  the port budgets from the registers' mean arrival. The next build of record,
+  from an empty folder at the start of a session, is to judge the two changes, and
+  that port hold path needs a fix first (runs/r23_build_of_record.rst, section 7.1).
 - Clock wiring above the leaf level off M6/M7: 90 pieces on 41 of 353 nets in r23,
   all left by the clock session (r21: 159, r20b: 74, r17b: 311, r14: 583). Thirteen
   methods up to release 1.3 are recorded (runs/r21_clock_trials.rst and the earlier
