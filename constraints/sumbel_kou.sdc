@@ -90,10 +90,17 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # Ports
 # ============================================================================
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets count from the mean clock arrival at the registers. The flow's
+# sessions load several corners at once and name one register that stands
+# for each corner's own (stage::port_reference in the flow's library).
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set apb_outside  [at_mean_arrival pclk]
+if {[info commands ::stage::port_reference] ne ""} {
+    set core_outside [::stage::port_reference clk]
+    set apb_outside  [::stage::port_reference pclk]
+} else {
+    set core_outside [at_mean_arrival clk]
+    set apb_outside  [at_mean_arrival pclk]
+}
 
 # Ingest, west edge
 set ingest_inputs [get_ports {s_ingest_tdata[*] s_ingest_tvalid s_ingest_tlast s_ingest_tuser[*]}]

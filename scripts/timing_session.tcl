@@ -34,6 +34,8 @@ proc timing_session::open {script db_variable spef_variable corner_variable} {
     set ::sdc_scan_free 0
     set ::sdc_drivers 1
     uplevel #0 {source $settings(sdc)}
+    # The SDC's set_load is timed right only once the SPEF is read after it
+    read_spef $::env($spef_variable)
     return $corner
 }
 

@@ -86,14 +86,17 @@ proc kit::read_physical {vts masters} {
 }
 
 # Standard cells first, so that the session keeps their ps and fF units. The
-# macros' single view is read again for every corner.
-proc kit::read_timing {corners vts masters} {
+# macros' single view is read again for every corner. With modes, each corner
+# is a scene of a mode of its own name, which takes its own constraints
+# (stage::constrain); otherwise the corners share one mode.
+proc kit::read_timing {corners vts masters {modes 0}} {
     variable platform
     source [file join $platform liberty_suppressions.tcl]
     set single [expr {[llength $corners] == 1}]
-    if {!$single} {
+    if {!$single && !$modes} {
         define_corners {*}$corners
     }
+    set scenes {}
     foreach corner $corners {
         set files {}
         foreach vt $vts {
@@ -102,11 +105,20 @@ proc kit::read_timing {corners vts masters} {
         lappend files {*}[macro_liberty $masters]
         require $files
         foreach path $files {
-            if {$single} {
+            if {$single || $modes} {
                 read_liberty $path
             } else {
                 read_liberty -corner $corner $path
             }
+        }
+        lappend scenes $corner $files
+    }
+    # Scenes once every library is read: a scene defined before a later
+    # corner's libraries were read timed with the later corner's cells
+    if {!$single && $modes} {
+        foreach {corner files} $scenes {
+            set_mode $corner
+            define_scene $corner -mode $corner -liberty $files
         }
     }
 }

@@ -6,6 +6,8 @@
 namespace eval stage {
     variable dir     $::env(BUILD_DIR)
     variable started [clock seconds]
+    # Corners loaded as modes of their own (kit::read_timing)
+    variable modes   0
 }
 
 proc stage::path {file_name} {
@@ -19,9 +21,10 @@ proc stage::require {path what} {
     }
 }
 
-proc stage::read_timing {corners} {
+proc stage::read_timing {corners {modes 0}} {
     global settings
-    kit::read_timing $corners [list $settings(vt_base) $settings(vt_fast)] $settings(macros)
+    set stage::modes [expr {$modes && [llength $corners] > 1}]
+    kit::read_timing $corners [list $settings(vt_base) $settings(vt_fast)] $settings(macros) $stage::modes
 }
 
 # The block's dont-use list, once the design is linked. SLVT stays barred
@@ -83,12 +86,13 @@ proc stage::open_netlist {netlist corners} {
     kit::set_parasitics $settings(clock_wire_rc)
 }
 
-# A session from an earlier stage's database
-proc stage::open_database {database corners} {
+# A session from an earlier stage's database. With modes, each corner takes
+# its own constraints (stage::constrain).
+proc stage::open_database {database corners {modes 0}} {
     global settings
     set path [path $database]
     require $path "database of the previous stage"
-    read_timing $corners
+    read_timing $corners $modes
     read_db $path
     bar_cells
     kit::set_parasitics $settings(clock_wire_rc)
@@ -98,13 +102,42 @@ proc stage::open_database {database corners} {
 # Hand-off views take the functional mode as sign-off reads it.
 # After the tree, ::clock_tree_built makes the clocks propagated and the port
 # budgets count from the registers' mean arrival.
-proc stage::constrain {{drivers 1} {scan_free 1}} {
+#
+# The sign-off reads the SDC in one session a corner, where at_mean_arrival
+# takes the register nearest that corner's mean clock arrival as the port
+# budgets' reference. The repair stages on the routed layout load each corner
+# as a mode of its own (stage::open_database with modes), and the SDC is read
+# once for each, so that every corner counts its port budgets from its own
+# register, as the sign-off does. The sourcing helper keeps one record of the
+# input delays that have a reference pin, which guards against replacing one;
+# the modes' constraints are apart, so the record is kept for each mode.
+proc stage::constrain {{drivers 1} {scan_free 1} {mode func}} {
     global settings
-    set ::sdc_mode      func
+    variable modes
+    variable referenced
+    set ::sdc_mode      $mode
     set ::sdc_scan_free $scan_free
     set ::sdc_drivers   $drivers
     require $settings(sdc) "constraints"
-    uplevel #0 [list source $settings(sdc)]
+    if {!$modes} {
+        unset -nocomplain ::stage::sdc_corners
+        uplevel #0 [list source $settings(sdc)]
+        return
+    }
+    foreach scene [sta::scenes] {
+        sta::set_cmd_scene [sta::find_scene $scene]
+        if {[sta::cmd_mode_name] ne $scene} {
+            error "stage::constrain: scene $scene gives mode [sta::cmd_mode_name]"
+        }
+        set ::stage::sdc_corners [list $scene]
+        if {[info exists ::clock_arrival::referenced]} {
+            set ::clock_arrival::referenced [expr {[info exists referenced($scene)] ? $referenced($scene) : {}}]
+        }
+        uplevel #0 [list source $settings(sdc)]
+        set referenced($scene) $::clock_arrival::referenced
+    }
+    unset ::stage::sdc_corners
+    sta::set_cmd_scene [sta::find_scene [lindex [sta::scenes] 0]]
 }
 
 # The manufacturability rules, written by scripts/mfg_rules.py: padding for
@@ -144,6 +177,11 @@ proc stage::elapsed {} {
 proc stage::extract {spef} {
     extract_parasitics -ext_model_file [file join $kit::platform rcx_patterns.rules]
     write_spef $spef
+    read_parasitics $spef
+}
+
+proc stage::read_parasitics {spef} {
+    require $spef "parasitics"
     set corners [sta::scenes]
     if {[llength $corners] == 1} {
         read_spef $spef
@@ -152,4 +190,104 @@ proc stage::extract {spef} {
             read_spef -corner $corner $spef
         }
     }
+}
+
+# The port budgets' reference register, where the SDC asks for it. The
+# sign-off sources the SDC in one session a corner, and at_mean_arrival takes
+# there the register nearest that corner's mean. Here each corner's own pick
+# is found the same way, and the register whose early and late arrival come
+# nearest the picks' at every corner of the constraints' mode stands for
+# them. Where a mode holds one corner (stage::constrain with modes) that is
+# the corner's own pick, as in the sign-off. The stages before routing load
+# their corners in one mode, and one register stands for both: on trial
+# r23b's finished database it was within 1.55 ps of each corner's pick,
+# where at_mean_arrival's one pick for both read the FF port paths 1.9 ps
+# apart from the sign-off. Before the tree it gives the clock alone, as
+# at_mean_arrival does.
+proc stage::port_reference {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        return [list -clock $name]
+    }
+    set corners [dict keys $means]
+    if {[info exists ::stage::sdc_corners]} {
+        set corners [lmap corner $corners { expr {$corner in $::stage::sdc_corners ? $corner : [continue]} }]
+        if {![llength $corners]} {
+            error "stage::port_reference: no arrival of $name at $::stage::sdc_corners"
+        }
+    }
+    # {label pin {corner {early late}}} of each register that the clock
+    # reaches upright
+    set rows {}
+    dict for {pin _} $pins {
+        set vertex [lindex [$pin vertices] 0]
+        set early [::clock_arrival::edges $vertex rise min]
+        set late  [::clock_arrival::edges $vertex rise max]
+        set times {}
+        foreach corner $corners {
+            set key [list $name $corner rise]
+            if {![dict exists $early $key] || ![dict exists $late $key]} {
+                break
+            }
+            dict set times $corner [list [dict get $early $key] [dict get $late $key]]
+        }
+        if {[dict size $times] == [llength $corners]} {
+            lappend rows [list [sta::get_full_name $pin] $pin $times]
+        }
+    }
+    if {![llength $rows]} {
+        error "stage::port_reference: $name reaches no register upright"
+    }
+    set rows [lsort -index 0 $rows]
+    # Each corner's own pick: nearest that corner's mean, the first by name
+    # among equals
+    set picks {}
+    foreach corner $corners {
+        set mean [dict get $means $corner]
+        set best ""
+        foreach row $rows {
+            lassign [dict get [lindex $row 2] $corner] early late
+            set off [expr {abs(($early + $late) / 2 - $mean)}]
+            if {$best eq "" || $off < $best} {
+                set best $off
+                dict set picks $corner [list $early $late]
+            }
+        }
+    }
+    # The register nearest every pick
+    set best ""
+    foreach row $rows {
+        set off 0
+        foreach corner $corners {
+            lassign [dict get [lindex $row 2] $corner] early late
+            lassign [dict get $picks $corner] pick_early pick_late
+            set off [expr {max($off, abs($early - $pick_early), abs($late - $pick_late))}]
+        }
+        if {$best eq "" || $off < $best} {
+            set best $off
+            set chosen $row
+        }
+    }
+    lassign $chosen label pin
+    set ::clock_arrival::chosen($name,$label) $pin
+    foreach corner $corners {
+        set ::stage::picked($name,$corner) $pin
+    }
+    puts [format "stage: port budgets of %s count from %s, within %.2f ps of each corner's own pick" \
+              $name $label [expr {$best * 1e12}]]
+    return [list -clock $name -reference_pin $pin]
+}
+
+# The constraints once the stage's parasitics are in. After the tree, the
+# SDC's at_mean_arrival picks each port budget's reference register from the
+# clock arrivals in force when it is sourced, and the sign-off sources it on
+# the extracted layout. Sourced before any parasitics, the pick came from
+# clock arrivals without wires: on trial r23b's finished database the flow
+# read the hold path from scan_in[10] at +11.9 ps, and the sign-off at
+# -0.03 ps. The SDC's set_load is timed wrongly until the parasitics are
+# loaded again, so PARASITICS (a script) runs on both sides of it.
+proc stage::constrain_after {parasitics args} {
+    uplevel #0 $parasitics
+    constrain {*}$args
+    uplevel #0 $parasitics
 }

@@ -1059,8 +1059,7 @@ if {$settings(clock_gate_balance) eq "taps" && [llength $rebuilt]} {
 # ============================================================================
 
 set ::clock_tree_built 1
-stage::constrain
-estimate_parasitics -placement
+stage::constrain_after {estimate_parasitics -placement}
 repair_clock_nets
 
 detailed_placement

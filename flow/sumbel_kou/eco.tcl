@@ -28,17 +28,13 @@ if {$mode ni {clock data}} {
     error "eco: ECO_MODE is '$mode', not clock or data"
 }
 
-stage::open_database $input.odb $settings(corners)
+stage::open_database $input.odb $settings(corners) 1
 stage::read_rules
-set ::clock_tree_built 1
-stage::constrain
-stage::set_layers
-
 set spef [stage::path $input.spef]
 stage::require $spef "parasitics of the routed database"
-foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-}
+set ::clock_tree_built 1
+stage::constrain_after [list stage::read_parasitics $spef]
+stage::set_layers
 report::stage ${output}_start
 
 # Placement and master of every cell, to find what a round touched

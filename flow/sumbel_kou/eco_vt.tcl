@@ -11,17 +11,13 @@ source flow/sumbel_kou/setup.tcl
 set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 
-stage::open_database $input.odb $settings(corners)
+stage::open_database $input.odb $settings(corners) 1
 stage::read_rules
-set ::clock_tree_built 1
-stage::constrain
-stage::set_layers
-
 set spef [stage::path $input.spef]
 stage::require $spef "parasitics of the routed database"
-foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-}
+set ::clock_tree_built 1
+stage::constrain_after [list stage::read_parasitics $spef]
+stage::set_layers
 report::stage ${output}_start
 
 # Threshold swaps only. A faster flavour of a cell has the same footprint and

@@ -17,7 +17,7 @@ file mkdir $views
 # ============================================================================
 
 if {$step eq "final"} {
-    stage::open_database 5_eco_vt.odb $settings(corners)
+    stage::open_database 5_eco_vt.odb $settings(corners) 1
 
     # A net that bears a cell's name cannot stand beside that cell in a
     # Verilog netlist. The clock stage named the nets of the rebuilt gated
@@ -49,7 +49,6 @@ if {$step eq "final"} {
 
     stage::read_rules
     set ::clock_tree_built 1
-    stage::constrain
 
     filler_placement $settings(fill_cells)
     global_connect
@@ -72,6 +71,7 @@ if {$step eq "final"} {
         -rd abstract=fakeram* >@ stdout 2>@ stderr
 
     stage::extract [stage::path 6_final.spef]
+    stage::constrain_after [list stage::read_parasitics [stage::path 6_final.spef]]
     report::stage 6_final
     exit
 }
@@ -84,10 +84,13 @@ if {$step eq "views"} {
     stage::open_database 6_final.odb [list $settings(setup_corner)]
     stage::read_rules
     set ::clock_tree_built 1
-    stage::constrain 1 0
 
+    # The written SDC names the reference registers of the port budgets, so
+    # it is sourced on the extracted parasitics (stage::constrain_after)
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $views $settings(name).v]
-    stage::extract [file join $views $settings(name).spef]
+    set spef [file join $views $settings(name).spef]
+    stage::extract $spef
+    stage::constrain_after [list stage::read_parasitics $spef] 1 0
     write_sdc -no_timestamp [file join $views $settings(name).sdc]
 
     # The reserved tracks belong to the chip, so the abstract shows them free.

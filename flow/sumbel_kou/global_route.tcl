@@ -11,8 +11,11 @@ source flow/sumbel_kou/clock_repair.tcl
 
 stage::open_database 4_cts.odb $settings(corners)
 stage::read_rules
+
+# The router takes the clock nets from the constraints, so they come before
+# it, on the clock stage's placement estimate (stage::constrain_after)
 set ::clock_tree_built 1
-stage::constrain
+stage::constrain_after {estimate_parasitics -placement}
 stage::set_layers
 
 # Clock nets above the leaf level take M6 and M7 only: the global router

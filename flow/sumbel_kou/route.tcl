@@ -23,10 +23,13 @@ if {![dict exists $inputs $step]} {
     error "route: ROUTE_STEP is '$step', not clock, signal or join"
 }
 
-stage::open_database [dict get $inputs $step] $settings(corners)
+# The joining step's report times each corner in a mode of its own
+stage::open_database [dict get $inputs $step] $settings(corners) [expr {$step eq "join"}]
 stage::read_rules
 set ::clock_tree_built 1
-stage::constrain
+if {$step ne "join"} {
+    stage::constrain
+}
 stage::set_layers
 
 set upper_nets [clock_guides::upper_nets]
@@ -89,6 +92,7 @@ if {$step eq "join"} {
     check_antennas -report_file [report::file_path 5_route antenna.rpt]
     stage::save 5_route.odb
     stage::extract [stage::path 5_route.spef]
+    stage::constrain_after [list stage::read_parasitics [stage::path 5_route.spef]]
     report::stage 5_route
     report::fast_share_check
 }
