@@ -246,10 +246,18 @@ views: $(VIEWS) $(BUILD_DIR)/6_final.gds
 $(STAMPS)/views: $(BUILD_DIR)/6_final.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/final.tcl flow/lib/model.tcl scripts/model_patch.py scripts/abstract_compact.py $(LIBRARY) $(SDC)
 
+# The two timing models are measured side by side, each input at every
+# transition of its check tables
 $(VIEWS) &: $(STAMPS)/views
 	$(call timed,views) env FINAL_STEP=views $(OPENROAD) -log $(LOGS)/views.log flow/sumbel_kou/final.tcl
-	$(call timed,views_ss) env FINAL_STEP=liberty VIEW_CORNER=ss $(OPENROAD) -log $(LOGS)/views_ss.log flow/sumbel_kou/final.tcl
-	$(call timed,views_ff) env FINAL_STEP=liberty VIEW_CORNER=ff $(OPENROAD) -log $(LOGS)/views_ff.log flow/sumbel_kou/final.tcl
+	status=0; pids=""; \
+	for corner in ss ff; do \
+	    /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/views_$$corner.time env FINAL_STEP=liberty VIEW_CORNER=$$corner \
+	        $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/sumbel_kou/final.tcl & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
 
 # ============================================================================
 # CI: through placement (legalized, so that halos hold), then the checks

@@ -820,6 +820,23 @@ def compress(names):
 # Part 4: model accuracy
 # ============================================================================
 
+# Port conditions of the comparison: the constraints' own (no input driver,
+# their output load), where the model's margins were measured, and three
+# that no margin was measured at, off the check tables' index points
+ACCURACY_CONDITIONS = (
+    ("constraints", "-", "-"),
+    ("fast", "12", "2"),
+    ("middle", "70", "12"),
+    ("slow", "250", "40"),
+)
+
+
+def condition_text(label, transition, load):
+    if transition == "-":
+        return "%s (no input driver, the constraints' load)" % label
+    return "%s (input transition %s ps, output load %s fF)" % (label, transition, load)
+
+
 def part_accuracy(context):
     options = context["options"]
     bits = context["bits"]
@@ -831,6 +848,7 @@ def part_accuracy(context):
             handle.write("%s %s\n" % (bit, direction))
     wrapper = os.path.join(options.out, "wrapper.v")
     write_wrapper(wrapper, options.block, context["ports"])
+    conditions = ";".join(" ".join(condition) for condition in ACCURACY_CONDITIONS)
 
     failures = []
     lines = []
@@ -849,6 +867,7 @@ def part_accuracy(context):
                 "INTEGRATION_RESULT": result,
                 "INTEGRATION_PACKAGE": options.package,
                 "INTEGRATION_WRAPPER": wrapper,
+                "INTEGRATION_CONDITIONS": conditions,
             }
             if side == "block":
                 if not options.db or not options.spef:
@@ -863,7 +882,10 @@ def part_accuracy(context):
             for line in open(log):
                 if line.startswith("integration_timing:"):
                     lines.append("  " + line.split(":", 1)[1].strip())
-            slacks[(side, corner)] = {row["port"]: row for row in csv.DictReader(open(result))}
+            table = {}
+            for row in csv.DictReader(open(result)):
+                table[(row["condition"], row["port"])] = row
+            slacks[(side, corner)] = table
     if failures:
         return failures, lines
 
@@ -879,49 +901,47 @@ def part_accuracy(context):
             excluded[bit] = expected[bit]
 
     outside = []
-    table = []
     rows = []
-    for check, corner, column in (("setup", "ss", "slack_max"), ("hold", "ff", "slack_min")):
-        model = slacks[("model", corner)]
-        block = slacks[("block", corner)]
-        groups = OrderedDict()
-        for bit in bits:
-            if bit in excluded:
-                continue
-            base = re.sub(r"\[\d+\]$", "", bit)
-            model_value = slack_value(model.get(bit, {}).get(column))
-            block_value = slack_value(block.get(bit, {}).get(column))
-            group = groups.setdefault(base, {"count": 0, "worst": None, "outside": 0, "unconstrained": 0})
-            group["count"] += 1
-            if model_value is None or block_value is None:
-                outside.append("%s %s: unreadable slack (model %s, block %s)" % (check, bit, model.get(bit, {}).get(column), block.get(bit, {}).get(column)))
-                group["outside"] += 1
-                continue
-            if math.isinf(model_value) and math.isinf(block_value):
-                group["unconstrained"] += 1
-                rows.append((check, bit, model_value, block_value, 0.0))
-                continue
-            difference = model_value - block_value
-            rows.append((check, bit, model_value, block_value, difference))
-            if group["worst"] is None or abs(difference) > abs(group["worst"][0]):
-                group["worst"] = (difference, bit)
-            if not abs(difference) <= tolerance:
-                group["outside"] += 1
-                outside.append("%s %s: model %s block %s difference %s"
-                               % (check, bit, format_slack(model_value), format_slack(block_value), format_slack(difference)))
-        for base, group in groups.items():
-            worst = group["worst"]
-            table.append("  %-5s %-16s %4d %4d %4d  %10s  %s" % (
-                check, base, group["count"], group["unconstrained"], group["outside"],
+    lines.append("  condition and check                                        ports inf  out  worst diff  port")
+    for label, transition, load in ACCURACY_CONDITIONS:
+        for check, corner, column in (("setup", "ss", "slack_max"), ("hold", "ff", "slack_min")):
+            model = slacks[("model", corner)]
+            block = slacks[("block", corner)]
+            count = unconstrained = beyond = 0
+            worst = None
+            for bit in bits:
+                if bit in excluded:
+                    continue
+                count += 1
+                model_text = model.get((label, bit), {}).get(column)
+                block_text = block.get((label, bit), {}).get(column)
+                model_value = slack_value(model_text)
+                block_value = slack_value(block_text)
+                if model_value is None or block_value is None:
+                    outside.append("%s %s %s: unreadable slack (model %s, block %s)" % (label, check, bit, model_text, block_text))
+                    beyond += 1
+                    continue
+                if math.isinf(model_value) and math.isinf(block_value):
+                    unconstrained += 1
+                    rows.append((label, check, bit, model_value, block_value, 0.0))
+                    continue
+                difference = model_value - block_value
+                rows.append((label, check, bit, model_value, block_value, difference))
+                if worst is None or abs(difference) > abs(worst[0]):
+                    worst = (difference, bit)
+                if not abs(difference) <= tolerance:
+                    beyond += 1
+                    outside.append("%s %s %s: model %s block %s difference %s"
+                                   % (label, check, bit, format_slack(model_value), format_slack(block_value), format_slack(difference)))
+            lines.append("  %-58s %5d %3d %4d  %10s  %s" % (
+                "%s, %s" % (condition_text(label, transition, load), check), count, unconstrained, beyond,
                 format_slack(worst[0]) if worst else "-", worst[1] if worst else ""))
 
     with open(os.path.join(options.out, "accuracy.csv"), "w") as handle:
-        handle.write("check,port,model_ps,block_ps,difference_ps\n")
-        for check, bit, model_value, block_value, difference in rows:
-            handle.write("%s,%s,%s,%s,%s\n" % (check, bit, format_slack(model_value), format_slack(block_value), format_slack(difference)))
+        handle.write("condition,check,port,model_ps,block_ps,difference_ps\n")
+        for label, check, bit, model_value, block_value, difference in rows:
+            handle.write("%s,%s,%s,%s,%s,%s\n" % (label, check, bit, format_slack(model_value), format_slack(block_value), format_slack(difference)))
 
-    lines.append("  check group            ports inf  out  worst diff  port")
-    lines.extend(table)
     lines.append("  Not compared: %s" % "; ".join("%s (%s)" % (compress([bit for bit in excluded if excluded[bit] == reason]), reason)
                                                    for reason in OrderedDict((value, 1) for value in excluded.values())))
     lines.append("  %d port checks outside the tolerance" % len(outside))

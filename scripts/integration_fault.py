@@ -38,6 +38,63 @@ def seed(source, target, pin, fault):
         raise SystemExit("pin %s not found in %s" % (pin, source))
 
 
+def seed_table(source, target, pin, shift):
+    # Copies the Liberty with the pin's setup check tables moved by shift ps
+    header = re.compile(r'^\s*pin\("%s"\)\s*\{\s*$' % re.escape(pin))
+    values = re.compile(r'^(\s*values\(")([^"]*)("\);\s*)$')
+    inside = setup = False
+    moved = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if header.match(line):
+                inside = True
+            elif inside and re.match(r'^\s*pin\(', line):
+                inside = False
+            if inside and re.match(r"^\s*timing\(\)", line):
+                setup = False
+            if inside and re.match(r"^\s*timing_type\s*:\s*setup_rising\s*;", line):
+                setup = True
+            match = values.match(line)
+            if inside and setup and match:
+                numbers = [float(value) + shift for value in match.group(2).split(",")]
+                line = "%s%s%s" % (match.group(1), ", ".join("%.5f" % value for value in numbers), match.group(3))
+                moved += 1
+            writer.write(line)
+    if not moved:
+        raise SystemExit("no setup check table of %s in %s" % (pin, source))
+    return moved
+
+
+def table_fault(options):
+    # The SS model with one input's setup tables moved by more than the
+    # tolerance: part 4 must fail and name that input
+    package = os.path.join(os.path.abspath(options.out), "package")
+    os.makedirs(package, exist_ok=True)
+    for suffix in (".v", ".lef", "_ff.lib"):
+        link = os.path.join(package, options.block + suffix)
+        if os.path.lexists(link):
+            os.remove(link)
+        os.symlink(os.path.join(os.path.abspath(options.package), options.block + suffix), link)
+    moved = seed_table(os.path.join(options.package, options.block + "_ss.lib"),
+                       os.path.join(package, options.block + "_ss.lib"), options.pin, options.table_shift)
+    if not options.db or not options.spef:
+        raise SystemExit("the table fault times the routed block: give --db and --spef")
+    command = [sys.executable, os.path.join(SCRIPTS, "integration_check.py"), "--package", package,
+               "--block", options.block, "--out", os.path.join(options.out, "check"),
+               "--rules", options.rules, "--repo", options.repo, "--parts", "3,4",
+               "--db", options.db, "--spef", options.spef]
+    status = subprocess.call(command)
+    report = open(os.path.join(options.out, "check", "integration_report.txt")).read()
+    named = re.search(r"^\s+\S+ setup %s: model" % re.escape(options.pin), report, re.M) is not None
+    print("fault table of %s: %d setup tables moved by %+g ps, check exit status %d, port named in the report: %s"
+          % (options.pin, moved, options.table_shift, status, "yes" if named else "no"))
+    if status == 1 and named:
+        print("fault case PASSED: the check failed on the seeded fault")
+        return 0
+    print("fault case FAILED: the check did not catch the seeded fault")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--package", required=True)
@@ -46,12 +103,17 @@ def main():
     parser.add_argument("--rules", required=True)
     parser.add_argument("--repo", default=os.path.dirname(SCRIPTS))
     parser.add_argument("--pin", default="m_sorted_tready")
-    parser.add_argument("--fault", choices=("remove", "flip", "shift"), default="flip")
+    parser.add_argument("--fault", choices=("remove", "flip", "shift", "table"), default="flip")
+    parser.add_argument("--table-shift", type=float, default=25.0, help="ps added to the setup tables by the table fault")
+    parser.add_argument("--db", help="routed block database, for the table fault")
+    parser.add_argument("--spef", help="parasitics of the routed block, for the table fault")
     parser.add_argument("--feedthrough", default="feed_m6_r0_0", help="moved off its track by the shift fault")
     parser.add_argument("--threads", default="4")
     options = parser.parse_args()
     if options.fault == "shift":
         return route_fault(options)
+    if options.fault == "table":
+        return table_fault(options)
 
     package = os.path.join(os.path.abspath(options.out), "package")
     os.makedirs(package, exist_ok=True)

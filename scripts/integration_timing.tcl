@@ -5,6 +5,9 @@
 
 # One corner per session. INTEGRATION_SIDE selects the Liberty model in a
 # one-instance wrapper (model) or the routed database with its SPEF (block).
+# INTEGRATION_CONDITIONS names the port conditions to time, each as
+# "name transition_ps load_fF"; a transition of "-" keeps the constraints'
+# own (no input driver) and a load of "-" their own.
 
 source scripts/integration_views.tcl
 
@@ -14,6 +17,7 @@ set block   $::env(INTEGRATION_BLOCK)
 set sdc     $::env(INTEGRATION_SDC)
 set ports   $::env(INTEGRATION_PORTS)
 set result  $::env(INTEGRATION_RESULT)
+set conditions [split $::env(INTEGRATION_CONDITIONS) ";"]
 integration::require_file $sdc "constraints"
 integration::require_file $ports "port list"
 
@@ -65,7 +69,7 @@ if {$side eq "block"} {
 }
 
 # ============================================================================
-# Port slacks
+# Port slacks under each condition
 # ============================================================================
 
 set handle [open $ports]
@@ -77,22 +81,34 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-set worst_setup [sta::worst_slack_cmd max]
-set worst_hold  [sta::worst_slack_cmd min]
-
+set data_inputs [all_inputs -no_clocks]
 set output [open $result w]
-puts $output "port,slack_max,slack_min"
-foreach name $names {
-    set port [get_ports -quiet $name]
-    if {[llength $port] != 1} {
-        puts $output "$name,missing,missing"
-        continue
+puts $output "condition,port,slack_max,slack_min"
+foreach condition $conditions {
+    lassign $condition label transition load
+    if {$transition ne "-"} {
+        set_input_transition $transition $data_inputs
     }
-    puts $output "$name,[get_property $port slack_max],[get_property $port slack_min]"
+    if {$load ne "-"} {
+        set_load $load [all_outputs]
+        # A load set after the SPEF is timed only once the SPEF is read again
+        if {$side eq "block"} {
+            read_spef $spef
+        }
+    }
+    set worst_setup [sta::worst_slack_cmd max]
+    set worst_hold  [sta::worst_slack_cmd min]
+    foreach name $names {
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1} {
+            puts $output "$label,$name,missing,missing"
+            continue
+        }
+        puts $output "$label,$name,[get_property $port slack_max],[get_property $port slack_min]"
+    }
+    puts "integration_timing: $side $corner $label ports [llength $names] worst setup [sta::format_time $worst_setup 2] worst hold [sta::format_time $worst_hold 2]"
 }
 close $output
-
-puts "integration_timing: $side $corner ports [llength $names] worst setup [sta::format_time $worst_setup 2] worst hold [sta::format_time $worst_hold 2]"
 
 if {$side eq "block"} {
     foreach clock {clk pclk} {

@@ -13,13 +13,14 @@ PIN = re.compile(r'^(\s*)pin\("([^"]+)"\)\s*\{\s*$')
 TIMING = re.compile(r'^\s*timing\(\)\s*\{\s*$')
 RELATED = re.compile(r'^\s*related_pin\s*:\s*"([^"]+)"\s*;\s*$')
 TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)\s*;\s*$')
-CONSTRAINT = re.compile(r'^\s*(rise|fall)_constraint\(scalar\)\s*\{\s*$')
+CONSTRAINT = re.compile(r'^(\s*)(rise|fall)_constraint\((\w+)\)\s*\{\s*$')
 DELAY = re.compile(r'^\s*cell_(rise|fall)\((\w+)\)\s*\{\s*$')
 VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);\s*)$')
 DIRECTION = re.compile(r'^\s*direction\s*:\s*(\w+)\s*;\s*$')
 VOLTAGE = re.compile(r'^\s*nom_voltage\s*:\s*([0-9.eE+-]+)\s*;\s*$')
 
 CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
+TEMPLATE = "kou_data_transition"
 SUPPLIES = {"VDD": "primary_power", "VSS": "primary_ground"}
 
 
@@ -59,7 +60,38 @@ def read_table(path, key_fields, value_field):
     return table
 
 
-def patch(lines, margins, arrivals, use_min):
+# Check margins by data pin transition: {(port, edge, check): [margin, ...]}
+# over one list of transitions that every check shares
+def read_margins(path):
+    tables = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            key = (row["port"], row["transition"], row["check"])
+            try:
+                slew, margin = float(row["slew"]), float(row["margin"])
+            except (KeyError, TypeError, ValueError):
+                fail("%s: unparsed row %r" % (path, row))
+            tables.setdefault(key, []).append((slew, margin))
+    if not tables:
+        fail("%s: no margins" % path)
+    slews = None
+    for key, points in tables.items():
+        points.sort()
+        these = [slew for slew, _ in points]
+        if len(set(these)) != len(these):
+            fail("%s: %s measured twice at one transition" % (path, " ".join(key)))
+        if slews is None:
+            slews = these
+        elif these != slews:
+            fail("%s: %s measured at transitions %s, others at %s" % (path, " ".join(key), these, slews))
+    return slews, {key: [margin for _, margin in points] for key, points in tables.items()}
+
+
+def joined(values):
+    return ", ".join("%.5f" % value for value in values)
+
+
+def patch(lines, slews, margins, arrivals, use_min):
     out = []
     pin = None
     direction = None
@@ -116,8 +148,9 @@ def patch(lines, margins, arrivals, use_min):
                 key = (pin, transition, check)
                 if key in margins and transition not in written:
                     used.add(key)
-                    out.append('%s  %s_constraint(scalar) {\n' % (timing_indent, transition))
-                    out.append('%s    values("%.5f");\n' % (timing_indent, margins[key]))
+                    out.append('%s  %s_constraint(%s) {\n' % (timing_indent, transition, TEMPLATE))
+                    out.append('%s    index_1("%s");\n' % (timing_indent, joined(slews)))
+                    out.append('%s    values("%s");\n' % (timing_indent, joined(margins[key])))
                     out.append("%s  }\n" % timing_indent)
                     changed["added"] += 1
             timing_type = None
@@ -127,7 +160,15 @@ def patch(lines, margins, arrivals, use_min):
         match = TYPE.match(line)
         if match:
             timing_type = match.group(1)
-        match = CONSTRAINT.match(line) or DELAY.match(line)
+        match = CONSTRAINT.match(line)
+        if match:
+            edge = match.group(2)
+            if timing_type in CHECKS and direction == "input":
+                if match.group(3) != "scalar":
+                    fail("%s %s check is a %s table, not the scalar that write_timing_model writes"
+                         % (pin, timing_type, match.group(3)))
+                line = "%s%s_constraint(%s) {\n" % (match.group(1), edge, TEMPLATE)
+        match = DELAY.match(line)
         if match:
             edge = match.group(1)
 
@@ -141,7 +182,9 @@ def patch(lines, margins, arrivals, use_min):
                 else:
                     used.add(key)
                     written.add(edge)
-                    line = "%s%.5f%s" % (match.group(1), margins[key], match.group(3))
+                    indent = match.group(1)[:len(match.group(1)) - len(match.group(1).lstrip())]
+                    out.append('%sindex_1("%s");\n' % (indent, joined(slews)))
+                    line = "%s%s%s" % (match.group(1), joined(margins[key]), match.group(3))
                     changed[check] += 1
             elif timing_type == "rising_edge" and direction == "output" and use_min:
                 longest = arrivals.get((pin, edge, "max"))
@@ -166,9 +209,15 @@ def patch(lines, margins, arrivals, use_min):
     if voltage is None:
         fail("no nom_voltage in the model")
 
-    # Supply voltages after the library's units
+    # Supply voltages and the check template after the library's units
     text = "".join(out)
     maps = "  voltage_map(VDD, %.2f);\n  voltage_map(VSS, 0.00);\n" % voltage
+    maps += ("  /* Input checks are tables of the data pin's transition. Each clock pin\n"
+             "     drives the block's own clock tree, whose first buffer sets the\n"
+             "     transition at every register, so the checks have no index of the\n"
+             "     clock pin's transition. */\n")
+    maps += "  lu_table_template(%s) {\n    variable_1 : constrained_pin_transition;\n" % TEMPLATE
+    maps += '    index_1("%s");\n  }\n' % joined(slews)
     text, count = re.subn(r'(\n\s*nom_voltage\s*:[^\n]*\n)', lambda found: found.group(1) + maps, text, count=1)
     if count != 1:
         fail("could not place the voltage maps")
@@ -203,13 +252,13 @@ def main():
         print("model_patch: %d clocked inputs" % len(clocks))
         return
 
-    margins = read_table(options.margins, ("port", "transition", "check"), "margin")
+    slews, margins = read_margins(options.margins)
     arrivals = read_table(options.arrivals, ("port", "transition", "path_delay"), "arrival")
-    text, changed = patch(lines, margins, arrivals, options.shortest_outputs)
+    text, changed = patch(lines, slews, margins, arrivals, options.shortest_outputs)
     with open(options.output, "w") as handle:
         handle.write(text)
-    print("model_patch: %d setup and %d hold values, %d checks added, %d output tables, %d supply pins" %
-          (changed["setup"], changed["hold"], changed["added"], changed["output"], changed["supply"]))
+    print("model_patch: %d setup and %d hold tables over %d transitions, %d checks added, %d output tables, %d supply pins" %
+          (changed["setup"], changed["hold"], len(slews), changed["added"], changed["output"], changed["supply"]))
 
 
 if __name__ == "__main__":
