@@ -37,7 +37,7 @@ LIBRARY     := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/sumb
 SDC         := constraints/sumbel_kou.sdc
 STAMP       := scripts/stage_stamp.sh
 
-.PHONY: preflight reserved-drc static-drop top-read clock-tree-picture handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
+.PHONY: port-paths preflight reserved-drc static-drop top-read clock-tree-picture handoff worst-paths clock-report hold-census cell-units all synth rules floorplan place cts route final views eco ci-flow rules-check test prove ci scan-shift check-faults signoff picture clean FORCE
 
 all: views
 
@@ -404,6 +404,18 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	    $(OPENROAD) -log $(LOGS)/picture.log scripts/layout_picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD_DIR)/$(PICTURE_STAGE)_boxes.txt \
 	    -rd png_file=runs/layout_$(PICTURE_STAGE).png
+
+# Port paths of the finished database as the flow's repair stages read them,
+# beside the records of a sign-off run on the same database
+PORT_PATHS_SIGNOFF ?= build/signoff/$(BLOCK)/timing
+PORT_PATHS_OUT     ?= build/port_paths
+
+port-paths: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(PORT_PATHS_OUT)
+	env PORT_PATHS_DB=$(BUILD_DIR)/6_final.odb PORT_PATHS_SPEF=$(BUILD_DIR)/6_final.spef PORT_PATHS_SESSION=stage \
+	    PORT_PATHS_OUT=$(PORT_PATHS_OUT)/flow.tsv $(OPENROAD) -log $(PORT_PATHS_OUT)/flow.log scripts/port_paths.tcl
+	python3 scripts/port_paths.py --flow $(PORT_PATHS_OUT)/flow.tsv --signoff $(PORT_PATHS_SIGNOFF) \
+	    > $(PORT_PATHS_OUT)/port_paths.txt; status=$$?; cat $(PORT_PATHS_OUT)/port_paths.txt; exit $$status
 
 # The package read as a chip top level reads it: four blocks on LEF and
 # Liberty only, pins, arcs, model accuracy and a route over the blocks

@@ -148,6 +148,7 @@ The make targets are given in the following table.
 | `make clock-report`, `hold-census`, `worst-paths` | SRAM clock arrival against the registers' mean, register spread and clock slew at TT, SS and FF, failing when an SRAM clock at SS is off its target of 100 +/- 20 ps; hold cells by path class; the five worst paths of each sign-off timing report |
 | `make cell-units` | the synthesis with the top-level units kept, counted by unit |
 | `make check-faults` | every own check on inputs broken on purpose |
+| `make port-paths` | every port path of the finished database as the flow's repair stages read it, beside the sign-off run's records, failing when one of the 20 worst of a check differs by more than 1 ps |
 | `make picture` | the layout picture of a stage |
 | `make handoff` | the hand-off package in build/handoff, with its manifest and the rule check of the package |
 | `make top-read` | the package read at a top level of four blocks: link, pins, arcs, model accuracy, route over the blocks |
