@@ -558,6 +558,15 @@ sorted output    ``m_sorted_*``               500 ps        715 ps
 APB              ``p*`` (APB ports)           4.0 ns        5.965 ns
 ================ ============================ ============= ==============
 
+The delays count from the clock pin of the register whose clock arrives nearest
+the registers' mean arrival, found at each corner on the extracted layout, so that a
+port's budget follows the block's own insertion delay. The sign-off finds that
+register in its own session for each corner. The flow's stages on the routed layout
+time SS and FF each in a mode of its own and take the same register for each, so
+their repair reads every port path as the sign-off does. The stages before routing
+take one register for both corners, the one nearest each corner's own (run record
+r24a Trial: Port Paths Timed Alike in Flow and Sign-off).
+
 Every output port that switches comes from a register at the edge, behind at most
 the reset AND of section 9.2. Every input is driven by ``BUFx2_ASAP7_75t_L`` and
 every output sees 5 fF. ``clk`` and ``pclk`` are driven by ``BUFx4_ASAP7_75t_L``.

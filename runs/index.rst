@@ -77,6 +77,7 @@ r22j  7d5a084           8      clock route      +23.7 (grt) 0            +10.0 (
 r23   7d5a084           8      sign-off         +13.6       0            +10.0 (FF)   0          0      12,887
 r23a  7d5a084           8      ECO round        +20.8       0            +10.0 (FF)   0          n/a    not kept
 r23b  7d5a084           8      sign-off, part   +22.4       0            -0.03 (SS)   0          0      12,838
+r24a  7d5a084           8      sign-off, part   +20.2       0            +9.8 (FF)    0          0      12,839
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -171,6 +172,10 @@ stage's data rounds and threshold round on r23's ``5_eco_1b`` database with a
 setup margin of 20 ps in place of 10, and trial r23b the ECO and finishing stages of
 3f01186 on trial r22j's routed database with ``signoff run --only
 slack,power,clocks`` after them (runs/r23_build_of_record.rst, section 7).
+Trial r24a runs the ECO and finishing stages of 37f6e31, whose repair stages read
+the port paths as the sign-off does, on trial r22j's routed database, with the
+same three sign-off groups after them (run record r24a Trial: Port Paths Timed
+Alike in Flow and Sign-off).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -212,5 +217,6 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r21_build_of_record
    r22_clock_trials
    r23_build_of_record
+   r24a_port_paths
    throughput
    own_check_faults
