@@ -14,14 +14,16 @@ set package $::env(HANDOFF_DIR)
 # Constraints of one mode, as sign-off reads them
 # ============================================================================
 
+# The written SDC names the port budgets' reference register, which is
+# chosen on the clock arrivals in force, so the views' extraction is read
+# first. Up to release 1.5's first package it was not, and the package's
+# SDC named a register chosen on arrivals without wires.
 if {$step eq "sdc"} {
     set mode $::env(HANDOFF_MODE)
     stage::open_database 6_final.odb [list $settings(setup_corner)]
     set ::clock_tree_built 1
-    set ::sdc_mode      $mode
-    set ::sdc_scan_free 0
-    set ::sdc_drivers   1
-    source $settings(sdc)
+    set spef [stage::path views/$settings(name).spef]
+    stage::constrain_after [list stage::read_parasitics $spef] 1 0 $mode
     write_sdc -no_timestamp [file join $package $settings(name)_$mode.sdc]
     exit
 }
