@@ -12,16 +12,16 @@ function, timing budget, floorplan and manufacturability rules are given in the
 Sumbel-KOU Specification, and its ports and registers in the Sumbel-KOU Interface.
 These notes give what the chip's top level receives and what it must provide.
 
-Every layout and timing figure below comes from run r23, the build of record of
-release 1.4, unless another run is named. Run r23 is ``make signoff`` on a clean
-checkout of commit 9c445af with its own empty build folder, at 8 threads, and it ran
-in one go. Its whole layout therefore comes from one commit and one build. Since
+Every layout and timing figure below comes from run r24, the build of record of
+release 1.5, unless another run is named. Run r24 is ``make signoff`` on a clean
+checkout of commit 37f6e31 with its own empty build folder, and it ran in one go.
+Its whole layout therefore comes from one commit and one build. Since
 release 1.1 the flow upsizes the clock gates and repairs clock slew on global-route
 parasitics before the clock route. Since release 1.3 the clock stage chooses the
 SRAM clock taps against the mean arrival of all registers under ``clk``, gated and
 ungated, and the slew repair clones a clock gate that is already at its largest
-size. Release 1.4 changes the flow of release 1.3 (run r21, commit 9ad1f1a) as
-follows:
+size. Release 1.4 (run r23, commit 9c445af) changed the flow of release 1.3 (run
+r21, commit 9ad1f1a) as follows:
 
 * The clock gates are balanced with the ungated registers by tap chains on their
   own tree.
@@ -33,27 +33,36 @@ follows:
   own.
 * Hold repair keeps the setup margin of each stage.
 
-In run r23 the clock rounds of the ECO stage split one gated leaf net. The run is
-recorded in the run record r23 Build of Record.
+Release 1.5 changes the flow of release 1.4 as follows:
 
-The sign-off command passes run r23. ``signoff run`` ended SIGNOFF PASS with 28
+* The leaf buffers of the ungated clock tree are ``BUFx8_ASAP7_75t_L``.
+* The data rounds of the ECO stage repair setup to a margin of 20 ps.
+* Each stage sources the constraints after its parasitics, and the stages on the
+  routed layout time SS and FF each in a mode of its own, so the flow reads every
+  port path as the sign-off does.
+
+In run r24 the clock rounds of the ECO stage split no clock net, where in run r23
+they split one gated leaf net. The run is recorded in the run record r24 Build of
+Record.
+
+The sign-off command passes run r24. ``signoff run`` ended SIGNOFF PASS with 28
 checks passed, and the checks frozen, antenna, rebuilt, levels, faults and record
 did not apply. ``signoff run --release`` on the same finished build ended SIGNOFF
 PASS with 29 checks passed, the record check among them. The worst setup slack at SS
-is +13.6 ps in func mode and +60.5 ps in shift mode, the worst hold slack is +10.0 ps
-at FF, +14.1 ps at SS and +16.9 ps at TT, and the data slew, clock slew and port skew
-limits are met (sections 6 and 8).
+is +24.5 ps in func mode (run r23: +13.6 ps) and +69.0 ps in shift mode, the worst
+hold slack is +10.0 ps at FF, +16.1 ps at SS and +15.4 ps at TT, and the data slew,
+clock slew and port skew limits are met (sections 6 and 8).
 
 The block is nevertheless not signed off as a whole. The rule check of the
-requirements still fails the clock layer rule on run r23, with 90 clock wire pieces
-below M6 on 41 of the 353 clock nets above the leaf level (section 7.3, r21: 159 on
-46 of 328), and that rule stays pending with thirteen methods recorded. The clock
-report passes on run r23, with all eight SRAM clocks 85.8 to 105.4 ps ahead of the
-registers' mean at SS, where on run r21 the two macros of bank B arrived less than
-80 ps ahead (section 6). With a chip wire on every reserved track, the kit's deck
-adds no marker to the layout of r23 (section 7.4), and the package of r23 reads at a
-top level of four blocks with all five parts passing (section 2). Section 12 lists
-what is open.
+requirements still fails the clock layer rule on run r24, with 78 clock wire pieces
+below M6 on 40 of the 313 clock nets above the leaf level (section 7.3, r23: 90 on
+41 of 353, r21: 159 on 46 of 328), and that rule stays pending with thirteen methods
+recorded. The clock report passes on run r24, with all eight SRAM clocks 92.7 to
+107.3 ps ahead of the registers' mean at SS (r23: 85.8 to 105.4 ps), where on run
+r21 the two macros of bank B arrived less than 80 ps ahead (section 6). With a chip
+wire on every reserved track, the kit's deck adds no marker to the layout of r24
+(section 7.4). The read of run r24's package at a top level of four blocks is given
+in section 2, and section 12 lists what is open.
 
 The run-dependent tables are printed for any build folder by
 ``integration_figures.py`` (section 13), so they can be refreshed from a later run.
@@ -96,10 +105,15 @@ itself.
 
 The SDC files carry the block's own constraints. Their input and output delays are
 given against a reference pin inside the block, the clock pin of the register
-nearest the mean clock arrival (section 8). In the func constraints of run r23 this
-is ``u_merge.leaf[6].u_leaf.slot[2].entry[10]$_DFF_P_/CLK`` for ``clk`` and
-``prdata[10]$_SDFFE_PN0P_/CLK`` for ``pclk``, and the shift constraints take
-``u_apb.snapshot_host_puts[7]$_DFFE_PP_/CLK`` for ``clk``.
+nearest the mean clock arrival (section 8). In the func constraints of run r24 this
+is ``u_suffix_cmp.win_sfx_req_word[77]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_apb.copy_ties[31]$_SDFFE_PN0P_/CLK`` for ``pclk``, the registers that the
+sign-off takes at SS. The package's shift constraints take
+``u_window.skid_suffix[7]$_DFF_P_/CLK`` for ``clk``. With the kit's Liberty, the
+conditional clock arcs of the clock gates leave the gated registers without a clock
+in shift mode in an OpenSTA session, so the mean is taken over the ungated registers
+only. The sign-off reads the clock gates without those conditions and takes
+``u_suffix_cmp.win_sfx_req_word[77]`` in shift mode too (section 12).
 
 The abstract is written by OpenROAD from the real shapes and then reduced by
 ``scripts/abstract_compact.py``. Below M6 the shapes become one cover of the die on
@@ -118,8 +132,13 @@ the constraints' derates aside and gives each clocked output its longest path.
 ``scripts/model_patch.py`` therefore corrects each model in the same session from
 the block's own timing, as follows.
 
-* Every setup and hold value of an input is the block's margin with its derates in
-  force (5% on cells and nets, 10% on the macros).
+* Every setup and hold check of an input is a table over the data pin's transition
+  at 5, 10, 20, 40, 80, 160 and 320 ps, from a strong buffer's edge to the kit's
+  ``max_transition``, and each value is the block's margin at that transition with
+  its derates in force (5% on cells and nets, 10% on the macros). The clock pins
+  drive the block's own clock tree, whose first buffer sets the transition at every
+  register, so the tables have no index of the clock pin's transition, and the
+  model says so in a comment beside its template.
 * The reset inputs keep their whole data delay to the synchronizers, because both
   the block and the top bound them by ``set_max_delay -ignore_clock_latency``.
 * In the FF model each clocked output takes its shortest path, so that hold at FF
@@ -127,44 +146,72 @@ the block's own timing, as follows.
 * ``VDD`` and ``VSS`` are supply pins (``pg_pin``), not signal inputs.
 
 The top should therefore time setup with the SS model and hold with the FF model.
-The check values are scalars measured with ideal input transitions, so they do not
-follow the transition of the top's driver, and the block's own sign-off, which
-drives every input with ``BUFx2_ASAP7_75t_L``, is the reference for a slow driver.
-The output arcs are tables of load.
+The output arcs are tables of load. The models leave out the clock pins' own
+transition (above), and timing through the SRAMs rests on their typical-only views.
 
-The views of the package were written by the views stage of run r23 from its
-finished database. The package was built by ``make handoff HANDOFF_RUN=r23`` in run
-r23's own checkout of commit 9c445af, where make found the views up to date. It took
-130 s. Its manifest gives the commit as 9c445af and the run as r23, and the files it
-lists are those of r23's views, the compact abstract and the corrected models
-included. ``make handoff`` ended with an error only because the package's rule check
-fails the clock layer rule with 90 pieces (section 7.3, r21: 159). The same check
-finds 0 reserved tracks blocked in the 62,786 M6 and M7 shapes of the package's
-abstract. Sections 3 to 10 take their figures from the run's build folder,
-which holds the views that the package copies.
+The first package of run r24 was built by ``make handoff HANDOFF_RUN=r24`` of commit
+37988bc, in a checkout of its own whose build folder takes run r24's stage files by
+links, together with their stage stamps. Make therefore found every stage up to the
+finished database current and wrote the views again from run r24's finished database
+with the timing models of commit c267ed1. The views step and the two model sessions
+took about 14 minutes, and the handoff itself 110 s after them. That package named
+``u_emitter.base_copy[2]`` as the reference register of ``clk`` in its mode
+constraints, a register chosen on clock arrivals without wires. The package was
+therefore built again by ``make handoff HANDOFF_RUN=r24`` of commit 2e5f945, which
+reads the views' extraction before it sources the constraints, in the same checkout
+with the views current. The two packages differ only in their func and shift SDC
+files. The manifest gives the run as r24 and the commit as 2e5f945. ``make handoff``
+ended with an error only because the package's rule check fails the clock layer rule
+with 78 pieces (section 7.3, r23: 90, r21: 159). The same check finds 0 reserved
+tracks blocked in the 62,590 M6 and M7 shapes of the package's abstract (r23:
+62,786). Sections 3 to 10 take their figures from the build of run r24.
 
-The package of run r23 was read as a chip top level reads it, by ``make top-read``
-on a card of four blocks, in run r23's own checkout of commit 9c445af at 2 threads.
-The read took 3,881 s and passed all five parts, with the card route described in
-section 7.4. Its results are given in the following table.
+The first package of run r24 was read as a chip top level reads it, by ``make
+top-read`` of commit 37988bc on a card of four blocks at 4 threads, with the card
+route described in section 7.4. The read takes the block's constraints from the
+repository and not from the package, so it holds for the second package too. It
+passed all five parts in 2,050 s. Its results are given in the following table.
 
 ==== ============================================ ====== =====================================
-Part Check                                        Result Figures (run r23)
+Part Check                                        Result Figures (run r24)
 ==== ============================================ ====== =====================================
 1    card of four blocks links on LEF and Liberty pass   4 of 4 instances linked
 2    pins and directions against the netlist      pass   ``VDD`` and ``VSS`` are ``pg_pin``
 3    timing arcs of every port                    pass   652 ports with arcs, 20 without as
                                                          expected
-4    model accuracy against the routed block      pass   0 of 650 port checks outside 10 ps,
-                                                         worst 0.52 ps
+4    model accuracy against the routed block      pass   0 of 650 port checks outside 10 ps
+                                                         at each of four port conditions,
+                                                         worst 4.03 ps
 5    card floorplan and route over the blocks     pass   32 of 32 feedthroughs straight, 0
                                                          router violations, 0 in the checker's
                                                          read-back (section 7.4)
 ==== ============================================ ====== =====================================
 
-Part 4 compares each port's slack in the models with that of the routed block and its
-extraction, setup at SS and hold at FF, so the corrected models of run r23 match the
-block's own port timing to within 1 ps.
+Part 4 times the models and the routed block with its extraction, setup at SS and
+hold at FF, under four port conditions: the constraints' own (no input driver and
+their 5 fF load), where the margins were measured, and three that no margin was
+measured at, with every data input driven by a transition of 12, 70 and 250 ps and
+every output loaded with 2, 12 and 40 fF. The transitions lie between the index
+points of the check tables. Its figures on run r24 are given in the following table,
+with the worst difference of model against block (positive where the model is
+optimistic).
+
+================================ ============ ============ ============ ===========
+Condition                        Setup worst  Hold worst   Outside 10   Port
+                                 (ps)         (ps)         ps
+================================ ============ ============ ============ ===========
+constraints' own                 +0.53        -0.48        0 of 1,300   prdata[21]
+12 ps inputs, 2 fF outputs       +0.25        -0.23        0 of 1,300   prdata[21]
+70 ps inputs, 12 fF outputs      +1.10        -0.90        0 of 1,300   prdata[21]
+250 ps inputs, 40 fF outputs     +4.03        -3.59        0 of 1,300   scan_out[14]
+================================ ============ ============ ============ ===========
+
+The worst differences fall on clocked outputs at the heaviest load. Release 1.4's
+scalar models, read against run r23's block under the same four conditions with
+this part, missed the tolerance on 1,274 port checks, by up to 65.0 ps at 250 ps,
+and ``scripts/integration_fault.py --fault table``, which moves the SS model's
+setup tables of ``m_sorted_tready`` by 25 ps, makes part 4 fail and name that port
+on run r24's package.
 
 3 Outline and Pins
 ==================
@@ -172,7 +219,7 @@ block's own port timing to within 1 ps.
 3.1 Outline
 -----------
 
-The block is a rectangle of 247.296 um by 176.640 um (run r23, 43,682.4 um2), with
+The block is a rectangle of 247.296 um by 176.640 um (run r24, 43,682.4 um2), with
 its origin at the lower left corner. The core runs from 2.160 to 245.052 um in x and
 from 2.160 to 174.420 um in y. The sides are whole multiples of the reserved-track
 pitch of 0.256 um (section 7).
@@ -185,7 +232,7 @@ clock, reset and scan pins on the north edge. The south edge, along the macro ro
 has no pins. Every signal pin is a rectangle 0.240 um deep from the die edge, 0.024 um
 wide on M4 and M5 and 0.032 um wide on M7. The pins lie on the tracks of their layer,
 and the M7 pins keep one free track to each reserved track. The pin positions of run
-r23 are given in the following table, as y on the west and east edges and as x on the
+r24 are given in the following table, as y on the west and east edges and as x on the
 north edge, measured at the pin centre.
 
 ====================== ===================== ===== ===== ==== =================== ==========
@@ -223,13 +270,13 @@ scan                   ``scan_out``          north M5    16   154.572 to 242.412
 Bus bits are in ascending order along the edge, bit 0 lowest in y or in x. The pitch
 is the median step within the bus, and single steps can differ by one track where a
 track is skipped. The west edge holds 260 pins, the east edge 293 and the north edge
-119 (run r23). The scan pins of each chain are listed in section 10.
+119 (run r24). The scan pins of each chain are listed in section 10.
 
 4 Macros
 ========
 
 The eight SRAM macros stand in one row along the south edge, with a 2 um placement
-halo. Their placement in run r23 is given in the following table, with the DEF
+halo. Their placement in run r24 is given in the following table, with the DEF
 orientation (FN is mirrored in x, FS mirrored in y). Macros of a pair face a shared
 pin channel. All eight are FIXED.
 
@@ -256,7 +303,7 @@ derate each way to their cell delays.
 --------------------------
 
 The block's supply pins are its VDD and VSS straps on M9, which run the height of the
-core. The top-level grid connects to them. The straps of run r23 are given in the
+core. The top-level grid connects to them. The straps of run r24 are given in the
 following table.
 
 ===== ===== ====== ========== ========== ====================== ================
@@ -295,30 +342,31 @@ rail exceeds 2% of 0.63 V, and also when an input is missing, more than 1% of th
 pins take no workload activity, the macros differ from the table or the analysis
 does not complete. ``STATIC_DROP_ACTIVITY`` names another activity file.
 
-On run r23 the check passed on both rails. The cells took 18.49 mW from OpenSTA at
-SS, and the macros 8.20 mW at full load in place of the 18.29 mW of their Liberty
-views, 26.69 mW in all. The results are given in the following table, with the
-worst terminal of each rail.
+On run r24 the check passed on both rails. The cells took 17.40 mW from OpenSTA at
+SS (run r23: 18.49 mW) and the macros 8.20 mW at full load, 25.60 mW in all. The
+full-load figure replaces the power of the macros' Liberty views, which was 18.29 mW
+on run r23. The drop of each rail on run r24 is given in the following table (run
+r23: 3.87 mV on VDD and 3.70 mV on VSS).
 
-===== ========== ======= ======================================================
-Net   Drop (mV)  Drop    Worst point
-===== ========== ======= ======================================================
-VDD   3.87       0.613%  ``clkbuf_sram_u_meta_ram1_u_macro`` (197.802, 44.550)
-VSS   3.70       0.587%  ``clkbuf_sram_u_bank_b_ram0_u_macro`` (182.682, 85.860)
-===== ========== ======= ======================================================
+===== ========== =======
+Net   Drop (mV)  Drop
+===== ========== =======
+VDD   3.87       0.613%
+VSS   2.98       0.473%
+===== ========== =======
 
 The sign-off also analyses the static drop, with ideal supplies on the 12 M9 pin
-shapes of each net, at 0.7 V and with the power of the workload test at TT (48.5 mW
-in all, run r23). The sign-off's figure ``macro_power_mw`` puts 27.1 mW of it in the
-macros, which is the 18.9 mW of the eight macro instances in the power report's
-instance table plus the 8.2 mW that the sign-off limits add for them
-(``power.macro_mw``). The results of run r23 are given in the following table.
+shapes of each net, at 0.7 V and with the power of the workload test at TT (47.1 mW
+in all on run r24, r23: 48.5 mW). The sign-off's figure ``macro_power_mw`` puts
+27.1 mW of it in the macros, which is the 18.9 mW of the eight macro instances in the
+power report's instance table plus the 8.2 mW that the sign-off limits add for them
+(``power.macro_mw``). The results of run r24 are given in the following table.
 
 ===== ========== ======= ======================================================
 Net   Drop (mV)  Drop    Worst point
 ===== ========== ======= ======================================================
 VDD   4.27       0.610%  ``clkbuf_sram_u_meta_ram1_u_macro`` (197.802, 44.55)
-VSS   4.17       0.595%  ``clkbuf_sram_u_bank_b_ram0_u_macro`` (182.682, 85.86)
+VSS   3.36       0.480%  ``clkbuf_sram_u_bank_b_ram0_u_macro`` (182.682, 85.86)
 ===== ========== ======= ======================================================
 
 Note that the macros' typical power view alone gives them more power on the workload
@@ -330,11 +378,11 @@ the typical view and are estimates.
 
 ``clk`` (1.25 ns) and ``pclk`` (10 ns) are independent clocks and need no phase
 relation. Both enter on M7 at the middle of the north edge. Their trees are built
-inside the block to a clock transition of 60 ps at TT. In run r23 the worst register
-clock transition at TT is 43.0 ps, and none of the 19,501 register clock pins exceeds
-60 ps.
+inside the block to a clock transition of 60 ps at TT. In run r24 the worst register
+clock transition at TT is 46.7 ps (run r23: 43.0 ps), and none of the 19,501 register
+clock pins exceeds 60 ps.
 
-The clock insertion delay of run r23 from each clock pin to the register clock pins
+The clock insertion delay of run r24 from each clock pin to the register clock pins
 is given in the following table, from ``make clock-report`` (scripts/clock_report.tcl)
 on the finished database and its extraction, in func mode with the constraints'
 driving cells and derates (late arrival, 5% late derate).
@@ -342,65 +390,70 @@ driving cells and derates (late arrival, 5% late derate).
 ====== ======== ========== ========= ========= ========= ===========
 Corner Clock    Registers  Min (ps)  Mean (ps) Max (ps)  Spread (ps)
 ====== ======== ========== ========= ========= ========= ===========
-SS     ``clk``  19,233     261.6     289.3     330.1     68.5
-TT     ``clk``  19,233     194.7     218.0     257.2     62.5
-FF     ``clk``  19,233     156.7     177.7     216.1     59.4
-SS     ``pclk`` 268        129.2     133.0     140.3     11.1
-TT     ``pclk`` 268        96.5      100.6     106.6     10.1
-FF     ``pclk`` 268        77.5      81.9      87.3      9.8
+SS     ``clk``  19,233     260.5     288.4     322.7     62.2
+TT     ``clk``  19,233     194.3     216.9     241.7     47.4
+FF     ``clk``  19,233     157.4     176.3     201.4     44.0
+SS     ``pclk`` 268        126.4     133.7     139.5     13.1
+TT     ``pclk`` 268        95.1      100.4     105.0     9.9
+FF     ``pclk`` 268        77.5      81.4      85.4      7.9
 ====== ======== ========== ========= ========= ========= ===========
 
 The same figures without derates, from a session of ``integration_latency.tcl`` on
-the same database of run r23, are given in the following table. The top's clock
+the same database of run r24, are given in the following table. The top's clock
 tree should be balanced against the mean register arrival, because the port budgets
 are measured from it (section 8).
 
 ====== ======== ========= ========= =========
 Corner Clock    Min (ps)  Mean (ps) Max (ps)
 ====== ======== ========= ========= =========
-SS     ``clk``  236.9     275.5     314.4
-TT     ``clk``  177.4     207.6     244.9
-FF     ``clk``  143.3     169.2     205.8
-SS     ``pclk`` 117.5     126.7     133.6
-TT     ``pclk`` 88.1      95.8      101.5
-FF     ``pclk`` 71.1      78.0      83.2
+SS     ``clk``  235.0     274.6     307.3
+TT     ``clk``  176.2     206.6     230.2
+FF     ``clk``  142.9     167.9     191.8
+SS     ``pclk`` 115.4     127.4     132.9
+TT     ``pclk`` 86.8      95.6      100.0
+FF     ``pclk`` 70.8      77.5      81.3
 ====== ======== ========= ========= =========
 
 In the first table all three figures are late arrivals. In the second, Min is the
 earliest early arrival and Mean and Max are taken over the late arrivals. The SRAM
 clock pins are sinks of the same tree and arrive ahead of the registers, against a
 target of 100 ps ahead of the registers' mean at SS with a tolerance of 20 ps.
-In run r23 the eight macros arrive 85.8 to 105.4 ps ahead at SS, all within the
-tolerance, so ``make clock-report`` passes on run r23 (run r21: 76.6 to 103.2 ps, with
-``u_bank_b_ram0`` and ``u_bank_b_ram1`` outside the tolerance). The clock stage chooses
-the taps against the mean of all registers under ``clk``, gated and ungated, which is
-the mean that the report takes (Sumbel-KOU Specification, section 12). Once the clock
-gates were settled, it aimed the SRAM clocks again at 93 ps ahead of that mean, and on
-its estimate they were then 85.3 to 98.3 ps ahead. From that estimate to sign-off the
-eight macros moved by -7.1 to +13.7 ps against the mean. The two metadata macros are
-clocked through a branch of their own and arrive 105.4 and 102.1 ps ahead (run r21:
-95.2 and 92.2 ps). ``u_suffix_ram0`` was given a branch of its own when the SRAM clocks
-were aimed again. The arrivals of run r23, from the same report with the constraints'
-derates, are given in the following table.
+In run r24 the eight macros arrive 92.7 to 107.3 ps ahead at SS, all within the
+tolerance, so ``make clock-report`` passes on run r24 (run r23: 85.8 to 105.4 ps, run
+r21: 76.6 to 103.2 ps, with ``u_bank_b_ram0`` and ``u_bank_b_ram1`` outside the
+tolerance). The clock stage chooses the taps against the mean of all registers under
+``clk``, gated and ungated, which is the mean that the report takes (Sumbel-KOU
+Specification, section 12). In run r23, once the clock gates were settled, the stage
+aimed the SRAM clocks again at 93 ps ahead of that mean, and on its estimate they
+were then 85.3 to 98.3 ps ahead. From that estimate to sign-off the eight macros of
+run r23 moved by -7.1 to +13.7 ps against the mean. The two metadata macros are
+clocked through a branch of their own and arrive 107.3 ps (``u_meta_ram0``) and
+104.0 ps (``u_meta_ram1``) ahead at SS (run r23: 105.4 and 102.1 ps, run r21: 95.2
+and 92.2 ps). In run r23 ``u_suffix_ram0`` was given a branch of its own when the
+SRAM clocks were aimed again. The arrivals of run r24 at the SRAM clock pins, from
+the same report with the constraints' derates, are given in the following table.
+Each macro is ahead of the registers by the difference between its arrival and the
+register mean of ``clk`` at the same corner in the first table.
 
-========================= ============= ============= ============= =============
-Macro                     Arrival at SS Ahead at SS   Ahead at TT   Ahead at FF
-========================= ============= ============= ============= =============
-``u_suffix_ram0.u_macro`` 193.7 ps      95.5 ps       72.5 ps       59.9 ps
-``u_suffix_ram1.u_macro`` 203.4 ps      85.8 ps       60.4 ps       46.2 ps
-``u_bank_a_ram0.u_macro`` 195.3 ps      94.0 ps       68.5 ps       54.4 ps
-``u_bank_a_ram1.u_macro`` 195.5 ps      93.8 ps       68.1 ps       53.6 ps
-``u_bank_b_ram0.u_macro`` 186.3 ps      102.9 ps      76.5 ps       61.7 ps
-``u_bank_b_ram1.u_macro`` 186.3 ps      102.9 ps      76.5 ps       61.8 ps
-``u_meta_ram0.u_macro``   183.8 ps      105.4 ps      76.7 ps       60.4 ps
-``u_meta_ram1.u_macro``   187.2 ps      102.1 ps      73.0 ps       56.6 ps
-========================= ============= ============= ============= =============
+========================= ============= ============= =============
+Macro                     Arrival at SS Arrival at TT Arrival at FF
+========================= ============= ============= =============
+``u_suffix_ram0.u_macro`` 193.5 ps      145.2 ps      117.5 ps
+``u_suffix_ram1.u_macro`` 183.5 ps      136.7 ps      109.7 ps
+``u_bank_a_ram0.u_macro`` 193.7 ps      147.7 ps      121.6 ps
+``u_bank_a_ram1.u_macro`` 195.7 ps      149.5 ps      123.3 ps
+``u_bank_b_ram0.u_macro`` 187.0 ps      140.2 ps      114.2 ps
+``u_bank_b_ram1.u_macro`` 188.5 ps      141.6 ps      115.6 ps
+``u_meta_ram0.u_macro``   181.0 ps      139.9 ps      116.7 ps
+``u_meta_ram1.u_macro``   184.4 ps      143.5 ps      120.5 ps
+========================= ============= ============= =============
 
-Although the tap chains balance the clock gates against the ungated registers, on
-the finished database of run r23 the gated registers arrive 12.6 ps after the
-ungated ones at SS (mean 295.1 against 282.5 ps).
+The tap chains balance the clock gates against the ungated registers. On the
+finished database of run r24 the gated registers arrive 1.6 ps after the ungated
+ones at SS (mean 289.1 against 287.5 ps), where on run r23 they arrived 12.6 ps
+after.
 
-The Liberty views carry the clock tree path arcs of the following table (run r23,
+The Liberty views carry the clock tree path arcs of the following table (run r24,
 rise / fall). Each arc is the block's clock arrival without derates and without a
 driving cell on the clock pin, the maximum taken over the registers and the minimum
 over every sink, the SRAM macros included. A session on the database of run r13
@@ -412,10 +465,10 @@ accounts for the difference between them and the arcs.
 ====== ======== ====================== ======================
 Corner Clock    min_clock_tree_path    max_clock_tree_path
 ====== ======== ====================== ======================
-SS     ``clk``  139.0 / 148.7 ps       283.4 / 305.9 ps
-SS     ``pclk`` 91.8 / 100.4 ps        107.1 / 115.0 ps
-FF     ``clk``  94.3 / 97.4 ps         193.6 / 202.2 ps
-FF     ``pclk`` 60.7 / 62.7 ps         72.7 / 75.1 ps
+SS     ``clk``  136.3 / 146.5 ps       275.8 / 297.3 ps
+SS     ``pclk`` 92.4 / 100.7 ps        109.0 / 118.8 ps
+FF     ``clk``  89.4 / 91.9 ps         179.6 / 186.6 ps
+FF     ``pclk`` 61.3 / 62.9 ps         71.5 / 73.6 ps
 ====== ======== ====================== ======================
 
 A top level that times the block from its Liberty models adds the delay of its own
@@ -425,7 +478,7 @@ tree is balanced, is given only in the tables, and it includes the delay of
 ``BUFx4_ASAP7_75t_L``.
 
 The pin capacitance is 14.76 fF on ``clk`` and 11.71 fF on ``pclk`` at SS, and 15.67 fF
-and 12.17 fF at FF (Liberty views of run r23).
+and 12.17 fF at FF. These four figures are those of the Liberty views of run r23.
 
 7 Routing over the Block
 ========================
@@ -447,7 +500,7 @@ M7    vertical   x = 0.016 + 0.256n   0.064 um   0.032 um   966
 
 The positions count from the block origin. A top-level wire on a reserved track at
 the kit's width and spacing (0.032 um each) keeps clear of every block shape, and
-breaks no rule of the kit's LEF against them, and on run r23 the kit's KLayout deck
+breaks no rule of the kit's LEF against them, and on run r24 the kit's KLayout deck
 finds no added marker either (section 7.4). The abstract LEF shows the reserved
 tracks open and blocks the remaining M6 and M7 tracks with obstructions taken from
 the real shapes.
@@ -492,33 +545,34 @@ shapes on or within spacing of a reserved track, clock wires off M6 and M7 above
 leaf level, and reserved tracks blocked in the abstract. The requirement is zero of
 each.
 
-7.3 Result on Run r23
+7.3 Result on Run r24
 ---------------------
 
-The check of run r23 (``make rules-check`` on the finished database and its
+The check of run r24 (``make rules-check`` on the finished database and its
 abstract) printed:
 
 .. code-block:: text
 
    check_rules: padding             0 violations among 27500 padded cells
    check_rules: reserved track      0 shapes on or within spacing of a reserved M6 or M7 track
-   check_rules: clock layers       90 wires off M6/M7 on 41 nets, of 353 clock nets above the leaf level (353 routed)
-   check_rules: FAIL clock layers: 90 wires
-   check_rules: abstract LEF       0 reserved tracks blocked, in 62786 M6 and M7 shapes
+   check_rules: clock layers       78 wires off M6/M7 on 40 nets, of 313 clock nets above the leaf level (313 routed)
+   check_rules: FAIL clock layers: 78 wires
+   check_rules: abstract LEF       0 reserved tracks blocked, in 62590 M6 and M7 shapes
    check_rules: FAILED (1)
 
 The reserved tracks are clear in the layout and open in the abstract, and no cell
-lacks its padding. The clock layer rule fails, with 90 wire pieces on 41 of the 353
-clock nets above the leaf level, and 16.9, 15.4, 8.9 and 4.4 um of upper clock
-wiring on M5, M4, M3 and M2 (run r21: 159 pieces on 46 of 328 nets, run r20b: 74,
-run r17b: 311). All 90 pieces were left by the clock session of run r23. The clock
-rounds of the ECO stage split one gated leaf net (``clkbuf_gate_74_1_net``, at
-52.9 ps) and added no piece, whereas in run r21 they added 61 to the 98 that its
-clock session left. That rule concerns the block's clock routing and not the tracks
-that the chip uses. It stays pending with thirteen methods recorded, so the block is
-signed off by the sign-off command but not as a whole. The check in the package of
-run r23 reads the package's DEF and abstract and gives the same result, so ``make
-handoff`` ends with an error after writing the package.
+lacks its padding. The clock layer rule fails, with 78 wire pieces on 40 of the 313
+clock nets above the leaf level, of which 3 lie on M2, 7 on M3, 19 on M4 and 49 on
+M5 (run r23: 90 pieces on 41 of 353 nets, run r21: 159 on 46 of 328, run r20b: 74,
+run r17b: 311). All 78 pieces were left by the clock route of run r24. The clock
+rounds of the ECO stage split no clock net and added no piece. In run r23 they split
+one gated leaf net (``clkbuf_gate_74_1_net``, at 52.9 ps) and added no piece either,
+whereas in run r21 they added 61 to the 98 that its clock session left. That rule
+concerns the block's clock routing and not the tracks that the chip uses. It stays
+pending with thirteen methods recorded, so the block is signed off by the sign-off
+command but not as a whole. The check in the package of run r24 reads the package's
+DEF and abstract and gives the same result, so ``make handoff`` ends with an error
+after writing the package.
 
 7.4 Route over the Block at a Top Level
 ---------------------------------------
@@ -533,14 +587,15 @@ reserved-track nets itself should draw them on their tracks the same way. In the
 read of run r23's package, the card routed 60 nets with 0 router violations, 0
 unrouted nets, every feedthrough straight on its track, no M6 or M7 shape over a
 block off a reserved track, and 0 violations from the router's checker on the card
-read back from its database.
+read back from its database. The read of run r24's package is given in section 2.
 
 The kit's KLayout deck judges the real layout more strictly. ``make reserved-drc``
 runs its M6, M7, V6 and V7 sections on the block's GDS (the package's with
 ``RESERVED_FROM=handoff``) as it is and with a wire on every reserved track across
-the die. On the layout of run r23, with 690 wires on M6 and 966 on M7, the check
-passed and the wires add no marker. The block alone has one marker in these sections
-(``V7.M8.AUX.2``), which the wired layout repeats, and no ``M6.S.3`` marker.
+the die. On the layout of run r24, with 690 wires on M6 and 966 on M7, the check
+passed and the wires add no marker. On run r23 the block alone had one marker in
+these sections (``V7.M8.AUX.2``), which the wired layout repeated, and no ``M6.S.3``
+marker.
 
 On run r14 the wires added 12 ``M6.S.4`` markers (tip-to-tip spacing between M6 on
 adjacent tracks, 40 nm) at four places. At each place a power stack's M6 landing,
@@ -548,11 +603,11 @@ which lies at rail height off the track grid, was 40 to 46 nm across from a sign
 wire that ended less than 40 nm beyond the landing. The deck requires 40 nm between
 such ends up to 48 nm across, and the router's end-of-line rule covers 40 nm only.
 The route stage now blocks every M6 track at 40 to 48 nm from a landing, along the
-landing and 8 nm beyond (``line_ends::keep_out``), and the clock session of r23
-placed 1,240 such keep-outs on 40 tracks. With these keep-outs in the route of
-r23, the block shows no ``M6.S.3`` marker and the chip wires add no ``M6.S.4``
-marker. No M7, V6 or V7 rule is broken by the chip wires, and the deck's M7
-tip-to-tip rules cannot report a wire on the M7 track grid.
+landing and 8 nm beyond (``line_ends::keep_out``). In run r23 the clock session
+placed 1,240 such keep-outs on 40 tracks, and with them the block showed no
+``M6.S.3`` marker. On run r24 the chip wires add no ``M6.S.4`` marker. No M7, V6
+or V7 rule is broken by the chip wires, and the deck's M7 tip-to-tip rules cannot
+report a wire on the M7 track grid.
 
 8 Port Budgets
 ==============
@@ -590,11 +645,12 @@ block's own timing assumes these, and the Liberty models cover other drivers and
 loads. Setup uncertainty is 35 ps and hold uncertainty 10 ps in
 every mode.
 
-In run r23 the port registers of ``clk`` lie within 28.5 ps of the mean arrival at
-SS (1,388 registers, limit 62.5 ps), 20.6 ps at TT and 15.7 ps at FF, and those of
-``pclk`` within 3.3 ps at SS (69 registers). The worst output setup slack is 321 ps at
-SS (``s_ingest_tready``) and the worst output hold slack 41 ps at FF
-(``m_sorted_tdata[80]``).
+In run r24 the port registers of ``clk`` lie within 22.7 ps of the mean arrival at
+SS (run r23: 28.5 ps), against a limit of 62.5 ps. The remaining port figures come
+from run r23, in which the 1,388 port registers of ``clk`` lay within 20.6 ps of the
+mean at TT and 15.7 ps at FF, and the 69 of ``pclk`` within 3.3 ps at SS. The worst
+output setup slack of run r23 is 321 ps at SS (``s_ingest_tready``) and its worst
+output hold slack 41 ps at FF (``m_sorted_tdata[80]``).
 
 The resets have no budget. They take an input delay of 0, and the path from each
 reset pin to its synchronizers is bounded to 1,250 ps with no hold check. The fall of
@@ -633,7 +689,7 @@ shift   10 ns        10 ns        1             1             ``scan_en`` and ``
 
 While ``scan_mode`` is 1 the reset synchronizer outputs follow the reset pins, every
 SRAM chip enable is held low and the clock gates are enabled on their test enable.
-The ten synchronizer flip-flops stay out of the chains. The chains of run r23 and
+The ten synchronizer flip-flops stay out of the chains. The chains of run r24 and
 their pins, all on M5 on the north edge, are given in the following table. An
 inverting chain delivers the bit shifted in inverted at ``scan_out``.
 
@@ -658,13 +714,13 @@ Chain  Clock    Flops  Inverting   ``scan_in`` x (um)      ``scan_out`` x (um)
 15     ``pclk`` 264    no          82.668                  242.412
 ====== ======== ====== =========== ======================= ========================
 
-The chains hold 19,491 flip-flops in all (run r23). ``make scan-shift`` shifted a
-pattern through every chain of the finished database of run r23 in a gate-level
+The chains hold 19,491 flip-flops in all (run r24). ``make scan-shift`` shifted a
+pattern through every chain of the finished database of run r24 in a gate-level
 simulation, with ``rst_n`` and ``presetn`` held high and ``pclk`` a quarter period
 behind ``clk``. All 16 chains passed, and so did the check that every scan flop lies
 on a chain (17 passed, 0 failed). The shift mode meets setup and hold at SS, TT and
-FF in the sign-off of run r23 (worst setup slack 60.5 ps at SS, worst hold slack
-10.0 ps at FF).
+FF in the sign-off of run r24 (worst setup slack 69.0 ps at SS against 60.5 ps in
+run r23, worst hold slack 10.0 ps at FF).
 
 11 Stream Obligations
 =====================
@@ -693,33 +749,40 @@ at every corner. The following figures rest on it and are estimates:
 * the SS and FF Liberty models, wherever a path inside the block touches a macro,
 * the SRAM clock arrivals and the insertion delay figures of section 6 at the SRAM
   clock pins,
-* the block's power (48.5 mW at TT on the workload in run r23, 27.1 mW of it in the
+* the block's power (47.1 mW at TT on the workload in run r24, 27.1 mW of it in the
   macros by the sign-off's figure ``macro_power_mw``) and the static drop of
   section 5.2,
 * the hold of the macro inputs, which the SRAM clock advance is sized for.
 
 The port budgets themselves do not depend on the macro views, but the block's paths
-behind the ports have not been traced for macro arcs on run r23. The top-level
+behind the ports have not been traced for macro arcs on run r24. The top-level
 owner should keep margin on paths to and from the block until characterized macro
 views exist.
 
-The following items are open or were not checked on run r23:
+The following items are open or were not checked on run r24:
 
-* Run r23 is signed off by the sign-off command but not as a whole. The rule check
-  of the requirements fails the clock layer rule with 90 wire pieces off M6 and M7
-  on 41 of the 353 clock nets above the leaf level. The clock session left all of
-  them, and the clock rounds of the ECO stage added none. The rule stays pending
-  with thirteen methods recorded (section 7.3).
+* Run r24 is signed off by the sign-off command but not as a whole. The rule check
+  of the requirements fails the clock layer rule with 78 wire pieces off M6 and M7
+  on 40 of the 313 clock nets above the leaf level. The clock route left all of
+  them, and the ECO stage added none. The rule stays pending with thirteen methods
+  recorded (section 7.3).
 * No dynamic drop analysis was run, and the electromigration figures of the drop
   analyses were not checked against a limit.
 * There is no TT Liberty view, no timing model of the shift mode and no capture-mode
   constraint, so test capture timing is not covered.
+* A top level that times the shift mode with the kit's Liberty sees no clock at the
+  gated registers, because the conditional clock arcs of the clock gates stop the
+  clock in an OpenSTA session. The package's shift constraints therefore count the port
+  budgets of ``clk`` from an ungated register, whereas the sign-off, which reads the
+  clock gates without those conditions, counts them from the register that it takes
+  in func mode (section 2).
 * The scan shift was simulated only with both resets released.
-* The GDS has no SRAM layout. The sign-off DRC ran 258 rules on 90 of the die's 450
-  windows with the macros as black boxes. On run r23 it judged 0 markers, leaving
-  aside 37,401 markers in 12 rules that stock blocks also break. ASAP7 has no
-  LVS deck, so the sign-off traced metal and vias to the cell pins without device
-  extraction. The kit has no antenna rules.
+* The GDS has no SRAM layout. The sign-off DRC runs with the macros as black boxes
+  and passed on run r24. Its counts are those of run r23, on which it ran 258 rules
+  on 90 of the die's 450 windows and judged 0 markers, leaving aside 37,401 markers
+  in 12 rules that stock blocks also break. ASAP7 has no LVS deck, so the sign-off
+  traced metal and vias to the cell pins without device extraction. The kit has no
+  antenna rules.
 
 13 Regenerating the Figures
 ===========================
@@ -731,7 +794,7 @@ follows:
 
 .. code-block:: sh
 
-   python3 scripts/integration_figures.py --build build/sumbel_kou --run r23 \
+   python3 scripts/integration_figures.py --build build/sumbel_kou --run r24 \
        --signoff build/signoff/sumbel_kou/report.json \
        --latency build/latency/ss.log --latency build/latency/tt.log --latency build/latency/ff.log
 

@@ -2,10 +2,115 @@
 Sumbel-KOU Release Notes
 =========================
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 Build of Record
+-------------------
+
+Release 1.5 closes release 1.4's three missed targets on the frozen RTL, makes the
+flow read every port path as the sign-off does, and gives the timing models check
+tables. Its build of record is run r24, ``make signoff`` of commit 37f6e31 on a clean
+checkout with its own empty build folder, run in one go (run record r24 Build of
+Record). The release run was made on the same build in r24's checkout, with the
+runs/signoff.csv that the build had just written. The sign-off results are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Result of r24
+   * - ``signoff run``
+     - ``SIGNOFF PASS sumbel_kou: 28 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults, record``
+   * - ``signoff run --release``
+     - ``SIGNOFF PASS sumbel_kou: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults``, the record check included
+
+1.2 Flow Changes
+----------------
+
+The changes of release 1.5 are the following:
+
+* The ungated tree's leaf buffer is ``BUFx8_ASAP7_75t_L`` in place of
+  ``BUFx12f_ASAP7_75t_L`` (commit 73fd299, trial r22j).
+* The ECO stage's data rounds repair setup to 20 ps in place of 10 (commit cc4376f,
+  trial r23a).
+* Every stage after the clock tree sources the SDC once its parasitics are in, and
+  the stages on the routed layout time SS and FF each in an OpenSTA mode of its own,
+  so each corner counts its port budgets from the register that the sign-off takes
+  for it (commit 37f6e31). On trial r23b's database the flow had read the hold path
+  from ``scan_in[10]`` 12.0 ps kinder than the sign-off; after the change every port
+  path agrees to 0.00 ps (run record r24a Trial: Port Paths Timed Alike in Flow and
+  Sign-off). ``make port-paths`` sets the two readings side by side.
+* The timing models give each input's setup and hold as tables over the data pin's
+  transition from 5 to 320 ps, and part 4 of the top-level read times the models
+  and the block at three port conditions that no margin was measured at (commit
+  c267ed1). The package's mode constraints are sourced on the views' extraction
+  (commit 2e5f945).
+
+1.3 Results
+-----------
+
+The targets of release 1.5 against r21 (release 1.3) and r23 (release 1.4) are
+given in the following table. Every figure is the sign-off's unless a source is
+named.
+
+=========================================== ============ ============ ============ ======
+Target                                      r21          r23          r24          State
+=========================================== ============ ============ ============ ======
+Setup at SS, at least +14.2 ps              +19.2 ps     +13.6 ps     +24.5 ps     met
+Hold at FF, SS and TT, at least 0           +6.6 ps      +10.0 ps     +10.0 ps     met
+Port skew within 62.5 ps                    35.9 ps      28.5 ps      22.7 ps      met
+Power on the workload below 48.38 mW        48.38 mW     48.51 mW     47.07 mW     met
+Gated against ungated within 10 ps at SS    -28.4 ps     +12.6 ps     +1.6 ps      met
+Hold cells at most 1,000 (hold census)      1,877        813          932          met
+Placed cells below r21's                    75,158       74,142       74,204       met
+Cell area below r21's (um2)                 12,986.7     12,886.7     12,837.9     met
+SRAM clocks 100 +/- 20 ps ahead at SS       76.6-103.2   85.8-105.4   92.7-107.3   met
+Clock wire pieces below M6, at most 90      159          90           78           met
+Scan shift, tests, static drop, deck        pass         pass         pass         met
+=========================================== ============ ============ ============ ======
+
+The clock network takes 6.20 mW against r23's 7.64 mW: the ``BUFx8`` leaves save
+0.72 mW in the leaf buffers, and 38 fewer splits save 0.66 mW (``scripts/clock_power.tcl``
+by role). The register paths take 148 hold cells more than in r23, which came with
+the new tree in trial r23b already.
+
+1.4 Open Items
+--------------
+
+The clock layer rule stays pending with 78 pieces on 40 of 313 nets, all left by
+the clock route, so the block is not signed off as a whole and ``make handoff`` ends
+with an error. The timing and power through the SRAMs rest on the macros'
+typical-only views. In scan shift mode, the kit's Liberty gives the clock gates
+conditional clock arcs that leave the gated registers without a clock in an OpenSTA
+session, so the package's shift constraints count their port budgets from another
+register than the sign-off's, and a top level that times shift mode with the kit's
+Liberty sees no clock at the gated registers.
+
+1.5 Package and Durations
+-------------------------
+
+The package was built from r24's finished database by ``make handoff HANDOFF_RUN=r24``
+of commit 2e5f945 in a checkout whose build folder takes r24's stage files, so only
+the views were written again, with the table models (about 14 minutes); the handoff
+took 110 s after them and ended with its error on the clock layer rule. ``make
+top-read`` passed all five parts in 2,050 s at 4 threads: 0 of 5,200 model checks
+outside 10 ps at four port conditions (worst 4.03 ps), 32 of 32 feedthroughs
+straight and 0 router violations. The read ran on the first package of commit
+37988bc, whose mode SDC files named a reference register chosen without wires; the
+read takes its constraints from the repository. ``make signoff`` took 3 hours 17
+minutes from an empty build folder, 2 hours 38 minutes of it to the views, about
+17 minutes in the sign-off command and 22 in the own checks. ``signoff run
+--release`` took 1,305 s.
+
+2 Release 1.4
+=============
+
+2.1 Build of Record
 -------------------
 
 Release 1.4 of Sumbel-KOU, the key ordering unit of one ingest queue, recovers area
@@ -32,7 +137,7 @@ the following table.
 Everything that the sign-off command checks is signed off, including setup, hold,
 clock and data slew, port skew, drc, lvs, IR drop, function, coverage and mutants.
 
-1.2 Flow Changes
+2.2 Flow Changes
 ----------------
 
 Each flow change of release 1.4 was judged by trials from r21's placement against
@@ -67,7 +172,7 @@ Clock power is read by role on any stage's database at the workload's activity
 sign-off's clock network figure. The clock wiring above the leaf level of r23 is
 drawn by layer in runs/r23_clock_tree_layers.png.
 
-1.3 Results and Targets
+2.3 Results and Targets
 -----------------------
 
 The release's own targets are set against r21, the build of record of release 1.3.
@@ -140,7 +245,7 @@ The figures of r23 and r21 are given with those targets in the following table
      - no release target
      - recorded
 
-1.4 Targets Missed and Open Items
+2.4 Targets Missed and Open Items
 ---------------------------------
 
 The three missed targets (setup, power and the balance of the gated registers) stand
@@ -154,7 +259,7 @@ clean and ``make handoff`` ends with its error. The other own checks pass: the c
 report (85.8 to 105.4 ps), ``make reserved-drc``, the scan shift of all 16 chains,
 the 39 tests and the static drop at the specification's load.
 
-1.5 Package and Durations
+2.5 Package and Durations
 -------------------------
 
 ``make handoff HANDOFF_RUN=r23`` in r23's checkout took 130 s with the views up to
@@ -170,10 +275,10 @@ The durations were measured on a machine with 15 cores and 47 GB of memory, at
 --release`` took 25 minutes (1,516 s) at 6 checks at a time, beside the top-level
 read.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Build of Record
+3.1 Build of Record
 -------------------
 
 Release 1.3 is run r21, ``make signoff`` of commit 9ad1f1a from an empty build
@@ -204,7 +309,7 @@ runs/signoff.csv. The sign-off results are given in the following table.
 Everything that the sign-off command checks is signed off, including setup, hold,
 clock and data slew, port skew, drc, lvs, IR drop, function, coverage and mutants.
 
-2.2 Flow Changes and Closed Items
+3.2 Flow Changes and Closed Items
 ---------------------------------
 
 The flow of release 1.3 was chosen by trials (run record r21 Trials: SRAM Clock Taps
@@ -225,7 +330,7 @@ and Clock Gates Cloned Down to the Leaf). It changes the following:
 The clock wiring above the leaf level of r21 is drawn by layer in
 runs/r21_clock_tree_layers.png.
 
-2.3 Open Items
+3.3 Open Items
 --------------
 
 The block is still **not signed off as a whole**. Two items are open. The clock
@@ -237,7 +342,7 @@ checks pass. ``make reserved-drc`` adds no marker, the scan shift passes all 16
 chains, the 39 tests pass, and the static drop at the specification's load stays
 under 2% on both rails.
 
-2.4 Package and Durations
+3.4 Package and Durations
 -------------------------
 
 ``make handoff HANDOFF_RUN=r21`` in r21's checkout took 123 s with the views up to
@@ -254,10 +359,10 @@ The durations were measured on a machine with 15 cores and 47 GB of memory, at
 18 minutes in the sign-off command and 22 in the own checks. ``signoff run
 --release`` took 23 minutes (1,408 s) at 6 checks at a time.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Build of Record
+4.1 Build of Record
 -------------------
 
 Release 1.2 is run r20b, built from commit fe201c4 up to the ECO stage and from
@@ -292,7 +397,7 @@ in the build folder, and the record names both commits. The head of main then ha
 one more flow commit, bd8708e, which names the nets of the gated subtrees apart in
 the clock stage. Run r21 of release 1.3 is the first build with it.
 
-3.2 Flow Changes and Closed Items
+4.2 Flow Changes and Closed Items
 ---------------------------------
 
 The flow of release 1.2 changes the following:
@@ -313,7 +418,7 @@ ECO Clock Rounds Under the Clock Obstruction, and r18 to r20 Clock Slew Before t
 Clock Route, and the Residue). The clock wiring above the leaf level of r20b is
 drawn by layer in runs/r20b_clock_tree_layers.png.
 
-3.3 Open Items
+4.3 Open Items
 --------------
 
 The block is still **not signed off as a whole**. Two items are open. The clock
@@ -324,7 +429,7 @@ registers' mean at SS, against 100 +/- 20 ps. The other own checks pass. ``make
 reserved-drc`` adds no marker, the scan shift passes all 16 chains, the tests pass,
 and the static drop at the specification's load stays under 2% on both rails.
 
-3.4 Package and Durations
+4.4 Package and Durations
 -------------------------
 
 The package read at a top level of four blocks passes all five parts (``make
@@ -339,10 +444,10 @@ after 7 minutes. Run r20b's continuation from the finishing stage took 44 minute
 ``signoff run --release`` took 20.5 minutes at 6 checks at a time, ``make handoff``
 132 s with the views up to date, and ``make top-read`` 57 minutes (r17b: 65).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Build of Record
+5.1 Build of Record
 -------------------
 
 Release 1.1 is commit b7f3f25 with run r17b as its build of record (run record r17
@@ -374,7 +479,7 @@ the last data round of the ECO stage were built by r17 from commit 896e75f and
 copied, and make found their inputs unchanged in b7f3f25 by content. The stamps are
 in the build folder, and the record names both commits.
 
-4.2 Flow Changes and Closed Items
+5.2 Flow Changes and Closed Items
 ---------------------------------
 
 The flow of release 1.1 changes the following:
@@ -403,7 +508,7 @@ The own checks and tests changed as follows:
 The clock wiring above the leaf level of r17b is drawn by layer in
 runs/r17b_clock_tree_layers.png.
 
-4.3 Open Items
+5.3 Open Items
 --------------
 
 The block is still **not signed off as a whole**. The clock layers of the rule check
@@ -414,7 +519,7 @@ arrives within 100 +/- 20 ps ahead of the registers' mean at SS, the scan shift
 passes all 16 chains, the tests pass, and the static drop at the specification's
 load stays under 2% on both rails.
 
-4.4 Package and Durations
+5.4 Package and Durations
 -------------------------
 
 The hand-off views and the package are built from r17b's finished database in a
@@ -432,10 +537,10 @@ run --release`` took 28 minutes at 6 checks at a time, and ``make handoff`` 172 
 with the views up to date. ``make top-read`` took 65 minutes beside the other runs
 (r14: 38).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Build of Record
+6.1 Build of Record
 -------------------
 
 Release 1.0 is commit c77ac85 with run r14 as its build of record. Its hand-off
@@ -452,7 +557,7 @@ levels, faults``.
 Everything that the sign-off command checks is signed off, including setup, hold,
 clock and data slew, port skew, drc, lvs, IR drop, function, coverage and mutants.
 
-5.2 Flow and Closed Items
+6.2 Flow and Closed Items
 -------------------------
 
 The flow and checks of release 1.0 close the following items:
@@ -486,7 +591,7 @@ The flow and checks of release 1.0 close the following items:
 * ``make clock-tree-picture`` draws the clock wiring above the leaf level by layer,
   for r14 in runs/r14_clock_tree_layers.png.
 
-5.3 Open Items
+6.3 Open Items
 --------------
 
 The block is still **not signed off as a whole**. The following items are open:
@@ -498,7 +603,7 @@ The block is still **not signed off as a whole**. The following items are open:
 * The metadata macros' clock latency is 21.0 and 17.7 ps ahead at SS, against
   100 ps.
 
-5.4 Package and Durations
+6.4 Package and Durations
 -------------------------
 
 The package read at a top level passes all five parts on the package that commit
@@ -512,7 +617,7 @@ measured on a machine with 15 cores and 47 GB of memory. On another 15-core mach
 a ``make signoff`` from a clean checkout took 5 hours 37 minutes, so these durations
 vary from machine to machine.
 
-6 Items Common to All Releases
+7 Items Common to All Releases
 ==============================
 
 Every release builds the same RTL, frozen at commit 7d5a084 with one module per file

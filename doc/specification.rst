@@ -590,8 +590,8 @@ the block alone on this kit. The margin adds no uncertainty to the sign-off, whi
 keeps the constraints' 10 ps. A delay cell may not take a path's setup slack below
 the stage's setup margin (0 in the clock stage, 30 ps at global route, 20 ps in the
 ECO stage, which repairs setup to the same margin; runs up to r23 used 10 ps there,
-and ended at +12.4 and +13.6 ps at SS in runs r22e and r23, where 20 ps on r23's own
-routed database ended at +20.8 ps for 3 cells more in trial r23a): without that bound, global route in run r22e put a 61.8 ps cell on an
+and ended at +12.4 and +13.6 ps at SS in runs r22e and r23, where 20 ps ended at
++20.8 ps on r23's own routed database in trial r23a and at +24.5 ps in run r24): without that bound, global route in run r22e put a 61.8 ps cell on an
 input port's net ahead of its port buffer, and setup fell to +7.2 ps there, where
 the same stage with the bound read +30.2 ps (trial r22f).
 
@@ -688,8 +688,10 @@ net of the gates' own tree whose arrival, with the chain and the gates' subtree
 delay, comes nearest the target: the ungated registers' mean less 8 ps at SS on its
 estimate, since the gated registers fall behind once routed. It chooses again on
 measured delays until no group moves, at most four times, and as often again
-after the slew repair below,
-and removes what the gates' tree no longer feeds. Every clock pin must switch within 60 ps at TT, and the
+after the slew repair below, and removes what the gates' tree no longer feeds. On
+the finished database of run r24 the gated registers arrive 1.6 ps after the
+others at SS (run r23, with ``BUFx12f`` leaves: 12.6 ps). Every clock pin must
+switch within 60 ps at TT, and the
 constraints set this limit as the clock transition. The clock stage holds every
 clock net to 50 ps at SS on placement estimates, by a larger driver or, at the
 largest, by a second driver that takes half the sinks. A clock gate steps up from
@@ -711,7 +713,8 @@ again after each change. The ECO stage repeats the repair on the extracted wires
 over the target at once. In run r20 its clock rounds found no net to split, where
 in run r17 they split 21 nets and added 118 wire pieces below M6; in run r21 they
 split two buffer nets and cloned two clock gates, and added 61; in run r23, with the
-saved guides checked, they split one gated leaf net and added none. Its clock rounds change only clock nets, and its data rounds
+saved guides checked, they split one gated leaf net and added none, and in run r24
+they split no net. Its clock rounds change only clock nets, and its data rounds
 never touch them. A data repair timed against a split clock net before that net is
 routed and extracted sees no wire on it, and reads tens of picoseconds too
 optimistic. The flow runs two clock rounds ahead of the data rounds. The second
@@ -756,9 +759,10 @@ r14). The clock stage takes the mean over every register under ``clk``, gated an
 ungated, as the clock report does. Up to run r20b it took the registers outside the
 gated subtrees only, which arrived 32.6 ps after the gated ones there, so two macros
 ended at 79.0 and 77.1 ps ahead. In run r21, with one choice on the clock stage's
-estimate, two macros ended at 78.3 and 76.6 ps. In run r23, with the second aim,
-the clock report gives the eight macros 85.8 to 105.4 ps ahead at SS, all within
-the tolerance; the metadata pair, on its branch, is at 105.4 and 102.1 ps.
+estimate, two macros ended at 78.3 and 76.6 ps. In run r24, with the second aim,
+the clock report gives the eight macros 92.7 to 107.3 ps ahead at SS, all within
+the tolerance (run r23: 85.8 to 105.4 ps); the metadata pair, on its branch, is at
+107.3 and 104.0 ps.
 
 The metadata macros' own paths allow the advance at SS given in the following
 table, with the flow's margins of 10 ps on hold and 0 on setup. The least advance
@@ -785,9 +789,9 @@ after the tree by clock group (section 9.4), so that successive flops of a chain
 share a gated subtree or a leaf net where they can. A shift between leaf nets, and
 above all between gated subtrees, sees their skew and needs hold delay; in run r10,
 11,015 of 12,522 hold cells sat on such shifts, and in run r21 852 of 1,877 sat on
-815 links between gated subtrees. With the chains ordered by clock group, run r23
-has 813 hold cells, 347 of them on scan links and 90 on 90 links between
-differently gated flip-flops.
+815 links between gated subtrees. With the chains ordered by clock group, run r24
+has 932 hold cells, 327 of them on scan links and 89 on 89 links between
+differently gated flip-flops (run r23: 813, 347 and 90).
 
 Signals route on M1 to M7. The power grid has its straps on M8 and M9, with via
 stacks down to the cell rails and to the macro power pins. The block's supply pins

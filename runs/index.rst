@@ -78,6 +78,7 @@ r23   7d5a084           8      sign-off         +13.6       0            +10.0 (
 r23a  7d5a084           8      ECO round        +20.8       0            +10.0 (FF)   0          n/a    not kept
 r23b  7d5a084           8      sign-off, part   +22.4       0            -0.03 (SS)   0          0      12,838
 r24a  7d5a084           8      sign-off, part   +20.2       0            +9.8 (FF)    0          0      12,839
+r24   7d5a084           8      sign-off         +24.5       0            +10.0 (FF)   0          0      12,838
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -176,6 +177,10 @@ Trial r24a runs the ECO and finishing stages of 37f6e31, whose repair stages rea
 the port paths as the sign-off does, on trial r22j's routed database, with the
 same three sign-off groups after them (run record r24a Trial: Port Paths Timed
 Alike in Flow and Sign-off).
+Run r24 is ``make signoff`` on a clean checkout of 37f6e31 with its own empty build
+folder, run in one go; it is the build of record of release 1.5, and its package
+was built by ``make handoff`` of 37988bc on its finished database (run record r24
+Build of Record).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -218,5 +223,6 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r22_clock_trials
    r23_build_of_record
    r24a_port_paths
+   r24_build_of_record
    throughput
    own_check_faults

@@ -2,16 +2,16 @@ name,figure,value
 sumbel_kou,bench_activity_end_ns,6369
 sumbel_kou,bench_activity_start_ns,135
 sumbel_kou,bench_batch_cycles,1678
-sumbel_kou,cell_area_um2,12886.7
+sumbel_kou,cell_area_um2,12837.9
 sumbel_kou,core_area_um2,41840.6
 sumbel_kou,die_area_um2,43682.4
 sumbel_kou,excepted_endpoints,1369
 sumbel_kou,exceptions,11
-sumbel_kou,hold_slack_ns,0.010003
+sumbel_kou,hold_slack_ns,0.01003
 sumbel_kou,max_delays_ns,1.25
 sumbel_kou,period_ns,1.25
-sumbel_kou,power_mw,48.5062
-sumbel_kou,setup_slack_ns,0.01364
+sumbel_kou,power_mw,47.0667
+sumbel_kou,setup_slack_ns,0.024518
 sumbel_kou,synth_cells,71114
-sumbel_kou,timed_endpoints,81304
-sumbel_kou,wire_length_um,760930
+sumbel_kou,timed_endpoints,81300
+sumbel_kou,wire_length_um,760272

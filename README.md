@@ -12,112 +12,91 @@ second 256-bit AXI4-Stream to the flush writer. It is one flat block on ASAP7 at
 
 ![Routed depth-8 layout: parser (blue), window (red), merge tree (green), emitter (orange), APB (brown), suffix comparator (purple), macros (grey)](runs/layout_6_final.png)
 
-The picture is the finished layout of run r23, the build of record, drawn with
+The picture is the finished layout of run r24, the build of record, drawn with
 the scripts of `make picture PICTURE_STAGE=6_final`. Cells outside the named units
 (clock tree, repair and hold buffers) are olive.
 
 ## 2 Status
 
-The build of record is run r23 of release 1.4. It is `make signoff` on a clean
-checkout of commit 9c445af with its own empty build folder, run in one go (run
-record r23 Build of Record). It builds the RTL frozen at commit 7d5a084 with
+The build of record is run r24 of release 1.5. It is `make signoff` on a clean
+checkout of commit 37f6e31 with its own empty build folder, run in one go (run
+record r24 Build of Record). It builds the RTL frozen at commit 7d5a084 with
 `WINDOW_DEPTH` = 8 (Sumbel-KOU Specification, section 11). Its `signoff run` ended
 `SIGNOFF PASS sumbel_kou: 28 passed`, and `signoff run --release` on the same build
-ended `SIGNOFF PASS sumbel_kou: 29 passed`. runs/signoff.csv is the record of r23.
+ended `SIGNOFF PASS sumbel_kou: 29 passed`. runs/signoff.csv is the record of r24.
+The hand-off package was built from r24's finished database by `make handoff` of
+commit 2e5f945, whose timing models carry check tables (commit c267ed1). Read at a
+top level of four blocks by `make top-read`, it passed all five parts, the route
+over the blocks included, and part 4 held the models within 4.03 ps of the block at
+four port conditions (run record r24 Build of Record, section 5).
 
 The sign-off command passes the block, but the block is **not signed off as a
 whole**, because the rule check of the requirements still finds clock wiring off M6
-and M7 above the leaf level (section 4). The hand-off package of r23 reads at a top
-level of four blocks with all five parts passing, the route over the blocks included
-(`make top-read`). The block is flat with no hardened partition, so the check of
-flat timing across a hierarchy does not apply and is not run (Sumbel-KOU
-Specification, section 14).
+and M7 above the leaf level (section 4). The block is flat with no hardened
+partition, so the check of flat timing across a hierarchy does not apply and is not
+run (Sumbel-KOU Specification, section 14).
 
-The history of releases 1.0 to 1.4 is in the Sumbel-KOU Release Notes.
+The history of releases 1.0 to 1.5 is in the Sumbel-KOU Release Notes.
 
 ## 3 Targets and Results
 
-The targets marked release 1.4 are the release's own, set against r21, the build of
-record of release 1.3 (run record r23 Build of Record, section 6). The clock route
-is the route of the upper clock nets alone, before the signals. The run index
-Sumbel-KOU Runs lists every run. The targets of the specification are given in the
-following table against the figures of the build of record r23, unless another run
-is named.
+The targets of the specification and of release 1.5 are given in the following
+table against the build of record r24, with r23 (release 1.4) and r21 (release
+1.3). Figures are the sign-off's unless the run record names another source.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1.25 ns, WNS >= 0 | +13.6 ps (func, SS), shift +60.5 ps. r21: +19.2 ps | r23, sign-off | met |
-| Setup at SS, release 1.4 | no more than 5 ps below r21's +19.2 ps (+14.2 ps) | +13.6 ps | r23, sign-off | missed, pending |
-| Hold at SS, TT and FF | >= 0 | +10.0 ps (FF), +14.1 ps (SS), +16.9 ps (TT) | r23, sign-off | met |
-| Hold cells, release 1.4 | at most 1,000 | 813, of them 347 on scan links, 153 on register paths, 304 at ports and 9 on SRAM paths (r21: 1,877) | r23, hold census | met |
-| Port budgets and skew at port registers | 5% of the period (62.5 ps) | 28.5 ps at SS (r21: 35.9 ps) | r23, sign-off | met |
-| Clock slew at registers, TT | <= 60 ps | 43.0 ps, 0 of 19,501 pins over (r21: 46.9 ps) | r23, sign-off | met |
-| Clock insertion delay (clk, mean of registers) | none stated | 268.3 ps at SS, 202.7 ps at TT, spread 68.5 ps at SS (r21: 72.4 ps) | r23, sign-off and `scripts/clock_net_slew.tcl` | recorded |
-| Gated against ungated registers, SS, finished, release 1.4 | within 10 ps | gated 12.6 ps after the others (295.1 against 282.5 ps, r21: 28.4 ps before them) | r23, `scripts/clock_net_slew.tcl` | missed, pending |
-| SRAM clock, ahead of the registers' mean at SS | 100 +/- 20 ps, all eight (specification, section 12) | 85.8 to 105.4 ps (r21: 76.6 to 103.2 ps, two missed) | r23, clock report | met |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over, worst data slew 271.4 ps against 320 ps at SS | r23, sign-off | met |
-| Clock-path transition of the constraints | 60 ps at TT (specification and constraints), and the flow holds every clock net to 50 ps at SS | TT: worst clock net driven by a cell 46.1 ps, 0 over 60 ps. SS: 0 nets driven by a cell over 50 ps, worst 48.0 ps, the `clk` port's net 60.3 ps with the constraints' input driver | r23, `scripts/clock_net_slew.tcl` on the finished database | met |
-| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 (`bench_batch_cycles`), worst 1,703 in the depth test at 8, 16 and 24 | r23, sign-off, run record Throughput at Depth | met |
-| Cells | measured estimate 71,114 (specification, section 1, ceiling 100,000) | 71,114 synthesized, 74,142 placed (r21: 75,158) | r23, sign-off | met |
-| Placed cells and cell area, release 1.4 | below r21's 75,158 and 12,986.7 um2 | 74,142 and 12,886.7 um2 | r23, sign-off | met |
-| SLVT share | <= 32%, stops the flow | 0.7% of 74,142 cells after the ECO stage | r23, flow log | met |
-| Starting utilization | 56% | 55.3% at the floorplan, 61.2% finished | r23 | met |
-| Outline 1.4 : 1, frozen | 43,682.3 to 43,682.4 um2 | 247.296 x 176.640 um, 43,682.4 um2 (ratio 1.4000) | r23, sign-off goals | met |
-| Static IR drop per rail, at the specification's load | <= 2% (12.6 mV at 0.63 V) | 3.87 mV (0.61%) on VDD, 3.70 mV (0.59%) on VSS, with 18.49 mW in the cells and 8.20 mW in the macros | r23, `make static-drop` | met |
-| Static IR drop per rail, sign-off's load | <= 2% | 0.61% (4.27 mV), at 0.7 V with 48.5 mW | r23, sign-off | met |
-| Power on the workload | none stated by the specification, below r21's 48.38 mW for release 1.4 | 48.51 mW, of it clock network 7.64 (r21: 7.50), registers 10.90 (10.90), combinational 2.85 (2.87) and macros 27.11 (27.11), in the sign-off's groups with the macros' 8.2 mW of the specification's load included | r23, sign-off | missed, pending |
-| Padding and reserved tracks, power included | zero | 0 of 27,500 padded cells, 0 reserved-track shapes | r23, rule check | met |
-| Clock nets above the leaf level on M6 and M7 only | zero | 90 wire pieces off M6/M7 on 41 of 353 nets, all left by the clock route (r21: 159 on 46 of 328, 61 of them added by the ECO clock rounds, r20b: 74, r17b: 311, r14: 583) | r23, rule check and clock layer report | open |
-| Clock wire pieces below M6, release 1.4 | no more than the clock route's, and no more than r21's 98 | 90 after the clock route, 90 finished | r23, clock layer report | met |
-| Abstract LEF keeps the reserved tracks open | zero | 0 of 62,786 M6 and M7 shapes | r23, rule check | met |
-| Chip wires on every reserved track, kit's M6, M7, V6, V7 rules | no added marker | 0 added with 690 wires on M6 and 966 on M7 | r23, `make reserved-drc` | met |
-| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged markers (37,401 in rules that stock blocks also break), layout comparison passed | r23, sign-off | met |
-| Scan shift through all 16 chains | every bit | 17 passed, 0 failed | r23, scan shift | met |
-| Four-state check after reset | no unknown control output | passed (39 tests passed) | r23, make test | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | r23, sign-off | met |
-| Mutants | 85% of 30, 70% of 20 | 100%, 95%, and the one survivor is proved equivalent (`make prove`) | r23, sign-off | met |
+| Target | Limit | r24 | r23 | r21 | State |
+|---|---|---|---|---|---|
+| Setup at SS, func, 5% OCV, 35 ps uncertainty | >= +14.2 ps (r21 less 5 ps) | +24.5 ps | +13.6 ps | +19.2 ps | met |
+| Hold at FF, SS and TT | >= 0 | +10.0, +16.1, +15.4 ps | +10.0, +14.1, +16.9 ps | +6.6, +7.8, +15.8 ps | met |
+| Port paths, flow against sign-off | within 1 ps | 0.00 ps on every port path | n/a | n/a | met |
+| Port skew at port registers | within 62.5 ps | 22.7 ps | 28.5 ps | 35.9 ps | met |
+| Clock slew at registers, TT | <= 60 ps | 46.7 ps | 43.0 ps | 46.9 ps | met |
+| Clock nets driven by a cell, SS | <= 50 ps (flow) | worst 49.5 ps | worst 48.0 ps | n/a | met |
+| Power on the workload | below r21's 48.38 mW | 47.07 mW | 48.51 mW | 48.38 mW | met |
+| Clock network power | none stated | 6.20 mW | 7.64 mW | 7.50 mW | recorded |
+| Gated against ungated registers, SS | within 10 ps | +1.6 ps | +12.6 ps | -28.4 ps | met |
+| Hold cells | at most 1,000 | 932 | 813 | 1,877 | met |
+| Placed cells | below r21's | 74,204 | 74,142 | 75,158 | met |
+| Cell area | below r21's | 12,837.9 um2 | 12,886.7 um2 | 12,986.7 um2 | met |
+| SRAM clocks ahead of the registers' mean, SS | 100 +/- 20 ps, all eight | 92.7 to 107.3 ps | 85.8 to 105.4 ps | 76.6 to 103.2 ps | met |
+| Clock wire pieces below M6 | no more than the clock route's and r23's 90 | 78 (78 after the clock route) | 90 (90) | 159 (98) | met |
+| Clock nets above the leaf level on M6 and M7 only | zero pieces | 78 on 40 of 313 nets | 90 on 41 of 353 | 159 on 46 of 328 | open |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over | 0 | 0 | met |
+| Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 | 1,678 | 1,678 | met |
+| Cells against the ceiling | 100,000 | 71,114 synthesized | 71,114 | n/a | met |
+| SLVT share | <= 32% | 0.9% | 0.7% | n/a | met |
+| Outline 1.4 : 1, frozen | 43,682.4 um2 | 247.296 x 176.640 um | same | same | met |
+| Static drop per rail, specification's load | <= 2% (12.6 mV) | 3.87 mV VDD, 2.98 mV VSS | 3.87, 3.70 mV | n/a | met |
+| Static drop per rail, sign-off's load | <= 2% | 0.61% | 0.61% | 0.505% | met |
+| Padding and reserved tracks | zero | 0 of 27,500 cells, 0 shapes | 0, 0 | n/a | met |
+| Chip wires on every reserved track, kit's M6 and M7 rules | no added marker | 0 added | 0 added | n/a | met |
+| DRC (kit deck) and layout comparison | no marker beyond a stock block's | 0 judged, LVS passed | same | 0 judged | met |
+| Scan shift through all 16 chains | every bit | 17 passed | 17 passed | passed | met |
+| Four-state check and tests | no unknown control output | 39 passed | 39 passed | passed | met |
+| Coverage | 90% lines and branches | 99.6%, 99.0% | same | n/a | met |
+| Mutants | 85% of 30, 70% of 20 | 100%, 95% | same | n/a | met |
+| Timing models against the block, four port conditions | within 10 ps | 0 of 5,200 outside, worst 4.03 ps | 0.52 ps, one condition only | n/a | met |
+
+The run records r24 Build of Record, r24a Trial: Port Paths Timed Alike in Flow and
+Sign-off and r23 Build of Record give the figures in full.
 
 ## 4 Open Items
 
-The following items are open on r23. The first four stand as pending rows of the
-sign-off (`clock_layers`, `release_setup`, `release_power` and `gated_balance`).
-
-- Clock wiring off M6 and M7 above the leaf level, 90 pieces on 41 of 353 nets.
-  Thirteen methods up to release 1.3 are recorded (run record r21 Trials: SRAM Clock
-  Taps and Clock Gates Cloned Down to the Leaf, and the earlier trial records).
-  Clock gates cloned down to the leaf (trials r21d and r21e) left 66 and 67 pieces
-  after the clock route but missed their bar on clock slew at global route, so they
-  stay out of the flow. The package's rule check fails on it,
-  and `make handoff` ends with an error.
-- Setup at SS of +13.6 ps, against release 1.4's +14.2 ps. The ECO stage now
-  repairs setup to 20 ps in place of 10 (commit cc4376f), which reached +20.8 ps
-  for 3 cells and 0.5 um2 more in trial r23a on r23's routed database.
-- Power of 48.51 mW on the workload, against r21's 48.38 mW. The rise is in the
-  clock network (7.64 against 7.50 mW), whose 22 tap chain buffers switch at the
-  full clock rate. The ungated tree now takes `BUFx8` leaf buffers in place of
-  `BUFx12f` (commit 73fd299). Trial r22j, against r23 at the same stage with r23's
-  activity, read 6.81 against 7.63 mW of clock network power, and setup -9.8
-  against -12.6 ps before the ECO stage.
-- Gated registers 12.6 ps after the others at SS on the finished database, against
-  10 ps. In trial r22j commit 73fd299 put them 2.0 ps after the others, against
-  12.8 ps.
-- The two commits above have run only in trials. Trial r23b ran the ECO and
-  finishing stages of 3f01186 on r22j's routed database and read setup +22.4 ps,
-  power 47.07 mW (clock network 6.20 mW), the gated registers 1.8 ps after the
-  others and 78 pieces below M6. It failed hold at SS with -0.03 ps on one path
-  from `scan_in[10]` into a gated register, which the flow read at +11.9 ps. Commit
-  37f6e31 makes the flow's repair stages read every port path as the sign-off does
-  (0.00 ps apart on all port paths of r23b's database), and no build of record
-  holds it yet.
-- The timing models' input checks are tables of the data pin's transition from
-  commit c267ed1, and part 4 of the top-level read now times three port conditions
-  that no margin was measured at. No package of a build of record has them yet.
+- Clock wiring off M6 and M7 above the leaf level: 78 pieces on 40 of 313 nets, all
+  left by the clock route, in the pending row `clock_layers`. Thirteen methods up to
+  release 1.3 are recorded in the trial records. The package's rule check fails on
+  it, and `make handoff` ends with an error.
+- The block's timing and power through the SRAMs rest on the macros' typical-only
+  views and are estimates. The sign-off's static drop adds the specification's
+  macro power to the macros' Liberty power, and `make static-drop` gives the macros
+  the specification's figure alone.
+- The timing models' check tables have no index of the clock pin's transition, since
+  the block's own clock tree sets it, and the models leave out the SRAMs' corners
+  for the same reason as above.
 - The cell count is 71,114 synthesized, against the plan's first estimate of
   50,000. The specification gives the measured figure by unit.
-- Timing and power through the SRAMs rest on the macros' typical-only views and are
-  estimates. The sign-off's static drop adds the specification's macro power to the
-  macros' Liberty power, and `make static-drop` gives the macros the specification's
-  figure alone.
+- The stages on the routed layout read the SDC once for each corner's mode, and the
+  ECO stage's data rounds take 40% longer than in r23 (2,337 against 1,670 s).
 
 ## 5 Tools
 
