@@ -130,7 +130,7 @@ The make targets are given in the following table.
 | `make port-paths` | every port path of the finished database as the flow's repair stages read it, beside the sign-off run's records, failing when one of the 20 worst of a check differs by more than 1 ps |
 | `make picture` | the layout picture of a stage |
 | `make handoff` | the hand-off package in build/handoff, with its manifest and the rule check of the package |
-| `make top-read` | the package read at a top level of four blocks: link, pins, arcs, model accuracy, route over the blocks |
+| `make top-read` | the package read at a top level of four blocks: link, pins, arcs, model accuracy at four port conditions, route over the blocks |
 | `make static-drop` | OpenROAD's grid analysis of both rails at SS and 0.63 V, the cells with the sign-off's workload activity and each macro at the specification's full load, failing above 2% |
 | `make reserved-drc` | the kit's M6, M7, V6 and V7 rules over the finished GDS, as it is and with a chip wire on every reserved track; `RESERVED_FROM=handoff` reads the package instead |
 | `make clock-tree-picture` | the picture of the clock wiring above the leaf level by layer |
