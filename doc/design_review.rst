@@ -5,7 +5,9 @@ Sumbel-KOU Design Review
 The following table lists each fault found in the plan with the case that fails, its
 severity, the fix taken into the Sumbel-KOU Specification or the reason for none, and
 the testbench run or project test that covers it. Testbench runs are named by their
-``+test`` plusarg.
+``+test`` plusarg. Rows R12 to R18 come from the review of the revision 0x02 change,
+worked through the Sumbel-KOU Specification and the Sumbel-KOU Register Map
+Revision 0x02 before its RTL patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +109,76 @@ the testbench run or project test that covers it. Testbench runs are named by th
        blockages come from the real shapes, and the rule script also checks the
        delivered LEF.
      - Rule check on the routed database and the delivered abstract LEF
+   * - R12
+     - Revision 0x02 is built on release 1.5's finished database, where fill covers
+       every free site. With every release cell locked, the ECO placement finds no
+       site for the new cells, and a new cell of five or more signal pins placed
+       against a locked cell has no padding.
+     - serious
+     - The ECO stage takes the fill out, places the new cells with every release
+       cell locked and the padding rule in force, and puts the fill back under its
+       own names wherever the new cells left it free. The reserved-track
+       obstructions stay in the finished database (only the abstract's own session
+       removes them), so the changed nets are routed around the reserved tracks.
+     - Frozen check of ``sumbel_kou_rev2`` (no release cell moved), rule check on
+       the ECO's finished database and abstract, and the reserved-track DRC on the
+       ECO's layout
+   * - R13
+     - The first draft of the change hung the new registers on the clock gates of
+       their neighbours, but those registers are not clock gated. Only the merge
+       tree has gates. Hung on the neighbours' ungated leaf nets, the new registers
+       load the leaf buffers of those nets with up to 20 more sinks each.
+     - serious
+     - The change gives the new registers the neighbours' own leaf nets, ungated
+       like them, with no new clock buffer or net above the leaf level. The ECO
+       stage lists each leaf net's sinks before and after (at most 40, from 20).
+       Clock slew at the registers and skew are judged on the ECO's finished
+       database.
+     - Clock report (slew at registers, TT) and the sign-off's clock and slack
+       checks of ``sumbel_kou_rev2``
+   * - R14
+     - Stitching each new flip-flop into the nearest chain mixes ``clk`` and
+       ``pclk`` flip-flops in one chain at the middle of the north edge, with no
+       lockup latch, so shift hold fails across the two trees.
+     - serious
+     - Each new flip-flop goes into its neighbour's chain right behind the
+       neighbour, so the 64 ``clk`` flip-flops join chains 0 to 14, the 32 copies
+       join chain 15, and each new link shifts on one leaf net.
+     - Scan shift of all 16 chains on the ECO's finished database, and shift-mode
+       hold in the sign-off of ``sumbel_kou_rev2``
+   * - R15
+     - Scan flip-flops have only ``QN``, so each insertion moves every later
+       flip-flop in its chain by one place and flips its parity. The release's chain
+       table no longer describes the chains.
+     - minor
+     - The ECO stage writes the chain table again from its own insertions and lists
+       each chain's length before and after.
+     - Scan shift of all 16 chains against the new table
+   * - R16
+     - A batch held by an output stall of about 5.4 s ends after 2^32 + 500 cycles.
+       ``BATCH_CYCLES`` reads 500 and ``MAX_BATCH_CYCLES`` misses it.
+     - minor
+     - None in the logic, which would need a wrap flag from the emitter's cycle
+       count. The limit is stated in the Sumbel-KOU Interface, section 4.5.
+     - Not tested, since a batch of 2^32 cycles cannot be simulated in the bench's
+       time and the bench does not reach inside the design
+   * - R17
+     - No run reads 0x028. A mutant with the comparison stuck at 1, or the core
+       reset's clear of the new register lost, passes every run whose batch lengths
+       only grow.
+     - minor
+     - The patched testbench checks the register against its own model over
+       batches of rising, falling and equal lengths, across ``rst_n`` and
+       ``presetn`` alone, and checks the write error, the unmapped 0x02C and the new
+       ``ID``.
+     - ``apb`` and ``resets`` of the patched testbench (Sumbel-KOU Register Map
+       Revision 0x02, section 5), and the mutants drawn in the new logic over six
+       more seeds
+   * - R18
+     - The first draft of the change cited targets in a section of the Sumbel-KOU
+       Specification that did not exist, and the Sumbel-KOU Interface still gave
+       0x028 as unmapped and ``REVISION`` as 0x01.
+     - minor
+     - The Interface gives the register map by revision (sections 4.1, 4.2 and
+       4.5), and the Specification, section 15, gives the ECO's build and targets.
+     - Documents of release 1.6

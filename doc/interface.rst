@@ -99,23 +99,28 @@ write to an unmapped offset          not defined   1             none
 4.1 Register Map
 ----------------
 
-Every register is 32 bits wide. The registers are mapped as follows. Offsets
-0x028 to 0xFFC are unmapped.
+Every register is 32 bits wide. The register map has two revisions, which
+``ID.REVISION`` tells apart. Revision 0x01 is that of releases 1.0 to 1.5.
+Revision 0x02, from release 1.6, adds ``MAX_BATCH_CYCLES`` and changes nothing
+else. The registers are mapped as follows. Offsets 0x028 to 0xFFC are unmapped in
+revision 0x01, and offsets 0x02C to 0xFFC in revision 0x02.
 
-======== ================ ====== ============== ================================================
-Offset   Name             Access Reset          Contents
-======== ================ ====== ============== ================================================
-0x000    ``ID``           RO     0x4B4F5501     identification
-0x004    ``CTRL``         RW     0x00000000     ingest hold control
-0x008    ``STATUS``       RO     0x00000000     batch state
-0x00C    ``BATCHES``      RO     0x00000000     batches completed
-0x010    ``PUTS``         RO     0x00000000     puts accepted
-0x014    ``HOST_PUTS``    RO     0x00000000     host-path puts
-0x018    ``MALFORMED``    RO     0x00000000     malformed frames
-0x01C    ``TIES``         RO     0x00000000     suffix comparisons
-0x020    ``BATCH_CYCLES`` RO     0x00000000     cycles of the last completed batch
-0x024    ``SCRATCH``      RW     0x00000000     no function
-======== ================ ====== ============== ================================================
+======== ==================== ====== ============== ======== ==========================================
+Offset   Name                 Access Reset          Revision Contents
+======== ==================== ====== ============== ======== ==========================================
+0x000    ``ID``               RO     0x4B4F5501     0x01     identification
+                                     0x4B4F5502     0x02
+0x004    ``CTRL``             RW     0x00000000     both     ingest hold control
+0x008    ``STATUS``           RO     0x00000000     both     batch state
+0x00C    ``BATCHES``          RO     0x00000000     both     batches completed
+0x010    ``PUTS``             RO     0x00000000     both     puts accepted
+0x014    ``HOST_PUTS``        RO     0x00000000     both     host-path puts
+0x018    ``MALFORMED``        RO     0x00000000     both     malformed frames
+0x01C    ``TIES``             RO     0x00000000     both     suffix comparisons
+0x020    ``BATCH_CYCLES``     RO     0x00000000     both     cycles of the last completed batch
+0x024    ``SCRATCH``          RW     0x00000000     both     no function
+0x028    ``MAX_BATCH_CYCLES`` RO     0x00000000     0x02     largest ``BATCH_CYCLES`` since ``rst_n``
+======== ==================== ====== ============== ======== ==========================================
 
 ``ID``, ``CTRL`` and ``SCRATCH`` live in the ``pclk`` domain and are reset by
 ``presetn``, except ``ID``, which is a constant. ``STATUS`` and the counters live in the ``clk``
@@ -130,7 +135,7 @@ The identification register has the following fields.
 Bits    Field        Access Reset     Description
 ======= ============ ====== ========= ==========================================
 [31:8]  ``NAME``     RO     0x4B4F55  ASCII "KOU"
-[7:0]   ``REVISION`` RO     0x01      revision of the register map
+[7:0]   ``REVISION`` RO     0x01/0x02 revision of the register map (section 4.1)
 ======= ============ ====== ========= ==========================================
 
 4.3 CTRL (0x004)
@@ -169,8 +174,8 @@ Bits    Field        Access Reset     Description
                                       handshake of its last output beat, for any batch
 ======= ============ ====== ========= ===================================================
 
-4.5 Counters (0x00C to 0x020)
------------------------------
+4.5 Counters (0x00C to 0x020, 0x028)
+------------------------------------
 
 Each counter register holds one 32-bit field, ``COUNT`` in bits [31:0], reset to 0
 by ``rst_n`` and counting modulo 2^32. The counting events are listed in the
@@ -199,6 +204,14 @@ the window, which holds the earlier puts of the same run.
 of a batch's last output beat it is loaded with the number of ``clk`` cycles from the
 handshake of the batch's first beat to that handshake (the difference of the two
 edge numbers), modulo 2^32.
+
+``MAX_BATCH_CYCLES`` (revision 0x02) holds one 32-bit field, ``CYCLES`` in bits
+[31:0], reset to 0 by ``rst_n`` and not by ``presetn``. At the handshake of a
+batch's last output beat, where ``BATCH_CYCLES`` loads, it loads the same value if
+that value is greater than its own, and otherwise keeps its value. The comparison
+is unsigned, so a batch of 2^32 cycles (5.37 s, which only an output stall can
+cause) or more is compared modulo 2^32 and can be missed. Every snapshot holds
+``BATCHES``, ``BATCH_CYCLES`` and ``MAX_BATCH_CYCLES`` from the same ``clk`` edge.
 
 4.6 SCRATCH (0x024)
 -------------------
