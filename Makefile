@@ -350,7 +350,8 @@ preflight:
 	python3 scripts/preflight.py
 
 # Whole sign-off: every stage to the views, the command (which writes its
-# main figures to runs/signoff.csv), then the own checks.
+# main figures to runs/signoff.csv), then the own checks; then the same for
+# the rev2 ECO on the finished database (eco/rev2/rev2.mk).
 # Every check runs whatever the others gave, and any failure fails the target.
 OWN_CHECKS := rules-check reserved-drc scan-shift test clock-report hold-census worst-paths static-drop
 
@@ -360,6 +361,7 @@ signoff: preflight views
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "ERROR: $$check failed" >&2; status=1; }; \
 	done; \
+	$(MAKE) rev2-signoff || { echo "ERROR: rev2-signoff failed" >&2; status=1; }; \
 	exit $$status
 
 # ============================================================================
@@ -462,5 +464,7 @@ clock-tree-picture: $(BUILD_DIR)/6_final.odb
 
 clean:
 	rm -rf $(BUILD_DIR) $(RULES_DIR)
+
+include eco/rev2/rev2.mk
 
 FORCE:

@@ -910,3 +910,75 @@ engine), and a counterexample found there is still a real trace. The proof is
 written for ``WINDOW_DEPTH`` = 8 and models one clock, with the reset
 synchronizer's reset sampled at the clock edge and all ``pclk`` logic inside the cut
 APB block.
+
+15 Revision 0x02 ECO
+====================
+
+15.1 Build
+----------
+
+Revision 0x02 of the register map (the Sumbel-KOU Interface, section 4) adds the
+read-only register ``MAX_BATCH_CYCLES``. It is made as a functional ECO on the
+finished database of release 1.5, whose RTL, testbench and flow scripts stay as
+they are, so that make still builds that database. The RTL and testbench changes
+are patches in the ECO's folder, applied by make to copies in the build folder,
+and a patch that no longer applies stops the build. The change itself is given in
+the Sumbel-KOU Register Map Revision 0x02 document.
+
+The ECO stage works as follows:
+
+1. The patched RTL is synthesized by the release's synthesis script, and both
+   revisions are also synthesized to generic gates, stopped ahead of technology
+   mapping. A register whose data input differs between the two generic netlists
+   has changed, and a register that the release lacks is new. The generic
+   netlists are compared because the mapper's choices move across the whole
+   block: the two mapped netlists differ in the data inputs of 4,806 registers,
+   and the generic ones in those of 33.
+2. The fan-in cones of the changed and new registers are taken from the patched
+   mapped netlist. Every node of a cone is keyed by its cell's function and its
+   inputs' keys, down to registers, macros, ports and constants, with buffers
+   passed through and commutative inputs sorted. A node that the release's
+   finished layout already holds is taken from the layout, and the others become
+   new cells. Gates that only the old data inputs of the changed registers used are
+   removed.
+3. The new cells are placed with every cell of the release locked, the fill is put
+   back under its own names wherever the new cells left it free, and the new scan
+   flip-flops are stitched into the chains right behind their neighbours. Hold is
+   repaired with delay cells, and only the nets that changed are routed again.
+4. A second round repairs on the extracted parasitics of the first. The release's
+   finishing stage then fills the layout and writes the GDS, the parasitics and the
+   views.
+
+15.2 Sign-off and Targets
+-------------------------
+
+Revision 0x02 has its own sign-off configuration, ``sumbel_kou_rev2``, with the
+release's limits, the patched design and testbench, and a frozen check against
+release 1.5's finished database that keeps its ports, pin shapes, pin order,
+outline and placement. ``make signoff`` builds release 1.5 and signs it off, then
+runs the ECO stage and the ECO's sign-off, and every own check on both. The
+targets of release 1.6 on the ECO's finished database are listed in the following
+table.
+
+=========================================== =============================================
+Target                                      Limit
+=========================================== =============================================
+Setup at SS, func                           at least +14.2 ps
+Hold at FF, SS and TT                       at least 0
+Port skew at port registers                 within 62.5 ps
+Port paths, flow against sign-off           within 1 ps
+Power on the workload                       at most 47.32 mW (release 1.5's 47.07 + 0.25)
+Hold cells                                  at most 1,000
+Clock wire pieces below M6                  no more than release 1.5's 78, none added
+Padding and reserved tracks                 0, and no marker added by chip wires
+SRAM clocks ahead of the registers, SS      100 +/- 20 ps, all eight
+Scan shift                                  all 16 chains
+Sustained batch                             at most 1,850 cycles
+Coverage                                    90% of lines and of branches
+Start cells moved (frozen check)            0
+Cells added (frozen check)                  at most twice the patch's synthesized difference
+=========================================== =============================================
+
+The patch's synthesized difference is the number of cells in the changed and new
+registers' cones of the patched mapped netlist that the release's mapped netlist
+does not hold, registers included, as the ECO stage counts it.
