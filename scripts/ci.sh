@@ -47,11 +47,21 @@ step deck        python3 -m pytest -q -p no:cacheprovider tests/reserved_track_d
 # Sign-off function checks
 step function    signoff_step "$OUT/ci_function.log" "$CONFIG" --only lock,design,bench,coverage,mutants --out "$OUT/ci_function"
 
+# Revision 0x02: the patches applied to copies, and its function checks
+# beside the flow
+step rev2_sources make rev2-sources
+signoff_step "$OUT/ci_rev2_function.log" signoff/sumbel_kou_rev2.toml \
+    --only lock,design,bench,coverage,mutants --out "$OUT/ci_rev2_function" > /dev/null 2>&1 &
+rev2_function=$!
+
 # Flow through global placement, with the floorplan and scan checks
 step flow        make ci-flow
 
 # Constraints and taps on the placed database
 step early       signoff_step "$OUT/ci_early.log" "$CONFIG" --early build/sumbel_kou/3_place.odb --out "$OUT/ci_early"
+
+step rev2_function wait "$rev2_function"
+cat "$OUT/ci_rev2_function.log"
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

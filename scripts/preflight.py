@@ -29,6 +29,7 @@ TOOLS = {
     "prlimit": "apt-get install util-linux",
     "sha256sum": "apt-get install coreutils",
     "/usr/bin/time": "apt-get install time",
+    "patch": "apt-get install patch",
 }
 
 # Python scripts of the run, by the interpreter that runs them
@@ -37,6 +38,7 @@ PYTHON_SCRIPTS = [
     "scripts/abstract_compact.py",
     "scripts/model_patch.py",
     "scripts/worst_paths.py",
+    "scripts/eco_patch.py",
     "tests/scan_shift.py",
     "tests/test_model.py",
     "tests/four_state.py",
