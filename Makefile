@@ -259,6 +259,30 @@ $(VIEWS) &: $(STAMPS)/views
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	exit $$status
 
+# Timing models of the scan shift mode, built as the functional ones and
+# measured side by side
+SHIFT_MODELS := $(VIEWS_DIR)/$(BLOCK)_shift_ss.lib $(VIEWS_DIR)/$(BLOCK)_shift_ff.lib
+
+.PHONY: shift-views
+shift-views: $(SHIFT_MODELS)
+
+$(STAMPS)/shift_views: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/$(BLOCK).spef FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) scripts/shift_model.tcl flow/lib/shift.tcl flow/lib/model.tcl \
+	    scripts/model_patch.py $(LIBRARY) $(SDC)
+
+$(SHIFT_MODELS) &: $(STAMPS)/shift_views
+	status=0; pids=""; \
+	for corner in ss ff; do \
+	    /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/shift_views_$$corner.time env VIEW_CORNER=$$corner \
+	        $(OPENROAD) -log $(LOGS)/shift_views_$$corner.log scripts/shift_model.tcl & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for model in $(SHIFT_MODELS); do \
+	    test -s $$model || { echo "ERROR: $$model was not written" >&2; status=1; }; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # CI: through placement (legalized, so that halos hold), then the checks
 # ============================================================================
@@ -372,12 +396,13 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= local build
 HANDOFF_CHECK ?= build/handoff_check
 
-handoff: views $(BUILD_DIR)/6_final.gds
+handoff: views $(SHIFT_MODELS) $(BUILD_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/rules $(HANDOFF_CHECK)
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(BLOCK).gds
 	cp $(BUILD_DIR)/6_final.def $(HANDOFF_DIR)/$(BLOCK).def
 	cp $(VIEWS_DIR)/$(BLOCK).lef $(VIEWS_DIR)/$(BLOCK).v $(VIEWS_DIR)/$(BLOCK)_ss.lib $(VIEWS_DIR)/$(BLOCK)_ff.lib $(HANDOFF_DIR)/
+	cp $(SHIFT_MODELS) $(HANDOFF_DIR)/
 	cp $(VIEWS_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/$(BLOCK)_ss.spef
 	cp $(VIEWS_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/$(BLOCK)_ff.spef
 	for mode in func shift; do \
@@ -394,7 +419,8 @@ handoff: views $(BUILD_DIR)/6_final.gds
 	python3 scripts/handoff_manifest.py --package $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" \
 	    --note "one extraction rule set in the kit, so the SS and FF SPEF are one extraction" \
 	    --note "SRAM macros have a typical view only, so every timing figure that rests on them is an estimate" \
-	    --note "the SS model gives each clocked output its longest path and the FF model its shortest, for setup at SS and hold at FF" || status=1; \
+	    --note "the SS model gives each clocked output its longest path and the FF model its shortest, for setup at SS and hold at FF" \
+	    --note "the shift constraints and models take SE as don't care on every clock gate, whose kit Liberty passes no rising edge in OpenSTA with SE at 1" || status=1; \
 	tail -n 12 $(HANDOFF_DIR)/rules/check_report.txt; \
 	if [ $$status -ne 0 ]; then echo "ERROR: the package's rule check failed" >&2; fi; \
 	exit $$status
@@ -420,13 +446,15 @@ port-paths: $(BUILD_DIR)/6_final.odb
 	    > $(PORT_PATHS_OUT)/port_paths.txt; status=$$?; cat $(PORT_PATHS_OUT)/port_paths.txt; exit $$status
 
 # The package read as a chip top level reads it: four blocks on LEF and
-# Liberty only, pins, arcs, model accuracy and a route over the blocks
+# Liberty only, pins, arcs, model accuracy in each mode and a route over
+# the blocks
 INTEGRATION_PARTS ?= 1,2,3,4,5
+INTEGRATION_MODES ?= func,shift
 
 top-read:
 	python3 scripts/integration_check.py --package $(HANDOFF_DIR) --db $(BUILD_DIR)/6_final.odb \
 	    --spef $(BUILD_DIR)/6_final.spef --rules $(HANDOFF_DIR)/rules/mfg_rules.tcl --repo . \
-	    --parts $(INTEGRATION_PARTS) --out build/top_read
+	    --parts $(INTEGRATION_PARTS) --modes $(INTEGRATION_MODES) --out build/top_read
 
 # The kit's M6, M7, V6 and V7 rules over the block's layout, as it is and
 # with a chip wire on every reserved track: a marker that the wires add fails.

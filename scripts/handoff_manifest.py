@@ -17,6 +17,8 @@ CONTENTS = {
     "sumbel_kou.v": "gate netlist after scan insertion",
     "sumbel_kou_ss.lib": "timing model, func mode, SS corner",
     "sumbel_kou_ff.lib": "timing model, func mode, FF corner",
+    "sumbel_kou_shift_ss.lib": "timing model, scan shift mode, SS corner",
+    "sumbel_kou_shift_ff.lib": "timing model, scan shift mode, FF corner",
     "sumbel_kou_ss.spef": "parasitics for the SS corner",
     "sumbel_kou_ff.spef": "parasitics for the FF corner",
     "sumbel_kou_func.sdc": "constraints, func mode",

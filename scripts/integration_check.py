@@ -18,6 +18,7 @@ import abstract_compact
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 CARD_INSTANCES = 4
+MODES = ("func", "shift")
 EDGE_TOLERANCE = 0.0005
 
 
@@ -840,27 +841,50 @@ def condition_text(label, transition, load):
 def part_accuracy(context):
     options = context["options"]
     bits = context["bits"]
-    clocks, held, no_hold = context["constraints"]
-    expected = context.get("expected", {})
     ports_file = os.path.join(options.out, "ports.txt")
     with open(ports_file, "w") as handle:
         for bit, direction in bits.items():
             handle.write("%s %s\n" % (bit, direction))
     wrapper = os.path.join(options.out, "wrapper.v")
     write_wrapper(wrapper, options.block, context["ports"])
-    conditions = ";".join(" ".join(condition) for condition in ACCURACY_CONDITIONS)
 
     failures = []
     lines = []
+    rows = []
+    for mode in options.modes:
+        mode_failures, mode_lines, mode_rows = mode_accuracy(context, mode, ports_file, wrapper)
+        failures.extend("%s mode: %s" % (mode, failure) for failure in mode_failures)
+        lines.extend(mode_lines)
+        rows.extend(mode_rows)
+
+    with open(os.path.join(options.out, "accuracy.csv"), "w") as handle:
+        handle.write("mode,condition,check,port,model_ps,block_ps,difference_ps\n")
+        for mode, label, check, bit, model_value, block_value, difference in rows:
+            handle.write("%s,%s,%s,%s,%s,%s,%s\n" % (mode, label, check, bit, format_slack(model_value),
+                                                   format_slack(block_value), format_slack(difference)))
+    return failures, lines
+
+
+# Models of one mode against the routed block in the same mode
+def mode_accuracy(context, mode, ports_file, wrapper):
+    options = context["options"]
+    bits = context["bits"]
+    clocks, held, no_hold = context["constraints"]
+    expected = context.get("expected", {})
+    conditions = ";".join(" ".join(condition) for condition in ACCURACY_CONDITIONS)
+
+    failures = []
+    lines = ["  Mode %s, models %s" % (mode, " and ".join(model_file(options.block, mode, corner) for corner in ("ss", "ff")))]
     slacks = {}
     for corner in ("ss", "ff"):
         for side in ("model", "block"):
-            result = os.path.join(options.out, "slack_%s_%s.csv" % (side, corner))
+            result = os.path.join(options.out, "slack_%s_%s_%s.csv" % (side, mode, corner))
             if os.path.exists(result):
                 os.remove(result)
             variables = {
                 "INTEGRATION_SIDE": side,
                 "INTEGRATION_CORNER": corner,
+                "INTEGRATION_MODE": mode,
                 "INTEGRATION_BLOCK": options.block,
                 "INTEGRATION_SDC": options.sdc,
                 "INTEGRATION_PORTS": ports_file,
@@ -875,7 +899,7 @@ def part_accuracy(context):
                     continue
                 variables["INTEGRATION_DB"] = options.db
                 variables["INTEGRATION_SPEF"] = options.spef
-            status, log = context["session"].openroad("timing_%s_%s" % (side, corner), "integration_timing.tcl", variables)
+            status, log = context["session"].openroad("timing_%s_%s_%s" % (side, mode, corner), "integration_timing.tcl", variables)
             if status != 0 or not os.path.exists(result):
                 failures.append("%s %s session failed (exit %d), see %s" % (side, corner, status, log))
                 continue
@@ -887,7 +911,7 @@ def part_accuracy(context):
                 table[(row["condition"], row["port"])] = row
             slacks[(side, corner)] = table
     if failures:
-        return failures, lines
+        return failures, lines, []
 
     tolerance = options.tolerance
     lines.append("  Tolerance %s ps on |model - block| per port; setup slack at SS, hold slack at FF;"
@@ -902,7 +926,7 @@ def part_accuracy(context):
 
     outside = []
     rows = []
-    lines.append("  condition and check                                        ports inf  out  worst diff  port")
+    lines.append("  mode  condition and check                                        ports inf  out  worst diff  port")
     for label, transition, load in ACCURACY_CONDITIONS:
         for check, corner, column in (("setup", "ss", "slack_max"), ("hold", "ff", "slack_min")):
             model = slacks[("model", corner)]
@@ -918,40 +942,39 @@ def part_accuracy(context):
                 model_value = slack_value(model_text)
                 block_value = slack_value(block_text)
                 if model_value is None or block_value is None:
-                    outside.append("%s %s %s: unreadable slack (model %s, block %s)" % (label, check, bit, model_text, block_text))
+                    outside.append("%s %s %s %s: unreadable slack (model %s, block %s)" % (mode, label, check, bit, model_text, block_text))
                     beyond += 1
                     continue
-                if math.isinf(model_value) and math.isinf(block_value):
+                if math.isinf(model_value) and math.isinf(block_value) and model_value == block_value:
                     unconstrained += 1
-                    rows.append((label, check, bit, model_value, block_value, 0.0))
+                    rows.append((mode, label, check, bit, model_value, block_value, 0.0))
                     continue
                 difference = model_value - block_value
-                rows.append((label, check, bit, model_value, block_value, difference))
+                rows.append((mode, label, check, bit, model_value, block_value, difference))
                 if worst is None or abs(difference) > abs(worst[0]):
                     worst = (difference, bit)
                 if not abs(difference) <= tolerance:
                     beyond += 1
-                    outside.append("%s %s %s: model %s block %s difference %s"
-                                   % (label, check, bit, format_slack(model_value), format_slack(block_value), format_slack(difference)))
-            lines.append("  %-58s %5d %3d %4d  %10s  %s" % (
-                "%s, %s" % (condition_text(label, transition, load), check), count, unconstrained, beyond,
+                    outside.append("%s %s %s %s: model %s block %s difference %s"
+                                   % (mode, label, check, bit, format_slack(model_value), format_slack(block_value), format_slack(difference)))
+            lines.append("  %-5s %-58s %5d %3d %4d  %10s  %s" % (
+                mode, "%s, %s" % (condition_text(label, transition, load), check), count, unconstrained, beyond,
                 format_slack(worst[0]) if worst else "-", worst[1] if worst else ""))
-
-    with open(os.path.join(options.out, "accuracy.csv"), "w") as handle:
-        handle.write("condition,check,port,model_ps,block_ps,difference_ps\n")
-        for label, check, bit, model_value, block_value, difference in rows:
-            handle.write("%s,%s,%s,%s,%s,%s\n" % (label, check, bit, format_slack(model_value), format_slack(block_value), format_slack(difference)))
 
     lines.append("  Not compared: %s" % "; ".join("%s (%s)" % (compress([bit for bit in excluded if excluded[bit] == reason]), reason)
                                                    for reason in OrderedDict((value, 1) for value in excluded.values())))
-    lines.append("  %d port checks outside the tolerance" % len(outside))
+    lines.append("  %s mode: %d port checks outside the tolerance" % (mode, len(outside)))
     for item in outside[:60]:
         lines.append("    " + item)
     if len(outside) > 60:
         lines.append("    ... %d more in accuracy.csv" % (len(outside) - 60))
     if outside:
         failures.append("%d port checks differ by more than %s ps" % (len(outside), format_number(tolerance)))
-    return failures, lines
+    return failures, lines, rows
+
+
+def model_file(block, mode, corner):
+    return "%s_%s.lib" % (block, corner) if mode == "func" else "%s_%s_%s.lib" % (block, mode, corner)
 
 
 def slack_value(text):
@@ -1203,6 +1226,8 @@ def main():
                         help="card routes, each without the pins that the last one could not reach")
     parser.add_argument("--threads", type=int, default=int(env_or("INTEGRATION_THREADS", "2")))
     parser.add_argument("--parts", default="1,2,3,4,5")
+    parser.add_argument("--modes", default=env_or("INTEGRATION_MODES", "func,shift"),
+                        help="modes whose models part 4 times against the block")
     options = parser.parse_args()
 
     for name in ("package", "out"):
@@ -1221,6 +1246,9 @@ def main():
     for part in selected:
         if part not in PARTS:
             parser.error("unknown part %s" % part)
+    options.modes = [mode.strip() for mode in options.modes.split(",") if mode.strip()]
+    if not options.modes or any(mode not in MODES for mode in options.modes):
+        parser.error("--modes %s: give one or more of %s" % (",".join(options.modes), ",".join(MODES)))
 
     started = time.time()
     context = {"options": options, "session": Session(options)}
@@ -1276,6 +1304,7 @@ def main():
     report.append("  database  %s" % options.db)
     report.append("  parasitics %s" % options.spef)
     report.append("  constraints %s" % options.sdc)
+    report.append("  modes     %s" % " ".join(options.modes))
     report.append("")
     for part, (title, runner) in PARTS.items():
         status, lines = results[part]

@@ -66,28 +66,32 @@ def seed_table(source, target, pin, shift):
 
 
 def table_fault(options):
-    # The SS model with one input's setup tables moved by more than the
-    # tolerance: part 4 must fail and name that input
+    # The mode's SS model with one input's setup tables moved by more than
+    # the tolerance: part 4 must fail in that mode and name that input
     package = os.path.join(os.path.abspath(options.out), "package")
     os.makedirs(package, exist_ok=True)
-    for suffix in (".v", ".lef", "_ff.lib"):
+    seeded = options.block + ("_ss.lib" if options.mode == "func" else "_%s_ss.lib" % options.mode)
+    for suffix in (".v", ".lef", "_ss.lib", "_ff.lib", "_shift_ss.lib", "_shift_ff.lib"):
         link = os.path.join(package, options.block + suffix)
         if os.path.lexists(link):
             os.remove(link)
-        os.symlink(os.path.join(os.path.abspath(options.package), options.block + suffix), link)
-    moved = seed_table(os.path.join(options.package, options.block + "_ss.lib"),
-                       os.path.join(package, options.block + "_ss.lib"), options.pin, options.table_shift)
+        if options.block + suffix != seeded:
+            os.symlink(os.path.join(os.path.abspath(options.package), options.block + suffix), link)
+    moved = seed_table(os.path.join(options.package, seeded), os.path.join(package, seeded),
+                       options.pin, options.table_shift)
     if not options.db or not options.spef:
         raise SystemExit("the table fault times the routed block: give --db and --spef")
     command = [sys.executable, os.path.join(SCRIPTS, "integration_check.py"), "--package", package,
                "--block", options.block, "--out", os.path.join(options.out, "check"),
-               "--rules", options.rules, "--repo", options.repo, "--parts", "3,4",
+               "--rules", options.rules, "--repo", options.repo, "--parts", "3,4", "--modes", options.mode,
                "--db", options.db, "--spef", options.spef]
-    status = subprocess.call(command)
+    environment = dict(os.environ)
+    environment["INTEGRATION_THREADS"] = options.threads
+    status = subprocess.call(command, env=environment)
     report = open(os.path.join(options.out, "check", "integration_report.txt")).read()
-    named = re.search(r"^\s+\S+ setup %s: model" % re.escape(options.pin), report, re.M) is not None
-    print("fault table of %s: %d setup tables moved by %+g ps, check exit status %d, port named in the report: %s"
-          % (options.pin, moved, options.table_shift, status, "yes" if named else "no"))
+    named = re.search(r"^\s+%s \S+ setup %s: model" % (options.mode, re.escape(options.pin)), report, re.M) is not None
+    print("fault table of %s in %s mode (%s): %d setup tables moved by %+g ps, check exit status %d, port named in the report: %s"
+          % (options.pin, options.mode, seeded, moved, options.table_shift, status, "yes" if named else "no"))
     if status == 1 and named:
         print("fault case PASSED: the check failed on the seeded fault")
         return 0
@@ -105,6 +109,7 @@ def main():
     parser.add_argument("--pin", default="m_sorted_tready")
     parser.add_argument("--fault", choices=("remove", "flip", "shift", "table"), default="flip")
     parser.add_argument("--table-shift", type=float, default=25.0, help="ps added to the setup tables by the table fault")
+    parser.add_argument("--mode", choices=("func", "shift"), default="func", help="mode whose SS model the table fault moves")
     parser.add_argument("--db", help="routed block database, for the table fault")
     parser.add_argument("--spef", help="parasitics of the routed block, for the table fault")
     parser.add_argument("--feedthrough", default="feed_m6_r0_0", help="moved off its track by the shift fault")
