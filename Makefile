@@ -268,7 +268,7 @@ shift-views: $(SHIFT_MODELS)
 
 $(STAMPS)/shift_views: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/$(BLOCK).spef FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) scripts/shift_model.tcl flow/lib/shift.tcl flow/lib/model.tcl \
-	    scripts/model_patch.py $(LIBRARY) $(SDC)
+	    scripts/model_patch.py scripts/model_arcs.py $(LIBRARY) $(SDC)
 
 $(SHIFT_MODELS) &: $(STAMPS)/shift_views
 	status=0; pids=""; \
