@@ -702,21 +702,28 @@ def format_number(value):
 # Part 3: timing arcs of every port
 # ============================================================================
 
-def part_arcs(context):
-    bits = context["bits"]
+# Ports that need no arc: held, unloaded or tied
+def ports_without_arcs(context):
     clocks, held, no_hold = context["constraints"]
     drivers, used = context["drivers"], context["used"]
-    failures = []
-    lines = []
     expected = OrderedDict()
-    for bit, direction in bits.items():
+    for bit, direction in context["bits"].items():
         base = re.sub(r"\[\d+\]$", "", bit)
         if direction == "input" and (bit in held or base in held):
-            expected[bit] = "held by case analysis in the functional mode the models are written in"
+            expected[bit] = "held by case analysis in every mode the models are written in"
         elif direction == "input" and bit not in used and bit not in clocks:
             expected[bit] = "no load in the netlist"
         elif direction == "output" and tied_value(bit, drivers) is not None:
             expected[bit] = "driven by a tie cell (constant %s)" % tied_value(bit, drivers)
+    return expected
+
+
+def part_arcs(context):
+    bits = context["bits"]
+    clocks, held, no_hold = context["constraints"]
+    failures = []
+    lines = []
+    expected = ports_without_arcs(context)
 
     for corner in ("ss", "ff"):
         pins, buses, power = context["liberty"][corner]
@@ -870,7 +877,7 @@ def mode_accuracy(context, mode, ports_file, wrapper):
     options = context["options"]
     bits = context["bits"]
     clocks, held, no_hold = context["constraints"]
-    expected = context.get("expected", {})
+    expected = context["expected"] if "expected" in context else ports_without_arcs(context)
     conditions = ";".join(" ".join(condition) for condition in ACCURACY_CONDITIONS)
 
     failures = []
