@@ -86,6 +86,8 @@ File                        Contents
 ``sumbel_kou.v``            gate netlist after scan insertion, without taps, fill and decaps
 ``sumbel_kou_ss.lib``       timing model, func mode, SS (0.63 V, 100 C)
 ``sumbel_kou_ff.lib``       timing model, func mode, FF (0.77 V, 0 C)
+``sumbel_kou_shift_ss.lib`` timing model, shift mode, SS (0.63 V, 100 C)
+``sumbel_kou_shift_ff.lib`` timing model, shift mode, FF (0.77 V, 0 C)
 ``sumbel_kou_ss.spef``      parasitics for SS
 ``sumbel_kou_ff.spef``      parasitics for FF, the same extraction as SS
 ``sumbel_kou_func.sdc``     constraints of the func mode
@@ -99,21 +101,18 @@ File                        Contents
 =========================== =================================================================
 
 The kit has one extraction rule set, so the SS and FF SPEF files are copies of one
-extraction. There is no TT Liberty model and no model of the shift mode. The kit's
-fakeram macros ship no layout, so the chip must merge the SRAM layouts into the GDS
-itself.
+extraction. There is no TT Liberty model. The kit's fakeram macros ship no layout,
+so the chip must merge the SRAM layouts into the GDS itself.
 
 The SDC files carry the block's own constraints. Their input and output delays are
 given against a reference pin inside the block, the clock pin of the register
-nearest the mean clock arrival (section 8). In the func constraints of run r24 this
-is ``u_suffix_cmp.win_sfx_req_word[77]$_DFFE_PP_/CLK`` for ``clk`` and
+nearest the mean clock arrival (section 8). In both modes of run r24 this is
+``u_suffix_cmp.win_sfx_req_word[77]$_DFFE_PP_/CLK`` for ``clk`` and
 ``u_apb.copy_ties[31]$_SDFFE_PN0P_/CLK`` for ``pclk``, the registers that the
-sign-off takes at SS. The package's shift constraints take
-``u_window.skid_suffix[7]$_DFF_P_/CLK`` for ``clk``. With the kit's Liberty, the
-conditional clock arcs of the clock gates leave the gated registers without a clock
-in shift mode in an OpenSTA session, so the mean is taken over the ungated registers
-only. The sign-off reads the clock gates without those conditions and takes
-``u_suffix_cmp.win_sfx_req_word[77]`` in shift mode too (section 12).
+sign-off takes at SS. The shift constraints also set the ``SE`` pin of each of the
+98 clock gates to don't care (``set_logic_dc``), because with ``SE`` held at 1
+OpenSTA passes no rising clock edge through the kit's clock gates (section 10). A
+session that reads them gives warning STA-1521 once for each gate, as expected.
 
 The abstract is written by OpenROAD from the real shapes and then reduced by
 ``scripts/abstract_compact.py``. Below M6 the shapes become one cover of the die on
@@ -149,6 +148,27 @@ The top should therefore time setup with the SS model and hold with the FF model
 The output arcs are tables of load. The models leave out the clock pins' own
 transition (above), and timing through the SRAMs rests on their typical-only views.
 
+The shift models are written in the same way in shift mode by
+``scripts/shift_model.tcl`` (``make shift-views``), one corner a session, with the
+clock gates' ``SE`` taken as don't care as in the shift constraints. They have the
+arcs of the func models and three combinational arcs that the reset bypass opens
+while ``scan_mode`` is 1 (``rst_n`` to ``s_ingest_tready`` and ``m_sorted_tvalid``,
+``presetn`` to ``pready``). In run r24 the setup tables of ``rst_n`` and ``presetn``
+also differ from the func models', as do, in the SS model, the clock-to-output arcs
+of the same three outputs. Every other table agrees with the func model's within
+0.001 ps.
+
+``write_timing_model`` gives a combinational arc a table of the output load alone,
+timed at an ideal input edge, and the arcs of the reset bypass read up to 46.3 ps
+optimistic against the block with 250 ps inputs, so that part 4 of the top-level
+read failed in shift mode on 6 port checks at 70 and 250 ps.
+``scripts/model_arcs.py`` therefore indexes them by the input's transition as well,
+at the seven transitions of the check tables, from the block's longest delay
+without derates at each. The arc from ``presetn`` to ``pready`` is a false path in
+the constraints, so the block has no timed path to measure, and it keeps its load
+index alone. The combinational arcs keep their longest delay in the FF model too,
+because the constraints time no hold from the reset pins.
+
 The first package of run r24 was built by ``make handoff HANDOFF_RUN=r24`` of commit
 37988bc, in a checkout of its own whose build folder takes run r24's stage files by
 links, together with their stage stamps. Make therefore found every stage up to the
@@ -166,11 +186,25 @@ with 78 pieces (section 7.3, r23: 90, r21: 159). The same check finds 0 reserved
 tracks blocked in the 62,590 M6 and M7 shapes of the package's abstract (r23:
 62,786). Sections 3 to 10 take their figures from the build of run r24.
 
-The first package of run r24 was read as a chip top level reads it, by ``make
-top-read`` of commit 37988bc on a card of four blocks at 4 threads, with the card
-route described in section 7.4. The read takes the block's constraints from the
-repository and not from the package, so it holds for the second package too. It
-passed all five parts in 2,050 s. Its results are given in the following table.
+The package was built a third time by ``make handoff HANDOFF_RUN=r24`` of commit
+02972bd, in a checkout of its own whose build folder takes run r24's stage files by
+links with their stamps, and the views of the second package by copies with their
+stamp. Make found the views current and wrote the two shift models side by side in
+1,043 s (SS) and 1,005 s (FF), while other work shared the machine, and the handoff
+took 250 s after them. The third package adds the shift models, and its shift SDC
+differs from the second package's only in the reference register of ``clk`` and
+the 98 ``set_logic_dc`` lines. Every other file is the same as in the second
+package. The manifest gives the run as r24 and the commit as 02972bd.
+
+The third package was read as a chip top level reads it, by ``make top-read`` of
+commit 02972bd on a card of four blocks at 4 threads, with the card route described
+in section 7.4 and part 4 in func and shift mode. The read takes the block's
+constraints from the repository and not from the package, and in shift mode it sets
+the clock gates' ``SE`` to don't care as the package's shift constraints do. It
+passed all five parts in 2,617 s (part 4 in 623 s), while other work shared the
+machine. The first package had passed the same read, with part 4 in func mode only,
+in 2,050 s (commit 37988bc). The results of the third package's read are given in
+the following table.
 
 ==== ============================================ ====== =====================================
 Part Check                                        Result Figures (run r24)
@@ -180,8 +214,9 @@ Part Check                                        Result Figures (run r24)
 3    timing arcs of every port                    pass   652 ports with arcs, 20 without as
                                                          expected
 4    model accuracy against the routed block      pass   0 of 650 port checks outside 10 ps
-                                                         at each of four port conditions,
-                                                         worst 4.03 ps
+                                                         in each mode at each of four port
+                                                         conditions, worst 4.03 ps in func
+                                                         and 7.09 ps in shift mode
 5    card floorplan and route over the blocks     pass   32 of 32 feedthroughs straight, 0
                                                          router violations, 0 in the checker's
                                                          read-back (section 7.4)
@@ -192,26 +227,34 @@ hold at FF, under four port conditions: the constraints' own (no input driver an
 their 5 fF load), where the margins were measured, and three that no margin was
 measured at, with every data input driven by a transition of 12, 70 and 250 ps and
 every output loaded with 2, 12 and 40 fF. The transitions lie between the index
-points of the check tables. Its figures on run r24 are given in the following table,
-with the worst difference of model against block (positive where the model is
-optimistic).
+points of the check tables. Each mode is timed with its own models and its own
+constraints. The figures of the third package on run r24 are given in the following
+table, with the worst difference of model against block (positive where the model
+is optimistic).
 
-================================ ============ ============ ============ ===========
-Condition                        Setup worst  Hold worst   Outside 10   Port
-                                 (ps)         (ps)         ps
-================================ ============ ============ ============ ===========
-constraints' own                 +0.53        -0.48        0 of 1,300   prdata[21]
-12 ps inputs, 2 fF outputs       +0.25        -0.23        0 of 1,300   prdata[21]
-70 ps inputs, 12 fF outputs      +1.10        -0.90        0 of 1,300   prdata[21]
-250 ps inputs, 40 fF outputs     +4.03        -3.59        0 of 1,300   scan_out[14]
-================================ ============ ============ ============ ===========
+===== ================================ ============ ============ ============ ============
+Mode  Condition                        Setup worst  Hold worst   Outside 10   Port
+                                       (ps)         (ps)         ps
+===== ================================ ============ ============ ============ ============
+func  constraints' own                 +0.53        -0.48        0 of 1,300   prdata[21]
+func  12 ps inputs, 2 fF outputs       +0.25        -0.23        0 of 1,300   prdata[21]
+func  70 ps inputs, 12 fF outputs      +1.10        -0.90        0 of 1,300   prdata[21]
+func  250 ps inputs, 40 fF outputs     +4.03        -3.59        0 of 1,300   scan_out[14]
+shift constraints' own                 +0.53        -0.48        0 of 1,300   prdata[21]
+shift 12 ps inputs, 2 fF outputs       -7.09        -0.23        0 of 1,300   rst_n
+shift 70 ps inputs, 12 fF outputs      +1.10        -0.90        0 of 1,300   prdata[21]
+shift 250 ps inputs, 40 fF outputs     +4.03        -3.59        0 of 1,300   scan_out[14]
+===== ================================ ============ ============ ============ ============
 
-The worst differences fall on clocked outputs at the heaviest load. Release 1.4's
-scalar models, read against run r23's block under the same four conditions with
-this part, missed the tolerance on 1,274 port checks, by up to 65.0 ps at 250 ps,
-and ``scripts/integration_fault.py --fault table``, which moves the SS model's
-setup tables of ``m_sorted_tready`` by 25 ps, makes part 4 fail and name that port
-on run r24's package.
+The worst differences fall on clocked outputs at the heaviest load, and in shift
+mode with 12 ps inputs on the setup check of ``rst_n``, where the model is
+pessimistic. Release 1.4's scalar models, read against run r23's block under the
+same four conditions with this part, missed the tolerance on 1,274 port checks, by
+up to 65.0 ps at 250 ps. ``scripts/integration_fault.py --fault table``, which moves
+the SS model's setup tables of ``m_sorted_tready`` by 25 ps, makes part 4 fail and
+name that port on run r24's package. With ``--mode shift`` it moves the same tables
+of the shift SS model, and part 4 fails in shift mode on that port at each of the
+four conditions (4 port checks outside 10 ps, 342 s).
 
 3 Outline and Pins
 ==================
@@ -722,6 +765,105 @@ on a chain (17 passed, 0 failed). The shift mode meets setup and hold at SS, TT 
 FF in the sign-off of run r24 (worst setup slack 69.0 ps at SS against 60.5 ps in
 run r23, worst hold slack 10.0 ps at FF).
 
+The clock gates are the kit's ``ICGx1_ASAP7_75t_L`` to ``ICGx5_ASAP7_75t_L`` (98 in
+run r24), with ``scan_en`` on their ``SE`` pin. The kit's Liberty times ``CLK`` to
+``GCLK`` by three timing groups, which read as follows in every ICG cell, corner and
+flavour (values left out).
+
+.. code-block:: text
+
+   cell (ICGx1_ASAP7_75t_L) {
+     clock_gating_integrated_cell : latch_posedge_precontrol;
+     statetable ("CLK ENA SE", "IQ") { ... }
+     pin (GCLK) {
+       clock_gate_out_pin : true;
+       state_function : "CLK & IQ";
+       timing () {
+         related_pin : "CLK";
+         sdf_cond : "(ENA) | (~ENA & SE)";
+         timing_sense : positive_unate;
+         timing_type : combinational_fall;
+         when : "(ENA) + (!ENA * SE)";
+         cell_fall ... fall_transition ...
+       }
+       timing () {
+         related_pin : "CLK";
+         sdf_cond : "(~ENA & ~SE)";
+         timing_sense : positive_unate;
+         timing_type : combinational_fall;
+         when : "(!ENA * !SE)";
+         cell_fall ... fall_transition ...
+       }
+       timing () {
+         related_pin : "CLK";
+         timing_sense : positive_unate;
+         cell_rise ... rise_transition ... cell_fall ... fall_transition ...
+       }
+
+Only the third group, which has no condition, carries the rising edge. OpenSTA turns
+a group without a condition off wherever another group between the same pins has a
+``when`` that evaluates to 1 under the constants in force. In shift mode ``scan_en``
+is held at 1, so ``(ENA) + (!ENA * SE)`` is 1 at every gate and only falling edges
+reach ``GCLK``. The gated registers, which all capture on the rising edge, are then
+left out of every check and of the mean clock arrival. Setting
+``sta_cond_default_arcs_enabled`` to 0 does not help, because it turns every group
+without a condition off.
+
+``scripts/clock_gate_arcs.tcl`` shows this on one gate and one register. Run from
+the repository root by ``sta -no_splash -exit scripts/clock_gate_arcs.tcl`` with the
+kit's SS LVT Liberty, it gives the following lines, shortened, for ``SE`` held at 1
+and then for ``SE`` held at 1 with the gate's ``SE`` set to don't care.
+
+.. code-block:: text
+
+   clock_gate_arcs: SE at 1 (scan_en by case analysis)
+   CLK -> GCLK combinational
+     Disabled by constant
+     ^ -> ^ 11.22:11.86
+     v -> v 11.05:11.57
+   CLK -> GCLK combinational
+     Disabled by constant
+     Condition: !ENA*!SE
+     v -> v 11.15:11.68
+   CLK -> GCLK combinational
+     Condition: ENA+(!ENA*SE)
+     v -> v 11.05:11.57
+   No paths found.
+   u_gate CLK GCLK constant SE=1
+   clock_gate_arcs: SE at 1, the gate's SE taken as don't care
+   CLK -> GCLK combinational
+   Warning 1521: propagated logic value 1 differs from constraint value of X on pin u_gate/SE.
+     ^ -> ^ 11.22:11.86
+     v -> v 11.05:11.57
+   u_reg/D (DFFHQNx1_ASAP7_75t_L)        985.46    0.00  985.46 (MET)
+
+The cause lies in the kit's Liberty, but the constraints can answer it. The
+package's shift constraints, the shift models' sessions and the shift mode of the
+top-level read's part 4 set the ``SE`` pin of every clock gate to don't care
+(``set_logic_dc``) before the constraints are sourced. The condition is then
+unknown and no longer 1, so the rising arc stays in force. With ``SE`` taken as
+don't care, the register nearest the mean, which the port budgets of ``clk`` count
+from, is ``u_suffix_cmp.win_sfx_req_word[77]`` in place of
+``u_window.skid_suffix[7]``. The sign-off reads the kit's sequential Liberty with
+the ``when`` of the first group removed, which also leaves the rising arc in force,
+and takes the same register. No data input reaches a clock gate's ``ENA`` pin, so
+the gates' enable checks, which ``SE`` at 1 turns off and don't care leaves on,
+change no port figure.
+
+The shift constraints of the second package (``SE`` at 1) and of the third (``SE``
+don't care) were each read back in an OpenROAD session with the kit's SS Liberty,
+the routed database of run r24 and the views' extraction. The figures are given in
+the following table beside those of the sign-off of run r24 in shift mode at SS.
+
+======================================= ============ ================= ========
+Figure                                  ``SE`` at 1  ``SE`` don't care Sign-off
+======================================= ============ ================= ========
+``clk`` registers with a rising arrival 8,915        19,233            \-
+mean ``clk`` arrival (ps)               268.11       267.86            \-
+worst setup slack (ps)                  +68.74       +68.99            +69.0
+worst hold slack (ps)                   +16.35       +16.11            +16.1
+======================================= ============ ================= ========
+
 11 Stream Obligations
 =====================
 
@@ -768,14 +910,11 @@ The following items are open or were not checked on run r24:
   recorded (section 7.3).
 * No dynamic drop analysis was run, and the electromigration figures of the drop
   analyses were not checked against a limit.
-* There is no TT Liberty view, no timing model of the shift mode and no capture-mode
-  constraint, so test capture timing is not covered.
-* A top level that times the shift mode with the kit's Liberty sees no clock at the
-  gated registers, because the conditional clock arcs of the clock gates stop the
-  clock in an OpenSTA session. The package's shift constraints therefore count the port
-  budgets of ``clk`` from an ungated register, whereas the sign-off, which reads the
-  clock gates without those conditions, counts them from the register that it takes
-  in func mode (section 2).
+* There is no TT Liberty view and no capture-mode constraint, so test capture timing
+  is not covered.
+* A top level that times the shift mode with the kit's Liberty needs the shift
+  constraints' ``set_logic_dc`` on the clock gates' ``SE`` pins, or it sees no rising
+  clock at the gated registers (section 10).
 * The scan shift was simulated only with both resets released.
 * The GDS has no SRAM layout. The sign-off DRC runs with the macros as black boxes
   and passed on run r24. Its counts are those of run r23, on which it ran 258 rules
