@@ -283,6 +283,9 @@ $(SHIFT_MODELS) &: $(STAMPS)/shift_views
 	done; \
 	exit $$status
 
+# The rev2 ECO on the finished database, its views and checks
+include eco/rev2/rev2.mk
+
 # ============================================================================
 # CI: through placement (legalized, so that halos hold), then the checks
 # ============================================================================
@@ -374,18 +377,22 @@ preflight:
 	python3 scripts/preflight.py
 
 # Whole sign-off: every stage to the views, the command (which writes its
-# main figures to runs/signoff.csv), then the own checks; then the same for
-# the rev2 ECO on the finished database (eco/rev2/rev2.mk).
-# Every check runs whatever the others gave, and any failure fails the target.
+# main figures to runs/signoff.csv), then the own checks; beside them, from
+# the same finished database and views, the rev2 ECO, its views, its sign-off
+# and its own checks (eco/rev2/rev2.mk), logged to build/rev2_signoff.log and
+# printed at the end. Every check runs whatever the others gave, and any
+# failure fails the target.
 OWN_CHECKS := rules-check reserved-drc scan-shift test clock-report hold-census worst-paths static-drop
 
 signoff: preflight views
 	status=0; \
+	$(MAKE) rev2-signoff > build/rev2_signoff.log 2>&1 & rev2=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "ERROR: $$check failed" >&2; status=1; }; \
 	done; \
-	$(MAKE) rev2-signoff || { echo "ERROR: rev2-signoff failed" >&2; status=1; }; \
+	wait $$rev2 || { echo "ERROR: rev2-signoff failed" >&2; status=1; }; \
+	cat build/rev2_signoff.log; \
 	exit $$status
 
 # ============================================================================
@@ -396,21 +403,37 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= local build
 HANDOFF_CHECK ?= build/handoff_check
 
-handoff: views $(SHIFT_MODELS) $(BUILD_DIR)/6_final.gds
+# The package of release 1.6 comes from the rev2 ECO's finished database;
+# HANDOFF_FROM=release builds it from release 1.5's
+HANDOFF_FROM ?= rev2
+ifeq ($(HANDOFF_FROM),rev2)
+HANDOFF_BUILD   := $(REV2_DIR)
+HANDOFF_PREREQS := rev2-views $(REV2_SHIFT_MODELS)
+else ifeq ($(HANDOFF_FROM),release)
+HANDOFF_BUILD   := $(BUILD_DIR)
+HANDOFF_PREREQS := views $(SHIFT_MODELS)
+else
+$(error HANDOFF_FROM is '$(HANDOFF_FROM)', not rev2 or release)
+endif
+HANDOFF_VIEWS := $(HANDOFF_BUILD)/views
+
+handoff: $(HANDOFF_PREREQS) $(HANDOFF_BUILD)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/rules $(HANDOFF_CHECK)
-	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(BLOCK).gds
-	cp $(BUILD_DIR)/6_final.def $(HANDOFF_DIR)/$(BLOCK).def
-	cp $(VIEWS_DIR)/$(BLOCK).lef $(VIEWS_DIR)/$(BLOCK).v $(VIEWS_DIR)/$(BLOCK)_ss.lib $(VIEWS_DIR)/$(BLOCK)_ff.lib $(HANDOFF_DIR)/
-	cp $(SHIFT_MODELS) $(HANDOFF_DIR)/
-	cp $(VIEWS_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/$(BLOCK)_ss.spef
-	cp $(VIEWS_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/$(BLOCK)_ff.spef
+	cp $(HANDOFF_BUILD)/6_final.gds $(HANDOFF_DIR)/$(BLOCK).gds
+	cp $(HANDOFF_BUILD)/6_final.def $(HANDOFF_DIR)/$(BLOCK).def
+	cp $(HANDOFF_VIEWS)/$(BLOCK).lef $(HANDOFF_VIEWS)/$(BLOCK).v $(HANDOFF_VIEWS)/$(BLOCK)_ss.lib \
+	    $(HANDOFF_VIEWS)/$(BLOCK)_ff.lib $(HANDOFF_DIR)/
+	cp $(HANDOFF_VIEWS)/$(BLOCK)_shift_ss.lib $(HANDOFF_VIEWS)/$(BLOCK)_shift_ff.lib $(HANDOFF_DIR)/
+	cp $(HANDOFF_VIEWS)/$(BLOCK).spef $(HANDOFF_DIR)/$(BLOCK)_ss.spef
+	cp $(HANDOFF_VIEWS)/$(BLOCK).spef $(HANDOFF_DIR)/$(BLOCK)_ff.spef
 	for mode in func shift; do \
-	    env HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
+	    env BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
 	        $(OPENROAD) -log $(HANDOFF_CHECK)/sdc_$$mode.log scripts/handoff.tcl; \
 	done
 	cp $(RULES_SCRIPT) $(RULES_TCL) $(CHECK_RULES) $(CHECK_ROUTING) $(HANDOFF_DIR)/rules/
-	env HANDOFF_STEP=database HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_CHECK)/$(BLOCK).odb \
+	env BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_STEP=database HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_DB=$(HANDOFF_CHECK)/$(BLOCK).odb \
 	    $(OPENROAD) -log $(HANDOFF_CHECK)/database.log scripts/handoff.tcl
 	status=0; \
 	env MFG_RULES=$(HANDOFF_DIR)/rules/mfg_rules.tcl CHECK_DB=$(HANDOFF_CHECK)/$(BLOCK).odb CHECK_LEF=$(HANDOFF_DIR)/$(BLOCK).lef \
@@ -452,8 +475,8 @@ INTEGRATION_PARTS ?= 1,2,3,4,5
 INTEGRATION_MODES ?= func,shift
 
 top-read:
-	python3 scripts/integration_check.py --package $(HANDOFF_DIR) --db $(BUILD_DIR)/6_final.odb \
-	    --spef $(BUILD_DIR)/6_final.spef --rules $(HANDOFF_DIR)/rules/mfg_rules.tcl --repo . \
+	python3 scripts/integration_check.py --package $(HANDOFF_DIR) --db $(HANDOFF_BUILD)/6_final.odb \
+	    --spef $(HANDOFF_BUILD)/6_final.spef --rules $(HANDOFF_DIR)/rules/mfg_rules.tcl --repo . \
 	    --parts $(INTEGRATION_PARTS) --modes $(INTEGRATION_MODES) --out build/top_read
 
 # The kit's M6, M7, V6 and V7 rules over the block's layout, as it is and
@@ -492,7 +515,5 @@ clock-tree-picture: $(BUILD_DIR)/6_final.odb
 
 clean:
 	rm -rf $(BUILD_DIR) $(RULES_DIR)
-
-include eco/rev2/rev2.mk
 
 FORCE:

@@ -485,23 +485,28 @@ def main():
         if revised_generic_keys.key(port) != base_generic_keys.key(port):
             raise SystemExit(f"eco_patch: output {port} changed; only register cones are patched")
 
-    # Keys that a netlist already holds, with the net that carries each
+    # Keys that a netlist already holds, with the net that carries each: the
+    # one nearest its source through buffers, and never an input port where
+    # a buffered copy exists, so that new loads stay behind the port buffers
     def key_table(netlist, keyed):
+        def depth(net):
+            steps = 0
+            driver = netlist.driver.get(net)
+            while driver and function_of(netlist.cells[driver[0]][0]) in BUFFERS:
+                master, pins = netlist.cells[driver[0]]
+                inputs = [name for name in pins if netlist.directions[master][name] == "input"]
+                net = netlist.resolve(pins[inputs[0]][0])
+                driver = netlist.driver.get(net)
+                steps += 1
+            return steps
+
         table = {}
         for net in list(netlist.driver) + sorted(netlist.inputs):
+            rank = (net in netlist.inputs, depth(net), net)
             key = keyed.key(net)
-            current = table.get(key)
-            if current is None:
-                table[key] = net
-                continue
-            # The net nearest the source: a buffer's output never replaces its input
-            driver = netlist.driver.get(net)
-            if driver and function_of(netlist.cells[driver[0]][0]) in BUFFERS:
-                continue
-            current_driver = netlist.driver.get(current)
-            if current_driver and function_of(netlist.cells[current_driver[0]][0]) in BUFFERS:
-                table[key] = net
-        return table
+            if key not in table or rank < table[key][0]:
+                table[key] = (rank, net)
+        return {key: net for key, (rank, net) in table.items()}
 
     base_table = key_table(base, base_keys)
     layout_table = key_table(layout, layout_keys)

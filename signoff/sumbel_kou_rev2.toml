@@ -158,3 +158,24 @@ scheme = "qualified"
 from   = ["u_apb.snapshot_batches", "u_apb.snapshot_puts", "u_apb.snapshot_host_puts", "u_apb.snapshot_malformed", "u_apb.snapshot_ties", "u_apb.snapshot_batch_cycles", "u_apb.snapshot_max_batch_cycles", "u_apb.snapshot_status"]
 to     = ["u_apb.copy_batches", "u_apb.copy_puts", "u_apb.copy_host_puts", "u_apb.copy_malformed", "u_apb.copy_ties", "u_apb.copy_batch_cycles", "u_apb.copy_max_batch_cycles", "u_apb.copy_status"]
 reason = "counter snapshot held in clk until acknowledged, copied in pclk on the rising edge of the synchronized request"
+
+# Goals of the ECO on the frozen check's figures. The patch's own synthesized
+# difference is 610 cells (514 gates and 96 registers: the cones of the 33
+# changed and 96 new registers in the patched netlist that the layout does not
+# hold, scripts/eco_patch.py's synthesized_difference_cells), so the layout may
+# add at most twice that, repair buffers included. Rerouted nets are bounded
+# at five for each of the 610 cells (3,050), an SDF register's pin count (D,
+# SI, SE, CLK and QN); the first trial on the release's database rerouted
+# 1,605 nets for 619 added cells, 2.6 a cell. No release cell moves.
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 1220
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3050

@@ -308,6 +308,101 @@ proc rev2::check_start {start} {
     }
 }
 
+# Each new register takes the leaf net of its neighbour's kind (the same
+# clock and tree, by the net's name) whose sinks lie nearest to it, as long
+# as that net stays within the most sinks that any leaf net of the kind has in
+# the release. On the neighbours' own leaf nets alone, the first trial spread
+# four of them to 22 to 28 um and up to 40 sinks, and 59 clock pins read up to
+# 107.8 ps of slew at TT against the 60 ps limit.
+proc rev2::assign_leaves {} {
+    variable block
+    set kinds [dict create]
+    foreach pair $rev2::new_registers {
+        set leaf [[[lindex $pair 0] findITerm CLK] getNet]
+        dict set kinds [regsub {_leaf_\d+_} [$leaf getName] {_leaf_*_}] 1
+    }
+    set candidates {}
+    set limit [dict create]
+    foreach kind [dict keys $kinds] {
+        foreach net [$block getNets] {
+            if {![string match $kind [$net getName]]} {
+                continue
+            }
+            set sinks 0
+            set x0 ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $rev2::new_cells $inst] >= 0} {
+                    continue
+                }
+                set new 0
+                foreach pair $rev2::new_registers {
+                    if {[lindex $pair 0] eq $inst} {
+                        set new 1
+                        break
+                    }
+                }
+                if {$new} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                if {$x0 eq ""} {
+                    lassign [list $x $y $x $y] x0 y0 x1 y1
+                }
+                set x0 [expr {min($x0, $x)}]
+                set y0 [expr {min($y0, $y)}]
+                set x1 [expr {max($x1, $x)}]
+                set y1 [expr {max($y1, $y)}]
+                incr sinks
+            }
+            if {$sinks} {
+                lappend candidates [list $net $kind $sinks $x0 $y0 $x1 $y1]
+                if {![dict exists $limit $kind] || $sinks > [dict get $limit $kind]} {
+                    dict set limit $kind $sinks
+                }
+            }
+        }
+    }
+    set load [dict create]
+    foreach candidate $candidates {
+        dict set load [[lindex $candidate 0] getName] [lindex $candidate 2]
+    }
+    foreach pair $rev2::new_registers {
+        set inst [lindex $pair 0]
+        set kind [regsub {_leaf_\d+_} [[[$inst findITerm CLK] getNet] getName] {_leaf_*_}]
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate net net_kind sinks x0 y0 x1 y1
+            if {$net_kind ne $kind || [dict get $load [$net getName]] >= [dict get $limit $kind]} {
+                continue
+            }
+            set dx [expr {max(0, $x0 - $x, $x - $x1)}]
+            set dy [expr {max(0, $y0 - $y, $y - $y1)}]
+            set distance [expr {$dx + $dy}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $net $distance]
+            }
+        }
+        if {$best eq ""} {
+            error "rev2: no leaf net of $kind with room for [$inst getName]"
+        }
+        set net [lindex $best 0]
+        dict incr load [$net getName]
+        connect $inst CLK $net
+    }
+    foreach candidate $candidates {
+        set name [[lindex $candidate 0] getName]
+        if {[dict get $load $name] != [lindex $candidate 2]} {
+            puts [format "rev2: clock leaf %-28s %3d -> %3d sinks, at most %d" $name [lindex $candidate 2] \
+                [dict get $load $name] [dict get $limit [lindex $candidate 1]]]
+        }
+    }
+}
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -469,7 +564,7 @@ proc rev2::leaf_nets {start} {
 
 proc rev2::keep_widths {before} {
     set sized 0
-    set restored 0
+    set restored {}
     foreach inst [$rev2::block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name]} {
@@ -483,12 +578,13 @@ proc rev2::keep_widths {before} {
         set old [[ord::get_db] findMaster $old_master]
         if {[$master getWidth] > [$old getWidth]} {
             $inst swapMaster $old
-            incr restored
+            lappend restored $inst
         } else {
             incr sized
         }
     }
-    puts "rev2: $sized start cells sized in place, $restored wider ones given their master back"
+    puts "rev2: $sized start cells sized in place, [llength $restored] wider ones given their master back"
+    return $restored
 }
 
 # Design rules and hold on the new nets, and setup where a corner misses its
@@ -514,7 +610,26 @@ proc rev2::repair {start} {
     }
     stage::repair_hold $settings(eco_setup_margin)
     fence $start 0
-    keep_widths $before
+
+    # A release cell that drives a touched net and was given its master back
+    # is held, and the net is buffered instead. In the first trial seven such
+    # drivers left new nets at up to 352 ps against the 320 ps limit.
+    set restored [keep_widths $before]
+    if {[llength $restored]} {
+        fence $start 1
+        foreach inst $restored {
+            $inst setDoNotTouch 1
+        }
+        repair_design -max_utilization $settings(max_utilization) \
+            -slew_margin $settings(eco_slew_margin) -cap_margin $settings(eco_slew_margin)
+        foreach inst $restored {
+            $inst setDoNotTouch 0
+        }
+        fence $start 0
+        if {[llength [keep_widths $before]]} {
+            error "rev2: the second design repair widened a release cell"
+        }
+    }
 }
 
 # Every net of a cell that is not where and as it was at the round's start
@@ -576,16 +691,6 @@ if {$step eq "patch"} {
             incr emptied
         }
     }
-    set leaves [dict create]
-    foreach pair $rev2::new_registers {
-        dict incr leaves [[[[lindex $pair 0] findITerm CLK] getNet] getName]
-    }
-    dict for {name added} $leaves {
-        set net [$rev2::block findNet $name]
-        puts [format "rev2: clock leaf %-28s %3d sinks, %2d new, driven by %s" $name \
-            [expr {[llength [$net getITerms]] - 1}] $added \
-            [[[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst] getMaster] getName]]
-    }
     puts "rev2: [llength $rev2::new_cells] cells and [llength $rev2::new_registers] registers added,\
         [llength $rev2::removed] cells and $emptied nets removed"
     global_connect
@@ -593,6 +698,7 @@ if {$step eq "patch"} {
     # Place, stitch, constrain on the release's parasitics
     rev2::seed_locations $rev2::new_cells
     rev2::legalize $start
+    rev2::assign_leaves
     rev2::stitch $::env(REV2_CHAINS) [stage::path scan_chains_4_cts.txt]
     stage::constrain_after [list stage::read_parasitics $::env(REV2_START_SPEF)]
     report::stage 5_rev2_patch_start

@@ -148,6 +148,26 @@ $(REV2_VIEWS) &: $(REV2_STAMPS)/views
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	exit $$status
 
+# Timing models of the scan shift mode, as the release's
+REV2_SHIFT_MODELS := $(REV2_VIEWS_DIR)/$(BLOCK)_shift_ss.lib $(REV2_VIEWS_DIR)/$(BLOCK)_shift_ff.lib
+
+$(REV2_STAMPS)/shift_views: $(REV2_DIR)/6_final.odb $(REV2_VIEWS_DIR)/$(BLOCK).spef FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) scripts/shift_model.tcl flow/lib/shift.tcl flow/lib/model.tcl \
+	    scripts/model_patch.py scripts/model_arcs.py $(LIBRARY) $(SDC)
+
+$(REV2_SHIFT_MODELS) &: $(REV2_STAMPS)/shift_views
+	status=0; pids=""; \
+	for corner in ss ff; do \
+	    /usr/bin/time -f '%e s, %M kB' -o $(REV2_LOGS)/shift_views_$$corner.time env BUILD_DIR=$(REV2_DIR) \
+	        VIEW_CORNER=$$corner $(OPENROAD) -log $(REV2_LOGS)/shift_views_$$corner.log scripts/shift_model.tcl & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for model in $(REV2_SHIFT_MODELS); do \
+	    test -s $$model || { echo "ERROR: $$model was not written" >&2; status=1; }; \
+	done; \
+	exit $$status
+
 rev2-views: $(REV2_VIEWS) $(REV2_DIR)/6_final.gds
 	$(call require,$(CHECK_RULES) $(CHECK_ROUTING))
 	env MFG_RULES=$(RULES_TCL) CHECK_LEF=$(REV2_VIEWS_DIR)/$(BLOCK).lef \
