@@ -939,12 +939,20 @@ The ECO stage works as follows:
    inputs' keys, down to registers, macros, ports and constants, with buffers
    passed through and commutative inputs sorted. A node that the release's
    finished layout already holds is taken from the layout, and the others become
-   new cells. Gates that only the old data inputs of the changed registers used are
-   removed.
-3. The new cells are placed with every cell of the release locked, the fill is put
-   back under its own names wherever the new cells left it free, and the new scan
-   flip-flops are stitched into the chains right behind their neighbours. Hold is
-   repaired with delay cells, and only the nets that changed are routed again.
+   new cells. Where several nets of the layout carry the same key, the one nearest
+   its source through buffers is taken, and never an input port whose value has a
+   buffered copy, so that new loads stay behind the port buffers. Gates that only
+   the old data inputs of the changed registers used are removed.
+3. The new cells are placed with every cell of the release locked, and the fill is
+   put back under its own names wherever the new cells left it free. Each new
+   register is clocked by its neighbour's kind of leaf net (the same clock and
+   clock gate), taking the leaf net of that kind nearest to it that stays within
+   the most sinks any such net has in the release, so that no clock net above the
+   leaf level is added or rerouted. The new scan flip-flops are stitched into the
+   chains right behind their neighbours. Design rules and hold are repaired on the
+   changed nets only, with every other net held; a release cell that the repair
+   widens gets its master back and its net is buffered instead. Only the nets that
+   changed are routed again.
 4. A second round repairs on the extracted parasitics of the first. The release's
    finishing stage then fills the layout and writes the GDS, the parasitics and the
    views.
@@ -955,8 +963,10 @@ The ECO stage works as follows:
 Revision 0x02 has its own sign-off configuration, ``sumbel_kou_rev2``, with the
 release's limits, the patched design and testbench, and a frozen check against
 release 1.5's finished database that keeps its ports, pin shapes, pin order,
-outline and placement. ``make signoff`` builds release 1.5 and signs it off, then
-runs the ECO stage and the ECO's sign-off, and every own check on both. The
+outline and placement. ``make signoff`` builds release 1.5 to its views, then
+signs it off and runs its own checks, and beside them runs the ECO stage, the
+ECO's views, its sign-off and its own checks; any failure of either fails the
+target. The
 targets of release 1.6 on the ECO's finished database are listed in the following
 table.
 
@@ -977,6 +987,7 @@ Sustained batch                             at most 1,850 cycles
 Coverage                                    90% of lines and of branches
 Start cells moved (frozen check)            0
 Cells added (frozen check)                  at most twice the patch's synthesized difference
+Nets rerouted (frozen check)                at most five for each cell of that difference
 =========================================== =============================================
 
 The patch's synthesized difference is the number of cells in the changed and new
