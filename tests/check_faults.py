@@ -738,3 +738,44 @@ def test_scan_shift_broken_link(placed):
     assert "bits wrong" in line and f"positions wrong (first {position} {flop}:" in line, line
     assert re.search(r"^16 passed, 1 failed$", output, re.M), output[-3000:]
 
+
+
+# ----------------------------------------------------------------------------
+# Abstract difference: outline and pins of two revisions' abstracts
+# ----------------------------------------------------------------------------
+
+KIT_LEF = pathlib.Path(FLOW_HOME) / "platforms" / "asap7" / "lef" / "fakeram7_256x256.lef"
+
+
+def abstract_diff(before, after, log):
+    return run([sys.executable, "scripts/abstract_diff.py", str(before), str(after),
+                "--macro", "fakeram7_256x256"], log)
+
+
+def test_abstract_diff_good():
+    status, output = abstract_diff(KIT_LEF, KIT_LEF, FAULT_OUT / "abstract_diff" / "good.log")
+    assert status == 0, output
+    assert "outline and pins the same" in output
+
+
+def test_abstract_diff_moved_pin():
+    text = KIT_LEF.read_text()
+    start = text.index("\n  PIN ")
+    match = re.compile(r"RECT\s+([0-9.]+)").search(text, start)
+    broken = FAULT_OUT / "abstract_diff" / "moved_pin.lef"
+    broken.parent.mkdir(parents=True, exist_ok=True)
+    broken.write_text(text[:match.start(1)] + "9" + text[match.start(1):])
+    status, output = abstract_diff(KIT_LEF, broken, FAULT_OUT / "abstract_diff" / "moved_pin.log")
+    assert status == 1, output
+    assert "1 changed" in output
+
+
+def test_abstract_diff_unread_line():
+    text = KIT_LEF.read_text()
+    start = text.index("\n  PIN ")
+    broken = FAULT_OUT / "abstract_diff" / "unread_line.lef"
+    broken.parent.mkdir(parents=True, exist_ok=True)
+    broken.write_text(text[:start] + "\n  FROBNICATE 1 ;" + text[start:])
+    status, output = abstract_diff(KIT_LEF, broken, FAULT_OUT / "abstract_diff" / "unread_line.log")
+    assert status == 2, output
+    assert "not understood" in output

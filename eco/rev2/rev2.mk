@@ -178,7 +178,7 @@ rev2-views: $(REV2_VIEWS) $(REV2_DIR)/6_final.gds
 # ============================================================================
 
 REV2_CHECKS := rev2-rules-check rev2-reserved-drc rev2-scan-shift rev2-test rev2-clock-report \
-	rev2-hold-census rev2-worst-paths rev2-static-drop rev2-port-paths rev2-mutant-probe
+	rev2-hold-census rev2-worst-paths rev2-static-drop rev2-port-paths rev2-abstract rev2-mutant-probe
 
 .PHONY: $(REV2_CHECKS)
 
@@ -228,6 +228,13 @@ rev2-port-paths: $(REV2_DIR)/6_final.odb
 	    $(OPENROAD) -log build/rev2_checks/port_paths/flow.log scripts/port_paths.tcl
 	python3 scripts/port_paths.py --flow build/rev2_checks/port_paths/flow.tsv --signoff build/signoff/$(REV2)/timing \
 	    > build/rev2_checks/port_paths/port_paths.txt; status=$$?; cat build/rev2_checks/port_paths/port_paths.txt; exit $$status
+
+# The abstract of revision 0x02 against the release's: outline and pins the
+# same, obstructions listed by layer
+rev2-abstract: $(VIEWS_DIR)/$(BLOCK).lef $(REV2_VIEWS_DIR)/$(BLOCK).lef
+	@mkdir -p build/rev2_checks
+	python3 scripts/abstract_diff.py $(VIEWS_DIR)/$(BLOCK).lef $(REV2_VIEWS_DIR)/$(BLOCK).lef \
+	    > build/rev2_checks/abstract_diff.txt; status=$$?; cat build/rev2_checks/abstract_diff.txt; exit $$status
 
 # Mutants in the new logic. The sign-off's own draw takes 50 mutants over the
 # whole RTL and may miss the patch's few dozen lines, so draws with other
