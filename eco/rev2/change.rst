@@ -68,8 +68,10 @@ The 96 new flip-flops are scan flip-flops like their neighbours, the registers
 of the same role for ``BATCH_CYCLES``. Like them they are not clock gated: each
 takes its neighbour's clock leaf net and loads through its data input, and the
 high-water register's data input keeps its own value when the new value is not
-greater. No clock gate, no clock buffer and no clock net above the leaf level is
-added. The 64 new ``clk`` flip-flops join the ``clk`` chains 0 to 14 and the 32
+greater. Each new flip-flop is clocked by a leaf net of its neighbour's kind (the
+same clock and the same ungated tree): the one nearest to it whose sinks stay
+within the most that any leaf net of that kind has in the release. No clock gate,
+no clock buffer and no clock net above the leaf level is added. The 64 new ``clk`` flip-flops join the ``clk`` chains 0 to 14 and the 32
 ``pclk`` copies join chain 15, each right behind its neighbour, so that no chain
 mixes the two clocks and each new link shifts on one leaf net. The chain table
 (order, length and inversion of every flip-flop) is written again by the ECO
