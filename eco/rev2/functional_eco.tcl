@@ -313,13 +313,16 @@ proc rev2::check_start {start} {
 # as that net stays within the most sinks that any leaf net of the kind has in
 # the release. On the neighbours' own leaf nets alone, the first trial spread
 # four of them to 22 to 28 um and up to 40 sinks, and 59 clock pins read up to
-# 107.8 ps of slew at TT against the 60 ps limit.
+# 107.8 ps of slew at TT against the 60 ps limit. Where the nets of a kind
+# have less room than it has new registers, the bound rises by the fewest
+# sinks that make room for all: release 1.5's 14 pclk leaf nets hold 9 to 21
+# sinks, room for 23 of the 32 new pclk copies, so each may take 22.
 proc rev2::assign_leaves {} {
     variable block
     set kinds [dict create]
     foreach pair $rev2::new_registers {
         set leaf [[[lindex $pair 0] findITerm CLK] getNet]
-        dict set kinds [regsub {_leaf_\d+_} [$leaf getName] {_leaf_*_}] 1
+        dict incr kinds [regsub {_leaf_\d+_} [$leaf getName] {_leaf_*_}]
     }
     set candidates {}
     set limit [dict create]
@@ -369,6 +372,24 @@ proc rev2::assign_leaves {} {
     set load [dict create]
     foreach candidate $candidates {
         dict set load [[lindex $candidate 0] getName] [lindex $candidate 2]
+    }
+    dict for {kind need} $kinds {
+        if {![dict exists $limit $kind]} {
+            error "rev2: no leaf net of $kind in the release"
+        }
+        while 1 {
+            set room 0
+            foreach candidate $candidates {
+                if {[lindex $candidate 1] eq $kind} {
+                    incr room [expr {max(0, [dict get $limit $kind] - [lindex $candidate 2])}]
+                }
+            }
+            if {$room >= $need} {
+                break
+            }
+            dict incr limit $kind
+        }
+        puts "rev2: $need new registers on leaf nets of $kind, at most [dict get $limit $kind] sinks a net"
     }
     foreach pair $rev2::new_registers {
         set inst [lindex $pair 0]
