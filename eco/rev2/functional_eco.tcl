@@ -431,30 +431,53 @@ proc rev2::assign_leaves {} {
 # Each new register goes into its neighbour's chain right behind it, so that
 # it shifts on the same leaf net. It takes the net that the next flop read,
 # hold cells on it included, and the next flop reads the new register.
+# Each new register goes into the chain right ahead of the nearest flop on its
+# own leaf net, which it then drives: that link shifts on one leaf net and
+# needs no hold cell, and the link into the new register keeps the net, and
+# any hold cell, that led into that flop. Stitched behind their neighbours
+# after the leaf choice, trial r25a's new registers left 94 links between
+# leaf nets of one tree that took a hold cell each (421 on scan links against
+# release 1.5's 327, 1,035 in all against the target of 1,000).
 proc rev2::stitch {chains_in chains_out} {
     set chains [scan::read_chains $chains_in]
     set lengths [lmap chain $chains {llength [lindex $chain 1]}]
+    set stitched [dict create]
+    foreach chain $chains {
+        foreach flop [lindex $chain 1] {
+            dict set stitched $flop 1
+        }
+    }
     foreach pair $rev2::new_registers {
-        lassign $pair inst neighbour
+        set inst [lindex $pair 0]
+        lassign [$inst getLocation] x y
+        set leaf [[$inst findITerm CLK] getNet]
+        set anchor ""
+        foreach iterm [$leaf getITerms] {
+            set other [$iterm getInst]
+            if {![dict exists $stitched $other] || [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            lassign [$other getLocation] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$anchor eq "" || $distance < [lindex $anchor 1]} {
+                set anchor [list $other $distance]
+            }
+        }
+        if {$anchor eq ""} {
+            error "rev2: no scan flop on [$leaf getName] for [$inst getName]"
+        }
+        set next [lindex $anchor 0]
         set found 0
         for {set index 0} {$index < [llength $chains]} {incr index} {
             lassign [lindex $chains $index] clock flops
-            set position [lsearch -exact $flops $neighbour]
-            if {$position >= 0} {
+            set insert_at [lsearch -exact $flops $next]
+            if {$insert_at >= 0} {
                 set found 1
                 break
             }
         }
         if {!$found} {
-            error "rev2: neighbour [$neighbour getName] is in no chain"
-        }
-        if {$position == [llength $flops] - 1} {
-            # The last flop drives scan_out: the new register goes ahead of it
-            set next $neighbour
-            set insert_at $position
-        } else {
-            set next [lindex $flops [expr {$position + 1}]]
-            set insert_at [expr {$position + 1}]
+            error "rev2: [$next getName] on [$leaf getName] is in no chain"
         }
         set si [$next findITerm SI]
         set link [$si getNet]
@@ -462,6 +485,7 @@ proc rev2::stitch {chains_in chains_out} {
         connect $next SI [[$inst findITerm QN] getNet]
         set flops [linsert $flops $insert_at $inst]
         lset chains $index [list $clock $flops]
+        dict set stitched $inst 1
     }
     scan::write_chains $chains_out $chains
     set index 0
