@@ -308,120 +308,129 @@ proc rev2::check_start {start} {
     }
 }
 
-# Each new register takes the leaf net of its neighbour's kind (the same
-# clock and tree, by the net's name) whose sinks lie nearest to it, as long
-# as that net stays within the most sinks that any leaf net of the kind has in
-# the release. On the neighbours' own leaf nets alone, the first trial spread
-# four of them to 22 to 28 um and up to 40 sinks, and 59 clock pins read up to
-# 107.8 ps of slew at TT against the 60 ps limit. Where the nets of a kind
-# have less room than it has new registers, the bound rises by the fewest
-# sinks that make room for all: release 1.5's 14 pclk leaf nets hold 9 to 21
-# sinks, room for 23 of the 32 new pclk copies, so each may take 22.
+# Each new register takes a leaf net of its neighbour's kind (the same clock
+# and tree, by the net's name). A leaf net's load is estimated as its sinks'
+# clock pin capacitance and the half perimeter of its driver and sinks at the
+# kit's clock wire capacitance, and no net may grow past the largest load or
+# the largest half perimeter of the release's leaf nets with the same driver,
+# whose clock slew the release's sign-off passed. Among the nets that stay
+# within both, the register takes the one whose load grows least. On the
+# neighbours' own leaf nets the first trial grew nets to 40 sinks and 36 x
+# 22 um, and 59 clock pins read up to 107.8 ps of slew at TT against the
+# 60 ps limit; bounded by the release's largest sink count alone, trial r25a
+# spread the 64 clk registers over 64 nets, up to 58 um from their drivers,
+# and 22 pins read up to 92.5 ps.
 proc rev2::assign_leaves {} {
     variable block
+    set pin_cap 0.477
+    set wire_cap 0.1445
     set kinds [dict create]
     foreach pair $rev2::new_registers {
         set leaf [[[lindex $pair 0] findITerm CLK] getNet]
         dict incr kinds [regsub {_leaf_\d+_} [$leaf getName] {_leaf_*_}]
     }
-    set candidates {}
-    set limit [dict create]
+    set new [dict create]
+    foreach pair $rev2::new_registers {
+        dict set new [lindex $pair 0] 1
+    }
+    # net -> {kind master sinks x0 y0 x1 y1}; bounds by driver master
+    set nets [dict create]
+    set max_load [dict create]
+    set max_span [dict create]
     foreach kind [dict keys $kinds] {
         foreach net [$block getNets] {
             if {![string match $kind [$net getName]]} {
                 continue
             }
             set sinks 0
-            set x0 ""
+            set master ""
+            set box {}
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    continue
-                }
                 set inst [$iterm getInst]
-                if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $rev2::new_cells $inst] >= 0} {
-                    continue
-                }
-                set new 0
-                foreach pair $rev2::new_registers {
-                    if {[lindex $pair 0] eq $inst} {
-                        set new 1
-                        break
-                    }
-                }
-                if {$new} {
-                    continue
-                }
                 lassign [$inst getLocation] x y
-                if {$x0 eq ""} {
-                    lassign [list $x $y $x $y] x0 y0 x1 y1
+                if {[$iterm isOutputSignal]} {
+                    set master [[$inst getMaster] getName]
+                } elseif {[dict exists $new $inst]} {
+                    continue
+                } else {
+                    incr sinks
                 }
-                set x0 [expr {min($x0, $x)}]
-                set y0 [expr {min($y0, $y)}]
-                set x1 [expr {max($x1, $x)}]
-                set y1 [expr {max($y1, $y)}]
-                incr sinks
+                if {$box eq ""} {
+                    set box [list $x $y $x $y]
+                }
+                lassign $box x0 y0 x1 y1
+                set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
             }
-            if {$sinks} {
-                lappend candidates [list $net $kind $sinks $x0 $y0 $x1 $y1]
-                if {![dict exists $limit $kind] || $sinks > [dict get $limit $kind]} {
-                    dict set limit $kind $sinks
-                }
+            if {$master eq "" || !$sinks} {
+                continue
+            }
+            dict set nets $net [concat [list $kind $master $sinks] $box]
+            set load [leaf_load $sinks $box $pin_cap $wire_cap]
+            set span [leaf_span $box]
+            if {![dict exists $max_load $master] || $load > [dict get $max_load $master]} {
+                dict set max_load $master $load
+            }
+            if {![dict exists $max_span $master] || $span > [dict get $max_span $master]} {
+                dict set max_span $master $span
             }
         }
     }
-    set load [dict create]
-    foreach candidate $candidates {
-        dict set load [[lindex $candidate 0] getName] [lindex $candidate 2]
+    dict for {master load} $max_load {
+        puts [format "rev2: leaf nets driven by %-22s at most %.1f fF and %.1f um" $master $load \
+            [dict get $max_span $master]]
     }
-    dict for {kind need} $kinds {
-        if {![dict exists $limit $kind]} {
-            error "rev2: no leaf net of $kind in the release"
-        }
-        while 1 {
-            set room 0
-            foreach candidate $candidates {
-                if {[lindex $candidate 1] eq $kind} {
-                    incr room [expr {max(0, [dict get $limit $kind] - [lindex $candidate 2])}]
-                }
-            }
-            if {$room >= $need} {
-                break
-            }
-            dict incr limit $kind
-        }
-        puts "rev2: $need new registers on leaf nets of $kind, at most [dict get $limit $kind] sinks a net"
-    }
+    set grown [dict create]
     foreach pair $rev2::new_registers {
         set inst [lindex $pair 0]
         set kind [regsub {_leaf_\d+_} [[[$inst findITerm CLK] getNet] getName] {_leaf_*_}]
         lassign [$inst getLocation] x y
         set best ""
-        foreach candidate $candidates {
-            lassign $candidate net net_kind sinks x0 y0 x1 y1
-            if {$net_kind ne $kind || [dict get $load [$net getName]] >= [dict get $limit $kind]} {
+        dict for {net record} $nets {
+            lassign $record net_kind master sinks x0 y0 x1 y1
+            if {$net_kind ne $kind} {
                 continue
             }
-            set dx [expr {max(0, $x0 - $x, $x - $x1)}]
-            set dy [expr {max(0, $y0 - $y, $y - $y1)}]
-            set distance [expr {$dx + $dy}]
-            if {$best eq "" || $distance < [lindex $best 1]} {
-                set best [list $net $distance]
+            set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+            set load [leaf_load [expr {$sinks + 1}] $box $pin_cap $wire_cap]
+            if {$load > [dict get $max_load $master] || [leaf_span $box] > [dict get $max_span $master]} {
+                continue
+            }
+            set growth [expr {$load - [leaf_load $sinks [list $x0 $y0 $x1 $y1] $pin_cap $wire_cap]}]
+            if {$best eq "" || $growth < [lindex $best 1]} {
+                set best [list $net $growth $box]
             }
         }
         if {$best eq ""} {
-            error "rev2: no leaf net of $kind with room for [$inst getName]"
+            error "rev2: no leaf net of $kind within the release's load for [$inst getName]"
         }
-        set net [lindex $best 0]
-        dict incr load [$net getName]
+        lassign $best net growth box
+        set record [dict get $nets $net]
+        dict set nets $net [concat [lrange $record 0 1] [list [expr {[lindex $record 2] + 1}]] $box]
+        if {![dict exists $grown $net]} {
+            dict set grown $net [lrange $record 2 end]
+        }
         connect $inst CLK $net
     }
-    foreach candidate $candidates {
-        set name [[lindex $candidate 0] getName]
-        if {[dict get $load $name] != [lindex $candidate 2]} {
-            puts [format "rev2: clock leaf %-28s %3d -> %3d sinks, at most %d" $name [lindex $candidate 2] \
-                [dict get $load $name] [dict get $limit [lindex $candidate 1]]]
-        }
+    dict for {net before} $grown {
+        set after [dict get $nets $net]
+        puts [format "rev2: clock leaf %-28s %3d -> %3d sinks, %5.1f -> %5.1f um, %5.1f -> %5.1f fF" \
+            [$net getName] [lindex $before 0] [lindex $after 2] \
+            [leaf_span [lrange $before 1 end]] [leaf_span [lrange $after 3 end]] \
+            [leaf_load [lindex $before 0] [lrange $before 1 end] $pin_cap $wire_cap] \
+            [leaf_load [lindex $after 2] [lrange $after 3 end] $pin_cap $wire_cap]]
     }
+}
+
+# Half perimeter in um of a box in database units
+proc rev2::leaf_span {box} {
+    lassign $box x0 y0 x1 y1
+    set dbu [[$rev2::block getTech] getDbUnitsPerMicron]
+    return [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+}
+
+# Clock pins and wire of a leaf net, in fF
+proc rev2::leaf_load {sinks box pin_cap wire_cap} {
+    return [expr {$sinks * $pin_cap + [leaf_span $box] * $wire_cap}]
 }
 
 # ============================================================================
