@@ -385,6 +385,7 @@ proc rev2::assign_leaves {} {
         set kind [regsub {_leaf_\d+_} [[[$inst findITerm CLK] getNet] getName] {_leaf_*_}]
         lassign [$inst getLocation] x y
         set best ""
+        set least ""
         dict for {net record} $nets {
             lassign $record net_kind master sinks x0 y0 x1 y1
             if {$net_kind ne $kind} {
@@ -392,7 +393,11 @@ proc rev2::assign_leaves {} {
             }
             set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
             set load [leaf_load [expr {$sinks + 1}] $box $pin_cap $wire_cap]
-            if {$load > [dict get $max_load $master] || [leaf_span $box] > [dict get $max_span $master]} {
+            set over [expr {max($load / [dict get $max_load $master], [leaf_span $box] / [dict get $max_span $master])}]
+            if {$least eq "" || $over < [lindex $least 1]} {
+                set least [list $net $over $box]
+            }
+            if {$over > 1.0} {
                 continue
             }
             set growth [expr {$load - [leaf_load $sinks [list $x0 $y0 $x1 $y1] $pin_cap $wire_cap]}]
@@ -401,7 +406,14 @@ proc rev2::assign_leaves {} {
             }
         }
         if {$best eq ""} {
-            error "rev2: no leaf net of $kind within the release's load for [$inst getName]"
+            # No net of the kind has room (release 1.5's pclk leaf nets): the
+            # one that goes least over its bounds, printed for the record
+            if {$least eq ""} {
+                error "rev2: no leaf net of $kind for [$inst getName]"
+            }
+            set best $least
+            puts [format "rev2: [$inst getName] on [[lindex $least 0] getName], %.0f%% of the release's bound" \
+                [expr {100.0 * [lindex $least 1]}]]
         }
         lassign $best net growth box
         set record [dict get $nets $net]

@@ -36,6 +36,17 @@ and M7 above the leaf level (section 4). The block is flat with no hardened
 partition, so the check of flat timing across a hierarchy does not apply and is not
 run (Sumbel-KOU Specification, section 14).
 
+Release 1.6, in progress, is revision 0x02 of the register map (a read-only
+`MAX_BATCH_CYCLES` register at 0x028, `ID` 0x4B4F5502), made as the functional ECO
+rev2 on release 1.5's finished database with its own sign-off configuration,
+`sumbel_kou_rev2` (Sumbel-KOU Specification, section 15; Sumbel-KOU Register Map
+Revision 0x02). Its build of record r25 is not made yet. Trial r25a, `make signoff`
+of commit 5fdf815 from an empty build folder, rebuilt release 1.5 with every stage
+figure equal to r24's and `SIGNOFF PASS sumbel_kou: 27 passed` (the lock check not
+applicable in that checkout's folder), and then stopped in the rev2 stage; the
+fixed stage of commit e9aefd4 ran on a copy of its database (run record r25a Trial:
+Release 1.5 Rebuilt and the rev2 ECO, which gives the figures of that run).
+
 The history of releases 1.0 to 1.5 is in the Sumbel-KOU Release Notes.
 
 ## 3 Targets and Results
