@@ -79,6 +79,8 @@ r23a  7d5a084           8      ECO round        +20.8       0            +10.0 (
 r23b  7d5a084           8      sign-off, part   +22.4       0            -0.03 (SS)   0          0      12,838
 r24a  7d5a084           8      sign-off, part   +20.2       0            +9.8 (FF)    0          0      12,839
 r24   7d5a084           8      sign-off         +24.5       0            +10.0 (FF)   0          0      12,838
+r25a  7d5a084           8      sign-off         +24.5       0            +10.0 (FF)   0          0      12,838
+r25a  rev2 patch        8      sign-off (rev2)  +17.8       0            +8.7 (FF)    0          0      12,925
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -181,6 +183,11 @@ Run r24 is ``make signoff`` on a clean checkout of 37f6e31 with its own empty bu
 folder, run in one go; it is the build of record of release 1.5, and its package
 was built by ``make handoff`` of 37988bc on its finished database (run record r24
 Build of Record).
+Run r25a is ``make signoff`` of 5fdf815 on a clean checkout with its own empty
+build folder: it rebuilt release 1.5 with r24's figures and signed it off, and its
+rev2 stage stopped; the rev2 stage of e9aefd4 then ran on a copy of its database
+and its sign-off failed on clock slew (run record r25a Trial: Release 1.5 Rebuilt
+and the rev2 ECO).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -224,5 +231,6 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r23_build_of_record
    r24a_port_paths
    r24_build_of_record
+   r25a_rev2_trial
    throughput
    own_check_faults

@@ -43,9 +43,14 @@ rev2 on release 1.5's finished database with its own sign-off configuration,
 Revision 0x02). Its build of record r25 is not made yet. Trial r25a, `make signoff`
 of commit 5fdf815 from an empty build folder, rebuilt release 1.5 with every stage
 figure equal to r24's and `SIGNOFF PASS sumbel_kou: 27 passed` (the lock check not
-applicable in that checkout's folder), and then stopped in the rev2 stage; the
-fixed stage of commit e9aefd4 ran on a copy of its database (run record r25a Trial:
-Release 1.5 Rebuilt and the rev2 ECO, which gives the figures of that run).
+applicable in that checkout's folder), and then stopped in the rev2 stage. The
+fixed stage of commit e9aefd4 ran on a copy of its database, and its sign-off ended
+`SIGNOFF FAIL sumbel_kou_rev2`: clock slew at TT 92.5 ps against 60 on 22 clock
+pins (and the record check, run without `--record`); equivalence, the frozen check
+(0 cells moved, 786 added, 1,821 nets rerouted) and every other check passed, with
+setup +17.8 ps and 47.26 mW. The run record r25a Trial: Release 1.5 Rebuilt and
+the rev2 ECO gives the figures, the two misses (clock slew and 1,035 hold cells
+against 1,000) and the commits made for them after it.
 
 The history of releases 1.0 to 1.5 is in the Sumbel-KOU Release Notes.
 
@@ -109,6 +114,12 @@ Sign-off and r23 Build of Record give the figures in full.
 - The stages on the routed layout read the SDC once for each corner's mode, and the
   ECO stage's data rounds take 40% longer than in r23 (2,337 against 1,670 s).
 
+- Release 1.6 (revision 0x02): the build of record r25 is not made. In trial r25a
+  the rev2 database missed the clock slew limit at TT (92.5 ps) and the hold cell
+  target (1,035); the leaf-net and scan-stitch rules that answer them come after
+  r25a and have not yet been through a sign-off. The package from rev2's database,
+  its shift-mode models and the top-level read on it were not built in r25a.
+
 ## 5 Tools
 
 The project needs, on PATH: `signoff` (the sign-off command; only SIGNOFF PASS is
@@ -121,7 +132,8 @@ installed (`$FLOW_HOME/platforms/asap7`, `$PDK_ROOT/asap7`).
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the model tests, the four-state check, the depth test, the tests of the
 deck sections of the reserved-track check, `signoff run
---only lock,design,bench,coverage,mutants`, the flow through placement with its
+--only lock,design,bench,coverage,mutants` on the release and, on the copies that
+the rev2 patches make, on `sumbel_kou_rev2`, the flow through placement with its
 floorplan and scan checks, and `signoff run --early` on the placed database.
 
 The make targets are given in the following table.
@@ -133,14 +145,16 @@ The make targets are given in the following table.
 | `make test` | model tests and own simulations of the RTL |
 | `make prove` | the mutant proof and its set-up checks |
 | `make ci` | the CI steps |
-| `make signoff` | every stage to the views, the whole `signoff run` (`--record`, so it writes runs/signoff.csv), then every own check whatever the others gave: rule check, reserved-track deck check, scan shift, tests, clock report, hold census, worst paths, static drop at the specification's load |
+| `make signoff` | every stage to the views, the whole `signoff run` (`--record`, so it writes runs/signoff.csv), then every own check whatever the others gave: rule check, reserved-track deck check, scan shift, tests, clock report, hold census, worst paths, static drop at the specification's load; beside them `make rev2-signoff` |
 | `make rules-check`, `scan-shift` | the rule check and the scan shift simulation on the finished database |
 | `make clock-report`, `hold-census`, `worst-paths` | SRAM clock arrival against the registers' mean, register spread and clock slew at TT, SS and FF, failing when an SRAM clock at SS is off its target of 100 +/- 20 ps; hold cells by path class; the five worst paths of each sign-off timing report |
 | `make cell-units` | the synthesis with the top-level units kept, counted by unit |
 | `make check-faults` | every own check on inputs broken on purpose |
+| `make rev2`, `rev2-views`, `rev2-signoff` | the rev2 ECO on the finished database (patches applied to copies under build/sumbel_kou_rev2/source), its views, and its sign-off with every own check on its database; `make signoff` runs `rev2-signoff` beside the release's sign-off |
+| `make rev2-abstract` | the abstracts of release 1.5 and revision 0x02 compared in outline and pins |
 | `make port-paths` | every port path of the finished database as the flow's repair stages read it, beside the sign-off run's records, failing when one of the 20 worst of a check differs by more than 1 ps |
 | `make picture` | the layout picture of a stage |
-| `make handoff` | the hand-off package in build/handoff, with its manifest and the rule check of the package |
+| `make handoff` | the hand-off package in build/handoff from rev2's database (`HANDOFF_FROM=release` for release 1.5's), with functional and shift-mode timing models, its manifest and the rule check of the package |
 | `make top-read` | the package read at a top level of four blocks: link, pins, arcs, model accuracy at four port conditions, route over the blocks |
 | `make static-drop` | OpenROAD's grid analysis of both rails at SS and 0.63 V, the cells with the sign-off's workload activity and each macro at the specification's full load, failing above 2% |
 | `make reserved-drc` | the kit's M6, M7, V6 and V7 rules over the finished GDS, as it is and with a chip wire on every reserved track; `RESERVED_FROM=handoff` reads the package instead |
