@@ -946,10 +946,13 @@ The ECO stage works as follows:
 3. The new cells are placed with every cell of the release locked, and the fill is
    put back under its own names wherever the new cells left it free. Each new
    register is clocked by its neighbour's kind of leaf net (the same clock and
-   clock gate), taking the leaf net of that kind nearest to it that stays within
-   the most sinks any such net has in the release, so that no clock net above the
-   leaf level is added or rerouted. The new scan flip-flops are stitched into the
-   chains right behind their neighbours. Design rules and hold are repaired on the
+   tree), taking the net of that kind whose estimated load (clock pins, and the
+   half perimeter of driver and sinks at the kit's clock wire capacitance) grows
+   least within the largest load and half perimeter of the release's leaf nets
+   with the same driver, or, where no net of the kind has room, the net that goes
+   least over them; so no clock net above the leaf level is added or rerouted.
+   Each new scan flip-flop is stitched into the chain right ahead of the nearest
+   scan flop on its own leaf net. Design rules and hold are repaired on the
    changed nets only, with every other net held; a release cell that the repair
    widens gets its master back and its net is buffered instead. Only the nets that
    changed are routed again.

@@ -164,3 +164,90 @@ Three commits answer the two misses at their causes:
   net has room within those bounds. The following commit lets such a register take
   the net that goes least over the bounds and prints it; 21 of the 32 copies went
   over, by up to 12%, and ``pclk`` leaf nets grew to 34 to 45 um.
+
+5 Own Checks on the rev2 Database
+=================================
+
+The own checks of ``rev2-signoff`` ran on the rev2 database of section 3, each by
+its script with the same inputs as its make target (the make targets would have
+redone the rev2 stage, whose script had changed by then). Results:
+
+====================== ======= =====================================================
+Check                  Result  Figures
+====================== ======= =====================================================
+rule check             fail    padding 0 of 27,681 cells, reserved tracks 0,
+                               abstract 0 of 64,483 M6 and M7 shapes; clock layers
+                               78 pieces on 40 of 313 nets, as in the release, so
+                               the ECO added none
+abstract difference    pass    outline and 674 pins the same as release 1.5's; the
+                               obstructions differ on M6 (68 rectangles only in the
+                               release's, 1,821 only in rev2's) and M7 (140 only in
+                               rev2's), M1 to M5 and M8 the same
+port paths             pass    every port path within 1 ps of the sign-off's
+                               (largest difference 0.00 ps), 1,599 setup and 859
+                               hold paths at SS in func
+scan shift             pass    17 passed, 0 failed, on rev2's chain table
+four-state test        pass    1 passed, on the patched RTL
+clock report           pass    8 SRAM clocks 93.2 to 107.8 ps ahead at SS; at TT
+                               the worst register clock pin reads 92.5 ps, 22 of
+                               19,597 over 60 ps, as the sign-off reads it
+hold census            ran     1,035 hold cells: 421 on scan links, 310 on
+                               register paths, 304 at ports
+static drop            pass    3.87 mV on VDD, 2.98 mV on VSS at 0.63 V, as the
+                               release
+reserved-track deck    pass    0 markers added by 690 wires on M6 and 966 on M7
+mutant probe           not run the draws of six more seeds were not run on this
+                               database; the probe of the patched copies gave 4
+                               mutants in the new logic, all caught
+====================== ======= =====================================================
+
+The worst paths of the rev2 sign-off are in runs/r25a_rev2_worst_paths.txt, written
+by ``scripts/worst_paths.py`` from that run's timing reports; the worst setup path
+at SS runs from ``u_merge.leaf[6].u_leaf.read_slot[6]`` into
+``u_merge.node[3].u_node.slot[1].record[73]`` at +17.8 ps (release 1.5: +24.5 ps
+into ``u_merge.node[2]``), inside the merge tree, which the patch did not touch.
+The layout picture of the rev2 database is runs/r25a_rev2_layout.png, drawn by
+``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``.
+
+Not run on r25a's rev2 database: the hand-off package, its shift-mode models and
+the top-level read.
+
+6 What r25 Needs
+================
+
+r25 is to be ``make signoff`` of one commit from an empty build folder at the
+start of a session, in a checkout that lies beside the project's lock so that the
+lock check runs, then ``signoff run --release`` on both configurations with the
+record rows written by that build, ``make handoff`` and ``make top-read``. The
+leaf-net and stitch rules of section 4 are in that commit and had not been through
+a sign-off when this record was written (section 7 gives what had run of them).
+
+7 The Patch Step of 784db44
+===========================
+
+The patch step of commit 784db44 (the rules of section 4) ran in a third build
+folder on a copy of r25a's release database, at 8 threads beside the checks above
+and a local CI run, in 2,614 s. Its repair and finishing steps did not finish
+within the session, so no sign-off ran on it. Read on the patch step's database
+and extraction:
+
+.. code-block:: text
+
+   clock_report: corner tt
+   register clock pins: worst slew 52.1 ps, 0 of 19597 over 60 ps
+
+   hold census   scan_shift 338, reg_to_reg 301, port 305, total 944
+   scan links    same_leaf 51 with hold cells, same_gating 200, other_gating 89
+
+   stage summary cells 74636, ss_setup_wns_ps +17.3, ff_hold_wns_ps +9.9
+
+On e9aefd4's patch step the same database read 92.5 ps on 22 pins at TT and
+-9.8 ps of hold at FF, and its repair step took the hold cells to 1,035. The
+``clk`` leaf nets grew to at most 29 sinks within 38.6 um, and 21 of the 32 ``pclk``
+copies went up to 12% over the release's bounds on 8 ``pclk`` leaf nets of 34 to
+45 um. The patch step's detailed route ended with 701 violations in its
+report (EOL and cut spacing on M2 to V5 among them), where e9aefd4's patch and
+repair steps ended with none. The repair step routes its nets again, and whether
+the finished database is clean is not known. The routing violations, the hold
+census after the repair step and the sign-off of this rule are open; the routing
+violations have to be answered before r25 is started.

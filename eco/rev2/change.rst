@@ -66,14 +66,16 @@ identification constant's low byte becomes 0x02. The response registers
 
 The 96 new flip-flops are scan flip-flops like their neighbours, the registers
 of the same role for ``BATCH_CYCLES``. Like them they are not clock gated: each
-takes its neighbour's clock leaf net and loads through its data input, and the
+takes an ungated clock leaf net and loads through its data input, and the
 high-water register's data input keeps its own value when the new value is not
 greater. Each new flip-flop is clocked by a leaf net of its neighbour's kind (the
-same clock and the same ungated tree): the one nearest to it whose sinks stay
-within the most that any leaf net of that kind has in the release. No clock gate,
-no clock buffer and no clock net above the leaf level is added. The 64 new ``clk`` flip-flops join the ``clk`` chains 0 to 14 and the 32
-``pclk`` copies join chain 15, each right behind its neighbour, so that no chain
-mixes the two clocks and each new link shifts on one leaf net. The chain table
+same clock and the same ungated tree), the one whose estimated load grows least
+within the release's largest leaf load for the same driver (the Sumbel-KOU
+Specification, section 15). No clock gate, no clock buffer and no clock net above
+the leaf level is added. The 64 new ``clk`` flip-flops join the ``clk`` chains 0 to 14 and the 32
+``pclk`` copies join chain 15, each right ahead of the nearest scan flop on its
+own leaf net, so that no chain mixes the two clocks and each new flip-flop's
+outgoing link shifts on one leaf net. The chain table
 (order, length and inversion of every flip-flop) is written again by the ECO
 stage.
 

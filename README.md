@@ -117,7 +117,9 @@ Sign-off and r23 Build of Record give the figures in full.
 - Release 1.6 (revision 0x02): the build of record r25 is not made. In trial r25a
   the rev2 database missed the clock slew limit at TT (92.5 ps) and the hold cell
   target (1,035); the leaf-net and scan-stitch rules that answer them come after
-  r25a and have not yet been through a sign-off. The package from rev2's database,
+  r25a and have not yet been through a sign-off. On their patch step the worst
+  clock pin read 52.1 ps at TT and the census 944 hold cells before the repair
+  step, but the detailed route left 701 violations (none with the earlier rule). The package from rev2's database,
   its shift-mode models and the top-level read on it were not built in r25a.
 
 ## 5 Tools
