@@ -227,8 +227,8 @@ a sign-off when this record was written (section 7 gives what had run of them).
 
 The patch step of commit 784db44 (the rules of section 4) ran in a third build
 folder on a copy of r25a's release database, at 8 threads beside the checks above
-and a local CI run, in 2,614 s. Its repair and finishing steps did not finish
-within the session, so no sign-off ran on it. Read on the patch step's database
+and a local CI run, in 2,614 s. Its finishing step did not run within the session, so
+no sign-off ran on it. Read on the patch step's database
 and extraction:
 
 .. code-block:: text
@@ -247,7 +247,9 @@ On e9aefd4's patch step the same database read 92.5 ps on 22 pins at TT and
 copies went up to 12% over the release's bounds on 8 ``pclk`` leaf nets of 34 to
 45 um. The patch step's detailed route ended with 701 violations in its
 report (EOL and cut spacing on M2 to V5 among them), where e9aefd4's patch and
-repair steps ended with none. The repair step routes its nets again, and whether
-the finished database is clean is not known. The routing violations, the hold
-census after the repair step and the sign-off of this rule are open; the routing
-violations have to be answered before r25 is started.
+repair steps ended with none. The repair step then finished within the session:
+its detailed route went from 31 violations to 0 (empty report), and its summary
+reads 74,671 cells, setup +18.5 ps at SS, hold +13.3 ps at SS and +10.0 ps at FF.
+The finishing step, the hold census after the repair step and the sign-off of this
+rule did not run and are open, as is why the patch step's own route left 701
+violations.

@@ -119,7 +119,9 @@ Sign-off and r23 Build of Record give the figures in full.
   target (1,035); the leaf-net and scan-stitch rules that answer them come after
   r25a and have not yet been through a sign-off. On their patch step the worst
   clock pin read 52.1 ps at TT and the census 944 hold cells before the repair
-  step, but the detailed route left 701 violations (none with the earlier rule). The package from rev2's database,
+  step; its route left 701 violations, which the repair step's route cleared (0),
+  ending at setup +18.5 ps and hold +10.0 ps at FF. Its finishing step and sign-off
+  did not run. The package from rev2's database,
   its shift-mode models and the top-level read on it were not built in r25a.
 
 ## 5 Tools
