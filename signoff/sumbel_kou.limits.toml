@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                     # ceiling, twice the planned 50,000
+cells = 50000                      # the planned 50,000; the size bar is 1.5 times this
 
 [limits]
 ir_drop_pct = 2.0                  # static drop per rail
