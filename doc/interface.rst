@@ -44,15 +44,15 @@ Name                  Dir   Width   Clock   Description
 The output ports hold the values in the following table while their reset is
 asserted.
 
-===================== =========== ==============================================
+===================== =========== ==========================================================
 Port                  Reset       Value
-===================== =========== ==============================================
+===================== =========== ==========================================================
 ``s_ingest_tready``   ``rst_n``   0, falling with the pin
 ``m_sorted_tvalid``   ``rst_n``   0, falling with the pin
 ``pready``            ``presetn`` 0, falling with the pin
-``pslverr``           ``presetn`` 0
+``pslverr``           ``presetn`` 0 from the first ``pclk`` rising edge after the assertion
 other outputs         either      not defined, qualified by the signals above
-===================== =========== ==============================================
+===================== =========== ==========================================================
 
 2 Streams
 =========
@@ -65,8 +65,11 @@ is accepted. ``s_ingest_tready`` is a register output and never waits for
 ``s_ingest_tvalid``. It is low while ``rst_n`` is asserted and rises with the fourth
 ``clk`` rising edge after its release (the Sumbel-KOU Specification, section 9.2).
 It is also low during the ingest hold between batches (the Sumbel-KOU
-Specification, section 6), while ``CTRL.HOLD`` holds the port at a put boundary, and
-while a suffix write waits behind suffix reads.
+Specification, section 6), which ends no later than the ``clk`` edge at which the
+batch's last output beat is first offered. It is low as well while ``CTRL.HOLD``
+holds the port at a put boundary, and while the parser's buffers are full because
+the window resolves a prefix tie or a suffix write waits behind suffix reads (the
+Sumbel-KOU Specification, section 4.5).
 
 On ``m_sorted`` the block keeps ``m_sorted_tvalid`` and the payload stable until the
 beat is accepted. ``m_sorted_tvalid`` never waits for ``m_sorted_tready``. The flush
@@ -101,9 +104,10 @@ write to an unmapped offset          not defined   1             none
 
 Every register is 32 bits wide. The register map has two revisions, which
 ``ID.REVISION`` tells apart. Revision 0x01 is that of releases 1.0 to 1.5.
-Revision 0x02, from release 1.6, adds ``MAX_BATCH_CYCLES`` and changes nothing
-else. The registers are mapped as follows. Offsets 0x028 to 0xFFC are unmapped in
-revision 0x01, and offsets 0x02C to 0xFFC in revision 0x02.
+Revision 0x02, from release 1.6, adds ``MAX_BATCH_CYCLES`` and otherwise differs
+only in the first snapshot after ``presetn`` (section 5). The registers are mapped
+as follows. Offsets 0x028 to 0xFFC are unmapped in revision 0x01, and offsets 0x02C
+to 0xFFC in revision 0x02.
 
 ======== ==================== ====== ============== ======== ==========================================
 Offset   Name                 Access Reset          Revision Contents
@@ -154,9 +158,10 @@ Bits    Field        Access Reset     Description
 ``HOLD`` never cuts a put. A put whose first beat has been accepted completes, and
 the port then stays low until ``HOLD`` is written 0. ``HOLD`` does not end a batch and
 does not stop the passes or the output. It takes effect no later than the fifth
-``clk`` rising edge after the ``pclk`` edge that completes the write. A put boundary
-that falls earlier may still let the next put start. Writing 0 reopens the port
-within the same time unless the ingest hold or a reset keeps it low.
+``clk`` rising edge after the ``pclk`` edge that completes the write, so no put starts
+at or after that edge. A put boundary that falls earlier may still let the next put
+start. After a write of 0, ``s_ingest_tready`` is high again by that edge unless
+another cause of section 2 keeps it low.
 
 4.4 STATUS (0x008)
 ------------------
@@ -170,8 +175,9 @@ Bits    Field        Access Reset     Description
 [3:2]   ``PHASE``    RO     0         0 formation or idle, 1 pass 1, 2 pass 2 (3 unused)
 [1]     ``HELD``     RO     0         1 while the synchronized ``CTRL.HOLD`` is 1 and
                                       the parser waits at a put boundary
-[0]     ``BUSY``     RO     0         1 from the first put handshake of a batch to the
-                                      handshake of its last output beat, for any batch
+[0]     ``BUSY``     RO     0         1 from the handshake of a batch's first beat to
+                                      the handshake of its last output beat, for any
+                                      batch
 ======= ============ ====== ========= ===================================================
 
 4.5 Counters (0x00C to 0x020, 0x028)
@@ -185,14 +191,18 @@ following table.
 Register           ``COUNT`` increments
 ================== ====================================================================
 ``BATCHES``        on the handshake of each ``m_sorted`` beat with ``m_sorted_tlast``
-``PUTS``           on the handshake of the beat that ends a put's frame, malformed
+``PUTS``           when the parser offers a put to the window, within 128 ``clk``
+                   cycles of the handshake of the beat that ends its frame, malformed
                    frames included
-``HOST_PUTS``      on the same handshake for every host-path put (long key, malformed
+``HOST_PUTS``      at the same time for every host-path put (long key, malformed
                    frame or sequence outside the batch window)
-``MALFORMED``      on the same handshake for every malformed frame
+``MALFORMED``      at the same time for every malformed frame
 ``TIES``           once for each comparison completed by the suffix comparator, for
                    the window and the merge tree alike
 ================== ====================================================================
+
+This delay grows while the window resolves prefix ties, so a snapshot can hold a
+batch end in ``BATCHES`` while ``PUTS`` still lacks puts accepted before that end.
 
 The count of ``TIES`` depends on the order in which the merge tree meets tied
 records and on the window's search steps. It does not change over a batch without a
@@ -227,13 +237,14 @@ four-phase handshake that repeats continuously. Every read returns values that w
 held at one instant in the ``clk`` domain, never a mix of two updates. A snapshot is
 at most 1 us older than the read. The exceptions are the resets.
 
-While ``rst_n`` is asserted the snapshot is frozen. Every read returns the last
-snapshot taken before the assertion, which holds the counts from before the reset
-and not the cleared values, also when a transfer was in progress as the reset
-asserted. The cleared values arrive with the first snapshot after the release,
-within 1 us, and until then a read may still return the frozen values. After
-``presetn`` is released a read returns 0 until the first snapshot arrives (within
-1 us).
+While ``rst_n`` is asserted the copies hold counts from before the reset, never the
+cleared values. They can still change once within 3 ``pclk`` cycles of the
+assertion, to a snapshot of the counts from before it, and are then frozen. The
+cleared values arrive with the first snapshot after the release, within 1 us, and
+until then a read may still return the frozen values. After ``presetn`` is released
+a read returns 0 until the first snapshot arrives (within 1 us). In revision 0x02
+that snapshot is loaded after the release, which revision 0x01 does not ensure (the
+Sumbel-KOU Specification, section 9.3).
 
 6 Concurrent Requests
 =====================
@@ -265,7 +276,7 @@ must accept both.
    * - APB access while ``presetn`` is asserted
      - ``pready`` stays low and the access does not complete.
    * - APB access in the first ``pclk`` cycle after ``presetn`` is released
-     - ``pready`` is still low and the access waits. It completes within 3 ``pclk`` cycles of the release, with the reset values in ``CTRL`` and ``SCRATCH`` and 0 from the counters and ``STATUS``.
+     - ``pready`` is still low and the access waits. It completes by the fourth ``pclk`` rising edge after the release, with the reset values in ``CTRL`` and ``SCRATCH`` and 0 from the counters and ``STATUS``.
    * - APB access while ``rst_n`` alone is asserted, or in the first ``pclk`` cycle after its release
      - Completes normally. ``CTRL`` and ``SCRATCH`` read and write. The counters and ``STATUS`` return a snapshot as in section 5.
    * - ``presetn`` alone during traffic

@@ -449,10 +449,8 @@ output, so no port accepts a transfer while the logic behind it is in reset.
 * Every batch in flight is dropped (section 8.3), with its records, pending suffix
   reads and output beats. This includes a batch in formation and the tail of the
   previous batch in the emitter. No ``m_sorted_tlast`` beat follows for either.
-* The counters and ``STATUS`` clear. Their snapshot copies keep the last snapshot
-  taken before the assertion until the release, also when a transfer is in progress
-  as the reset asserts (Sumbel-KOU Interface, section 5). ``CTRL`` and ``SCRATCH``
-  keep their values.
+* The counters and ``STATUS`` clear, and their reads follow the Sumbel-KOU
+  Interface, section 5. ``CTRL`` and ``SCRATCH`` keep their values.
 * After the release ``s_ingest_tready`` rises with the fourth ``clk`` rising edge,
   unless ``CTRL.HOLD`` is 1, in which case it stays low.
 
@@ -467,8 +465,8 @@ of an edge may be taken one edge later.
 
 * ``CTRL`` and ``SCRATCH`` return to their reset values. A port held by
   ``CTRL.HOLD`` reopens.
-* The snapshot copies of the counters and ``STATUS`` read 0 until the next snapshot
-  arrives.
+* The snapshot copies of the counters and ``STATUS`` clear, and their reads follow
+  the Sumbel-KOU Interface, section 5.
 * ``pready`` is low while the pin is low and rises within 3 ``pclk`` cycles of the
   release.
 * The batch in flight, the ingest port and the output continue undisturbed, and the
@@ -493,10 +491,20 @@ acknowledge seen low in ``clk`` (3 cycles)                  3.75 ns     3.75 ns
 total                                                       47.5 ns     73.75 ns
 =========================================================== =========== ===========
 
-The last two rows are one handshake round trip. It lets the side of the handshake
-that is not in reset return to idle before the reset side leaves reset, so that no
-snapshot is transferred half-way. Both resets use the longer total, rounded up to
-whole ``pclk`` periods.
+The last two rows are one handshake round trip. For ``rst_n`` it lets the ``pclk``
+side finish any capture and return to idle before the ``clk`` side leaves reset, so
+that no snapshot is transferred half-way. ``presetn`` does not reach the ``clk``
+side, which sees acknowledge low and holds request high through the reset, with a
+snapshot loaded before the reset or early in it. In revision 0x02 the ``pclk`` side
+therefore has a flag (``capture_armed``) that ``presetn`` clears and the first
+request seen after the release sets, and it copies only while the flag is set. That
+first request is acknowledged without a copy, so the first word copied is loaded
+after the release. ``rst_n`` leaves the flag set, because the ``clk`` side holds
+request low from early in that reset until its release. Revision 0x01 (release 1.5)
+has no such flag and copies the word held through an APB reset alone, so its first
+copy after a ``presetn`` of about 1 us or more can be as old as the reset (a known
+defect of release 1.5, whose RTL stays frozen). Both resets use the longer total,
+rounded up to whole ``pclk`` periods.
 
 9.4 Scan
 --------
@@ -918,11 +926,12 @@ APB block.
 ----------
 
 Revision 0x02 of the register map (the Sumbel-KOU Interface, section 4) adds the
-read-only register ``MAX_BATCH_CYCLES``. It is made as a functional ECO on the
-finished database of release 1.5, whose RTL, testbench and flow scripts stay as
-they are, so that make still builds that database. The RTL and testbench changes
-are patches in the ECO's folder, applied by make to copies in the build folder,
-and a patch that no longer applies stops the build. The change itself is given in
+read-only register ``MAX_BATCH_CYCLES`` and the snapshot capture flag of section
+9.3. It is made as a functional ECO on the finished database of release 1.5, whose
+RTL, testbench and flow scripts stay as they are, so that make still builds that
+database. The RTL and testbench changes are patches in the ECO's folder, applied by
+make to copies in the build folder, and a patch that no longer applies stops the
+build. The change itself is given in
 the Sumbel-KOU Register Map Revision 0x02 document.
 
 The ECO stage works as follows:
