@@ -91,6 +91,12 @@ session, so the package's shift constraints count their port budgets from anothe
 register than the sign-off's, and a top level that times shift mode with the kit's
 Liberty sees no clock at the gated registers.
 
+After ``presetn`` alone is held for about 1 us or more, the first counter and
+``STATUS`` snapshot read can hold counts as old as the reset, because the ``clk``
+side of the snapshot handshake loads a word during the reset and the capture side
+copies it after the release. Revision 0x02 of the register map corrects this (the
+Sumbel-KOU Specification, section 9.3). Release 1.5's RTL is frozen and keeps it.
+
 1.5 Package and Durations
 -------------------------
 

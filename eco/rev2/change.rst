@@ -7,8 +7,15 @@ Sumbel-KOU Register Map Revision 0x02 (ECO rev2)
 
 Revision 0x02 adds one read-only register, ``MAX_BATCH_CYCLES``, which holds the
 largest ``BATCH_CYCLES`` value since the last core reset. Firmware can then set its
-flush deadline from the slowest batch without reading after every batch. Nothing
-else in the block's function, ports or outline changes.
+flush deadline from the slowest batch without reading after every batch.
+
+Revision 0x02 also changes the snapshot handshake after ``presetn`` alone. In
+revision 0x01 the ``clk`` side, which that reset does not reach, loads a snapshot
+while the reset holds acknowledge low and keeps it through the reset, and the first
+copy after the release takes that word, so it can be as old as the reset. In
+revision 0x02 the first copy after the release is loaded after it, and reads return
+0 until then (the Sumbel-KOU Specification, section 9.3). Nothing else in the
+block's function, ports or outline changes.
 
 The register map differs from revision 0x01 in the following offsets.
 
@@ -56,11 +63,15 @@ Register                                              Bits  Clock    Loaded
 ``u_apb.u_status_bridge.snapshot_max_batch_cycles``   32    ``clk``  with the other snapshot words
 ``u_apb.copy_max_batch_cycles``                       32    ``pclk`` with the other copies, 0 on the APB
                                                                      reset
+``u_apb.capture_armed``                               1     ``pclk`` 1 at the first request after the APB
+                                                                     reset, 0 on the APB reset
 ===================================================== ===== ======== ======================================
 
 The compared value is the registered ``batch_cycles_input``, the one that
 ``last_batch_cycles`` takes at the same edge. The read decode gains word 10, and the
-identification constant's low byte becomes 0x02. The response registers
+identification constant's low byte becomes 0x02. The capture of the snapshot
+copies also requires ``capture_armed``, so the first request after an APB reset is
+acknowledged without a copy. The response registers
 (``read_register`` and ``error_register``) keep their timing, so an APB read of
 0x028 completes as a read of any counter does.
 
