@@ -494,17 +494,14 @@ total                                                       47.5 ns     73.75 ns
 The last two rows are one handshake round trip. For ``rst_n`` it lets the ``pclk``
 side finish any capture and return to idle before the ``clk`` side leaves reset, so
 that no snapshot is transferred half-way. ``presetn`` does not reach the ``clk``
-side, which sees acknowledge low and holds request high through the reset, with a
-snapshot loaded before the reset or early in it. In revision 0x02 the ``pclk`` side
-therefore has a flag (``capture_armed``) that ``presetn`` clears and the first
-request seen after the release sets, and it copies only while the flag is set. That
-first request is acknowledged without a copy, so the first word copied is loaded
-after the release. ``rst_n`` leaves the flag set, because the ``clk`` side holds
-request low from early in that reset until its release. Revision 0x01 (release 1.5)
-has no such flag and copies the word held through an APB reset alone, so its first
-copy after a ``presetn`` of about 1 us or more can be as old as the reset (a known
-defect of release 1.5, whose RTL stays frozen). Both resets use the longer total,
-rounded up to whole ``pclk`` periods.
+side. In revision 0x02 the APB reset sets acknowledge (``request_seen``) to 1, so
+within the first three rows the ``clk`` side drops request and then loads no
+snapshot until acknowledge falls after the release. The first word copied after an
+APB reset is therefore loaded after its release. Revision 0x01 (release 1.5) clears
+acknowledge on the APB reset, so the ``clk`` side loads a snapshot during that reset
+and holds it, and the first copy after a ``presetn`` of about 1 us or more can be as
+old as the reset. Release 1.5's RTL is frozen and keeps this defect. Both resets use
+the longer total, rounded up to whole ``pclk`` periods.
 
 9.4 Scan
 --------
@@ -926,13 +923,13 @@ APB block.
 ----------
 
 Revision 0x02 of the register map (the Sumbel-KOU Interface, section 4) adds the
-read-only register ``MAX_BATCH_CYCLES`` and the snapshot capture flag of section
-9.3. It is made as a functional ECO on the finished database of release 1.5, whose
-RTL, testbench and flow scripts stay as they are, so that make still builds that
-database. The RTL and testbench changes are patches in the ECO's folder, applied by
-make to copies in the build folder, and a patch that no longer applies stops the
-build. The change itself is given in
-the Sumbel-KOU Register Map Revision 0x02 document.
+read-only register ``MAX_BATCH_CYCLES`` and sets the snapshot acknowledge on the
+APB reset (section 9.3). It is made as a functional ECO on the finished database of
+release 1.5, whose RTL, testbench and flow scripts stay as they are, so that make
+still builds that database. The RTL and testbench changes are patches in the ECO's
+folder, applied by make to copies in the build folder, and a patch that no longer
+applies stops the build. The change itself is given in the Sumbel-KOU Register Map
+Revision 0x02 document.
 
 The ECO stage works as follows:
 
@@ -941,8 +938,8 @@ The ECO stage works as follows:
    mapping. A register whose data input differs between the two generic netlists
    has changed, and a register that the release lacks is new. The generic
    netlists are compared because the mapper's choices move across the whole
-   block: the two mapped netlists differ in the data inputs of 4,806 registers,
-   and the generic ones in those of 33.
+   block: the two mapped netlists differed in the data inputs of 4,806 registers
+   in trial r25a, and the generic ones differ in those of 34.
 2. The fan-in cones of the changed and new registers are taken from the patched
    mapped netlist. Every node of a cone is keyed by its cell's function and its
    inputs' keys, down to registers, macros, ports and constants, with buffers

@@ -160,11 +160,11 @@ to     = ["u_apb.copy_batches", "u_apb.copy_puts", "u_apb.copy_host_puts", "u_ap
 reason = "counter snapshot held in clk until acknowledged, copied in pclk on the rising edge of the synchronized request"
 
 # Goals of the ECO on the frozen check's figures. The patch's own synthesized
-# difference is 610 cells (514 gates and 96 registers: the cones of the 33
+# difference is 608 cells (512 gates and 96 registers: the cones of the 34
 # changed and 96 new registers in the patched netlist that the layout does not
 # hold, scripts/eco_patch.py's synthesized_difference_cells), so the layout may
 # add at most twice that, repair buffers included. Rerouted nets are bounded
-# at five for each of the 610 cells (3,050), an SDF register's pin count (D,
+# at five for each of the 608 cells (3,040), an SDF register's pin count (D,
 # SI, SE, CLK and QN); the first trial on the release's database rerouted
 # 1,605 nets for 619 added cells, 2.6 a cell. No release cell moves.
 
@@ -174,8 +174,8 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1220
+max    = 1216
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3050
+max    = 3040

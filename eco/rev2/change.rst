@@ -63,15 +63,13 @@ Register                                              Bits  Clock    Loaded
 ``u_apb.u_status_bridge.snapshot_max_batch_cycles``   32    ``clk``  with the other snapshot words
 ``u_apb.copy_max_batch_cycles``                       32    ``pclk`` with the other copies, 0 on the APB
                                                                      reset
-``u_apb.capture_armed``                               1     ``pclk`` 1 at the first request after the APB
-                                                                     reset, 0 on the APB reset
 ===================================================== ===== ======== ======================================
 
 The compared value is the registered ``batch_cycles_input``, the one that
 ``last_batch_cycles`` takes at the same edge. The read decode gains word 10, and the
-identification constant's low byte becomes 0x02. The capture of the snapshot
-copies also requires ``capture_armed``, so the first request after an APB reset is
-acknowledged without a copy. The response registers
+identification constant's low byte becomes 0x02. The capture side's
+``request_seen``, which drives acknowledge, resets to 1 on the APB reset in place of
+0, so the ``clk`` side loads no snapshot while that reset is held. The response registers
 (``read_register`` and ``error_register``) keep their timing, so an APB read of
 0x028 completes as a read of any counter does.
 

@@ -150,13 +150,8 @@ proc eco::remove_cell {name} {
 }
 
 # Neighbours of the new registers: the high-water register beside the last
-# batch's cycles, its snapshot and copy beside theirs, and the capture arming
-# flag beside the capture side's request_seen (synthesized as the acknowledge
-# synchronizer's input)
+# batch's cycles, its snapshot and copy beside theirs
 proc rev2::neighbour {name} {
-    if {[string match *u_apb.capture_armed* $name]} {
-        return {u_apb.u_status_bridge.u_acknowledge_sync.data_in[0]$_SDFF_PN0_}
-    }
     set neighbour [string map {max_batch_cycles last_batch_cycles} $name]
     if {[string match *u_status_bridge.last_batch_cycles* $neighbour]} {
         return [regsub {\$.*$} $neighbour {$_SDFFE_PP0P_}]

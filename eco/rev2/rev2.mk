@@ -251,7 +251,7 @@ rev2-mutant-probe: $(REV2_SOURCE)/design.json
 	        --out build/rev2_checks/mutants_seed$$seed > build/rev2_checks/mutants_seed$$seed.log 2>&1 || true; \
 	    runs="$$runs build/rev2_checks/mutants_seed$$seed"; \
 	done; \
-	python3 scripts/mutant_probe.py --patch eco/rev2/rtl.patch --register max_batch_cycles --register capture_armed \
+	python3 scripts/mutant_probe.py --patch eco/rev2/rtl.patch --register max_batch_cycles \
 	    --register WORD_MAX_CYCLES $$runs | tee build/rev2_checks/mutant_probe.txt
 
 # ============================================================================

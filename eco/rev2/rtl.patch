@@ -28,7 +28,7 @@ diff -ru a/rtl/kou_apb_regs.v b/rtl/kou_apb_regs.v
          .snapshot_status       (snapshot_status)
      );
  
-@@ -112,21 +115,32 @@
+@@ -112,13 +115,14 @@
          .data_out (request_synced)
      );
  
@@ -36,37 +36,19 @@ diff -ru a/rtl/kou_apb_regs.v b/rtl/kou_apb_regs.v
 -    // reset could leave stranded. An APB reset clears acknowledge, and the clk
 -    // side then either keeps request high for a capture after the reset or
 -    // completes the cycle and starts a new one.
-+    // An APB reset clears acknowledge and capture_armed. The clk side, which
-+    // this reset does not reach, sees acknowledge low, so it may load its
-+    // snapshot and raise request during the reset and hold that word until
-+    // acknowledge comes. The first request seen after the release therefore
-+    // only arms the capture and is acknowledged without a copy; the clk side
-+    // then drops request, loads a fresh word and raises request again, and
-+    // that word is the first one copied. A core reset alone leaves
-+    // capture_armed set: the clk side then drops request and loads after its
-+    // release, so every request it raises carries a fresh word.
-+    reg  capture_armed;
-+
++    // An APB reset holds acknowledge high, so the clk side, which this reset
++    // does not reach, drops request and loads no snapshot until the release.
++    // After it acknowledge falls, and the first word copied is loaded after
++    // the release. A reset to 0 would let the clk side load during the reset
++    // and hold that word, however old, for the first capture.
      always @(posedge pclk) begin
          if (!apb_rst_n) begin
-             request_seen <= 1'b0;
-+            capture_armed <= 1'b0;
+-            request_seen <= 1'b0;
++            request_seen <= 1'b1;
          end else begin
              request_seen <= request_synced;
-+            if (request_synced && !request_seen) begin
-+                capture_armed <= 1'b1;
-+            end
          end
-     end
- 
-     assign snapshot_acknowledge = request_seen;
- 
--    wire snapshot_capture = request_synced && !request_seen;
-+    wire snapshot_capture = request_synced && !request_seen && capture_armed;
- 
-     reg [31:0] copy_batches;
-     reg [31:0] copy_puts;
-@@ -134,6 +148,7 @@
+@@ -134,6 +138,7 @@
      reg [31:0] copy_malformed;
      reg [31:0] copy_ties;
      reg [31:0] copy_batch_cycles;
@@ -74,7 +56,7 @@ diff -ru a/rtl/kou_apb_regs.v b/rtl/kou_apb_regs.v
      reg [3:0]  copy_status;
  
      always @(posedge pclk) begin
-@@ -144,6 +159,7 @@
+@@ -144,6 +149,7 @@
              copy_malformed <= 32'd0;
              copy_ties <= 32'd0;
              copy_batch_cycles <= 32'd0;
@@ -82,7 +64,7 @@ diff -ru a/rtl/kou_apb_regs.v b/rtl/kou_apb_regs.v
              copy_status <= 4'd0;
          end else if (snapshot_capture) begin
              copy_batches <= snapshot_batches;
-@@ -152,6 +168,7 @@
+@@ -152,6 +158,7 @@
              copy_malformed <= snapshot_malformed;
              copy_ties <= snapshot_ties;
              copy_batch_cycles <= snapshot_batch_cycles;
@@ -90,7 +72,7 @@ diff -ru a/rtl/kou_apb_regs.v b/rtl/kou_apb_regs.v
              copy_status <= snapshot_status;
          end
      end
-@@ -206,6 +223,9 @@
+@@ -206,6 +213,9 @@
                  read_data = scratch;
                  writable = 1'b1;
              end
@@ -134,18 +116,16 @@ diff -ru a/rtl/kou_status_bridge.v b/rtl/kou_status_bridge.v
              end
              if (put_event) begin
                  count_puts <= count_puts + 32'd1;
-@@ -125,6 +131,10 @@
+@@ -125,6 +131,8 @@
      // A core reset drops request and freezes the snapshot. Within five pclk
      // periods pclk has finished any capture and followed request low, which
      // the minimum reset length covers, so the first load after reset is safe.
-+    // An APB reset alone does not reach this side: it sees acknowledge low,
-+    // loads and raises request, and holds that word through the reset. The
-+    // capture side acknowledges the first request after its release without
-+    // copying it, so the word copied first is loaded after the release.
++    // An APB reset alone holds acknowledge high, so this side drops request
++    // and loads again only after that reset's release.
      wire snapshot_load = !rst && !snapshot_request && !acknowledge_synced;
  
      always @(posedge clk) begin
-@@ -146,6 +156,7 @@
+@@ -146,6 +154,7 @@
              snapshot_malformed <= count_malformed;
              snapshot_ties <= count_ties;
              snapshot_batch_cycles <= last_batch_cycles;

@@ -79,7 +79,7 @@ table against the build of record r24, with r23 (release 1.4) and r21 (release
 | Clock nets above the leaf level on M6 and M7 only | zero pieces | 78 on 40 of 313 nets | 90 on 41 of 353 | 159 on 46 of 328 | open |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over | 0 | 0 | met |
 | Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 | 1,678 | 1,678 | met |
-| Cells against the ceiling | 100,000 | 71,114 synthesized | 71,114 | n/a | met |
+| Synthesized cells, size check | at most 75,000 (1.5 times the planned 50,000) | 71,114; rev2 71,358 | 71,114 | n/a | met |
 | SLVT share | <= 32% | 0.9% | 0.7% | n/a | met |
 | Outline 1.4 : 1, frozen | 43,682.4 um2 | 247.296 x 176.640 um | same | same | met |
 | Static drop per rail, specification's load | <= 2% (12.6 mV) | 3.87 mV VDD, 2.98 mV VSS | 3.87, 3.70 mV | n/a | met |
