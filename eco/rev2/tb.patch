@@ -251,7 +251,7 @@
      // ========================================================================
      // Test: order runs and workload
      // ========================================================================
-@@ -2161,10 +2260,111 @@
+@@ -2161,10 +2260,171 @@
          repeat (4) @(negedge pclk);
      endtask
  
@@ -355,6 +355,66 @@
 +        wait_high_water_return(maximum);
 +    endtask
 +
++    // presetn alone held over the end of a batch. After the release BATCHES
++    // and PUTS read 0 until the first snapshot, then the counts, and never a
++    // word loaded before the release.
++    task automatic snapshot_after_apb_reset();
++        logic [11:0] addresses [2] = '{ADDRESS_BATCHES, ADDRESS_PUTS};
++        int unsigned counts [2];
++        logic [31:0] read_data;
++        realtime     done_time;
++        bit          fresh;
++        int          turn;
++        int          index;
++
++        ready_low_percent  = 0;
++        ingest_gap_percent = 0;
++
++        // One batch, then idle over a snapshot age
++        anchor_reset();
++        send_even_batch(5, 0);
++        wait_drained(2000);
++        wait_time(SNAPSHOT_NS + 100.0);
++        apb_expect(ADDRESS_BATCHES, count_batches);
++
++        // Second batch inside a 2 us presetn pulse. Its puts start two pclk
++        // periods in, so that a word loaded as the reset starts predates it.
++        apb_reset_request = cycles_for(2000.0);
++        @(negedge clk);
++        wait_time(2.0 * pclk_period);
++        send_even_batch(5, 0);
++        wait_drained(2000);
++        if (apb_reset_left == 0) begin
++            report_error("batch ended after the presetn release, the case did not happen");
++        end
++        counts = '{count_batches, count_puts};
++
++        // Reads from the first pclk cycle after the release
++        apb_access_through_reset(ADDRESS_BATCHES, 32'h0);
++        fresh = 1'b0;
++        turn = 0;
++        do begin
++            index = turn % 2;
++            turn++;
++            apb_read(addresses[index], read_data, done_time);
++            if (read_data === counts[index]) begin
++                fresh = 1'b1;
++            end else if (read_data !== 32'h0) begin
++                report_error($sformatf("offset %03h read %0d %0.1f ns after the presetn release, expected 0 or the count %0d",
++                                       addresses[index], read_data, done_time - apb_release_time, counts[index]));
++            end else if (fresh) begin
++                report_error($sformatf("offset %03h read 0 %0.1f ns after the presetn release, after a snapshot of the counts",
++                                       addresses[index], done_time - apb_release_time));
++            end
++        end while (done_time < apb_release_time + SNAPSHOT_NS);
++        if (!fresh) begin
++            report_error("BATCHES and PUTS still 0 1 us after the presetn release");
++        end
++        foreach (addresses[i]) begin
++            apb_expect(addresses[i], counts[i]);
++        end
++    endtask
++
      task automatic test_resets();
          int          target;
          int          start_edge;
@@ -363,7 +423,7 @@
          logic [31:0] read_data;
          realtime     done_time;
          put_t        p;
-@@ -2287,11 +2487,15 @@
+@@ -2287,11 +2547,15 @@
                  report_error($sformatf("freeze sweep: counts settle %0d clk edges after the anchor", settle_edge - start_edge));
              end
              wait_cycles(start_edge + FREEZE_START + FREEZE_STEP * offset - clk_edges);
@@ -379,7 +439,7 @@
              end
              wait (core_reset_left == 0);
          end
-@@ -2307,6 +2511,8 @@
+@@ -2307,6 +2571,8 @@
              wait (apb_reset_left == 0);
              repeat (4) @(negedge pclk);
              poll_counter(ADDRESS_PUTS, 1, 1500.0);
@@ -388,17 +448,18 @@
              apb_read(ADDRESS_SCRATCH, read_data, done_time);
              if (read_data !== 32'h0) begin
                  report_error("SCRATCH not cleared by presetn");
-@@ -2314,6 +2520,9 @@
+@@ -2314,6 +2580,10 @@
          end
          wait_drained(2000);
  
 +        high_water_core_reset();
 +        high_water_apb_reset();
++        snapshot_after_apb_reset();
 +
          // Traffic after the sweeps
          ready_low_percent = 20;
          send_mixed_batch(100, middle_sequence(), 10, 5, 5, 1'b1);
-@@ -2325,11 +2534,75 @@
+@@ -2325,11 +2595,75 @@
      // Test: apb
      // ========================================================================
  
@@ -478,7 +539,7 @@
          logic [31:0] read_data;
          logic [31:0] ties_before;
          realtime     done_time;
-@@ -2344,7 +2617,7 @@
+@@ -2344,7 +2678,7 @@
          apb_expect(ADDRESS_ID, ID_VALUE);
          apb_expect(ADDRESS_CTRL, 32'h0);
          apb_expect(ADDRESS_STATUS, 32'h0);
@@ -487,7 +548,7 @@
              apb_expect(address, 32'h0);
          end
  
-@@ -2370,6 +2643,8 @@
+@@ -2370,6 +2704,8 @@
          apb_write(ADDRESS_CTRL, 32'h0);
          apb_expect(ADDRESS_CTRL, 32'h0);
  
@@ -496,7 +557,7 @@
          // Traffic for the counters, polled throughout
          ready_low_percent  = 20;
          ingest_gap_percent = 10;
-@@ -2387,12 +2662,15 @@
+@@ -2387,12 +2723,15 @@
          foreach (read_only[i]) begin
              apb_write(read_only[i], 32'h0);
          end
