@@ -135,9 +135,15 @@ every run    ``ID`` reads 0x4B4F5502. The bench models ``MAX_BATCH_CYCLES`` besi
              cleared within 1 us, and a smaller batch afterwards becomes the new
              maximum. ``presetn`` alone: 0 until the first snapshot, then the held
              maximum within 1 us. The freeze sweep over 16 phases of a snapshot
-             transfer also reads ``MAX_BATCH_CYCLES``.
+             transfer also reads ``MAX_BATCH_CYCLES``. ``presetn`` alone held 2 us
+             while a batch ends: ``BATCHES`` and ``PUTS``, read in turn from the
+             release, each return 0 or the current count, never 0 after a count,
+             and the count within 1 us.
 ============ ===========================================================================
 
-Two behaviours are not tested. A stuck bit among bits 16 to 31 of the new registers
+The ``presetn`` case reads a register every 30 ns, and the word that revision 0x01
+copies after that reset reads for about 60 ns, so each register gets about one read
+of it. ``BATCH_CYCLES``, ``MAX_BATCH_CYCLES``, ``STATUS``, ``HOST_PUTS`` and
+``MALFORMED`` are not read in that case. Two behaviours are not tested. A stuck bit among bits 16 to 31 of the new registers
 or of the comparator needs a batch of 2^16 cycles or more, longer than a run. A
 batch of 2^32 cycles or more, whose length wraps, cannot be simulated at all.
