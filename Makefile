@@ -380,9 +380,11 @@ preflight:
 # main figures to runs/signoff.csv), then the own checks; beside them, from
 # the same finished database and views, the rev2 ECO, its views, its sign-off
 # and its own checks (eco/rev2/rev2.mk), logged to build/rev2_signoff.log and
-# printed at the end. Every check runs whatever the others gave, and any
-# failure fails the target.
-OWN_CHECKS := rules-check reserved-drc scan-shift test clock-report hold-census worst-paths static-drop
+# printed at the end. The rev2 mutant probe needs only the patched sources, so
+# it follows the release's own checks while the rev2 chain runs. Every check
+# runs whatever the others gave, and any failure fails the target.
+OWN_CHECKS := rules-check reserved-drc scan-shift test clock-report hold-census worst-paths static-drop \
+	rev2-mutant-probe
 
 signoff: preflight views
 	status=0; \

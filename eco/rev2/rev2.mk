@@ -178,9 +178,9 @@ rev2-views: $(REV2_VIEWS) $(REV2_DIR)/6_final.gds
 # ============================================================================
 
 REV2_CHECKS := rev2-rules-check rev2-reserved-drc rev2-scan-shift rev2-test rev2-clock-report \
-	rev2-hold-census rev2-worst-paths rev2-static-drop rev2-port-paths rev2-abstract rev2-mutant-probe
+	rev2-hold-census rev2-worst-paths rev2-static-drop rev2-port-paths rev2-abstract
 
-.PHONY: $(REV2_CHECKS)
+.PHONY: $(REV2_CHECKS) rev2-mutant-probe
 
 rev2-rules-check: $(REV2_DIR)/6_final.odb $(REV2_VIEWS_DIR)/$(BLOCK).lef
 	$(call require,$(CHECK_RULES) $(CHECK_ROUTING))

@@ -149,13 +149,14 @@ The make targets are given in the following table.
 | `make test` | model tests and own simulations of the RTL |
 | `make prove` | the mutant proof and its set-up checks |
 | `make ci` | the CI steps |
-| `make signoff` | every stage to the views, the whole `signoff run` (`--record`, so it writes runs/signoff.csv), then every own check whatever the others gave: rule check, reserved-track deck check, scan shift, tests, clock report, hold census, worst paths, static drop at the specification's load; beside them `make rev2-signoff` |
+| `make signoff` | every stage to the views, the whole `signoff run` (`--record`, so it writes runs/signoff.csv), then every own check whatever the others gave: rule check, reserved-track deck check, scan shift, tests, clock report, hold census, worst paths, static drop at the specification's load, then the rev2 mutant probe; beside them `make rev2-signoff` |
 | `make rules-check`, `scan-shift` | the rule check and the scan shift simulation on the finished database |
 | `make clock-report`, `hold-census`, `worst-paths` | SRAM clock arrival against the registers' mean, register spread and clock slew at TT, SS and FF, failing when an SRAM clock at SS is off its target of 100 +/- 20 ps; hold cells by path class; the five worst paths of each sign-off timing report |
 | `make cell-units` | the synthesis with the top-level units kept, counted by unit |
 | `make check-faults` | every own check on inputs broken on purpose |
 | `make rev2`, `rev2-views`, `rev2-signoff` | the rev2 ECO on the finished database (patches applied to copies under build/sumbel_kou_rev2/source), its views, and its sign-off with every own check on its database; `make signoff` runs `rev2-signoff` beside the release's sign-off |
 | `make rev2-abstract` | the abstracts of release 1.5 and revision 0x02 compared in outline and pins |
+| `make rev2-mutant-probe` | mutant draws of six more seeds on the patched sources, failing when none falls in the patch's added lines or one of those survives |
 | `make port-paths` | every port path of the finished database as the flow's repair stages read it, beside the sign-off run's records, failing when one of the 20 worst of a check differs by more than 1 ps |
 | `make picture` | the layout picture of a stage |
 | `make handoff` | the hand-off package in build/handoff from rev2's database (`HANDOFF_FROM=release` for release 1.5's), with functional and shift-mode timing models, its manifest and the rule check of the package |
