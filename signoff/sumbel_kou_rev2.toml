@@ -18,40 +18,39 @@ gds   = "build/sumbel_kou_rev2/6_final.gds"
 start  = "build/sumbel_kou/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "revision 0x02 is a functional ECO on release 1.5's layout, which keeps its pins, outline and every placed cell except the gates that the patch removes"
-# The gates that only the release's read-data and error cones used, which the
-# patch replaces and removes (the eco::remove_cell lines that
+# The gates that only the release's read-data, error and acknowledge cones
+# used, which the patch replaces and removes (the eco::remove_cell lines that
 # scripts/eco_patch.py writes). A name missing here, or one that no longer
 # matches, fails the frozen check.
 except = [
-    "_090364_", "_090367_", "_090370_", "_090371_", "_090372_", "_090373_", "_090383_", "_090386_",
-    "_090387_", "_090388_", "_090389_", "_090390_", "_090392_", "_090394_", "_090396_", "_090397_",
-    "_090398_", "_090399_", "_090403_", "_090406_", "_090407_", "_090408_", "_090409_", "_090411_",
-    "_090412_", "_090413_", "_090414_", "_090415_", "_090418_", "_090419_", "_090421_", "_090422_",
-    "_090423_", "_090424_", "_090425_", "_090426_", "_090427_", "_090428_", "_090429_", "_090431_",
-    "_090433_", "_090434_", "_090435_", "_090437_", "_090438_", "_090439_", "_090440_", "_090442_",
-    "_090443_", "_090444_", "_090445_", "_090446_", "_090447_", "_090448_", "_090449_", "_090450_",
-    "_090451_", "_090453_", "_090454_", "_090455_", "_090456_", "_090457_", "_090458_", "_090459_",
-    "_090460_", "_090461_", "_090462_", "_090463_", "_090465_", "_090466_", "_090467_", "_090468_",
-    "_090469_", "_090470_", "_090471_", "_090472_", "_090473_", "_090474_", "_090475_", "_090476_",
-    "_090477_", "_090478_", "_090479_", "_090480_", "_090481_", "_090482_", "_090483_", "_090484_",
-    "_090485_", "_090486_", "_090487_", "_090488_", "_090489_", "_090490_", "_090491_", "_090492_",
-    "_090493_", "_090494_", "_090495_", "_090496_", "_090497_", "_090498_", "_090499_", "_090500_",
-    "_090501_", "_090504_", "_090505_", "_090506_", "_090507_", "_090508_", "_090509_", "_090510_",
-    "_090511_", "_090512_", "_090513_", "_090514_", "_090515_", "_090516_", "_090517_", "_090518_",
-    "_090519_", "_090520_", "_090521_", "_090522_", "_090523_", "_090524_", "_090525_", "_090526_",
-    "_090527_", "_090528_", "_090529_", "_090530_", "_090531_", "_090532_", "_090533_", "_090534_",
-    "_090535_", "_090536_", "_090537_", "_090538_", "_090539_", "_090540_", "_090541_", "_090542_",
-    "_090543_", "_090544_", "_090545_", "_090546_", "_090547_", "_090548_", "_090549_", "_090550_",
-    "_090551_", "_090552_", "_090553_", "_090554_", "_090555_", "_090556_", "_090557_", "_090558_",
-    "_090559_", "_090560_", "_090561_", "_090562_", "_090563_", "_090564_", "_090565_", "_090566_",
-    "_090567_", "_090568_", "_090569_", "_090570_", "_090571_", "_090572_", "_090573_", "_090574_",
-    "_090575_", "_090576_", "_090577_", "_090578_", "_090579_", "_090580_", "_090581_", "_090582_",
-    "_090583_", "_090584_", "_090585_", "_090586_", "_090587_", "_090588_", "_090589_", "_090590_",
-    "_090591_", "_090592_", "_090593_", "_090594_", "_090595_", "_090596_", "_090597_", "_118240_",
-    "_118241_", "_118242_", "_118243_", "_118244_", "_118245_", "_118246_", "_118247_", "_118248_",
-    "_118249_", "_118250_", "place7083", "place7215", "place7461", "place7462", "place7463", "place7464",
-    "place7465", "place7466", "place7467", "place7468", "place7470", "place7471", "place7656", "place7657",
-    "place8293",
+    "_090370_", "_090371_", "_090372_", "_090373_", "_090383_", "_090386_", "_090387_", "_090388_",
+    "_090389_", "_090390_", "_090392_", "_090394_", "_090396_", "_090397_", "_090398_", "_090399_",
+    "_090403_", "_090406_", "_090407_", "_090408_", "_090409_", "_090411_", "_090412_", "_090413_",
+    "_090414_", "_090415_", "_090418_", "_090419_", "_090421_", "_090422_", "_090423_", "_090424_",
+    "_090425_", "_090426_", "_090427_", "_090428_", "_090429_", "_090431_", "_090433_", "_090434_",
+    "_090435_", "_090437_", "_090438_", "_090439_", "_090440_", "_090442_", "_090443_", "_090444_",
+    "_090445_", "_090446_", "_090447_", "_090448_", "_090449_", "_090450_", "_090451_", "_090453_",
+    "_090454_", "_090455_", "_090456_", "_090457_", "_090458_", "_090459_", "_090460_", "_090461_",
+    "_090462_", "_090463_", "_090465_", "_090466_", "_090467_", "_090468_", "_090469_", "_090470_",
+    "_090471_", "_090472_", "_090473_", "_090474_", "_090475_", "_090476_", "_090477_", "_090478_",
+    "_090479_", "_090480_", "_090481_", "_090482_", "_090483_", "_090484_", "_090485_", "_090486_",
+    "_090487_", "_090488_", "_090489_", "_090490_", "_090491_", "_090492_", "_090493_", "_090494_",
+    "_090495_", "_090496_", "_090497_", "_090498_", "_090499_", "_090500_", "_090501_", "_090504_",
+    "_090505_", "_090506_", "_090507_", "_090508_", "_090509_", "_090510_", "_090511_", "_090512_",
+    "_090513_", "_090514_", "_090515_", "_090516_", "_090517_", "_090518_", "_090519_", "_090520_",
+    "_090521_", "_090522_", "_090523_", "_090524_", "_090525_", "_090526_", "_090527_", "_090528_",
+    "_090529_", "_090530_", "_090531_", "_090532_", "_090533_", "_090534_", "_090535_", "_090536_",
+    "_090537_", "_090538_", "_090539_", "_090540_", "_090541_", "_090542_", "_090543_", "_090544_",
+    "_090545_", "_090546_", "_090547_", "_090548_", "_090549_", "_090550_", "_090551_", "_090552_",
+    "_090553_", "_090554_", "_090555_", "_090556_", "_090557_", "_090558_", "_090559_", "_090560_",
+    "_090561_", "_090562_", "_090563_", "_090564_", "_090565_", "_090566_", "_090567_", "_090568_",
+    "_090569_", "_090570_", "_090571_", "_090572_", "_090573_", "_090574_", "_090575_", "_090576_",
+    "_090577_", "_090578_", "_090579_", "_090580_", "_090581_", "_090582_", "_090583_", "_090584_",
+    "_090585_", "_090586_", "_090587_", "_090588_", "_090589_", "_090590_", "_090591_", "_090592_",
+    "_090593_", "_090594_", "_090595_", "_090596_", "_090597_", "_118240_", "_118241_", "_118242_",
+    "_118243_", "_118244_", "_118245_", "_118246_", "_118247_", "_118248_", "_118249_", "_118250_",
+    "place7083", "place7215", "place7461", "place7462", "place7463", "place7464", "place7465", "place7466",
+    "place7467", "place7468", "place7470", "place7471", "place7656", "place7657", "place8293", "_118265_"
 ]
 
 # Modes
