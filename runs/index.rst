@@ -81,6 +81,8 @@ r24a  7d5a084           8      sign-off, part   +20.2       0            +9.8 (F
 r24   7d5a084           8      sign-off         +24.5       0            +10.0 (FF)   0          0      12,838
 r25a  7d5a084           8      sign-off         +24.5       0            +10.0 (FF)   0          0      12,838
 r25a  rev2 patch        8      sign-off (rev2)  +17.8       0            +8.7 (FF)    0          0      12,925
+r25b  7d5a084           8      sign-off         +24.5       0            +10.0 (FF)   0          0      12,838
+r25b  rev2 patch        8      sign-off (rev2)  +21.1       0            +10.1 (FF)   0          0      12,916
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -188,6 +190,11 @@ build folder: it rebuilt release 1.5 with r24's figures and signed it off, and i
 rev2 stage stopped; the rev2 stage of e9aefd4 then ran on a copy of its database
 and its sign-off failed on clock slew (run record r25a Trial: Release 1.5 Rebuilt
 and the rev2 ECO).
+Run r25b is ``make views`` of 5360348 in an empty build folder, rebuilding release
+1.5 with r24's figures, then ``make signoff`` of f2475c3 in that folder: the release
+signed off, and revision 0x02 with the snapshot acknowledge set in reset was laid
+out by the rev2 stage and signed off after its frozen exceptions were corrected
+(run record r25b Trial: Revision 0x02 with the Snapshot Acknowledge Set in Reset).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -232,5 +239,6 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r24a_port_paths
    r24_build_of_record
    r25a_rev2_trial
+   r25b_rev2_presetn
    throughput
    own_check_faults

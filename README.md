@@ -37,20 +37,26 @@ partition, so the check of flat timing across a hierarchy does not apply and is 
 run (Sumbel-KOU Specification, section 14).
 
 Release 1.6, in progress, is revision 0x02 of the register map (a read-only
-`MAX_BATCH_CYCLES` register at 0x028, `ID` 0x4B4F5502), made as the functional ECO
-rev2 on release 1.5's finished database with its own sign-off configuration,
-`sumbel_kou_rev2` (Sumbel-KOU Specification, section 15; Sumbel-KOU Register Map
-Revision 0x02). Its build of record r25 is not made yet. Trial r25a, `make signoff`
-of commit 5fdf815 from an empty build folder, rebuilt release 1.5 with every stage
-figure equal to r24's and `SIGNOFF PASS sumbel_kou: 27 passed` (the lock check not
-applicable in that checkout's folder), and then stopped in the rev2 stage. The
-fixed stage of commit e9aefd4 ran on a copy of its database, and its sign-off ended
-`SIGNOFF FAIL sumbel_kou_rev2`: clock slew at TT 92.5 ps against 60 on 22 clock
-pins (and the record check, run without `--record`); equivalence, the frozen check
-(0 cells moved, 786 added, 1,821 nets rerouted) and every other check passed, with
-setup +17.8 ps and 47.26 mW. The run record r25a Trial: Release 1.5 Rebuilt and
-the rev2 ECO gives the figures, the two misses (clock slew and 1,035 hold cells
-against 1,000) and the commits made for them after it.
+`MAX_BATCH_CYCLES` register at 0x028, `ID` 0x4B4F5502, and the snapshot
+acknowledge set by the APB reset, so that the first snapshot after `presetn` alone
+is loaded after its release), made as the functional ECO rev2 on release 1.5's
+finished database with its own sign-off configuration, `sumbel_kou_rev2`
+(Sumbel-KOU Specification, sections 9.3 and 15; Sumbel-KOU Register Map Revision
+0x02). Its build of record r25 is not made yet. Trial r25b laid revision 0x02 out
+once: release 1.5 rebuilt by `make views` of commit 5360348 from an empty build
+folder with r24's figure at every stage, then `make signoff` of commit f2475c3 in
+that folder, which ended `SIGNOFF PASS sumbel_kou: 28 passed` on the release and
+`SIGNOFF FAIL sumbel_kou_rev2` on the frozen check's list of removed gates alone.
+With that list set to this patch's 224 gates (commit 80986e3), `signoff run
+sumbel_kou_rev2 --record` on the same rev2 database ended
+`SIGNOFF PASS sumbel_kou_rev2: 29 passed`, equivalence and the frozen check
+included. The rev2 database has setup +21.1 ps, hold +10.1 ps at FF, 47.16 mW,
+696 cells added, 0 moved and 1,691 nets rerouted (run record r25b Trial: Revision
+0x02 with the Snapshot Acknowledge Set in Reset). runs/signoff.csv holds r24's
+figures for the release, which r25b repeated, and r25b's for revision 0x02.
+Closed with r25b: the first snapshot after `presetn` alone, the size check at
+75,000 synthesized cells on both configurations, and seven statements of the
+Sumbel-KOU Interface on counting, resets, `CTRL.HOLD`, `BUSY` and the ingest hold.
 
 The history of releases 1.0 to 1.5 is in the Sumbel-KOU Release Notes.
 
@@ -79,7 +85,7 @@ table against the build of record r24, with r23 (release 1.4) and r21 (release
 | Clock nets above the leaf level on M6 and M7 only | zero pieces | 78 on 40 of 313 nets | 90 on 41 of 353 | 159 on 46 of 328 | open |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over | 0 | 0 | met |
 | Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 | 1,678 | 1,678 | met |
-| Synthesized cells, size check | at most 75,000 (1.5 times the planned 50,000) | 71,114; rev2 71,358 | 71,114 | n/a | met |
+| Synthesized cells, size check | at most 75,000 (1.5 times the planned 50,000) | 71,114 (rev2 in r25b: 71,358) | 71,114 | n/a | met |
 | SLVT share | <= 32% | 0.9% | 0.7% | n/a | met |
 | Outline 1.4 : 1, frozen | 43,682.4 um2 | 247.296 x 176.640 um | same | same | met |
 | Static drop per rail, specification's load | <= 2% (12.6 mV) | 3.87 mV VDD, 2.98 mV VSS | 3.87, 3.70 mV | n/a | met |
@@ -114,15 +120,15 @@ Sign-off and r23 Build of Record give the figures in full.
 - The stages on the routed layout read the SDC once for each corner's mode, and the
   ECO stage's data rounds take 40% longer than in r23 (2,337 against 1,670 s).
 
-- Release 1.6 (revision 0x02): the build of record r25 is not made. In trial r25a
-  the rev2 database missed the clock slew limit at TT (92.5 ps) and the hold cell
-  target (1,035); the leaf-net and scan-stitch rules that answer them come after
-  r25a and have not yet been through a sign-off. On their patch step the worst
-  clock pin read 52.1 ps at TT and the census 944 hold cells before the repair
-  step; its route left 701 violations, which the repair step's route cleared (0),
-  ending at setup +18.5 ps and hold +10.0 ps at FF. Its finishing step and sign-off
-  did not run. The package from rev2's database,
-  its shift-mode models and the top-level read on it were not built in r25a.
+- Release 1.6 (revision 0x02): the build of record r25 is not made, and
+  `signoff run --release`, the package from the rev2 database, its shift-mode
+  models and the top-level read on it have not been run.
+  On r25b's rev2 database every own check passes but the rule check, which finds
+  the release's 78 clock pieces and none added. Hold cells are 945, within 1,000.
+- The mutant draws of six other seeds (`make rev2-mutant-probe`) catch 4 of the 4
+  mutants drawn in the patch's lines, but over the whole RTL four of the six draws
+  fall below 85% (80% to 83.3%), on survivors in release logic that have no better
+  test yet (run record r25b, section 6).
 
 ## 5 Tools
 
