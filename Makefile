@@ -47,7 +47,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place:     $(BUILD_DIR)/3_place.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 route:     $(BUILD_DIR)/5_route.odb
-eco:       $(BUILD_DIR)/5_eco_vt.odb
+eco:       $(BUILD_DIR)/5_eco_port.odb
 
 # A stage's run time goes beside its log
 timed = @mkdir -p $(LOGS); /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/$(1).time
@@ -169,9 +169,9 @@ $(STAMPS)/route: $(BUILD_DIR)/5_3_signal.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call timed,5_route) env ROUTE_STEP=join $(OPENROAD) -log $(LOGS)/5_route.log flow/sumbel_kou/route.tcl
 
-# Five ECO rounds on the routed database, one session each, with the
+# Six ECO rounds on the routed database, one session each, with the
 # parasitics extracted after the round before: two clock rounds, two rounds
-# of data-path repair and a round of threshold swaps. eco.tcl says why clock
+# of data-path repair, a round of threshold swaps and the clock port round. eco.tcl says why clock
 # and data rounds are apart. The second clock round checks the nets that the
 # first one split and routed again: in run r13 one of them came out at
 # 102.7 ps at TT with no round after it.
@@ -216,7 +216,17 @@ $(BUILD_DIR)/5_eco_vt.odb: $(STAMPS)/eco_vt
 	$(call timed,5_eco_vt) env ECO_INPUT=5_eco ECO_OUTPUT=5_eco_vt \
 	    $(OPENROAD) -log $(LOGS)/5_eco_vt.log flow/sumbel_kou/eco_vt.tcl
 
-$(STAMPS)/final: $(BUILD_DIR)/5_eco_vt.odb FORCE
+# Last, a buffer beside a clock port whose own net misses the flow's clock
+# limit, with every other cell locked (eco_port.tcl says why)
+$(STAMPS)/eco_port: $(BUILD_DIR)/5_eco_vt.odb FORCE
+	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_eco_vt.spef flow/sumbel_kou/eco_port.tcl \
+	    flow/sumbel_kou/clock_guides.tcl flow/sumbel_kou/clock_repair.tcl $(LIBRARY) $(SDC)
+
+$(BUILD_DIR)/5_eco_port.odb: $(STAMPS)/eco_port
+	$(call timed,5_eco_port) env ECO_INPUT=5_eco_vt ECO_OUTPUT=5_eco_port \
+	    $(OPENROAD) -log $(LOGS)/5_eco_port.log flow/sumbel_kou/eco_port.tcl
+
+$(STAMPS)/final: $(BUILD_DIR)/5_eco_port.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/final.tcl scripts/def_to_gds.py $(LIBRARY) $(SDC)
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(STAMPS)/final

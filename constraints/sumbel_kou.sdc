@@ -43,9 +43,12 @@ create_clock -name pclk -period $apb_period  [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
-# Clock pins switch within 60 ps. The limit holds at typical; the tree is
-# built to it at every corner.
-set_max_transition -clock_path 60 [all_clocks]
+# Every clock pin, a clock buffer's input on the port's own net included,
+# switches within 60 ps at every corner: the limit applies to each corner
+# that is timed. The specification's target is set at TT; the flow holds
+# clock nets to 50 ps at SS.
+set sdc_clock_transition 60
+set_max_transition -clock_path $sdc_clock_transition [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

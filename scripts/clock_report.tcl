@@ -1,6 +1,7 @@
 # ============================================================================
 # clock_report.tcl
-# SRAM clock arrival, register skew and clock slew
+# SRAM clock arrival, register skew and clock slew, every clock pin against
+# the constraints' clock transition
 # ============================================================================
 
 # One corner a session (CLOCK_CORNER: ss, tt or ff), on the routed database
@@ -66,6 +67,78 @@ puts [format "register clock pins: worst slew %.1f ps, %d of %d over 60 ps" \
     [tcl::mathfunc::max {*}$slews] $over [llength $slews]]
 
 # ============================================================================
+# Every clock pin against the constraints' clock transition
+# ============================================================================
+
+# The constraints' limit on clock paths holds at every corner, at each input
+# on the clock networks: buffers, inverters and clock gates, the ports' own
+# nets included, and the registers' and macros' clock pins. Any pin over it
+# at this corner fails the report.
+if {![info exists ::sdc_clock_transition]} {
+    error "clock_report: the constraints set no sdc_clock_transition"
+}
+set limit $::sdc_clock_transition
+set network_pins 0
+set network_over {}
+set network_worst 0.0
+set network_worst_pin ""
+set pending {}
+foreach port {clk pclk} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "clock_report: no net on clock port $port"
+    }
+    lappend pending [$bterm getNet]
+}
+set seen [dict create]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set pin [pin_of $iterm]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        incr network_pins
+        if {$network_worst_pin eq "" || $slew > $network_worst} {
+            set network_worst $slew
+            set network_worst_pin $name
+        }
+        if {$slew > $limit} {
+            lappend network_over [list $name $slew]
+        }
+        if {[regexp {^(BUF|CKINV|INV)} $cell]} {
+            set output [$inst findITerm Y]
+        } elseif {[regexp {^ICG} $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [$inst findITerm GCLK]
+        } else {
+            continue
+        }
+        if {[$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+        }
+    }
+}
+if {$network_pins == 0} {
+    error "clock_report: no pin on the clock networks"
+}
+puts [format "clock network pins: %d on %d nets, worst slew %.1f ps at %s, %d over %s ps" \
+    $network_pins [dict size $seen] $network_worst $network_worst_pin [llength $network_over] $limit]
+foreach entry $network_over {
+    lassign $entry name slew
+    puts [format "clock_report: FAIL %s at %.2f ps, over the constraints' %s ps at %s" $name $slew $limit $corner]
+}
+set clock_transition_failed [llength $network_over]
+
+# ============================================================================
 # SRAM clock pins against the registers' mean
 # ============================================================================
 
@@ -106,9 +179,26 @@ if {$corner eq $settings(setup_corner)} {
         puts [format "clock_report: FAIL %s %.1f ps ahead, target %d +/- %d ps" $name $ahead \
             $settings(sram_clock_advance) $settings(sram_clock_tolerance)]
     }
-    if {[llength $missed]} {
-        error "clock_report: [llength $missed] of $macros SRAM clocks off their target"
+    if {![llength $missed]} {
+        puts [format "clock_report: PASS %d SRAM clocks within %d +/- %d ps ahead" $macros \
+            $settings(sram_clock_advance) $settings(sram_clock_tolerance)]
     }
-    puts [format "clock_report: PASS %d SRAM clocks within %d +/- %d ps ahead" $macros \
-        $settings(sram_clock_advance) $settings(sram_clock_tolerance)]
+} else {
+    set missed {}
+}
+if {!$clock_transition_failed} {
+    puts [format "clock_report: PASS %d clock network pins within the constraints' %s ps at %s" \
+        $network_pins $limit $corner]
+}
+
+# Both checks report before either fails the session
+set failures {}
+if {[llength $missed]} {
+    lappend failures "[llength $missed] of $macros SRAM clocks off their target"
+}
+if {$clock_transition_failed} {
+    lappend failures "$clock_transition_failed clock pins over the constraints' clock transition at $corner"
+}
+if {[llength $failures]} {
+    error "clock_report: [join $failures {; }]"
 }

@@ -661,7 +661,24 @@ $input connect $net
 puts "FAULT sram $macro [$net getName]"
 """
 
+# The clock tree's root buffer becomes a BUFx2, too weak for the upper clock
+# nets, so the pins that it drives switch slower than the constraints' clock
+# transition
+WEAK_EDIT = r"""
+set inst [$block findInst clkbuf_0_clk]
+if {$inst eq "NULL"} {
+    error "no clkbuf_0_clk"
+}
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$master eq "NULL"} {
+    error "no BUFx2_ASAP7_75t_L"
+}
+$inst swapMaster $master
+puts "FAULT weak [$inst getName]"
+"""
+
 PASS_LINE = r"^clock_report: PASS 8 SRAM clocks within 100 \+/- 20 ps ahead$"
+TRANSITION_PASS_LINE = r"^clock_report: PASS [0-9]+ clock network pins within the constraints' 60 ps at ss$"
 
 
 @pytest.fixture(scope="module")
@@ -680,6 +697,7 @@ def clock_report(database, folder):
 def test_clock_report_good(finished):
     status, output = clock_report(finished, FAULT_OUT / "clock_good")
     assert status == 0 and re.search(PASS_LINE, output, re.M), output[-3000:]
+    assert re.search(TRANSITION_PASS_LINE, output, re.M), output[-3000:]
 
 
 def test_clock_report_late_sram(finished):
@@ -690,6 +708,16 @@ def test_clock_report_late_sram(finished):
     assert re.search(rf"^clock_report: FAIL {re.escape(macro)} -?[0-9.]+ ps ahead, target 100 \+/- 20 ps$",
                      output, re.M), output[-3000:]
     assert "SRAM clocks off their target" in output
+
+
+def test_clock_report_weak_root(finished):
+    database, faults = broken(finished, "clock_weak", WEAK_EDIT)
+    fault_fields(faults, "weak")
+    status, output = clock_report(database, database.parent)
+    assert status != 0
+    assert re.search(r"^clock_report: FAIL \S+ at [0-9.]+ ps, over the constraints' 60 ps at ss$",
+                     output, re.M), output[-3000:]
+    assert "clock pins over the constraints' clock transition at ss" in output
 
 
 # ----------------------------------------------------------------------------

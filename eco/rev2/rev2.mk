@@ -117,7 +117,7 @@ $(REV2_STAMPS)/final: $(REV2_DIR)/5_rev2.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) flow/sumbel_kou/final.tcl scripts/def_to_gds.py $(LIBRARY) $(SDC)
 
 $(REV2_DIR)/6_final.odb $(REV2_DIR)/6_final.gds &: $(REV2_STAMPS)/final
-	ln -sfn 5_rev2.odb $(REV2_DIR)/5_eco_vt.odb
+	ln -sfn 5_rev2.odb $(REV2_DIR)/5_eco_port.odb
 	$(call rev2_timed,6_final) env BUILD_DIR=$(REV2_DIR) FINAL_STEP=final \
 	    $(OPENROAD) -log $(REV2_LOGS)/6_final.log flow/sumbel_kou/final.tcl
 

@@ -17,7 +17,7 @@ file mkdir $views
 # ============================================================================
 
 if {$step eq "final"} {
-    stage::open_database 5_eco_vt.odb $settings(corners) 1
+    stage::open_database 5_eco_port.odb $settings(corners) 1
 
     # A net that bears a cell's name cannot stand beside that cell in a
     # Verilog netlist. The clock stage named the nets of the rebuilt gated

@@ -166,6 +166,12 @@ set settings(clock_guide_checks) 4
 # 1.19 stays under the ECO stage's 50 ps
 set settings(clock_route_gate_slew_limit) 40
 
+# A clock port's own net has no driver in the block, so the repairs above
+# pass it by. The ECO stage's last round puts this buffer beside the port
+# when the net's sinks switch slower than clock_slew_limit at a corner
+# (eco_port.tcl says why).
+set settings(clock_port_buffer) BUFx12f_ASAP7_75t_L
+
 # SRAM clocks: a buffer each, on the register tree, arriving this far (ps,
 # slow corner) ahead of the registers' mean, to cover the macros' write hold
 set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_L
