@@ -696,9 +696,10 @@ measured delays until no group moves, at most four times, and as often again
 after the slew repair below, and removes what the gates' tree no longer feeds. On
 the finished database of run r24 the gated registers arrive 1.6 ps after the
 others at SS (run r23, with ``BUFx12f`` leaves: 12.6 ps). Every clock pin must
-switch within 60 ps at TT, and the
-constraints set this limit as the clock transition. The clock stage holds every
-clock net to 50 ps at SS on placement estimates, by a larger driver or, at the
+switch within 60 ps at TT. The constraints set 60 ps as the clock transition, and
+it holds at every corner that is timed and at every pin of the clock networks, the
+input of the tree's root buffer on the port's own net included. The clock stage
+holds every clock net that a cell drives to 50 ps at SS on placement estimates, by a larger driver or, at the
 largest, by a second driver that takes half the sinks. A clock gate steps up from
 ``ICGx1`` to ``ICGx5`` and, at the largest, is cloned: the clone has the gate's
 clock, enable and scan enable on the same nets and takes half the sinks, so every
@@ -729,6 +730,19 @@ threshold flavour and nothing else. Such a swap keeps footprint, pins and wires,
 the extracted parasitics stay exact, whereas a data round times a new cell or a pin
 swap against parasitics that no longer match its pins (run r17: +11.1 ps in the
 round, -6.9 ps once routed and extracted).
+
+A clock port's own net runs from the pin on the north edge to the root buffer of
+its tree at the middle of the tree's sinks, and has no driver in the block, only the
+constraints' driving cell, so none of the repairs above sizes or splits it. The
+ECO stage's round after the threshold swaps therefore reads each port's net, and
+where its sinks switch slower than 50 ps at a loaded corner it puts a
+``BUFx12f_ASAP7_75t_L`` beside the port's pin, which takes the net's sinks and
+drives the long net on the port's trunk rule. Every other cell stays locked, and
+only those two nets are routed again. The buffer adds the same delay ahead of every
+sink of its clock, so skew and the port budgets, which count from the registers'
+mean arrival, are not moved by it; the clock insertion delay grows by its delay.
+``make clock-report`` checks every pin of both clock networks against the
+constraints' clock transition at TT, SS and FF.
 
 The SRAM clock pins are sinks of the register tree, each behind a buffer of its
 own at the macro's clock pin. The flow connects the buffer to the tree net whose

@@ -83,6 +83,7 @@ r25a  7d5a084           8      sign-off         +24.5       0            +10.0 (
 r25a  rev2 patch        8      sign-off (rev2)  +17.8       0            +8.7 (FF)    0          0      12,925
 r25b  7d5a084           8      sign-off         +24.5       0            +10.0 (FF)   0          0      12,838
 r25b  rev2 patch        8      sign-off (rev2)  +21.1       0            +10.1 (FF)   0          0      12,916
+r26   7d5a084           8      GDS (flow)       +28.3       0            +10.0 (FF)   0          0      12,838
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -240,5 +241,6 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r24_build_of_record
    r25a_rev2_trial
    r25b_rev2_presetn
+   r26_clock_port
    throughput
    own_check_faults

@@ -58,6 +58,18 @@ Closed with r25b: the first snapshot after `presetn` alone, the size check at
 75,000 synthesized cells on both configurations, and seven statements of the
 Sumbel-KOU Interface on counting, resets, `CTRL.HOLD`, `BUSY` and the ingest hold.
 
+The signed-off databases of r24 and r25b miss the constraints' clock transition
+of 60 ps at SS on one pin, the input of `clk`'s root buffer on the port's own net
+(Known Issues below). The flow now has a clock port round at the end of the ECO
+stage, which puts a buffer beside a clock port whose own net misses 50 ps (commit
+d6fcb1e). Trial r26 rebuilt release 1.5 with it from an empty build folder to the
+finished database and the GDS, and on that database every pin of both clock
+networks is within 60 ps at TT, SS and FF (worst 49.5 ps at SS, the root buffer's
+input 40.1 ps), setup +28.3 ps and hold +10.0 ps at FF in the flow's report, and
+the rule check finds 89 clock wire pieces off M6 and M7 against r24's 78 (run
+record r26 Trial: Clock Port Buffer). Its views, its sign-off, its other own checks
+and the rev2 chain on it have not been run, so it is not a build of record.
+
 The history of releases 1.0 to 1.5 is in the Sumbel-KOU Release Notes.
 
 ## 3 Targets and Results
@@ -74,6 +86,7 @@ table against the build of record r24, with r23 (release 1.4) and r21 (release
 | Port skew at port registers | within 62.5 ps | 22.7 ps | 28.5 ps | 35.9 ps | met |
 | Clock slew at registers, TT | <= 60 ps | 46.7 ps | 43.0 ps | 46.9 ps | met |
 | Clock nets driven by a cell, SS | <= 50 ps (flow) | worst 49.5 ps | worst 48.0 ps | n/a | met |
+| Every clock network pin, TT, SS and FF (constraints' clock transition) | <= 60 ps | 60.0 ps at SS at `clkbuf_0_clk/A`, over (trial r26: 49.5 ps) | not read | not read | missed in r24 and r25b; met in r26, not signed off |
 | Power on the workload | below r21's 48.38 mW | 47.07 mW | 48.51 mW | 48.38 mW | met |
 | Clock network power | none stated | 6.20 mW | 7.64 mW | 7.50 mW | recorded |
 | Gated against ungated registers, SS | within 10 ps | +1.6 ps | +12.6 ps | -28.4 ps | met |
@@ -130,6 +143,21 @@ Sign-off and r23 Build of Record give the figures in full.
   fall below 85% (80% to 83.3%), on survivors in release logic that have no better
   test yet (run record r25b, section 6).
 
+### Known Issues
+
+- `sumbel_kou:electrical:slew/func/SS` and `sumbel_kou:electrical:slew/shift/SS`:
+  on r24's database `clkbuf_0_clk/A`, on `clk`'s own net, switches in 0.06 ns at SS
+  against the constraints' clock-path limit of 0.06 ns (60.0 ps in the flow's
+  extraction, by the clock report of commit d6fcb1e on r26's database before the
+  port round). The sign-off command passes the block with it.
+- `sumbel_kou_rev2:electrical:slew/func/SS` and
+  `sumbel_kou_rev2:electrical:slew/shift/SS`: the same pin on r25b's rev2
+  database, 0.06043 ns at SS against 0.06 ns.
+- The flow's clock port round mends both in trial r26 (49.5 ps worst clock pin at
+  SS, 40.1 ps at `clkbuf_0_clk/A`), but r26 has not been signed off and revision
+  0x02 has not been laid out on it. Its new net adds clock wire pieces below M6
+  (89 against 78, within the table's bar of 90).
+
 ## 5 Tools
 
 The project needs, on PATH: `signoff` (the sign-off command; only SIGNOFF PASS is
@@ -150,14 +178,14 @@ The make targets are given in the following table.
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage, saving its database under build/sumbel_kou; `route` runs four sessions (global route, upper clock nets alone, signals, joining run), `eco` five rounds (two clock, two data, one of threshold swaps) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage, saving its database under build/sumbel_kou; `route` runs four sessions (global route, upper clock nets alone, signals, joining run), `eco` six rounds (two clock, two data, one of threshold swaps, one that buffers a clock port whose own net misses 50 ps) |
 | `make preflight` | the tools, Python modules, kit paths and sign-off configuration that `make signoff` needs |
 | `make test` | model tests and own simulations of the RTL |
 | `make prove` | the mutant proof and its set-up checks |
 | `make ci` | the CI steps |
 | `make signoff` | every stage to the views, the whole `signoff run` (`--record`, so it writes runs/signoff.csv), then every own check whatever the others gave: rule check, reserved-track deck check, scan shift, tests, clock report, hold census, worst paths, static drop at the specification's load, then the rev2 mutant probe; beside them `make rev2-signoff` |
 | `make rules-check`, `scan-shift` | the rule check and the scan shift simulation on the finished database |
-| `make clock-report`, `hold-census`, `worst-paths` | SRAM clock arrival against the registers' mean, register spread and clock slew at TT, SS and FF, failing when an SRAM clock at SS is off its target of 100 +/- 20 ps; hold cells by path class; the five worst paths of each sign-off timing report |
+| `make clock-report`, `hold-census`, `worst-paths` | SRAM clock arrival against the registers' mean, register spread and clock slew at TT, SS and FF, failing when an SRAM clock at SS is off its target of 100 +/- 20 ps or when any pin of either clock network, the ports' own nets included, is over the constraints' clock transition of 60 ps at any of the three corners; hold cells by path class; the five worst paths of each sign-off timing report |
 | `make cell-units` | the synthesis with the top-level units kept, counted by unit |
 | `make check-faults` | every own check on inputs broken on purpose |
 | `make rev2`, `rev2-views`, `rev2-signoff` | the rev2 ECO on the finished database (patches applied to copies under build/sumbel_kou_rev2/source), its views, and its sign-off with every own check on its database; `make signoff` runs `rev2-signoff` beside the release's sign-off |
