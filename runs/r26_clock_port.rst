@@ -111,6 +111,20 @@ DEF of the new net ``clkbuf_port_clk_net`` holds M4 and M5 runs of up to 2.6 um 
 its two sinks, so the 11 added pieces are taken to be that net's; the check's log
 lists only its first ten pieces, and a count by net was not made.
 
+The clock report's cases of ``make check-faults`` (``pytest -k clock_report`` with
+the finished database of r26) passed, 3 of 3 in 291 s: the good database passes
+both checks, an SRAM clock moved onto a register leaf net fails the SRAM target,
+and ``clkbuf_0_clk`` swapped to a ``BUFx2`` fails the new check:
+
+.. code-block:: text
+
+   clock network pins: 20824 on 1242 nets, worst slew 75.0 ps at clkbuf_1_1__f_clk/A, 3 over 60 ps
+   clock_report: FAIL clkbuf_sram_branch_1/A at 74.92 ps, over the constraints' 60 ps at ss
+   clock_report: FAIL clkbuf_1_1__f_clk/A at 75.03 ps, over the constraints' 60 ps at ss
+   clock_report: FAIL clkbuf_1_0__f_clk/A at 75.03 ps, over the constraints' 60 ps at ss
+
+The other cases of ``make check-faults`` were not run.
+
 The layout picture is runs/r26_layout.png.
 
 4 Not Run
