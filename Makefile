@@ -220,7 +220,8 @@ $(BUILD_DIR)/5_eco_vt.odb: $(STAMPS)/eco_vt
 # limit, with every other cell locked (eco_port.tcl says why)
 $(STAMPS)/eco_port: $(BUILD_DIR)/5_eco_vt.odb FORCE
 	@$(STAMP) $@ "$(TOOLS)" -- $(stamp_inputs) $(BUILD_DIR)/5_eco_vt.spef flow/sumbel_kou/eco_port.tcl \
-	    flow/sumbel_kou/clock_guides.tcl flow/sumbel_kou/clock_repair.tcl $(LIBRARY) $(SDC)
+	    flow/sumbel_kou/clock_guides.tcl flow/sumbel_kou/clock_repair.tcl flow/sumbel_kou/clock_route.tcl \
+	    $(LIBRARY) $(SDC)
 
 $(BUILD_DIR)/5_eco_port.odb: $(STAMPS)/eco_port
 	$(call timed,5_eco_port) env ECO_INPUT=5_eco_vt ECO_OUTPUT=5_eco_port \

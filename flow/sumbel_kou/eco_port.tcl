@@ -9,6 +9,7 @@ source flow/lib/report.tcl
 source flow/sumbel_kou/setup.tcl
 source flow/sumbel_kou/clock_guides.tcl
 source flow/sumbel_kou/clock_repair.tcl
+source flow/sumbel_kou/clock_route.tcl
 
 # A clock port's own net runs from the pin on the north edge to the root
 # buffer of its tree, which the tree builder puts at the middle of its
@@ -22,6 +23,11 @@ source flow/sumbel_kou/clock_repair.tcl
 # the tree's skew and the port budgets, which count from the registers'
 # mean arrival, stay as they were. Nothing else changes: every other cell is
 # locked while the buffer is placed, and only the two nets are routed again.
+# The buffer's net follows the port net's old path: it gets the guides that
+# the route stage gave the port net, whose tracks on M6 and M7 its removed
+# wire leaves free, and the global router's guides only at the buffer's
+# output, so that the detailed router need not step down to M4 and M5
+# where the signals now take the clock layers' tracks.
 set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 
@@ -112,6 +118,115 @@ proc eco_port::detailed_route {drc_report} {
     }
 }
 
+# A net's guides as a list of {layer via_layer x0 y0 x1 y1 term}
+proc eco_port::guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+    }
+    return $guides
+}
+
+# The buffer's net gets the port net's old guides, none of them tied to a
+# port, with the global router's guides on the gcell of the buffer's output
+# and a bridge on the clock layers from that gcell to the nearest old guide
+proc eco_port::follow {buffer_net old_guides output clock_layers} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    if {![llength $old_guides]} {
+        error "eco_port: the port net had no guides to follow"
+    }
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set box [$output getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gx0 [lindex $grid_x 0]
+    foreach x $grid_x {
+        if {$x <= $cx} {
+            set gx0 $x
+        }
+    }
+    set gy0 [lindex $grid_y 0]
+    foreach y $grid_y {
+        if {$y <= $cy} {
+            set gy0 $y
+        }
+    }
+    set gcell_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set gcell_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+    set gx1 [expr {$gx0 + $gcell_x}]
+    set gy1 [expr {$gy0 + $gcell_y}]
+
+    set kept {}
+    foreach entry [guides $buffer_net] {
+        lassign $entry layer via_layer x0 y0 x1 y1 term
+        if {$x0 >= $gx0 && $y0 >= $gy0 && $x1 <= $gx1 && $y1 <= $gy1} {
+            lappend kept $entry
+        }
+    }
+    if {![llength $kept]} {
+        error "eco_port: the global router gave [$buffer_net getName] no guide at its driver"
+    }
+
+    # Nearest old guide on a clock layer, and the bridge to it
+    set best ""
+    foreach entry $old_guides {
+        lassign $entry layer via_layer x0 y0 x1 y1 term
+        if {[$layer getName] ni $clock_layers} {
+            continue
+        }
+        set nx [expr {max($x0, min($cx, $x1 - 1))}]
+        set ny [expr {max($y0, min($cy, $y1 - 1))}]
+        set distance [expr {abs($nx - $cx) + abs($ny - $cy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $nx $ny]
+        }
+    }
+    if {$best eq ""} {
+        error "eco_port: the port net had no guide on [join $clock_layers /]"
+    }
+    lassign $best distance nx ny
+    set bridge {}
+    if {$distance > 0} {
+        set bx0 [expr {min($gx0, $nx - ($nx - $gx0) % $gcell_x)}]
+        set by0 [expr {min($gy0, $ny - ($ny - $gy0) % $gcell_y)}]
+        set bx1 [expr {max($gx1, $nx - ($nx - $gx0) % $gcell_x + $gcell_x)}]
+        set by1 [expr {max($gy1, $ny - ($ny - $gy0) % $gcell_y + $gcell_y)}]
+        foreach name $clock_layers {
+            set layer [$tech findLayer $name]
+            lappend bridge [list $layer $layer $bx0 $by0 $bx1 $by1 0]
+        }
+    }
+
+    $buffer_net clearGuides
+    set count 0
+    foreach entry [concat $kept $bridge] {
+        lassign $entry layer via_layer x0 y0 x1 y1 term
+        set guide [odb::dbGuide_create $buffer_net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+        if {$term} {
+            $guide setIsConnectedToTerm 1
+        }
+        incr count
+    }
+    foreach entry $old_guides {
+        lassign $entry layer via_layer x0 y0 x1 y1 term
+        set guide [odb::dbGuide_create $buffer_net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+        # A guide at one of the old sinks keeps its term flag; the port's is
+        # dropped, since the buffer's net has no port
+        if {$term && [$layer getName] ni $clock_layers} {
+            $guide setIsConnectedToTerm 1
+        }
+        incr count
+    }
+    puts [format "eco_port: %s follows the port net's %d old guides, %d at its driver, bridge %s" \
+        [$buffer_net getName] [llength $old_guides] [llength $kept] \
+        [expr {$distance > 0 ? [format "%.3f um" [ord::dbu_to_microns $distance]] : "not needed"}]]
+}
+
 set block_db [ord::get_db_block]
 set master [[ord::get_db] findMaster $settings(clock_port_buffer)]
 if {$master eq "NULL"} {
@@ -123,6 +238,7 @@ global_route -start_incremental
 
 # Each port's net, read before any change
 set buffered {}
+set followed [dict create]
 foreach port {clk pclk} {
     set bterm [$block_db findBTerm $port]
     set net [$bterm getNet]
@@ -142,6 +258,7 @@ foreach port {clk pclk} {
             lappend sinks $iterm
         }
     }
+    set old_guides [eco_port::guides $net]
     set buffer [odb::dbInst_create $block_db $master $name]
     set buffer_net [odb::dbNet_create $block_db ${name}_net]
     $buffer_net setSigType CLOCK
@@ -165,6 +282,7 @@ foreach port {clk pclk} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend buffered $port $buffer $net $buffer_net
+    dict set followed $port $old_guides
     puts [format "eco_port: %s's net reaches %s at %.1f ps, over %d ps: %s takes its %d sinks" \
         $port $pin $worst $settings(clock_slew_limit) $name [llength $sinks]]
 }
@@ -195,9 +313,19 @@ if {[llength $buffered]} {
         }
     }
     global_route -end_incremental
+    foreach {port buffer net buffer_net} $buffered {
+        eco_port::follow $buffer_net [dict get $followed $port] [$buffer findITerm Y] $mfg_clock_layers
+    }
     clock_guides::rewrite $mfg_clock_layers
     eco_port::detailed_route [report::file_path $output drc.rpt]
     global_connect
+    set routed {}
+    foreach {port buffer net buffer_net} $buffered {
+        lappend routed $net $buffer_net
+    }
+    set failing [clock_route::failing_nets $routed $mfg_clock_layers [ord::microns_to_dbu 1.0]]
+    puts "eco_port: [llength $failing] of the [llength $routed] routed nets have wiring below\
+        [lindex $mfg_clock_layers 0] outside their pin access boxes[expr {[llength $failing] ? ": [join [lmap n $failing {$n getName}] {, }]" : ""}]"
 } else {
     global_route -end_incremental
 }
