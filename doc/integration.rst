@@ -425,11 +425,14 @@ constraints set a clock transition of 60 ps at every corner, on every pin of bot
 clock networks. In run r24 the worst register clock transition at TT is 46.7 ps
 (run r23: 43.0 ps), and none of the 19,501 register clock pins exceeds 60 ps, but
 the input of ``clk``'s root buffer on the port's own net, ``clkbuf_0_clk/A``,
-switches in 60.0 ps at SS, over the limit (the clock report of commit d6fcb1e on
-trial r26's database before the port round, whose stages repeat r24's figures). The flow now puts ``clkbuf_port_clk`` beside the ``clk`` pin; in
-trial r26 every clock pin is within 60 ps at TT, SS and FF (worst 49.5 ps at SS), and
-``clk``'s mean register arrival is 3.8 ps later than in r24 at SS, 6.2 ps at TT and
-7.4 ps at FF. The tables below are r24's. The package of trial r26 is not made.
+switches in 60.0 ps at SS, over the limit (the clock report on trial r26's database
+before the port round, whose stages repeat r24's figures). The flow puts
+``clkbuf_port_clk`` beside the ``clk`` pin. In trial r27, signed off, every clock
+pin is within 60 ps at TT, SS and FF (worst 49.5 ps at SS, at a register clock pin;
+``clkbuf_0_clk/A`` 35.4 ps at SS in the flow's extraction), and ``clk``'s mean
+register arrival is 289.6 ps at SS, 220.8 ps at TT and 181.7 ps at FF, 1.2, 3.9 and
+5.4 ps later than in r24; ``pclk``'s is r24's. The tables below are r24's. The
+package of trial r27 is not made.
 
 The clock insertion delay of run r24 from each clock pin to the register clock pins
 is given in the following table, from ``make clock-report`` (scripts/clock_report.tcl)

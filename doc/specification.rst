@@ -738,7 +738,12 @@ ECO stage's round after the threshold swaps therefore reads each port's net, and
 where its sinks switch slower than 50 ps at a loaded corner it puts a
 ``BUFx12f_ASAP7_75t_L`` beside the port's pin, which takes the net's sinks and
 drives the long net on the port's trunk rule. Every other cell stays locked, and
-only those two nets are routed again. The buffer adds the same delay ahead of every
+only those two nets are routed again. The buffer's net gets the guides that the
+route stage gave the port net, whose tracks on M6 and M7 the removed wire leaves
+free, and the global router's guides only at the buffer's output. On a routed
+database nothing bars M4 and M5, so where the old path stepped round a power via
+stack on M6 the router may cross under it on M4: in run r27 that left 3 clock wire
+pieces below M6 on the buffer's net, and the round prints the nets it left so. The buffer adds the same delay ahead of every
 sink of its clock, so skew and the port budgets, which count from the registers'
 mean arrival, are not moved by it; the clock insertion delay grows by its delay.
 ``make clock-report`` checks every pin of both clock networks against the

@@ -83,7 +83,9 @@ r25a  7d5a084           8      sign-off         +24.5       0            +10.0 (
 r25a  rev2 patch        8      sign-off (rev2)  +17.8       0            +8.7 (FF)    0          0      12,925
 r25b  7d5a084           8      sign-off         +24.5       0            +10.0 (FF)   0          0      12,838
 r25b  rev2 patch        8      sign-off (rev2)  +21.1       0            +10.1 (FF)   0          0      12,916
-r26   7d5a084           8      GDS (flow)       +28.3       0            +10.0 (FF)   0          0      12,838
+r26   7d5a084           8      sign-off         +28.3       0            +10.0 (FF)   0          0      12,838
+r27   7d5a084           8      sign-off         +28.3       0            +10.0 (FF)   0          0      12,838
+r27   rev2 patch        8      sign-off (rev2)  +24.1       0            +10.0 (FF)   0          0      12,916
 ===== ================= ====== ================ =========== ============ ============ ========== ====== ============
 
 Run r04 is the netlist synthesized before the last change to ``kou_merge_leaf.v``
@@ -196,6 +198,12 @@ Run r25b is ``make views`` of 5360348 in an empty build folder, rebuilding relea
 signed off, and revision 0x02 with the snapshot acknowledge set in reset was laid
 out by the rev2 stage and signed off after its frozen exceptions were corrected
 (run record r25b Trial: Revision 0x02 with the Snapshot Acknowledge Set in Reset).
+Run r26 is ``make`` of d6fcb1e's clock port round in an empty build folder to the
+finished database; ``make signoff`` of d6ef6c8 later signed its release off, and
+was stopped before its own checks and rev2 chain ended (run record r26 Trial: Clock
+Port Buffer). Run r27 is ``make signoff`` of 610e1c6 in r26's folder, from the port
+round on, with the buffer's net on the port net's old guides: both configurations
+signed off (run record r27 Trial: Clock Port Buffer on the Port Net's Path).
 runs/signoff.csv holds the main figures of the last whole run, written
 by ``signoff run --record``.
 
@@ -242,5 +250,6 @@ Each record below gives the tool's own lines, the diagnosis and what followed.
    r25a_rev2_trial
    r25b_rev2_presetn
    r26_clock_port
+   r27_port_follow
    throughput
    own_check_faults

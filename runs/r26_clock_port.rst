@@ -106,10 +106,14 @@ The rule check of ``make final``:
    check_rules: clock layers       89 wires off M6/M7 on 41 nets, of 314 clock nets above the leaf level (314 routed)
    check_rules: FAIL clock layers: 89 wires
 
-r24 had 78 pieces on 40 of 313 nets. The port round routed two nets again, and the
-DEF of the new net ``clkbuf_port_clk_net`` holds M4 and M5 runs of up to 2.6 um near
-its two sinks, so the 11 added pieces are taken to be that net's; the check's log
-lists only its first ten pieces, and a count by net was not made.
+r24 had 78 pieces on 40 of 313 nets. A later count by net, with a copy of the
+check's script that lists every piece in place of the first ten, on this database
+and on its ``5_eco_vt`` (r24's routing), found the 11 added pieces all on the new net
+``clkbuf_port_clk_net``: four M4 runs of 0.74 to 2.65 um and seven short M5 pieces,
+at the root buffer's input (x 123 to 126 um), half-way between the sinks (x 135 to
+139 um) and at the register root buffer's input (x 143 to 146 um). The global
+router's new guides for that net ran along y 131 to 133 um, where signal wires
+now take M6 tracks, not along the port net's old path at y 129.4 to 129.9 um.
 
 The clock report's cases of ``make check-faults`` (``pytest -k clock_report`` with
 the finished database of r26) passed, 3 of 3 in 291 s: the good database passes
@@ -130,7 +134,21 @@ The layout picture is runs/r26_layout.png.
 4 Not Run
 =========
 
-The views, ``signoff run`` on either configuration, the other own checks (scan
-shift, hold census, static drop, reserved-track deck, port paths, worst paths), the
-rev2 chain on this database and the package. The miss of section 1 therefore still
-stands on the signed-off databases of r24 and r25b.
+The views, the other own checks (scan shift, hold census, static drop,
+reserved-track deck, port paths, worst paths), the rev2 chain on this database and
+the package were not run to an end. At the start of the next session ``make
+signoff`` of commit d6ef6c8 in the same folder found every stage up to date, wrote
+the views and ran ``signoff run`` on this database:
+
+.. code-block:: text
+
+   SIGNOFF PASS sumbel_kou: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +28.3 ps, hold +10.0 ps at FF, 47.08 mW, 74,205 cells and
+12,838.1 um2. The sign-off's electrical slew items of this version name no clock
+path figure (worst at SS ``_091264_/A`` 0.2767 ns against 0.32 ns). The clock
+port round's script then changed in the checkout (r27), the first own check's make
+began to rebuild the round, and the run was stopped there, with the rev2 chain in
+its ECO step and no own check finished; its record of runs/signoff.csv was not
+kept. Of the databases signed off up to r26, those of r24 and r25b carry the miss
+of section 1.

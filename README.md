@@ -23,7 +23,7 @@ checkout of commit 37f6e31 with its own empty build folder, run in one go (run
 record r24 Build of Record). It builds the RTL frozen at commit 7d5a084 with
 `WINDOW_DEPTH` = 8 (Sumbel-KOU Specification, section 11). Its `signoff run` ended
 `SIGNOFF PASS sumbel_kou: 28 passed`, and `signoff run --release` on the same build
-ended `SIGNOFF PASS sumbel_kou: 29 passed`. runs/signoff.csv is the record of r24.
+ended `SIGNOFF PASS sumbel_kou: 29 passed`; its figures are in its run record.
 The hand-off package was built from r24's finished database by `make handoff` of
 commit 2e5f945, whose timing models carry check tables (commit c267ed1). Read at a
 top level of four blocks by `make top-read`, it passed all five parts, the route
@@ -52,8 +52,8 @@ sumbel_kou_rev2 --record` on the same rev2 database ended
 `SIGNOFF PASS sumbel_kou_rev2: 29 passed`, equivalence and the frozen check
 included. The rev2 database has setup +21.1 ps, hold +10.1 ps at FF, 47.16 mW,
 696 cells added, 0 moved and 1,691 nets rerouted (run record r25b Trial: Revision
-0x02 with the Snapshot Acknowledge Set in Reset). runs/signoff.csv holds r24's
-figures for the release, which r25b repeated, and r25b's for revision 0x02.
+0x02 with the Snapshot Acknowledge Set in Reset); r25b repeated r24's figures
+for the release.
 Closed with r25b: the first snapshot after `presetn` alone, the size check at
 75,000 synthesized cells on both configurations, and seven statements of the
 Sumbel-KOU Interface on counting, resets, `CTRL.HOLD`, `BUSY` and the ingest hold.
@@ -62,13 +62,20 @@ The signed-off databases of r24 and r25b miss the constraints' clock transition
 of 60 ps at SS on one pin, the input of `clk`'s root buffer on the port's own net
 (Known Issues below). The flow now has a clock port round at the end of the ECO
 stage, which puts a buffer beside a clock port whose own net misses 50 ps (commit
-d6fcb1e). Trial r26 rebuilt release 1.5 with it from an empty build folder to the
-finished database and the GDS, and on that database every pin of both clock
-networks is within 60 ps at TT, SS and FF (worst 49.5 ps at SS, the root buffer's
-input 40.1 ps), setup +28.3 ps and hold +10.0 ps at FF in the flow's report, and
-the rule check finds 89 clock wire pieces off M6 and M7 against r24's 78 (run
-record r26 Trial: Clock Port Buffer). Its views, its sign-off, its other own checks
-and the rev2 chain on it have not been run, so it is not a build of record.
+d6fcb1e), and whose buffer net follows the port net's old path on M6 and M7
+(commit 610e1c6). Trial r27 is `make signoff` of commit 610e1c6 in the build
+folder of trial r26, where make found every stage up to the threshold swaps up to
+date by content (built by r26 from an empty folder with d6fcb1e). Its sign-off
+ended `SIGNOFF PASS sumbel_kou: 28 passed` on the release and `SIGNOFF PASS sumbel_kou_rev2: 29 passed` on
+revision 0x02 laid out on it. On the release database every pin of both clock
+networks is within 60 ps at TT, SS and FF (worst 49.5 ps at SS, at a register clock
+pin; the root buffer's input 35.4 ps in the flow's extraction), with setup
++28.3 ps, hold +10.0 ps at FF and 47.08 mW; revision 0x02 has setup +24.1 ps, hold +10.0 ps at FF, 47.17 mW and worst clock network pin 57.5 ps at SS, and the rev2 ECO added no clock wire piece below M6. The rule check finds 81
+clock wire pieces off M6 and M7 against the 78 that the clock route leaves, the 3
+added on the new buffer's net (run record r27 Trial: Clock Port Buffer on the Port
+Net's Path). r27 is not a build of record, since it is not one `make signoff` from
+an empty folder, and its package has not been made. runs/signoff.csv holds r27's
+figures.
 
 The history of releases 1.0 to 1.5 is in the Sumbel-KOU Release Notes.
 
@@ -86,7 +93,7 @@ table against the build of record r24, with r23 (release 1.4) and r21 (release
 | Port skew at port registers | within 62.5 ps | 22.7 ps | 28.5 ps | 35.9 ps | met |
 | Clock slew at registers, TT | <= 60 ps | 46.7 ps | 43.0 ps | 46.9 ps | met |
 | Clock nets driven by a cell, SS | <= 50 ps (flow) | worst 49.5 ps | worst 48.0 ps | n/a | met |
-| Every clock network pin, TT, SS and FF (constraints' clock transition) | <= 60 ps | 60.0 ps at SS at `clkbuf_0_clk/A`, over (trial r26: 49.5 ps) | not read | not read | missed in r24 and r25b; met in r26, not signed off |
+| Every clock network pin, TT, SS and FF (constraints' clock transition) | <= 60 ps | 60.0 ps at SS at `clkbuf_0_clk/A`, over (trial r27: 49.5 ps, the root buffer's input 35.4 ps) | not read | not read | missed in r24 and r25b; met in trial r27, signed off |
 | Power on the workload | below r21's 48.38 mW | 47.07 mW | 48.51 mW | 48.38 mW | met |
 | Clock network power | none stated | 6.20 mW | 7.64 mW | 7.50 mW | recorded |
 | Gated against ungated registers, SS | within 10 ps | +1.6 ps | +12.6 ps | -28.4 ps | met |
@@ -94,7 +101,7 @@ table against the build of record r24, with r23 (release 1.4) and r21 (release
 | Placed cells | below r21's | 74,204 | 74,142 | 75,158 | met |
 | Cell area | below r21's | 12,837.9 um2 | 12,886.7 um2 | 12,986.7 um2 | met |
 | SRAM clocks ahead of the registers' mean, SS | 100 +/- 20 ps, all eight | 92.7 to 107.3 ps | 85.8 to 105.4 ps | 76.6 to 103.2 ps | met |
-| Clock wire pieces below M6 | no more than the clock route's and r23's 90 | 78 (78 after the clock route) | 90 (90) | 159 (98) | met |
+| Clock wire pieces below M6 | no more than the clock route's and r23's 90 | 78 (78 after the clock route; trial r27: 81) | 90 (90) | 159 (98) | met in r24; missed in trial r27 by the port round's 3 |
 | Clock nets above the leaf level on M6 and M7 only | zero pieces | 78 on 40 of 313 nets | 90 on 41 of 353 | 159 on 46 of 328 | open |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over | 0 | 0 | met |
 | Sustained batch, 512 puts, one tie in 32 | <= 1,850 cycles | 1,678 | 1,678 | 1,678 | met |
@@ -118,7 +125,8 @@ Sign-off and r23 Build of Record give the figures in full.
 ## 4 Open Items
 
 - Clock wiring off M6 and M7 above the leaf level: 78 pieces on 40 of 313 nets, all
-  left by the clock route, in the pending row `clock_layers`. Thirteen methods up to
+  left by the clock route, in the pending row `clock_layers` (trial r27: 81 on 41 of
+  314, the 3 added by the clock port round). Thirteen methods up to
   release 1.3 are recorded in the trial records. The package's rule check fails on
   it, and `make handoff` ends with an error.
 - The block's timing and power through the SRAMs rest on the macros' typical-only
@@ -148,15 +156,21 @@ Sign-off and r23 Build of Record give the figures in full.
 - `sumbel_kou:electrical:slew/func/SS` and `sumbel_kou:electrical:slew/shift/SS`:
   on r24's database `clkbuf_0_clk/A`, on `clk`'s own net, switches in 0.06 ns at SS
   against the constraints' clock-path limit of 0.06 ns (60.0 ps in the flow's
-  extraction, by the clock report of commit d6fcb1e on r26's database before the
-  port round). The sign-off command passes the block with it.
+  extraction, by the clock report on r26's database before the port round, whose
+  stages repeat r24's). The sign-off command passes the block with it.
 - `sumbel_kou_rev2:electrical:slew/func/SS` and
   `sumbel_kou_rev2:electrical:slew/shift/SS`: the same pin on r25b's rev2
   database, 0.06043 ns at SS against 0.06 ns.
-- The flow's clock port round mends both in trial r26 (49.5 ps worst clock pin at
-  SS, 40.1 ps at `clkbuf_0_clk/A`), but r26 has not been signed off and revision
-  0x02 has not been laid out on it. Its new net adds clock wire pieces below M6
-  (89 against 78, within the table's bar of 90).
+- The four are misses of the build of record r24 and of trial r25b. On trial r27's
+  databases, signed off, the clock report finds every clock network pin within
+  60 ps at TT, SS and FF (release: worst 49.5 ps at SS; revision 0x02: worst 57.5 ps at SS, at a `pclk` register clock pin), and
+  `clkbuf_0_clk/A` is driven by the port buffer `clkbuf_port_clk`. r27 is not a
+  build of record and its package is not made.
+- Trial r27's port round leaves 3 clock wire pieces below M6 on the buffer's net,
+  an M4 run of 0.31 um and two M5 pieces under a VDD via stack at x 128.1 um:
+  81 pieces against the 78 of the clock route, a miss of the target of no more
+  than the clock route's. Two other guide sets for the net gave 11 pieces (r26)
+  and 3 (guides widened by a gcell, with a 3.9 um M4 run).
 
 ## 5 Tools
 
@@ -178,7 +192,7 @@ The make targets are given in the following table.
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage, saving its database under build/sumbel_kou; `route` runs four sessions (global route, upper clock nets alone, signals, joining run), `eco` six rounds (two clock, two data, one of threshold swaps, one that buffers a clock port whose own net misses 50 ps) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage, saving its database under build/sumbel_kou; `route` runs four sessions (global route, upper clock nets alone, signals, joining run), `eco` six rounds (two clock, two data, one of threshold swaps, one that buffers a clock port whose own net misses 50 ps, the buffer's net routed on the port net's old guides) |
 | `make preflight` | the tools, Python modules, kit paths and sign-off configuration that `make signoff` needs |
 | `make test` | model tests and own simulations of the RTL |
 | `make prove` | the mutant proof and its set-up checks |
