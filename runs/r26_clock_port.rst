@@ -147,8 +147,10 @@ the views and ran ``signoff run`` on this database:
 with setup +28.3 ps, hold +10.0 ps at FF, 47.08 mW, 74,205 cells and
 12,838.1 um2. The sign-off's electrical slew items of this version name no clock
 path figure (worst at SS ``_091264_/A`` 0.2767 ns against 0.32 ns). The clock
-port round's script then changed in the checkout (r27), the first own check's make
-began to rebuild the round, and the run was stopped there, with the rev2 chain in
-its ECO step and no own check finished; its record of runs/signoff.csv was not
-kept. Of the databases signed off up to r26, those of r24 and r25b carry the miss
+port round's script then changed in the checkout (r27), and the first own check's
+make began to rebuild the round. The sign-off target, its loop of own checks and
+the rev2 chain (in its ECO step) were stopped; that make was left to run, and
+rebuilt the round, the finishing stage and the views with the changed script (the
+first variant of r27's record). No own check ran on this database, and the run's
+record of runs/signoff.csv was not kept. Of the databases signed off up to r26, those of r24 and r25b carry the miss
 of section 1.

@@ -27,13 +27,16 @@ guides only on the gcell of the buffer's output and a bridge on M6 and M7 from t
 gcell to the nearest old guide (0.117 um here). The round then prints the nets it
 routed that have wiring below M6 outside their pin access boxes.
 
-Before the commit, two variants were routed from r26's ``5_eco_vt`` outside make,
-at 8 threads, with the port round's script:
+Before the commit, two variants were routed from r26's ``5_eco_vt`` at 8 threads
+with the port round's script:
 
-- the port net's guides as above: 3 pieces below M6 left on the net, an M4 run
+- the port net's guides as above, by make in this folder (the first own check of
+  r26's sign-off run, section 4 of its record, rebuilt the round when the script
+  changed): 3 pieces below M6 left on the net, an M4 run
   of 0.31 um as drawn and two M5 pieces at x 128.0 to 128.3 um, y 129.4 um;
-- the same guides grown by one gcell on each side: 3 pieces too, with a 3.9 um M4
-  run (centre line) at y 130.6 um.
+- the same guides grown by one gcell on each side, by OpenROAD outside make: 3
+  pieces too, with a 3.9 um M4 run (centre line) at y 130.6 um, counted from the
+  net's wire against its pin access boxes (the rule check was not run on it).
 
 The first was kept. At x 128.1 um a VDD via stack runs from M1 to the M8 straps,
 with landing pads on M6 at y 128.9, 129.4 and 129.9 um. The route stage's path
@@ -60,8 +63,8 @@ and the two timing models 784 side by side. The port round's log:
    eco_port: clkbuf_port_clk_net reaches clkbuf_0_clk/A at 35.4 ps (flow limit 50, constraints 60)
    eco_port: pclk reaches clkbuf_0_pclk/A at 42.4 ps (flow limit 50, constraints 60)
 
-The same script run outside make on the same input before the commit gave the same
-log lines and the same rule check count.
+The first variant's run before the commit, with the same script and input, gave the
+same log lines and the same rule check count (81).
 
 .. code-block:: text
 
