@@ -58,24 +58,25 @@ Closed with r25b: the first snapshot after `presetn` alone, the size check at
 75,000 synthesized cells on both configurations, and seven statements of the
 Sumbel-KOU Interface on counting, resets, `CTRL.HOLD`, `BUSY` and the ingest hold.
 
-The signed-off databases of r24 and r25b miss the constraints' clock transition
-of 60 ps at SS on one pin, the input of `clk`'s root buffer on the port's own net
+The signed-off databases of r24 and r25b miss the constraints' clock transition of
+60 ps at SS on one pin, the input of `clk`'s root buffer on the port's own net
 (Known Issues below). The flow now has a clock port round at the end of the ECO
 stage, which puts a buffer beside a clock port whose own net misses 50 ps (commit
-d6fcb1e), and whose buffer net follows the port net's old path on M6 and M7
-(commit 610e1c6). Trial r27 is `make signoff` of commit 610e1c6 in the build
-folder of trial r26, where make found every stage up to the threshold swaps up to
-date by content (built by r26 from an empty folder with d6fcb1e). Its sign-off
-ended `SIGNOFF PASS sumbel_kou: 28 passed` on the release and `SIGNOFF PASS sumbel_kou_rev2: 29 passed` on
-revision 0x02 laid out on it. On the release database every pin of both clock
+d6fcb1e), and whose buffer net follows the port net's old path on M6 and M7 (commit
+610e1c6). Trial r27 is `make signoff` of commit 610e1c6 in the build folder of trial
+r26, where make found every stage up to the threshold swaps up to date by content
+(built by r26 from an empty folder with d6fcb1e). Its sign-off ended `SIGNOFF PASS
+sumbel_kou: 28 passed` on the release and `SIGNOFF PASS sumbel_kou_rev2: 29 passed`
+on revision 0x02 laid out on it. On the release database every pin of both clock
 networks is within 60 ps at TT, SS and FF (worst 49.5 ps at SS, at a register clock
-pin; the root buffer's input 35.4 ps in the flow's extraction), with setup
-+28.3 ps, hold +10.0 ps at FF and 47.08 mW; revision 0x02 has setup +24.1 ps, hold +10.0 ps at FF, 47.17 mW and worst clock network pin 57.5 ps at SS, and the rev2 ECO added no clock wire piece below M6. The rule check finds 81
-clock wire pieces off M6 and M7 against the 78 that the clock route leaves, the 3
-added on the new buffer's net (run record r27 Trial: Clock Port Buffer on the Port
-Net's Path). r27 is not a build of record, since it is not one `make signoff` from
-an empty folder, and its package has not been made. runs/signoff.csv holds r27's
-figures.
+pin; the root buffer's input 35.4 ps in the flow's extraction), with setup +28.3 ps,
+hold +10.0 ps at FF and 47.08 mW; revision 0x02 has setup +24.1 ps, hold +10.0 ps at
+FF, 47.17 mW and worst clock network pin 57.5 ps at SS, and the rev2 ECO added no
+clock wire piece below M6. The rule check finds 81 clock wire pieces off M6 and M7
+against the 78 that the clock route leaves, the 3 added on the new buffer's net (run
+record r27 Trial: Clock Port Buffer on the Port Net's Path). r27 is not a build of
+record, since it is not one `make signoff` from an empty folder, and its package has
+not been made. runs/signoff.csv holds r27's figures.
 
 The history of releases 1.0 to 1.5 is in the Sumbel-KOU Release Notes.
 
@@ -162,10 +163,11 @@ Sign-off and r23 Build of Record give the figures in full.
   `sumbel_kou_rev2:electrical:slew/shift/SS`: the same pin on r25b's rev2
   database, 0.06043 ns at SS against 0.06 ns.
 - The four are misses of the build of record r24 and of trial r25b. On trial r27's
-  databases, signed off, the clock report finds every clock network pin within
-  60 ps at TT, SS and FF (release: worst 49.5 ps at SS; revision 0x02: worst 57.5 ps at SS, at a `pclk` register clock pin), and
-  `clkbuf_0_clk/A` is driven by the port buffer `clkbuf_port_clk`. r27 is not a
-  build of record and its package is not made.
+  databases, signed off, the clock report finds every clock network pin within 60
+  ps at TT, SS and FF (release: worst 49.5 ps at SS; revision 0x02: worst 57.5 ps
+  at SS, at a `pclk` register clock pin), and `clkbuf_0_clk/A` is driven by the
+  port buffer `clkbuf_port_clk`. r27 is not a build of record and its package is
+  not made.
 - Trial r27's port round leaves 3 clock wire pieces below M6 on the buffer's net,
   an M4 run of 0.31 um and two M5 pieces under a VDD via stack at x 128.1 um:
   81 pieces against the 78 of the clock route, a miss of the target of no more
